@@ -1,0 +1,241 @@
+Tobol-SQ design plan
+====================
+
+Tobol-SQ is the store queue of one core of a server processor, built on ASAP7 for a 900 MHz core clock (1.111 ns). Stores take an entry when their address resolves, so entries are allocated by an address hash and not in program order. Eight identical bank partitions (``sq_bank``) hold 64 stores each, and the top (``tobol_sq``) adds an eight-entry overflow buffer, the hash steering, the merge of bank and overflow hits, the in-order drain and the AHB-Lite registers. What the ports and registers do is specified in the interface document (Tobol-SQ interface). This document explains how it is built.
+
+The memory release withdraws the masked 64x64 two-port macro, so each bank keeps its full addresses, data and parity in six ``fakeregfile_32x46`` (32 words of 46 bits, one read port, one write port with a bit mask), two deep by three wide. That is 64 words of 138 bits, one word an entry.
+
+Pipeline
+--------
+
+Every request passes the same stages, so that a load sees the state of the bank and of the overflow buffer at one instant. A request that transfers at a port in cycle ``t`` is written into the port register (or a two-entry input FIFO) at the end of ``t``. The table gives the cycle in which each stage works.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - cycle
+     - where
+     - work
+   * - t+1 (Q1)
+     - top, ``sq_steer``
+     - hash to bank, set, partial tag and filter index; read-port and write-port arbitration per bank; result into the steer registers
+   * - t+2 (Q2)
+     - wires
+     - transport from the steer registers to the bank input registers, and to the overflow's aligned registers
+   * - t+3 (Q3)
+     - bank, overflow
+     - every state change is applied at the end of this cycle; loads read the set and the overflow buffer as they are in this cycle
+   * - t+4 (Q4)
+     - bank, overflow
+     - youngest-older select, macro read address and enable; macro write of the insert or data write of cycle t+3
+   * - t+5 (Q5)
+     - bank
+     - macro read, depth mux, full-address compare, parity check, byte merge, bank output register
+   * - t+6 (Q6)
+     - top, ``sq_merge``
+     - transport, merge of the bank hit with the overflow hit, result FIFO write
+   * - t+7
+     - top
+     - the result FIFO's head drives ``ldr*``
+
+An insert follows the same path up to Q3, where the bank picks a free way. The bank's answer is registered at the end of Q3 and reaches the top's return register at the end of t+4. In t+5 the top writes the overflow buffer when the set was full, and registers the response, which drives ``sth_*`` in t+6.
+
+State changes (insert, data write, commit, free, flush) are applied at the end of Q3 of their own request in the banks and in the overflow buffer alike. The top delays the overflow buffer's updates by the same two registers that carry a bank's requests, and searches the overflow buffer in the load's Q3 cycle. A load therefore sees the bank and the overflow buffer at the same instant, and frees and commits can never be seen in one and missed in the other (for example an older overflow store freed one cycle before a younger bank store).
+
+A macro is written one cycle after the entry flops change, at the end of Q4. The first load that can see the change has its Q3 one cycle later and reads the macro at the end of its Q4, one edge after the write, so a macro is never read and written at the same word on the same edge.
+
+Bank
+----
+
+Entry state in flops
+~~~~~~~~~~~~~~~~~~~~
+
+Each entry holds, in flops, the bits that a flush or a set search compares every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``valid``
+     - 1
+     - the way is taken (live or killed)
+   * - ``killed``
+     - 1
+     - killed by a flush, waiting for the filter walk
+   * - ``committed``
+     - 1
+     - committed; ages are no longer compared
+   * - ``data_valid``
+     - 1
+     - the data write has been taken
+   * - ``generation``
+     - 1
+     - toggles when the way is freed
+   * - ``ptag``
+     - 8
+     - partial tag
+   * - ``mask``
+     - 8
+     - byte mask
+   * - ``age``
+     - 10
+     - age
+   * - ``sequence``
+     - 7
+     - commit sequence number, valid when committed
+   * - ``fidx``
+     - 5
+     - filter index, kept so the count can be removed at the free
+
+Up to 41 committed stores can be live (32 in the drain queue, 8 in the drain return slots and one in the drain output register), so committed stores are ordered by a 7-bit commit sequence number compared modulo 128. Of two committed entries ``X`` is younger when ``1 <= (X.sequence - Y.sequence) mod 128 <= 63``.
+
+Filter
+~~~~~~
+
+The bank keeps 32 counters of 7 bits, indexed by the filter index, counting the entries that are valid (live or killed). A load whose counter is zero finds nothing, and the bank skips its macro read. An insert increments its counter, a drain free decrements it, and the flush walk removes the counts of killed entries. The counters never read lower than the number of matching entries.
+
+Flush and walk
+~~~~~~~~~~~~~~
+
+The flush age is registered in every bank and compared with all 64 ages in Q3. Each live, uncommitted entry younger than the flush, which is not being committed in the same cycle, gets ``killed``. A killed entry matches no load and takes no data write or commit. From the next cycle a walk visits one set a cycle, from set 0 to set 15. For each killed way of the set it decrements that way's filter counter, clears ``valid`` and ``killed`` and toggles ``generation``. A new flush restarts the walk at set 0, which is safe because entries already walked are free. A counter can lose up to ``WAYS`` counts from the walk, one from a free and gain one from an insert in the same cycle.
+
+Set search
+~~~~~~~~~~
+
+In Q3 the bank reads the ways of the load's set from the entry flops. A way is a candidate when it is live, its partial tag matches, its mask overlaps the load's, it is older than the load, and the filter counter is not zero. The bank also computes, for each pair of ways, which of the two is younger. In Q4 it selects the candidate that is younger than every other candidate and drives that entry's macro read. In Q5 it compares the macro's full address with the load's, checks the parity of the bytes that it forwards, and forms the status in this order: ``NOMATCH`` without a candidate, ``RETRY`` on an address mismatch, ``NODATA`` without data, ``ERROR`` on a parity error, then ``FORWARD`` or ``PARTIAL`` by the mask. The result carries the selected entry's ``committed``, ``sequence`` and ``age`` for the merge at the top.
+
+Macros
+~~~~~~
+
+An entry ``e = set * WAYS + way`` lies at word ``e mod 32`` of depth ``e / 32``. With ``WAYS`` = 4 depth 0 holds sets 0 to 7 and depth 1 sets 8 to 15. The three macros of a depth hold the 138 bits of a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro column
+     - bits 45:0
+     - written by
+   * - 0
+     - address 45:0
+     - insert
+   * - 1
+     - data 42:0 in bits 45:3, address 48:46 in bits 2:0
+     - data write (45:3), insert (2:0)
+   * - 2
+     - bits 28:21 byte parity, bits 20:0 data 63:43, bits 45:29 unused
+     - data write
+
+The bit mask of the write port keeps the insert and the data write apart in column 1. Bits 45:29 of column 2 are never written and never read. Byte parity is even: the stored bit is the XOR of the byte's eight bits, and ``INJECT_PARITY`` inverts the stored bit of byte 0.
+
+Bank interface
+~~~~~~~~~~~~~~
+
+The top drives every bank input from a register (the steer registers, end of Q1), and the bank captures it at the end of Q2. Loads and the drain read share three buses that go to every bank, with a per-bank select, because one insert, one data write, one commit, one free and one flush arrive a cycle at most. Every bank output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock; synchronized core reset, used synchronously after one more register
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, out
+     - scan; ``scan_en`` is also the clock gates' test enable
+   * - ``rd_sel[1:0]``
+     - in
+     - read port: 0 idle, 1 load bus 0, 2 load bus 1, 3 drain bus
+   * - ``ld0_addr[48:0]``, ``ld0_mask[7:0]``, ``ld0_age[9:0]``, ``ld0_set[3:0]``, ``ld0_ptag[7:0]``, ``ld0_fidx[4:0]``
+     - in
+     - load bus 0, shared by all banks
+   * - ``ld1_*``
+     - in
+     - load bus 1, as bus 0
+   * - ``dr_set[3:0]``, ``dr_way[2:0]``, ``dr_generation``, ``dr_slot[2:0]``
+     - in
+     - drain bus: entry to read and its return slot
+   * - ``ins_valid``, ``ins_addr[48:0]``, ``ins_mask[7:0]``, ``ins_age[9:0]``, ``ins_set[3:0]``, ``ins_ptag[7:0]``, ``ins_fidx[4:0]``
+     - in
+     - insert (valid per bank, payload shared)
+   * - ``dw_valid``, ``dw_set[3:0]``, ``dw_way[2:0]``, ``dw_generation``, ``dw_data[63:0]``, ``dw_poison``
+     - in
+     - data write; ``dw_poison`` inverts byte 0's parity
+   * - ``cm_valid``, ``cm_set[3:0]``, ``cm_way[2:0]``, ``cm_generation``, ``cm_sequence[6:0]``
+     - in
+     - commit
+   * - ``fr_valid``, ``fr_set[3:0]``, ``fr_way[2:0]``
+     - in
+     - free after the drain transfer
+   * - ``fl_valid``, ``fl_age[9:0]``
+     - in
+     - flush (same in every bank)
+   * - ``ia_valid``, ``ia_full``, ``ia_flushed``, ``ia_way[2:0]``, ``ia_generation``
+     - out
+     - insert answer, end of Q3: set full, dropped by a flush, or the way taken and its generation
+   * - ``rr_valid``, ``rr_drain``, ``rr_port``, ``rr_slot[2:0]``
+     - out
+     - read result, end of Q5: a load result for port ``rr_port``, or a drain result for slot ``rr_slot``
+   * - ``rr_status[2:0]``
+     - out
+     - load status as at the ports; for a drain 0 ok, 1 replay (no data yet), 2 stale (not a live committed entry), 3 ok with a parity error
+   * - ``rr_data[63:0]``, ``rr_mask[7:0]``, ``rr_addr[48:0]``
+     - out
+     - forwarded bytes and their mask; for a drain the store's data, mask and address
+   * - ``rr_hit``, ``rr_committed``, ``rr_sequence[6:0]``, ``rr_age[9:0]``, ``rr_way[2:0]``, ``rr_generation``
+     - out
+     - the selected entry and its order key, for the merge and the error log
+   * - ``empty``
+     - out
+     - no way is valid
+
+The bank's clock gate sits at the root of its tree. Its enable is the OR of every request valid at the bank's inputs, every valid inside the bank (entries, pipeline stages, output registers and the walk) and reset, so a bank with no store and nothing in flight stops. The output valids are part of the enable, so a result register is always cleared by one more edge before the clock stops.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - unit
+     - content
+   * - ``sq_steer``
+     - two-entry input FIFOs for both load ports and store data, port registers for insert, commit and flush; hash; per-bank arbitration of the read port (loads and drain) and the write port (insert and data write); steer registers and the buses to the banks; the commit sequence counter
+   * - ``sq_overflow``
+     - 8 entries of address, mask, age, data and state in flops; two searches a cycle in Q3; insert write in t+5; data write, commit, free and flush in Q3 like a bank
+   * - ``sq_merge``
+     - per result port the merge of bank and overflow hits in Q6, the 8-entry result FIFO and the credit count behind ``ldq*_ready``
+   * - ``sq_drain``
+     - drain queue of 32 handles, 8 return slots taken in commit order, read issue and replay, the drain output register and the free request
+   * - ``sq_regs``
+     - AHB-Lite slave in the ``hclk`` domain, counters and error log in the ``core_clk`` domain, crossings through synchronizers and a request and acknowledge handshake
+
+Arbitration
+~~~~~~~~~~~
+
+Each bank has one read port and one write port. For the read port the older of two loads wins, a load that lost in the previous cycle wins over one that did not, and the drain wins once it has waited 4 cycles. For the write port the insert always wins, because its response latency is fixed. When a data write loses, ``sti_ready`` is low in the next cycle, so no insert follows two cycles later and the data write wins within 2 cycles.
+
+Drain
+~~~~~
+
+The drain queue takes each committed handle in commit order. Its head is issued into the next return slot when one is free, and slots are presented on the drain port strictly in order. A bank read returns in Q6, and a result that arrives for the oldest slot goes straight into the drain output register. A slot whose read comes back as replay is issued again, ahead of new ones. A stale slot is dropped and counted as a protocol error. The overflow buffer answers a drain read from its flops two cycles after issue. A slot is free again when its store moves into the output register, about 6 cycles after its issue, so 8 slots sustain one drain a cycle.
+
+Load credits
+~~~~~~~~~~~~
+
+Each result port has 8 credits. A query takes one at its transfer and the result gives it back at its transfer. ``ldq*_ready`` is high when a credit is left and the input FIFO has room, so a query transferred in cycle ``t`` can return its credit in ``t+7`` and be followed by a new query in ``t+8``. Eight credits keep one query a cycle flowing.
+
+Clocks, resets and scan
+-----------------------
+
+``core_clk`` reaches the banks through a top trunk and each bank's own tree. The bank's root gate stops the whole bank when it is idle. The top's pipeline registers are gated by stage, and every macro port's clock is gated by its enable inside the ``sq_regfile`` wrapper.
+
+Each domain's reset is released through a two-stage synchronizer of non-scan flops with an asynchronous clear (``DFFASRHQNx1``), so the synchronized reset falls in the cycle that the pin falls. It gates every ready and valid output directly. The rest of the logic uses it synchronously, because ASAP7 has no scan flop with an asynchronous reset, and every clock gate is forced open during reset. A bank registers the reset once more, so a core reset must last 8 cycles. ``sq_regs`` has its own synchronizer of the core reset and answers core-domain registers with ``ERROR`` while it is asserted. An address phase that arrives while ``sq_regs`` is still held by its own synchronizer is recorded in a flop that only ``hresetn`` clears, ``hreadyout`` is held low for it, and it is answered with ``ERROR`` when the reset ends.
+
+The wrappers are ``sq_regfile`` (the macro and its two port clock gates), ``sq_clock_gate`` (``ICGx1`` with ``scan_en`` as its test enable), ``sq_reset_sync`` and ``sq_sync`` (two-stage synchronizer for a level).
