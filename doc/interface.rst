@@ -240,9 +240,9 @@ A query searches the stores that are older than the load and whose masks overlap
      - ``ERROR``
      - the forwarded bytes of the youngest older overlapping store fail their parity check. ``ldr_mask`` and ``ldr_data`` are as for ``FORWARD`` or ``PARTIAL``.
 
-Codes 6 and 7 are never sent. The core must not complete a ``PARTIAL`` result from the cache, because an older store can still hold the missing bytes. It repeats the query until it gets ``FORWARD`` or ``NOMATCH`` (for example, store A writes bytes 0 to 3 and a younger store B bytes 4 to 7, and a younger load of all eight bytes gets ``PARTIAL`` with B's bytes and mask ``0xF0`` until B drains). The core also repeats after ``NODATA`` and ``RETRY``. Each of them clears once the store in the way drains.
+Codes 6 and 7 are never sent. The bank checks the full address only when it reads the store's data, so a partial-tag alias without data gives ``NODATA`` and not ``RETRY``. The core must not complete a ``PARTIAL`` result from the cache, because an older store can still hold the missing bytes. It repeats the query until it gets ``FORWARD`` or ``NOMATCH`` (for example, store A writes bytes 0 to 3 and a younger store B bytes 4 to 7, and a younger load of all eight bytes gets ``PARTIAL`` with B's bytes and mask ``0xF0`` until B drains). The core also repeats after ``NODATA`` and ``RETRY``. Each of them clears once the store in the way drains.
 
-``RETRY`` arises only from a bank entry, because the overflow buffer compares full addresses. When only partial-tag aliases overlap the load and no store with the load's full address does, the result may be ``NOMATCH`` or ``RETRY``. Both are correct, because neither forwards data.
+``RETRY`` arises only from a bank entry, because the overflow buffer compares full addresses. When only partial-tag aliases overlap the load and no store with the load's full address does, the result may be ``NOMATCH``, ``NODATA`` or ``RETRY``. Each is correct, because none forwards data.
 
 Without contention the result is valid exactly 7 cycles after the query's transfer (a query in cycle ``t`` gives ``ldr_valid`` in cycle ``t+7`` when the result port is free). The queue has 8 result places for each port and accepts a query only when its result has a place, so ``ldq_ready`` falls when 8 results of that port are in flight or waiting. A query also waits when it loses the bank's read port. Each bank has one read port, taken by one load or one drain a cycle. Between two loads the older wins, except that a load that lost in the previous cycle always wins. The drain wins over a load once it has waited 4 cycles.
 
@@ -270,16 +270,16 @@ An insert takes a free way of the store's set in its bank. When every way of the
 
 A ``FULL`` store is retried by the core. If it is refused again, the core flushes younger stores, because only they can hold the space that an older store needs.
 
-A store is visible to every load whose query transfer comes after its ``sth_valid`` cycle, and to no load whose query transfer comes before or in the cycle of the insert's transfer. In between the order is free. The core's load queue catches loads that missed the store.
+A store is visible to every load whose query transfer comes after its ``sth_valid`` cycle. For a load whose query transfer comes earlier the order is free, because a query that waits for its bank's read port searches later than its transfer. The core's load queue catches loads that missed the store.
 
 ``sti_ready`` is low in the cycle after a store data write has lost the write port to an insert, and during reset. Otherwise it is high.
 
 Store data
 ~~~~~~~~~~
 
-A data write gives the store's 64 bits, with byte parity kept alongside. It is dropped without notice when the handle's generation bit differs from the entry's, when the entry is free or killed, or when its data has already been written. Each bank has one write port, used by an insert or a data write. The insert wins, and ``sti_ready`` falls after a data write has lost, so a data write waits at most 2 cycles.
+A data write gives the store's 64 bits, with byte parity kept alongside. It is dropped without notice when the handle's generation bit differs from the entry's, when the entry is free or killed, or when its data has already been written. The core sends no data write or commit for a store after the transfer of a flush that kills it, because one generation bit tells apart only the last two owners of a way. Each bank has one write port, used by an insert or a data write. The insert wins, and ``sti_ready`` falls after a data write has lost, so a data write waits at most 2 cycles.
 
-A data write is visible to every load whose query transfer comes 3 or more cycles after the data write's transfer, and to no load whose query transfer comes before it. In between the order is free, and such a load may get ``NODATA``. ``std_ready`` is low during reset, and can fall while a data write waits for the write port.
+A data write is visible to every load whose query transfer comes 3 or more cycles after the data write's transfer. For an earlier load the order is free, and such a load may get ``NODATA``. ``std_ready`` is low during reset, and can fall while a data write waits for the write port.
 
 Commit
 ~~~~~~
@@ -289,7 +289,7 @@ A commit marks the entry committed and queues it for draining in commit order, i
 Drain
 ~~~~~
 
-Committed stores leave on the drain port in commit order, each once, whether they sit in a bank or in the overflow buffer. A store whose data has not been written waits at the head until the data write arrives. The drain transfer frees the entry. A load whose query transfer comes after the drain transfer no longer sees the store, and must find its bytes in the cache. ``drain_error`` is set when the parity of a byte in the store's mask fails.
+Committed stores leave on the drain port in commit order, each once, whether they sit in a bank or in the overflow buffer. A store whose data has not been written waits at the head until the data write arrives. The drain transfer frees the entry. A load whose query transfer comes after the drain transfer no longer sees the store, and must find its bytes in the cache. For a load whose query transfer comes in or before that cycle the order is free. ``drain_error`` is set when the parity of a byte in the store's mask fails.
 
 Flush
 ~~~~~
@@ -310,11 +310,11 @@ Requests that meet
    * - two loads, one bank, one cycle
      - the older load takes the read port and the other waits a cycle (see Load query); results are unaffected
    * - load and insert, same address
-     - the load sees the store if its transfer comes after the ``sth_valid`` cycle, not if it comes in or before the insert's cycle, and either in between
+     - the load sees the store if its transfer comes after the ``sth_valid`` cycle; an earlier load may or may not see it
    * - load and data write, same entry
-     - the load sees the data if its transfer comes 3 or more cycles after the data write's transfer; before that it may get ``NODATA``
+     - the load sees the data if its transfer comes 3 or more cycles after the data write's transfer; an earlier load may get ``NODATA``
    * - load and drain, same store
-     - a load whose transfer comes after the drain transfer does not see the store; one in or before that cycle sees it
+     - a load whose transfer comes after the drain transfer does not see the store; one in or before that cycle may or may not see it, and either answer is correct because the cache has accepted the store
    * - load and flush
      - a load whose transfer comes after the flush's transfer sees no killed store; one in or before it may see it, and the core discards its result
    * - insert and flush
@@ -339,7 +339,7 @@ Requests that meet
 Reset
 -----
 
-Each reset is asserted asynchronously and released synchronously to its own clock through a two-stage synchronizer. Every ready and valid output of a domain is low from the first cycle in which its reset pin is low until the synchronized reset is released.
+Each reset is asserted asynchronously and released synchronously to its own clock through a two-stage synchronizer. Every ready and valid output of the core domain is low from the first cycle in which ``core_rst_n`` is low until the synchronized reset is released. ``hreadyout`` stays high during ``hresetn``, as AHB-Lite requires, and ``irq`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -357,12 +357,12 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
 
 After ``core_rst_n`` rises, ``ldq*_ready``, ``sti_ready``, ``std_ready``, ``commit_ready`` and ``flush_ready`` rise no later than the 4th ``core_clk`` rising edge, and a transfer in the first cycle in which they are high is accepted. A core reset alone leaves the control register as written. An ``hresetn`` alone leaves the stores in the queue and clears the control register, which stops parity injection.
 
-An AHB-Lite address phase that the fabric presents while ``sq_regs`` is still in its own reset is answered with ``ERROR`` once the reset ends, and has no effect.
+The AHB-Lite fabric is itself reset by ``hresetn``, so no transfer is expected while the pin is low. ``sq_regs`` stays in reset for two more ``hclk`` edges after the pin rises. An address phase that the fabric presents in that interval (with ``hready`` high because another slave drives it) gets ``hreadyout`` low in its data phase and the two-cycle ``ERROR`` response once the reset ends, and has no effect. A core reset does not clear ``ERROR_PENDING``, and errors counted while ``hresetn`` is low do not set it.
 
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses on the AHB-Lite port. Byte and halfword accesses are answered ``OKAY`` and treated as word accesses. A read of an address not listed returns 0, and a write to it is ignored. Core-domain registers take a few ``hclk`` cycles (``hreadyout`` low) because each access crosses to ``core_clk`` and back.
+The registers are 32 bits wide at word addresses on the AHB-Lite port. Byte and halfword accesses are answered ``OKAY`` and treated as word accesses. A read of an address not listed returns 0, and a write to it is ignored with ``OKAY``. A write to a read-only register is ignored, and is answered like a read of it (``OKAY``, or ``ERROR`` during a core reset for a core-domain register). ``ERROR_CLEAR`` reads as 0. Core-domain registers take a few ``hclk`` cycles (``hreadyout`` low) because each access crosses to ``core_clk`` and back.
 
 .. list-table::
    :header-rows: 1

@@ -41,7 +41,7 @@ Every request passes the same stages, so that a load sees the state of the bank 
 
 An insert follows the same path up to Q3, where the bank picks a free way. The bank's answer is registered at the end of Q3 and reaches the top's return register at the end of t+4. In t+5 the top writes the overflow buffer when the set was full, and registers the response, which drives ``sth_*`` in t+6.
 
-State changes (insert, data write, commit, free, flush) are applied at the end of Q3 of their own request in the banks and in the overflow buffer alike. The top delays the overflow buffer's updates by the same two registers that carry a bank's requests, and searches the overflow buffer in the load's Q3 cycle. A load therefore sees the bank and the overflow buffer at the same instant, and frees and commits can never be seen in one and missed in the other (for example an older overflow store freed one cycle before a younger bank store).
+State changes (insert, data write, commit, free, flush) are applied at the end of Q3 of their own request in the banks and in the overflow buffer alike. Every decision in Q3 uses the state at the start of the cycle, so a way freed in a cycle can be taken from the next one. The top delays the overflow buffer's updates by the same two registers that carry a bank's requests, and searches the overflow buffer in the load's Q3 cycle. A load therefore sees the bank and the overflow buffer at the same instant, and frees and commits can never be seen in one and missed in the other (for example an older overflow store freed one cycle before a younger bank store).
 
 A macro is written one cycle after the entry flops change, at the end of Q4. The first load that can see the change has its Q3 one cycle later and reads the macro at the end of its Q4, one edge after the write, so a macro is never read and written at the same word on the same edge.
 
@@ -90,7 +90,7 @@ Each entry holds, in flops, the bits that a flush or a set search compares every
      - 5
      - filter index, kept so the count can be removed at the free
 
-Up to 41 committed stores can be live (32 in the drain queue, 8 in the drain return slots and one in the drain output register), so committed stores are ordered by a 7-bit commit sequence number compared modulo 128. Of two committed entries ``X`` is younger when ``1 <= (X.sequence - Y.sequence) mod 128 <= 63``.
+Up to 44 committed stores can hold an entry (32 in the drain queue, 8 in the drain return slots, one in the drain output register, and three drained whose free has not reached Q3 yet), so committed stores are ordered by a 7-bit commit sequence number compared modulo 128. Of two committed entries ``X`` is younger when ``1 <= (X.sequence - Y.sequence) mod 128 <= 63``.
 
 Filter
 ~~~~~~
@@ -100,12 +100,14 @@ The bank keeps 32 counters of 7 bits, indexed by the filter index, counting the 
 Flush and walk
 ~~~~~~~~~~~~~~
 
-The flush age is registered in every bank and compared with all 64 ages in Q3. Each live, uncommitted entry younger than the flush, which is not being committed in the same cycle, gets ``killed``. A killed entry matches no load and takes no data write or commit. From the next cycle a walk visits one set a cycle, from set 0 to set 15. For each killed way of the set it decrements that way's filter counter, clears ``valid`` and ``killed`` and toggles ``generation``. A new flush restarts the walk at set 0, which is safe because entries already walked are free. A counter can lose up to ``WAYS`` counts from the walk, one from a free and gain one from an insert in the same cycle.
+The flush age is registered in every bank and compared with all 64 ages in Q3. Each live, uncommitted entry younger than the flush, which is not being committed in the same cycle, gets ``killed``. A killed entry matches no load and takes no data write or commit. In the flush's Q3 the insert in the bank's Q3 is not allocated, and the top marks the inserts in its return register (t+4) and at the overflow write (t+5) as flushed when they are younger. The inserts in the port register, Q1 and Q2 transferred after the flush and are not compared. A killed overflow entry is freed at once, because it has no filter count. From the next cycle a walk visits one set a cycle, from set 0 to set 15. For each killed way of the set it decrements that way's filter counter, clears ``valid`` and ``killed`` and toggles ``generation``. A new flush restarts the walk at set 0, which is safe because entries already walked are free. A counter can lose up to ``WAYS`` counts from the walk, one from a free and gain one from an insert in the same cycle.
 
 Set search
 ~~~~~~~~~~
 
-In Q3 the bank reads the ways of the load's set from the entry flops. A way is a candidate when it is live, its partial tag matches, its mask overlaps the load's, it is older than the load, and the filter counter is not zero. The bank also computes, for each pair of ways, which of the two is younger. In Q4 it selects the candidate that is younger than every other candidate and drives that entry's macro read. In Q5 it compares the macro's full address with the load's, checks the parity of the bytes that it forwards, and forms the status in this order: ``NOMATCH`` without a candidate, ``RETRY`` on an address mismatch, ``NODATA`` without data, ``ERROR`` on a parity error, then ``FORWARD`` or ``PARTIAL`` by the mask. The result carries the selected entry's ``committed``, ``sequence`` and ``age`` for the merge at the top.
+In Q3 the bank reads the ways of the load's set from the entry flops. A way is a candidate when it is live, its partial tag matches, its mask overlaps the load's, it is older than the load, and the filter counter is not zero. The bank also computes, for each pair of ways, which of the two is younger. In Q4 it selects the candidate that is younger than every other candidate and, when that entry has data, drives its macro read. In Q5 it compares the macro's full address with the load's, checks the parity of the bytes that it forwards, and forms the status in this order: ``NOMATCH`` without a candidate, ``NODATA`` when the selected entry has no data, ``RETRY`` on an address mismatch, ``ERROR`` on a parity error, then ``FORWARD`` or ``PARTIAL`` by the mask. The selected entry's ``committed``, ``sequence`` and ``age`` leave the bank at the end of Q4, so that the top can compare them with the overflow hit during Q5.
+
+A load or drain never reads the macro for an entry without data. This matters because a data write applied in the same Q3 writes the macro at the end of Q4, the edge on which the load would read it. A load that meets its selected entry's data write in this way answers ``NODATA``, even when the entry turns out to be a partial-tag alias.
 
 Macros
 ~~~~~~
@@ -190,6 +192,9 @@ The top drives every bank input from a register (the steer registers, end of Q1)
    * - ``rr_hit``, ``rr_committed``, ``rr_sequence[6:0]``, ``rr_age[9:0]``, ``rr_way[2:0]``, ``rr_generation``
      - out
      - the selected entry and its order key, for the merge and the error log
+   * - ``rk_valid``, ``rk_port``, ``rk_hit``, ``rk_committed``, ``rk_sequence[6:0]``, ``rk_age[9:0]``
+     - out
+     - a load's selected entry and its order key, end of Q4
    * - ``empty``
      - out
      - no way is valid
