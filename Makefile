@@ -1,0 +1,95 @@
+# Tobol-SQ build
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR := $(PROJECT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+NUM_CORES ?= 8
+WITHDRAWN_MACRO := fakeregfile_64x64
+RELEASE_DIR := $(BUILD_DIR)/release/asap7
+RELEASE_STAMP := $(RELEASE_DIR)/RELEASE
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin, and RVT
+# is loaded only for the cells that the wrappers instantiate.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+# Synthesis maps to LVT only, so that SLVT cells come from timing repair alone
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+BANK_CONFIG := $(PROJECT_DIR)/flow/sq_bank/config.mk
+BANK_WORK ?= $(BUILD_DIR)/sq_bank
+BANK_RESULTS := $(BANK_WORK)/results/asap7/sq_bank/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+	FLOW_HOME=$(FLOW_HOME) SKIP_REPORT_METRICS=1
+
+.PHONY: all release check-withdrawn test-check-withdrawn \
+	sq_bank-synth sq_bank-floorplan sq_bank-place sq_bank-ci sq_bank-check-floorplan test-check-floorplan \
+	sq_bank-clean ci-flow test-flow-checks
+
+all: sq_bank-place
+
+# RTL simulation, testbench, protocol models and the top level
+include $(PROJECT_DIR)/mk/bench.mk
+include $(PROJECT_DIR)/mk/model.mk
+include $(PROJECT_DIR)/mk/tobol_sq.mk
+
+# Memory release
+release: $(RELEASE_STAMP)
+
+$(RELEASE_STAMP): $(PROJECT_DIR)/scripts/make_release.py $(FLOW_HOME)/platforms/asap7/config.mk
+	$(PYTHON) $(PROJECT_DIR)/scripts/make_release.py --source $(FLOW_HOME)/platforms/asap7 \
+		--output $(RELEASE_DIR) --withdraw $(WITHDRAWN_MACRO)
+	touch $@
+
+check-withdrawn:
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_withdrawn.py --macro $(WITHDRAWN_MACRO) \
+		$(wildcard $(BUILD_DIR)/*/results)
+
+# The bad input must fail with exit code 1 and name the macro, not crash
+test-check-withdrawn:
+	mkdir -p $(BUILD_DIR)/tests
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_withdrawn.py --macro $(WITHDRAWN_MACRO) \
+		$(PROJECT_DIR)/tests/cases/withdrawn_macro.v > $(BUILD_DIR)/tests/check_withdrawn.log; \
+		test $$? -eq 1 && grep -q "instantiates $(WITHDRAWN_MACRO)" $(BUILD_DIR)/tests/check_withdrawn.log
+
+# Bank partition
+BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK)
+
+sq_bank-synth: $(RELEASE_STAMP)
+	$(BANK_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+
+sq_bank-floorplan: sq_bank-synth
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' floorplan
+
+sq_bank-place: sq_bank-floorplan
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' place
+
+# Through global placement, for CI
+sq_bank-ci: sq_bank-floorplan
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' $(BANK_RESULTS)/3_3_place_gp.odb
+
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+BANK_PLACED ?= $(BANK_RESULTS)/3_place.odb
+
+sq_bank-check-floorplan:
+	CHECK_CONFIG=$(BANK_CONFIG) CHECK_LIMITS=$(PROJECT_DIR)/signoff/sq_bank.limits.toml \
+		CHECK_DESIGN=$(BANK_PLACED) $(CHECK_FLOORPLAN)
+
+# Every target is broken in the bad input, and each must be reported
+test-check-floorplan: $(RELEASE_STAMP)
+	mkdir -p $(BUILD_DIR)/tests
+	CHECK_CONFIG=$(PROJECT_DIR)/tests/cases/floorplan_bad.mk CHECK_LIMITS=$(PROJECT_DIR)/signoff/sq_bank.limits.toml \
+		CHECK_DESIGN=$(PROJECT_DIR)/tests/cases/floorplan_bad.def CHECK_PLATFORM=$(RELEASE_DIR) \
+		$(CHECK_FLOORPLAN) > $(BUILD_DIR)/tests/check_floorplan.log; \
+		test $$? -eq 1 && grep -q "check_floorplan: FAIL, 10 faults" $(BUILD_DIR)/tests/check_floorplan.log
+
+sq_bank-clean:
+	rm -rf $(BANK_WORK)
+
+# Each check of the flow stages must stop on the bad floorplan and SDC
+test-flow-checks: $(RELEASE_STAMP)
+	mkdir -p $(BUILD_DIR)/tests
+	FLOW_LIB=$(PROJECT_DIR)/flow/lib CHECK_PLATFORM=$(RELEASE_DIR) REPORTS_DIR=$(BUILD_DIR)/tests \
+		openroad -no_init -no_splash -exit $(PROJECT_DIR)/tests/cases/flow_checks_bad.tcl > $(BUILD_DIR)/tests/flow_checks.log
+
+ci-flow: sq_bank-ci test-check-withdrawn test-check-floorplan test-flow-checks

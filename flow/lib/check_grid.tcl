@@ -1,0 +1,3 @@
+source $::env(FLOW_LIB)/checks.tcl
+check_macros
+check_supplies

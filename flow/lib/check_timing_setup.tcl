@@ -1,0 +1,2 @@
+source $::env(FLOW_LIB)/checks.tcl
+check_constrained

@@ -1,0 +1,1 @@
+# ECO rounds on the routed sq_bank; none yet

@@ -1,0 +1,8 @@
+# Port budgets against the built tree, then setup repair
+
+set ::clock_tree_built 1
+source $::env(FLOW_LIB)/checks.tcl
+read_sdc_strict $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,76 @@
+# Top level tobol_sq on the derived ASAP7 memory release, with the eight banks as hard macros
+
+BLOCK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(BLOCK_DIR)/../..)
+FLOW_LIB := $(PROJECT_DIR)/flow/lib
+
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_DIR)/build/release/asap7
+export DESIGN_NAME = tobol_sq
+export WORK_HOME ?= $(PROJECT_DIR)/build/tobol_sq
+export FLOW_VARIANT ?= base
+export FLOW_LIB
+export BLOCK_DIR
+
+# Bank views: LEF and one Liberty a corner, written from the bank's placed database
+export BANK_VIEWS ?= $(PROJECT_DIR)/build/tobol_sq/abstract
+export BANK_NAME = sq_bank
+
+# Libraries
+# LVT gives the flops and clock buffers and SLVT is left to timing repair. RVT is loaded for the reset
+# synchronizer flops and clock gates that the RTL instantiates by name, and synthesis maps to no other RVT cell.
+export ASAP7_USE_VT = LVT SLVT RVT
+export MACRO_NAME = fakeregfile_32x46
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/$(BANK_NAME).lef $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/$(BANK_NAME)_slow.lib $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/$(BANK_NAME)_slow.lib $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/$(BANK_NAME)_fast.lib $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/tobol_sq_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Synthesis
+# The bank is a black box taken from its Liberty view, so its own RTL stays out: read with it, the black box
+# would carry the bank's parameters, which the Liberty cell lacks
+export CORNER = WC
+export VERILOG_FILES ?= $(sort $(filter-out $(PROJECT_DIR)/rtl/sq_bank%.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export PRE_SYNTH_TCL = $(FLOW_LIB)/check_sdc.tcl
+
+# Floorplan
+# The outline follows from the bank's size and these strips and channels (um); see setup.tcl
+export NORTH_STRIP = 22
+export SOUTH_STRIP = 5
+export BANK_CHANNEL = 12
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/setup.tcl
+export IO_CONSTRAINTS = $(BLOCK_DIR)/floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.81
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/layer_rc.tcl
+export POST_PDN_TCL = $(FLOW_LIB)/check_grid.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/check_placed.tcl
+export POST_RESIZE_TCL = $(BLOCK_DIR)/repair.tcl
+export SETUP_SLACK_MARGIN = 10
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,1 @@
+# ECO rounds on the routed top, none yet

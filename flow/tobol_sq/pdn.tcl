@@ -1,0 +1,30 @@
+# Power grid: M1 rails in the strips and channels, M7 straps down onto the banks' M6 supply pins, and an M8 and M9
+# mesh fed from bumps on M9
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+# The M9 straps of each rail are 25 um apart, so the bump sites of a rail, 50 um apart, lie on every second one.
+# M8 crosses them at the same pitch.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 6.25
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 6.25
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# pdngen's V8 arrays break the deck's cut spacing
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Banks
+# The top's M7 straps cross each bank's M6 supply pins. pdngen's V6 arrays stand 34 nm apart where the deck wants
+# 45, so the cuts are spread.
+define_pdn_grid -name bank -macro -cells $::env(BANK_NAME) -halo {1 1 1 1} -voltage_domains CORE
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.08 0.08}
+

@@ -1,0 +1,52 @@
+# Top level tobol_sq, included by the Makefile
+
+TOP_CONFIG := $(PROJECT_DIR)/flow/tobol_sq/config.mk
+TOP_WORK ?= $(BUILD_DIR)/tobol_sq
+TOP_RESULTS := $(TOP_WORK)/results/asap7/tobol_sq/base
+BANK_VIEWS ?= $(TOP_WORK)/abstract
+BANK_VIEW_FILES := $(BANK_VIEWS)/sq_bank.lef $(BANK_VIEWS)/sq_bank_slow.lib $(BANK_VIEWS)/sq_bank_typical.lib \
+	$(BANK_VIEWS)/sq_bank_fast.lib
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BANK_VIEWS=$(BANK_VIEWS)
+
+# Synthesis maps to LVT only; the RVT library serves the cells that the RTL instantiates by name
+TOP_SYNTH_DONT_USE := $(SYNTH_DONT_USE) *_ASAP7_75t_R
+
+.PHONY: tobol_sq-synth tobol_sq-floorplan tobol_sq-place tobol_sq-clean sq_bank-abstract
+
+tobol_sq-synth: $(RELEASE_STAMP) $(BANK_VIEW_FILES)
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' synth
+
+tobol_sq-floorplan: tobol_sq-synth
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' floorplan
+
+tobol_sq-place: tobol_sq-floorplan
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' place
+
+tobol_sq-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/abstract
+
+# Bank views from its placed database
+BANK_VIEW_SDC := $(TOP_WORK)/abstract/sq_bank_views.sdc
+bank_views = mkdir -p $(TOP_WORK)/abstract && cd $(TOP_WORK)/abstract && VIEW_CORNER=$(1) BANK_NAME=sq_bank \
+	BANK_ODB=$(BANK_RESULTS)/3_place.odb PLATFORM_DIR=$(RELEASE_DIR) VIEW_DIR=$(TOP_WORK)/abstract \
+	VIEW_SDC=$(BANK_VIEW_SDC) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	-log $(TOP_WORK)/abstract/$(1).log $(PROJECT_DIR)/flow/tobol_sq/abstract.tcl
+
+sq_bank-abstract: $(TOP_WORK)/abstract/sq_bank.lef $(TOP_WORK)/abstract/sq_bank_slow.lib \
+	$(TOP_WORK)/abstract/sq_bank_typical.lib $(TOP_WORK)/abstract/sq_bank_fast.lib
+
+# write_timing_model would count the port drivers into every arc, so the views come from the SDC without them
+$(BANK_VIEW_SDC): $(PROJECT_DIR)/constraints/sq_bank_func.sdc
+	mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@.partial
+	! grep -q set_driving_cell $@.partial
+	mv $@.partial $@
+
+$(TOP_WORK)/abstract/sq_bank.lef $(TOP_WORK)/abstract/sq_bank_slow.lib &: $(BANK_RESULTS)/3_place.odb $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+	$(call bank_views,slow)
+
+$(TOP_WORK)/abstract/sq_bank_typical.lib: $(BANK_RESULTS)/3_place.odb $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+	$(call bank_views,typical)
+
+$(TOP_WORK)/abstract/sq_bank_fast.lib: $(BANK_RESULTS)/3_place.odb $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+	$(call bank_views,fast)

@@ -1,0 +1,263 @@
+// Entry state of a bank in flops, and every change to it at the end of Q3:
+// the insert's way pick, the data write, the commit, the free and the flush
+// kill. Killed ways stay valid until the walk, which visits one set a cycle
+// from set 0 after each flush, frees them and hands their filter counts over
+// for removal.
+
+module sq_bank_entries
+  import sq_pkg::*;
+#(
+  parameter int WAYS = 4,
+  localparam int ENTRIES = SETS * WAYS,
+  localparam int ENTRY_W = $clog2(ENTRIES)
+) (
+  input  logic                                        clk,
+  input  logic                                        reset,
+
+  input  logic                                        ins_valid,
+  input  logic [7:0]                                  ins_mask,
+  input  logic [AGE_W-1:0]                            ins_age,
+  input  logic [3:0]                                  ins_set,
+  input  logic [PTAG_W-1:0]                           ins_ptag,
+  input  logic [FIDX_W-1:0]                           ins_fidx,
+
+  input  logic                                        dw_valid,
+  input  logic [3:0]                                  dw_set,
+  input  logic [2:0]                                  dw_way,
+  input  logic                                        dw_generation,
+
+  input  logic                                        cm_valid,
+  input  logic [3:0]                                  cm_set,
+  input  logic [2:0]                                  cm_way,
+  input  logic                                        cm_generation,
+  input  logic [SEQ_W-1:0]                            cm_sequence,
+
+  input  logic                                        fr_valid,
+  input  logic [3:0]                                  fr_set,
+  input  logic [2:0]                                  fr_way,
+
+  input  logic                                        fl_valid,
+  input  logic [AGE_W-1:0]                            fl_age,
+
+  output logic [SETS-1:0][WAYS-1:0]                   entry_valid,
+  output logic [SETS-1:0][WAYS-1:0]                   entry_killed,
+  output logic [SETS-1:0][WAYS-1:0]                   entry_committed,
+  output logic [SETS-1:0][WAYS-1:0]                   entry_data_valid,
+  output logic [SETS-1:0][WAYS-1:0]                   entry_generation,
+  output logic [SETS-1:0][WAYS-1:0][PTAG_W-1:0]       entry_ptag,
+  output logic [SETS-1:0][WAYS-1:0][7:0]              entry_mask,
+  output logic [SETS-1:0][WAYS-1:0][AGE_W-1:0]        entry_age,
+  output logic [SETS-1:0][WAYS-1:0][SEQ_W-1:0]        entry_sequence,
+
+  output logic                                        write_valid,
+  output logic                                        write_insert,
+  output logic [ENTRY_W-1:0]                          write_entry,
+
+  output logic                                        count_insert,
+  output logic [WAYS:0]                               count_remove,
+  output logic [WAYS:0][FIDX_W-1:0]                   count_index,
+
+  output logic                                        ia_valid,
+  output logic                                        ia_full,
+  output logic                                        ia_flushed,
+  output logic [2:0]                                  ia_way,
+  output logic                                        ia_generation,
+
+  output logic                                        empty,
+  output logic                                        busy
+);
+
+  logic [SETS-1:0][WAYS-1:0][FIDX_W-1:0] entry_fidx;
+
+  logic [WAYS-1:0]            free_ways;
+  logic [WAYS-1:0]            pick;
+  logic [2:0]                 pick_way;
+  logic                       set_full;
+  logic                       insert_flushed;
+  logic                       insert_accept;
+
+  logic [SETS-1:0][WAYS-1:0]  insert_load;
+  logic [SETS-1:0][WAYS-1:0]  insert_take;
+  logic [SETS-1:0][WAYS-1:0]  data_take;
+  logic [SETS-1:0][WAYS-1:0]  commit_take;
+  logic [SETS-1:0][WAYS-1:0]  free_take;
+  logic [SETS-1:0][WAYS-1:0]  kill;
+  logic [SETS-1:0][WAYS-1:0]  walk_take;
+  logic [SETS-1:0][WAYS-1:0]  valid_next;
+  logic [SETS-1:0][WAYS-1:0]  remaining;
+
+  logic                       walk_active;
+  logic [3:0]                 walk_set;
+
+  // insert way pick, lowest free way first
+  assign free_ways = ~entry_valid[ins_set];
+
+  always_comb begin
+    pick = '0;
+    pick_way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (free_ways[w]) begin
+        pick = '0;
+        pick[w] = 1'b1;
+        pick_way = 3'(w);
+      end
+    end
+  end
+
+  assign set_full = !(|free_ways);
+  assign insert_flushed = fl_valid && flush_kills(ins_age, fl_age);
+  assign insert_accept = ins_valid && !set_full && !insert_flushed;
+
+  // per entry requests
+  for (genvar s = 0; s < SETS; s++) begin : g_take_set
+    for (genvar w = 0; w < WAYS; w++) begin : g_take_way
+      logic live;
+
+      assign live = entry_valid[s][w] && !entry_killed[s][w];
+
+      // the fields of a free way may be loaded before the flush check, which
+      // only has to stop the valid bit
+      assign insert_load[s][w] = ins_valid && (ins_set == 4'(s)) && pick[w];
+
+      assign insert_take[s][w] = insert_load[s][w] && !insert_flushed;
+
+      assign data_take[s][w] = dw_valid && (dw_set == 4'(s)) && (dw_way == 3'(w)) && live &&
+                               (entry_generation[s][w] == dw_generation) && !entry_data_valid[s][w];
+
+      assign commit_take[s][w] = cm_valid && (cm_set == 4'(s)) && (cm_way == 3'(w)) && live &&
+                                 (entry_generation[s][w] == cm_generation);
+
+      assign free_take[s][w] = fr_valid && (fr_set == 4'(s)) && (fr_way == 3'(w)) && entry_valid[s][w];
+
+      // a commit in the same cycle wins over the flush
+      assign kill[s][w] = fl_valid && live && !entry_committed[s][w] && !commit_take[s][w] &&
+                          flush_kills(entry_age[s][w], fl_age);
+
+      assign walk_take[s][w] = walk_active && (walk_set == 4'(s)) && entry_killed[s][w];
+
+      assign valid_next[s][w] = insert_take[s][w] ||
+                                (entry_valid[s][w] && !free_take[s][w] && !walk_take[s][w]);
+    end
+  end
+
+  // entry flops
+  for (genvar s = 0; s < SETS; s++) begin : g_entry_set
+    for (genvar w = 0; w < WAYS; w++) begin : g_entry_way
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          entry_valid[s][w] <= 1'b0;
+          entry_killed[s][w] <= 1'b0;
+          entry_generation[s][w] <= 1'b0;
+        end else begin
+          entry_valid[s][w] <= valid_next[s][w];
+          entry_killed[s][w] <= kill[s][w] || (entry_killed[s][w] && !walk_take[s][w]);
+          entry_generation[s][w] <= entry_generation[s][w] ^ (free_take[s][w] || walk_take[s][w]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (insert_load[s][w]) begin
+          entry_committed[s][w] <= 1'b0;
+        end else if (commit_take[s][w]) begin
+          entry_committed[s][w] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (insert_load[s][w]) begin
+          entry_data_valid[s][w] <= 1'b0;
+        end else if (data_take[s][w]) begin
+          entry_data_valid[s][w] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (insert_load[s][w]) begin
+          entry_ptag[s][w] <= ins_ptag;
+          entry_mask[s][w] <= ins_mask;
+          entry_age[s][w] <= ins_age;
+          entry_fidx[s][w] <= ins_fidx;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (commit_take[s][w]) begin
+          entry_sequence[s][w] <= cm_sequence;
+        end
+      end
+    end
+  end
+
+  // walk
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_active <= 1'b0;
+      walk_set <= '0;
+    end else if (fl_valid) begin
+      walk_active <= 1'b1;
+      walk_set <= '0;
+    end else if (walk_active) begin
+      walk_active <= walk_set != 4'd15;
+      walk_set <= walk_set + 4'd1;
+    end
+  end
+
+  // filter counts
+  assign count_insert = insert_accept;
+
+  always_comb begin
+    count_remove[0] = |free_take;
+    count_index[0] = '0;
+    for (int s = 0; s < SETS; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        count_index[0] = count_index[0] | (entry_fidx[s][w] & {FIDX_W{free_take[s][w]}});
+      end
+    end
+  end
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_walk_count
+    assign count_remove[w+1] = walk_active && entry_killed[walk_set][w];
+    assign count_index[w+1] = entry_fidx[walk_set][w];
+  end
+
+  // macro write of the insert or the data write, which never meet in a bank
+  always_comb begin
+    write_valid = insert_accept || (|data_take);
+    write_insert = ins_valid;
+    if (ins_valid) begin
+      write_entry = ENTRY_W'(ins_set * WAYS) + ENTRY_W'(pick_way);
+    end else begin
+      write_entry = ENTRY_W'(dw_set * WAYS) + ENTRY_W'(dw_way);
+    end
+  end
+
+  // insert answer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ia_valid <= 1'b0;
+    end else begin
+      ia_valid <= ins_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ia_full <= set_full && !insert_flushed;
+    ia_flushed <= insert_flushed;
+    ia_way <= pick_way;
+    ia_generation <= |(entry_generation[ins_set] & pick);
+  end
+
+  // empty without the insert's way pick, which is the late input
+  assign remaining = entry_valid & ~free_take & ~walk_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= !insert_accept && !(|remaining);
+    end
+  end
+
+  assign busy = ia_valid || walk_active || !empty;
+
+endmodule

@@ -1,0 +1,27 @@
+include = "signoff/sq_bank.limits.toml"
+design = "designs/sq_bank.json"
+
+[files]
+synth = "build/sq_bank/results/asap7/sq_bank/base/1_2_yosys.v"
+odb = "build/sq_bank/results/asap7/sq_bank/base/6_final.odb"
+gds = "build/sq_bank/results/asap7/sq_bank/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "build/release/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "build/release/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["sim/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sq_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sq_bank_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"
