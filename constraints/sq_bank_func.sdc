@@ -21,7 +21,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_32x46]
 # Ports
 # Every input is captured by a bank register at the end of Q2, and every output comes from a register
 set bank_inputs [get_ports {rst_n rd_sel* ld0_* ld1_* dr_* ins_* dw_* cm_* fr_* fl_* scan_in*}]
-set bank_outputs [get_ports {ia_* rr_* empty scan_out*}]
+set bank_outputs [get_ports {ia_* rk_* rr_* empty scan_out*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 

@@ -70,8 +70,7 @@ utl::info FLW 932 "hold buffer strips [format %.2f [dbu_to_um $strip]] um wide b
 
 # Pins
 # Every signal pin is on the north edge, the clock in its middle
-set width [dbu_to_um [expr {[$core xMax] - [$core xMin]}]]
-set middle [expr {$width / 2}]
+set middle [dbu_to_um [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]]
 set signals {}
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue

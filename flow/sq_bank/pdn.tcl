@@ -2,7 +2,6 @@
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-
 global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -19,7 +18,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Register files
 # Their supply pins are M4 bars across the whole width, so M5 straps at a third of the core pitch cross each bar
-# several times. The halo keeps the core grid's M5 off the macro.
+# several times
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_NAME) -halo {0.2 0.2 0.2 0.2}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}

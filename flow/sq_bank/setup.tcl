@@ -16,6 +16,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 910 "$kept clock gates and synchronizer flops from the wrappers"
 
+# The floorplan step repairs timing without the dont-use list, so it is applied here. LVT scan flops may be sized.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_L]
+
 # The swap comes before the floorplan step's timing repair, so that repair and the core size see the scan flops
 swap_to_scan_flops $::env(BANK_SCAN_ENABLE)
 
