@@ -85,6 +85,8 @@ module sq_bank_entries
   logic [SETS-1:0][WAYS-1:0]  walk_take;
   logic [SETS-1:0][WAYS-1:0]  valid_next;
   logic [SETS-1:0][WAYS-1:0]  remaining;
+  logic [ENTRIES-1:0][FIDX_W-1:0] freed_fidx;
+  logic [SETS-1:0]            walk_select;
 
   logic                       walk_active;
   logic [3:0]                 walk_set;
@@ -137,6 +139,8 @@ module sq_bank_entries
 
       assign valid_next[s][w] = insert_take[s][w] ||
                                 (entry_valid[s][w] && !free_take[s][w] && !walk_take[s][w]);
+
+      assign freed_fidx[s*WAYS+w] = entry_fidx[s][w] & {FIDX_W{free_take[s][w]}};
     end
   end
 
@@ -208,16 +212,35 @@ module sq_bank_entries
   always_comb begin
     count_remove[0] = |free_take;
     count_index[0] = '0;
-    for (int s = 0; s < SETS; s++) begin
-      for (int w = 0; w < WAYS; w++) begin
-        count_index[0] = count_index[0] | (entry_fidx[s][w] & {FIDX_W{free_take[s][w]}});
-      end
+    for (int e = 0; e < ENTRIES; e++) begin
+      count_index[0] = count_index[0] | freed_fidx[e];
     end
   end
 
+  for (genvar s = 0; s < SETS; s++) begin : g_walk_select
+    assign walk_select[s] = walk_active && (walk_set == 4'(s));
+  end
+
+  // one-hot set select of the walk, per way
   for (genvar w = 0; w < WAYS; w++) begin : g_walk_count
-    assign count_remove[w+1] = walk_active && entry_killed[walk_set][w];
-    assign count_index[w+1] = entry_fidx[walk_set][w];
+    logic [SETS-1:0]             walked;
+    logic [SETS-1:0][FIDX_W-1:0] walked_fidx;
+    logic [FIDX_W-1:0]           way_fidx;
+
+    for (genvar s = 0; s < SETS; s++) begin : g_set
+      assign walked[s] = walk_select[s] && entry_killed[s][w];
+      assign walked_fidx[s] = entry_fidx[s][w] & {FIDX_W{walk_select[s]}};
+    end
+
+    always_comb begin
+      way_fidx = '0;
+      for (int s = 0; s < SETS; s++) begin
+        way_fidx = way_fidx | walked_fidx[s];
+      end
+    end
+
+    assign count_remove[w+1] = |walked;
+    assign count_index[w+1] = way_fidx;
   end
 
   // macro write of the insert or the data write, which never meet in a bank

@@ -1,7 +1,8 @@
 // Result merge, result queue and credits for one load port.
-// A record follows each issued load from the steer registers to Q6, where the bank's output register and the
-// overflow search result meet. The younger hit wins and the result enters an 8-entry queue whose head register
-// drives the port. Credits count the places of this queue, so a query is taken only when its result has one.
+// A record follows each issued load from the steer registers to Q6. In Q5 the order key of the bank's selected
+// entry is compared with the overflow search's key, and in Q6 the registered outcome picks between the bank's
+// output register and the overflow result. The result enters an 8-entry queue whose head register drives the
+// port. Credits count the places of this queue, so a query is taken only when its result has one.
 
 module sq_merge
   import sq_pkg::*;
@@ -18,28 +19,32 @@ module sq_merge
   input  logic [3:0]                  ld_set,
   input  logic [6:0]                  ld_tag,
 
-  // bank read results
-  input  logic [BANKS-1:0]            rr_valid,
-  input  logic [BANKS-1:0]            rr_drain,
-  input  logic [BANKS-1:0]            rr_port,
+  // bank order keys in Q5
+  input  logic [BANKS-1:0]            rk_valid,
+  input  logic [BANKS-1:0]            rk_port,
+  input  logic [BANKS-1:0]            rk_hit,
+  input  logic [BANKS-1:0]            rk_committed,
+  input  logic [BANKS-1:0][SEQ_W-1:0] rk_sequence,
+  input  logic [BANKS-1:0][AGE_W-1:0] rk_age,
+
+  // bank read results in Q6
   input  logic [BANKS-1:0][2:0]       rr_status,
   input  logic [BANKS-1:0][63:0]      rr_data,
   input  logic [BANKS-1:0][7:0]       rr_mask,
-  input  logic [BANKS-1:0]            rr_hit,
-  input  logic [BANKS-1:0]            rr_committed,
-  input  logic [BANKS-1:0][SEQ_W-1:0] rr_sequence,
-  input  logic [BANKS-1:0][AGE_W-1:0] rr_age,
   input  logic [BANKS-1:0][2:0]       rr_way,
   input  logic [BANKS-1:0]            rr_generation,
 
-  // overflow search result
+  // overflow order key in Q5
+  input  logic                        overflow_key_hit,
+  input  logic                        overflow_key_committed,
+  input  logic [SEQ_W-1:0]            overflow_key_sequence,
+  input  logic [AGE_W-1:0]            overflow_key_age,
+
+  // overflow search result in Q6
   input  logic                        overflow_hit,
   input  logic [2:0]                  overflow_status,
   input  logic [63:0]                 overflow_data,
   input  logic [7:0]                  overflow_mask,
-  input  logic                        overflow_committed,
-  input  logic [SEQ_W-1:0]            overflow_sequence,
-  input  logic [AGE_W-1:0]            overflow_age,
   input  logic [2:0]                  overflow_index,
   input  logic                        overflow_generation,
 
@@ -72,15 +77,20 @@ module sq_merge
   logic [3:0][3:0]                    record_set;
   logic [3:0][6:0]                    record_tag;
 
-  // Q6 merge
+  // Q5 order compare
+  logic [BANKS-1:0]                   key_select;
+  logic                               key_hit;
+  logic                               key_committed;
+  logic [SEQ_W-1:0]                   key_sequence;
+  logic [AGE_W-1:0]                   key_age;
   logic [BANKS-1:0]                   bank_select;
+  logic                               bank_hit;
+  logic                               overflow_younger;
+
+  // Q6 merge
   logic [2:0]                         bank_status;
   logic [63:0]                        bank_data;
   logic [7:0]                         bank_mask;
-  logic                               bank_hit;
-  logic                               bank_committed;
-  logic [SEQ_W-1:0]                   bank_sequence;
-  logic [AGE_W-1:0]                   bank_age;
   logic [2:0]                         bank_way;
   logic                               bank_generation;
   logic                               overflow_wins;
@@ -121,21 +131,48 @@ module sq_merge
     record_tag <= {record_tag[2:0], ld_tag};
   end
 
-  // bank result of this port
+  // bank key of this port's Q5 record
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_select[bank] = (record_bank[3] == 3'(bank)) && rr_valid[bank] && !rr_drain[bank] && (rr_port[bank] == 1'(PORT));
+      key_select[bank] = (record_bank[2] == 3'(bank)) && rk_valid[bank] && (rk_port[bank] == 1'(PORT));
     end
   end
 
   always_comb begin
+    key_hit = 1'b0;
+    key_committed = 1'b0;
+    key_sequence = '0;
+    key_age = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (key_select[bank]) begin
+        key_hit = key_hit | rk_hit[bank];
+        key_committed = key_committed | rk_committed[bank];
+        key_sequence = key_sequence | rk_sequence[bank];
+        key_age = key_age | rk_age[bank];
+      end
+    end
+  end
+
+  // Q5 order compare, registered for the Q6 select
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_select <= '0;
+      bank_hit <= 1'b0;
+    end else begin
+      bank_select <= key_select;
+      bank_hit <= key_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    overflow_younger <= overflow_key_hit && store_younger(overflow_key_committed, overflow_key_sequence, overflow_key_age, key_committed, key_sequence, key_age);
+  end
+
+  // bank result of this port
+  always_comb begin
     bank_status = '0;
     bank_data = '0;
     bank_mask = '0;
-    bank_hit = 1'b0;
-    bank_committed = 1'b0;
-    bank_sequence = '0;
-    bank_age = '0;
     bank_way = '0;
     bank_generation = 1'b0;
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -143,10 +180,6 @@ module sq_merge
         bank_status = bank_status | rr_status[bank];
         bank_data = bank_data | rr_data[bank];
         bank_mask = bank_mask | rr_mask[bank];
-        bank_hit = bank_hit | rr_hit[bank];
-        bank_committed = bank_committed | rr_committed[bank];
-        bank_sequence = bank_sequence | rr_sequence[bank];
-        bank_age = bank_age | rr_age[bank];
         bank_way = bank_way | rr_way[bank];
         bank_generation = bank_generation | rr_generation[bank];
       end
@@ -154,7 +187,7 @@ module sq_merge
   end
 
   // The younger hit wins, so a bank RETRY stands unless a younger overflow store hides its alias.
-  assign overflow_wins = overflow_hit && (!bank_hit || store_younger(overflow_committed, overflow_sequence, overflow_age, bank_committed, bank_sequence, bank_age));
+  assign overflow_wins = overflow_hit && (!bank_hit || overflow_younger);
 
   // Without a bank result the selected fields are zero, which reads as NOMATCH.
   always_comb begin

@@ -17,14 +17,15 @@ module sq_overflow
   input  logic [1:0][7:0]           ld_mask,
   input  logic [1:0][AGE_W-1:0]     ld_age,
 
-  // results for the merge
+  // order keys in Q5 and results in Q6 for the merge
+  output logic [1:0]                search_key_hit,
+  output logic [1:0]                search_key_committed,
+  output logic [1:0][SEQ_W-1:0]     search_key_sequence,
+  output logic [1:0][AGE_W-1:0]     search_key_age,
   output logic [1:0]                search_hit,
   output logic [1:0][2:0]           search_status,
   output logic [1:0][63:0]          search_data,
   output logic [1:0][7:0]           search_mask,
-  output logic [1:0]                search_committed,
-  output logic [1:0][SEQ_W-1:0]     search_sequence,
-  output logic [1:0][AGE_W-1:0]     search_age,
   output logic [1:0][2:0]           search_index,
   output logic [1:0]                search_generation,
 
@@ -307,14 +308,12 @@ module sq_overflow
   end
 
   // pairwise order for the Q4 select
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      for (int other = 0; other < ENTRIES; other++) begin
-        if (other == entry) begin
-          younger[entry][other] = 1'b0;
-        end else begin
-          younger[entry][other] = store_younger(entry_committed[entry], entry_sequence[entry], entry_age[entry], entry_committed[other], entry_sequence[other], entry_age[other]);
-        end
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_order
+    for (genvar other = 0; other < ENTRIES; other++) begin : g_other
+      if (other == entry) begin : g_self
+        assign younger[entry][other] = 1'b0;
+      end else begin : g_pair
+        assign younger[entry][other] = store_younger(entry_committed[entry], entry_sequence[entry], entry_age[entry], entry_committed[other], entry_sequence[other], entry_age[other]);
       end
     end
   end
@@ -345,13 +344,14 @@ module sq_overflow
       .entry_data(entry_data),
       .entry_parity(entry_parity),
       .younger(younger_q4),
+      .key_hit(search_key_hit[port]),
+      .key_committed(search_key_committed[port]),
+      .key_sequence(search_key_sequence[port]),
+      .key_age(search_key_age[port]),
       .result_hit(search_hit[port]),
       .result_status(search_status[port]),
       .result_data(search_data[port]),
       .result_mask(search_mask[port]),
-      .result_committed(search_committed[port]),
-      .result_sequence(search_sequence[port]),
-      .result_age(search_age[port]),
       .result_index(search_index[port]),
       .result_generation(search_generation[port])
     );

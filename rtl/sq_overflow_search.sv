@@ -1,7 +1,8 @@
 // Overflow search for one load port, staged like a bank's Q3 to Q5.
 // Q3 compares the load with every entry as the buffer stands in that cycle, Q4 picks the youngest candidate
-// with the registered pairwise order and reads it, and Q5 checks parity and forms the status. The result
-// register feeds the merge in Q6 beside the bank's output register.
+// with the registered pairwise order and reads it, and Q5 checks parity and forms the status. The selected
+// entry's order key leaves in Q5 for the merge's age compare, and the result register feeds the merge in Q6
+// beside the bank's output register.
 
 module sq_overflow_search
   import sq_pkg::*;
@@ -29,14 +30,17 @@ module sq_overflow_search
   input  logic [OVERFLOW_ENTRIES-1:0][7:0]       entry_parity,
   input  logic [OVERFLOW_ENTRIES-1:0][OVERFLOW_ENTRIES-1:0] younger,
 
+  // order key of the selected entry in Q5
+  output logic                                   key_hit,
+  output logic                                   key_committed,
+  output logic [SEQ_W-1:0]                       key_sequence,
+  output logic [AGE_W-1:0]                       key_age,
+
   // result for the merge
   output logic                                   result_hit,
   output logic [2:0]                             result_status,
   output logic [63:0]                            result_data,
   output logic [7:0]                             result_mask,
-  output logic                                   result_committed,
-  output logic [SEQ_W-1:0]                       result_sequence,
-  output logic [AGE_W-1:0]                       result_age,
   output logic [2:0]                             result_index,
   output logic                                   result_generation
 );
@@ -134,16 +138,19 @@ module sq_overflow_search
     query_mask_q4 <= query_mask;
   end
 
-  // Q4 youngest candidate
-  always_comb begin
-    for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++) begin
-      selected[entry] = candidate_q4[entry];
-      for (int other = 0; other < OVERFLOW_ENTRIES; other++) begin
-        if ((other != entry) && candidate_q4[other] && !younger[entry][other]) begin
-          selected[entry] = 1'b0;
-        end
+  // Q4 youngest candidate, beaten by any other candidate that is younger
+  for (genvar entry = 0; entry < OVERFLOW_ENTRIES; entry++) begin : g_select
+    logic [OVERFLOW_ENTRIES-1:0] beaten;
+
+    for (genvar other = 0; other < OVERFLOW_ENTRIES; other++) begin : g_other
+      if (other == entry) begin : g_self
+        assign beaten[other] = 1'b0;
+      end else begin : g_pair
+        assign beaten[other] = candidate_q4[other] && !younger[entry][other];
       end
     end
+
+    assign selected[entry] = candidate_q4[entry] && !(|beaten);
   end
 
   assign select_hit = (candidate_q4 != '0);
@@ -231,6 +238,15 @@ module sq_overflow_search
 
   assign forwards = hit_q5 && data_valid_q5;
 
+  // order key for the merge
+  assign key_hit = valid_q5 && hit_q5;
+
+  assign key_committed = committed_q5;
+
+  assign key_sequence = sequence_q5;
+
+  assign key_age = age_q5;
+
   // result register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,9 +268,6 @@ module sq_overflow_search
   always_ff @(posedge result_clk) begin
     result_data <= forwards ? (data_q5 & overlap_bits) : 64'd0;
     result_mask <= forwards ? overlap : 8'd0;
-    result_committed <= committed_q5;
-    result_sequence <= sequence_q5;
-    result_age <= age_q5;
     result_index <= index_q5;
     result_generation <= generation_q5;
   end

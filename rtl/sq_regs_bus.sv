@@ -52,6 +52,8 @@ module sq_regs_bus (
   logic        error_set;
   logic        error_clear;
   logic [31:0] read_value;
+  logic        ready_register;
+  logic        irq_register;
 
   // core reset as seen from hclk
   // The synchronizer output falls asynchronously, so one more flop gives every decision below the same value.
@@ -97,12 +99,12 @@ module sq_regs_bus (
       ctrl <= '0;
       error_pending <= 1'b0;
       error_toggle_last <= 1'b0;
-      irq <= 1'b0;
+      irq_register <= 1'b0;
     end else begin
       ctrl <= ctrl_next;
       error_pending <= error_pending_next;
       error_toggle_last <= error_toggle_seen;
-      irq <= error_pending_next && ctrl_next[1];
+      irq_register <= error_pending_next && ctrl_next[1];
     end
   end
 
@@ -122,7 +124,7 @@ module sq_regs_bus (
   // data phase
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hreadyout <= !held_next;
+      ready_register <= !held_next;
       hresp <= 1'b0;
       hrdata <= '0;
       core_wait <= 1'b0;
@@ -137,10 +139,10 @@ module sq_regs_bus (
       if (held) begin
         error_first <= 1'b1;
         hresp <= 1'b1;
-        hreadyout <= 1'b0;
+        ready_register <= 1'b0;
       end else if (error_first) begin
         error_first <= 1'b0;
-        hreadyout <= 1'b1;
+        ready_register <= 1'b1;
       end else if (core_wait) begin
         if (core_reset_seen) begin
           core_wait <= 1'b0;
@@ -148,7 +150,7 @@ module sq_regs_bus (
           hresp <= 1'b1;
         end else if (request && acknowledge_seen) begin
           core_wait <= 1'b0;
-          hreadyout <= 1'b1;
+          ready_register <= 1'b1;
           if (!core_write) begin
             hrdata <= core_read_data;
           end
@@ -156,16 +158,16 @@ module sq_regs_bus (
       end else begin
         // idle, single-cycle data phase or last error cycle
         hresp <= 1'b0;
-        hreadyout <= 1'b1;
+        ready_register <= 1'b1;
         if (accept) begin
           if (select_core && core_reset_seen) begin
             error_first <= 1'b1;
             hresp <= 1'b1;
-            hreadyout <= 1'b0;
+            ready_register <= 1'b0;
           end else if (select_core) begin
             core_wait <= 1'b1;
             core_write <= hwrite;
-            hreadyout <= 1'b0;
+            ready_register <= 1'b0;
           end else begin
             write_pending <= hwrite;
             write_ctrl <= select_ctrl;
@@ -178,6 +180,13 @@ module sq_regs_bus (
       end
     end
   end
+
+  // AHB-Lite wants hreadyout high for as long as hresetn is low, so the synchronized reset forces it high from
+  // the edge that the pin falls. An address phase taken while the synchronizer still holds the block sets held,
+  // which pulls its data phase low until the ERROR response.
+  assign hreadyout = (ready_register || !rst_n) && !held;
+
+  assign irq = irq_register && rst_n;
 
   // register index held for the core side
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Tobol-SQ store queue: eight bank partitions, the overflow buffer, steering, merge, drain and registers.
 // Every bank input comes from a steer register and every bank output is registered in the bank, so the top
-// adds only the transport of Q2 and Q6. Each ready and valid output is a register gated by the synchronized
-// core reset at the port.
+// adds only the transport of Q2, the order compare of Q5 and the merge of Q6. Each ready and valid output is a
+// register gated by the synchronized core reset at the port.
 
 module tobol_sq
   import sq_pkg::*;
@@ -157,6 +157,12 @@ module tobol_sq
   logic [BANKS-1:0]                 ia_flushed;
   logic [BANKS-1:0][2:0]            ia_way;
   logic [BANKS-1:0]                 ia_generation;
+  logic [BANKS-1:0]                 rk_valid;
+  logic [BANKS-1:0]                 rk_port;
+  logic [BANKS-1:0]                 rk_hit;
+  logic [BANKS-1:0]                 rk_committed;
+  logic [BANKS-1:0][SEQ_W-1:0]      rk_sequence;
+  logic [BANKS-1:0][AGE_W-1:0]      rk_age;
   logic [BANKS-1:0]                 rr_valid;
   logic [BANKS-1:0]                 rr_drain;
   logic [BANKS-1:0]                 rr_port;
@@ -173,16 +179,18 @@ module tobol_sq
   logic [BANKS-1:0]                 rr_generation;
   logic [BANKS-1:0]                 bank_empty;
   logic                             unused_bank_empty;
+  logic                             unused_bank_key;
   logic                             unused_scan_in;
 
-  // overflow search results
+  // overflow search keys and results
+  logic [1:0]                       search_key_hit;
+  logic [1:0]                       search_key_committed;
+  logic [1:0][SEQ_W-1:0]            search_key_sequence;
+  logic [1:0][AGE_W-1:0]            search_key_age;
   logic [1:0]                       search_hit;
   logic [1:0][2:0]                  search_status;
   logic [1:0][63:0]                 search_data;
   logic [1:0][7:0]                  search_mask;
-  logic [1:0]                       search_committed;
-  logic [1:0][SEQ_W-1:0]            search_sequence;
-  logic [1:0][AGE_W-1:0]            search_age;
   logic [1:0][2:0]                  search_index;
   logic [1:0]                       search_generation;
 
@@ -403,6 +411,12 @@ module tobol_sq
     .ia_flushed(ia_flushed[0]),
     .ia_way(ia_way[0]),
     .ia_generation(ia_generation[0]),
+    .rk_valid(rk_valid[0]),
+    .rk_port(rk_port[0]),
+    .rk_hit(rk_hit[0]),
+    .rk_committed(rk_committed[0]),
+    .rk_sequence(rk_sequence[0]),
+    .rk_age(rk_age[0]),
     .rr_valid(rr_valid[0]),
     .rr_drain(rr_drain[0]),
     .rr_port(rr_port[0]),
@@ -473,6 +487,12 @@ module tobol_sq
     .ia_flushed(ia_flushed[1]),
     .ia_way(ia_way[1]),
     .ia_generation(ia_generation[1]),
+    .rk_valid(rk_valid[1]),
+    .rk_port(rk_port[1]),
+    .rk_hit(rk_hit[1]),
+    .rk_committed(rk_committed[1]),
+    .rk_sequence(rk_sequence[1]),
+    .rk_age(rk_age[1]),
     .rr_valid(rr_valid[1]),
     .rr_drain(rr_drain[1]),
     .rr_port(rr_port[1]),
@@ -543,6 +563,12 @@ module tobol_sq
     .ia_flushed(ia_flushed[2]),
     .ia_way(ia_way[2]),
     .ia_generation(ia_generation[2]),
+    .rk_valid(rk_valid[2]),
+    .rk_port(rk_port[2]),
+    .rk_hit(rk_hit[2]),
+    .rk_committed(rk_committed[2]),
+    .rk_sequence(rk_sequence[2]),
+    .rk_age(rk_age[2]),
     .rr_valid(rr_valid[2]),
     .rr_drain(rr_drain[2]),
     .rr_port(rr_port[2]),
@@ -613,6 +639,12 @@ module tobol_sq
     .ia_flushed(ia_flushed[3]),
     .ia_way(ia_way[3]),
     .ia_generation(ia_generation[3]),
+    .rk_valid(rk_valid[3]),
+    .rk_port(rk_port[3]),
+    .rk_hit(rk_hit[3]),
+    .rk_committed(rk_committed[3]),
+    .rk_sequence(rk_sequence[3]),
+    .rk_age(rk_age[3]),
     .rr_valid(rr_valid[3]),
     .rr_drain(rr_drain[3]),
     .rr_port(rr_port[3]),
@@ -683,6 +715,12 @@ module tobol_sq
     .ia_flushed(ia_flushed[4]),
     .ia_way(ia_way[4]),
     .ia_generation(ia_generation[4]),
+    .rk_valid(rk_valid[4]),
+    .rk_port(rk_port[4]),
+    .rk_hit(rk_hit[4]),
+    .rk_committed(rk_committed[4]),
+    .rk_sequence(rk_sequence[4]),
+    .rk_age(rk_age[4]),
     .rr_valid(rr_valid[4]),
     .rr_drain(rr_drain[4]),
     .rr_port(rr_port[4]),
@@ -753,6 +791,12 @@ module tobol_sq
     .ia_flushed(ia_flushed[5]),
     .ia_way(ia_way[5]),
     .ia_generation(ia_generation[5]),
+    .rk_valid(rk_valid[5]),
+    .rk_port(rk_port[5]),
+    .rk_hit(rk_hit[5]),
+    .rk_committed(rk_committed[5]),
+    .rk_sequence(rk_sequence[5]),
+    .rk_age(rk_age[5]),
     .rr_valid(rr_valid[5]),
     .rr_drain(rr_drain[5]),
     .rr_port(rr_port[5]),
@@ -823,6 +867,12 @@ module tobol_sq
     .ia_flushed(ia_flushed[6]),
     .ia_way(ia_way[6]),
     .ia_generation(ia_generation[6]),
+    .rk_valid(rk_valid[6]),
+    .rk_port(rk_port[6]),
+    .rk_hit(rk_hit[6]),
+    .rk_committed(rk_committed[6]),
+    .rk_sequence(rk_sequence[6]),
+    .rk_age(rk_age[6]),
     .rr_valid(rr_valid[6]),
     .rr_drain(rr_drain[6]),
     .rr_port(rr_port[6]),
@@ -893,6 +943,12 @@ module tobol_sq
     .ia_flushed(ia_flushed[7]),
     .ia_way(ia_way[7]),
     .ia_generation(ia_generation[7]),
+    .rk_valid(rk_valid[7]),
+    .rk_port(rk_port[7]),
+    .rk_hit(rk_hit[7]),
+    .rk_committed(rk_committed[7]),
+    .rk_sequence(rk_sequence[7]),
+    .rk_age(rk_age[7]),
     .rr_valid(rr_valid[7]),
     .rr_drain(rr_drain[7]),
     .rr_port(rr_port[7]),
@@ -917,6 +973,9 @@ module tobol_sq
 
   assign unused_bank_empty = ^bank_empty;
 
+  // The merge takes the order keys from rk_* a cycle earlier, so these copies in the read result stay unread.
+  assign unused_bank_key = ^{rr_port, rr_hit, rr_committed, rr_sequence, rr_age};
+
   // overflow buffer and insert response
   sq_overflow u_overflow (
     .clk(core_clk),
@@ -926,13 +985,14 @@ module tobol_sq
     .ld_addr(ld_addr),
     .ld_mask(ld_mask),
     .ld_age(ld_age),
+    .search_key_hit(search_key_hit),
+    .search_key_committed(search_key_committed),
+    .search_key_sequence(search_key_sequence),
+    .search_key_age(search_key_age),
     .search_hit(search_hit),
     .search_status(search_status),
     .search_data(search_data),
     .search_mask(search_mask),
-    .search_committed(search_committed),
-    .search_sequence(search_sequence),
-    .search_age(search_age),
     .search_index(search_index),
     .search_generation(search_generation),
     .dw_overflow_valid(dw_overflow_valid),
@@ -994,25 +1054,25 @@ module tobol_sq
       .ld_bank(ld_bank[port]),
       .ld_set(ld_set[port]),
       .ld_tag(ld_tag[port]),
-      .rr_valid(rr_valid),
-      .rr_drain(rr_drain),
-      .rr_port(rr_port),
+      .rk_valid(rk_valid),
+      .rk_port(rk_port),
+      .rk_hit(rk_hit),
+      .rk_committed(rk_committed),
+      .rk_sequence(rk_sequence),
+      .rk_age(rk_age),
       .rr_status(rr_status),
       .rr_data(rr_data),
       .rr_mask(rr_mask),
-      .rr_hit(rr_hit),
-      .rr_committed(rr_committed),
-      .rr_sequence(rr_sequence),
-      .rr_age(rr_age),
       .rr_way(rr_way),
       .rr_generation(rr_generation),
+      .overflow_key_hit(search_key_hit[port]),
+      .overflow_key_committed(search_key_committed[port]),
+      .overflow_key_sequence(search_key_sequence[port]),
+      .overflow_key_age(search_key_age[port]),
       .overflow_hit(search_hit[port]),
       .overflow_status(search_status[port]),
       .overflow_data(search_data[port]),
       .overflow_mask(search_mask[port]),
-      .overflow_committed(search_committed[port]),
-      .overflow_sequence(search_sequence[port]),
-      .overflow_age(search_age[port]),
       .overflow_index(search_index[port]),
       .overflow_generation(search_generation[port]),
       .query_take(query_take[port]),

@@ -189,6 +189,109 @@ module tobol_sq_tb;
 
   sq_ref_model model (.*);
 
+  // Inputs are driven from module-level processes, so that every change wakes the logic that reads it
+  logic ldq0_valid_drive;
+  logic [48:0] ldq0_addr_drive;
+  logic [7:0] ldq0_mask_drive;
+  logic [9:0] ldq0_age_drive;
+  logic [6:0] ldq0_tag_drive;
+  logic ldq1_valid_drive;
+  logic [48:0] ldq1_addr_drive;
+  logic [7:0] ldq1_mask_drive;
+  logic [9:0] ldq1_age_drive;
+  logic [6:0] ldq1_tag_drive;
+  logic ldr0_ready_drive;
+  logic ldr1_ready_drive;
+  logic sti_valid_drive;
+  logic [48:0] sti_addr_drive;
+  logic [7:0] sti_mask_drive;
+  logic [9:0] sti_age_drive;
+  logic std_valid_drive;
+  logic [11:0] std_handle_drive;
+  logic [63:0] std_data_drive;
+  logic commit_valid_drive;
+  logic [11:0] commit_handle_drive;
+  logic flush_valid_drive;
+  logic [9:0] flush_age_drive;
+  logic drain_ready_drive;
+  logic hsel_drive;
+  logic [11:0] haddr_drive;
+  logic [1:0] htrans_drive;
+  logic hwrite_drive;
+  logic [2:0] hsize_drive;
+  logic [31:0] hwdata_drive;
+  logic core_rst_n_drive;
+  logic hresetn_drive;
+  logic scan_en_drive;
+  logic [19:0] scan_in_drive;
+  event        pins_changed;
+  bit          clocks_on = 0;
+
+  // clocks
+  initial core_clk = 0;
+  initial hclk = 0;
+
+  always begin
+    wait (clocks_on);
+    #(per / 2.0);
+    core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(hphase);
+    forever begin
+      #(hper / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // core ports, half a cycle after the bench sets them
+  always @(negedge core_clk) begin
+    ldq0_valid = ldq0_valid_drive;
+    ldq0_addr = ldq0_addr_drive;
+    ldq0_mask = ldq0_mask_drive;
+    ldq0_age = ldq0_age_drive;
+    ldq0_tag = ldq0_tag_drive;
+    ldq1_valid = ldq1_valid_drive;
+    ldq1_addr = ldq1_addr_drive;
+    ldq1_mask = ldq1_mask_drive;
+    ldq1_age = ldq1_age_drive;
+    ldq1_tag = ldq1_tag_drive;
+    ldr0_ready = ldr0_ready_drive;
+    ldr1_ready = ldr1_ready_drive;
+    sti_valid = sti_valid_drive;
+    sti_addr = sti_addr_drive;
+    sti_mask = sti_mask_drive;
+    sti_age = sti_age_drive;
+    std_valid = std_valid_drive;
+    std_handle = std_handle_drive;
+    std_data = std_data_drive;
+    commit_valid = commit_valid_drive;
+    commit_handle = commit_handle_drive;
+    flush_valid = flush_valid_drive;
+    flush_age = flush_age_drive;
+    drain_ready = drain_ready_drive;
+  end
+
+  // AHB-Lite inputs, half an hclk cycle after the bench sets them
+  always @(negedge hclk) begin
+    hsel = hsel_drive;
+    haddr = haddr_drive;
+    htrans = htrans_drive;
+    hwrite = hwrite_drive;
+    hsize = hsize_drive;
+    hwdata = hwdata_drive;
+  end
+
+  // resets and scan pins at once
+  always @(pins_changed) begin
+    core_rst_n = core_rst_n_drive;
+    hresetn = hresetn_drive;
+    scan_en = scan_en_drive;
+    scan_in = scan_in_drive;
+  end
+
   // Run settings
   string test_name;
   int    seed;
@@ -484,19 +587,7 @@ module tobol_sq_tb;
     endfunction
 
     task automatic run_clocks();
-      fork
-        forever begin
-          #(per / 2.0);
-          core_clk = ~core_clk;
-        end
-        begin
-          #(hphase);
-          forever begin
-            #(hper / 2.0);
-            hclk = ~hclk;
-          end
-        end
-      join_none
+      clocks_on = 1;
     endtask
 
     // Keeps an asynchronous event at least 50 ps away from both clock edges
@@ -646,30 +737,30 @@ module tobol_sq_tb;
           end
         end
       end
-      ldq0_valid = busy[LDQ0];
-      ldq0_addr = busy[LDQ0] ? current[LDQ0].addr : 49'(random64());
-      ldq0_mask = busy[LDQ0] ? current[LDQ0].mask : 8'(random64());
-      ldq0_age = busy[LDQ0] ? current[LDQ0].age : 10'(random64());
-      ldq0_tag = busy[LDQ0] ? current[LDQ0].tag : 7'(random64());
-      ldq1_valid = busy[LDQ1];
-      ldq1_addr = busy[LDQ1] ? current[LDQ1].addr : 49'(random64());
-      ldq1_mask = busy[LDQ1] ? current[LDQ1].mask : 8'(random64());
-      ldq1_age = busy[LDQ1] ? current[LDQ1].age : 10'(random64());
-      ldq1_tag = busy[LDQ1] ? current[LDQ1].tag : 7'(random64());
-      sti_valid = busy[STI];
-      sti_addr = busy[STI] ? current[STI].addr : 49'(random64());
-      sti_mask = busy[STI] ? current[STI].mask : 8'(random64());
-      sti_age = busy[STI] ? current[STI].age : 10'(random64());
-      std_valid = busy[STD];
-      std_handle = busy[STD] ? current[STD].handle : 12'(random64());
-      std_data = busy[STD] ? current[STD].data : random64();
-      commit_valid = busy[COMMIT];
-      commit_handle = busy[COMMIT] ? current[COMMIT].handle : 12'(random64());
-      flush_valid = busy[FLUSH];
-      flush_age = busy[FLUSH] ? current[FLUSH].age : 10'(random64());
-      ldr0_ready = ready_value(ldr_policy[0], ldr_percent[0], ldr_burst[0]);
-      ldr1_ready = ready_value(ldr_policy[1], ldr_percent[1], ldr_burst[1]);
-      drain_ready = ready_value(drain_policy, drain_percent, drain_burst);
+      ldq0_valid_drive = busy[LDQ0];
+      ldq0_addr_drive = busy[LDQ0] ? current[LDQ0].addr : 49'(random64());
+      ldq0_mask_drive = busy[LDQ0] ? current[LDQ0].mask : 8'(random64());
+      ldq0_age_drive = busy[LDQ0] ? current[LDQ0].age : 10'(random64());
+      ldq0_tag_drive = busy[LDQ0] ? current[LDQ0].tag : 7'(random64());
+      ldq1_valid_drive = busy[LDQ1];
+      ldq1_addr_drive = busy[LDQ1] ? current[LDQ1].addr : 49'(random64());
+      ldq1_mask_drive = busy[LDQ1] ? current[LDQ1].mask : 8'(random64());
+      ldq1_age_drive = busy[LDQ1] ? current[LDQ1].age : 10'(random64());
+      ldq1_tag_drive = busy[LDQ1] ? current[LDQ1].tag : 7'(random64());
+      sti_valid_drive = busy[STI];
+      sti_addr_drive = busy[STI] ? current[STI].addr : 49'(random64());
+      sti_mask_drive = busy[STI] ? current[STI].mask : 8'(random64());
+      sti_age_drive = busy[STI] ? current[STI].age : 10'(random64());
+      std_valid_drive = busy[STD];
+      std_handle_drive = busy[STD] ? current[STD].handle : 12'(random64());
+      std_data_drive = busy[STD] ? current[STD].data : random64();
+      commit_valid_drive = busy[COMMIT];
+      commit_handle_drive = busy[COMMIT] ? current[COMMIT].handle : 12'(random64());
+      flush_valid_drive = busy[FLUSH];
+      flush_age_drive = busy[FLUSH] ? current[FLUSH].age : 10'(random64());
+      ldr0_ready_drive = ready_value(ldr_policy[0], ldr_percent[0], ldr_burst[0]);
+      ldr1_ready_drive = ready_value(ldr_policy[1], ldr_percent[1], ldr_burst[1]);
+      drain_ready_drive = ready_value(drain_policy, drain_percent, drain_burst);
     endtask
 
     function automatic void bench_core_reset();
@@ -1194,11 +1285,11 @@ module tobol_sq_tb;
     endtask
 
     task automatic ahb_idle();
-      hsel = 0;
-      htrans = 2'b00;
-      haddr = 12'(random64());
-      hwrite = 1'(random64());
-      hsize = 3'd2;
+      hsel_drive = 0;
+      htrans_drive = 2'b00;
+      haddr_drive = 12'(random64());
+      hwrite_drive = 1'(random64());
+      hsize_drive = 3'd2;
     endtask
 
     // One transfer; the address phase is driven now, so call it just after an hclk edge
@@ -1210,11 +1301,11 @@ module tobol_sq_tb;
       rdata = '0;
       result = ABORTED;
       accepted_ready = 1'b0;
-      hsel = 1;
-      htrans = 2'b10;
-      haddr = addr;
-      hwrite = write;
-      hsize = size;
+      hsel_drive = 1;
+      htrans_drive = 2'b10;
+      haddr_drive = addr;
+      hwrite_drive = write;
+      hsize_drive = size;
 
       // Address phase
       waits = 0;
@@ -1238,7 +1329,7 @@ module tobol_sq_tb;
       accepted_ready = hreadyout;
       #(hdrive);
       ahb_idle();
-      hwdata = write ? wdata : 32'(random64());
+      hwdata_drive = write ? wdata : 32'(random64());
 
       // Data phase
       waits = 0;
@@ -1359,30 +1450,30 @@ module tobol_sq_tb;
 
     task automatic pulse_core_reset(real length);
       off_edge();
-      core_rst_n = 0;
+      core_rst_n_drive = 0; -> pins_changed;
       bench_core_reset();
       #(length);
       off_edge();
-      core_rst_n = 1;
+      core_rst_n_drive = 1; -> pins_changed;
     endtask
 
     task automatic pulse_hclk_reset(real length);
       off_edge();
-      hresetn = 0;
+      hresetn_drive = 0; -> pins_changed;
       #(length);
       off_edge();
-      hresetn = 1;
+      hresetn_drive = 1; -> pins_changed;
     endtask
 
     task automatic pulse_both_resets(real length);
       off_edge();
-      core_rst_n = 0;
-      hresetn = 0;
+      core_rst_n_drive = 0; -> pins_changed;
+      hresetn_drive = 0; -> pins_changed;
       bench_core_reset();
       #(length);
       off_edge();
-      core_rst_n = 1;
-      hresetn = 1;
+      core_rst_n_drive = 1; -> pins_changed;
+      hresetn_drive = 1; -> pins_changed;
     endtask
 
     task automatic test_workload();
@@ -2315,7 +2406,7 @@ module tobol_sq_tb;
       int result;
       expect_write(CTRL, 32'h2, "CTRL before the reset");
       off_edge();
-      core_rst_n = 0;
+      core_rst_n_drive = 0; -> pins_changed;
       bench_core_reset();
       wait_hclk(4);
       reg_read(LOADS, data, result);
@@ -2326,7 +2417,7 @@ module tobol_sq_tb;
       expect_write(CTRL, 32'h3, "CTRL during core reset");
       expect_read(CTRL, 32'h3, "CTRL during core reset");
       off_edge();
-      core_rst_n = 1;
+      core_rst_n_drive = 1; -> pins_changed;
       wait_core_out_of_reset();
       expect_read(CTRL, 32'h3, "CTRL after a core reset alone");
       expect_write(CTRL, 32'h0, "CTRL");
@@ -2343,10 +2434,10 @@ module tobol_sq_tb;
         expect_write(CTRL, 32'h0, "CTRL");
         @(posedge hclk);
         #(0.3 * hper);
-        hresetn = 0;
+        hresetn_drive = 0; -> pins_changed;
         #(hclk_reset_min());
         off_edge();
-        hresetn = 1;
+        hresetn_drive = 1; -> pins_changed;
 
         // Present the address phase at the k-th edge after the release
         for (int e = 1; e < k; e++) @(posedge hclk);
@@ -2369,10 +2460,10 @@ module tobol_sq_tb;
         int result;
         @(posedge hclk);
         #(0.3 * hper);
-        hresetn = 0;
+        hresetn_drive = 0; -> pins_changed;
         #(hclk_reset_min());
         off_edge();
-        hresetn = 1;
+        hresetn_drive = 1; -> pins_changed;
         @(posedge hclk);
         @(posedge hclk);
         #(0.01);
@@ -2426,8 +2517,8 @@ module tobol_sq_tb;
       int released;
       a = addr_in(urand(8), urand(16));
       off_edge();
-      core_rst_n = 0;
-      if (both) hresetn = 0;
+      core_rst_n_drive = 0; -> pins_changed;
+      if (both) hresetn_drive = 0; -> pins_changed;
       bench_core_reset();
       base = age_next;
       ids[STI] = insert_op(a, 8'hFF, base);
@@ -2440,8 +2531,8 @@ module tobol_sq_tb;
       core_reset_start = $realtime;
       #(length);
       off_edge();
-      core_rst_n = 1;
-      if (both) hresetn = 1;
+      core_rst_n_drive = 1; -> pins_changed;
+      if (both) hresetn_drive = 1; -> pins_changed;
       core_reset_end = $realtime;
       released = cycle;
       watch_first_ready(8);
@@ -2623,30 +2714,30 @@ module tobol_sq_tb;
       #(0.1);
       if (start == "core") begin
         // hclk domain first, then the core domain from its random state
-        hresetn = 0;
+        hresetn_drive = 0; -> pins_changed;
         #(hmin + 0.3);
-        hresetn = 1;
+        hresetn_drive = 1; -> pins_changed;
         #(20.0 + 0.41);
-        core_rst_n = 0;
+        core_rst_n_drive = 0; -> pins_changed;
         #(cmin);
         off_edge();
-        core_rst_n = 1;
+        core_rst_n_drive = 1; -> pins_changed;
       end else if (start == "hclk") begin
-        core_rst_n = 0;
+        core_rst_n_drive = 0; -> pins_changed;
         #(cmin + 0.3);
-        core_rst_n = 1;
+        core_rst_n_drive = 1; -> pins_changed;
         #(20.0 + 0.43);
-        hresetn = 0;
+        hresetn_drive = 0; -> pins_changed;
         #(hmin);
         off_edge();
-        hresetn = 1;
+        hresetn_drive = 1; -> pins_changed;
       end else begin
-        core_rst_n = 0;
-        hresetn = 0;
+        core_rst_n_drive = 0; -> pins_changed;
+        hresetn_drive = 0; -> pins_changed;
         #(((cmin > hmin) ? cmin : hmin) + 0.3);
         off_edge();
-        core_rst_n = 1;
-        hresetn = 1;
+        core_rst_n_drive = 1; -> pins_changed;
+        hresetn_drive = 1; -> pins_changed;
       end
     endtask
 
@@ -2695,13 +2786,11 @@ module tobol_sq_tb;
       $display("NOTE test %s seed %0d core period %0.3f ns hclk period %0.3f ns", test_name, seed, per, hper);
 
       // Inputs idle
-      core_clk = 0;
-      hclk = 0;
-      core_rst_n = 1;
-      hresetn = 1;
-      scan_en = 0;
-      scan_in = '0;
-      hwdata = '0;
+      core_rst_n_drive = 1; -> pins_changed;
+      hresetn_drive = 1; -> pins_changed;
+      scan_en_drive = 0; -> pins_changed;
+      scan_in_drive = '0; -> pins_changed;
+      hwdata_drive = '0;
       ahb_idle();
       for (int p = 0; p < PORTS; p++) begin
         busy[p] = 0;
@@ -2721,30 +2810,30 @@ module tobol_sq_tb;
       drain_percent = 100;
       drain_burst = 0;
       bursts = 0;
-      ldq0_valid = 0;
-      ldq1_valid = 0;
-      sti_valid = 0;
-      std_valid = 0;
-      commit_valid = 0;
-      flush_valid = 0;
-      ldr0_ready = 1;
-      ldr1_ready = 1;
-      drain_ready = 1;
-      ldq0_addr = '0;
-      ldq0_mask = '0;
-      ldq0_age = '0;
-      ldq0_tag = '0;
-      ldq1_addr = '0;
-      ldq1_mask = '0;
-      ldq1_age = '0;
-      ldq1_tag = '0;
-      sti_addr = '0;
-      sti_mask = '0;
-      sti_age = '0;
-      std_handle = '0;
-      std_data = '0;
-      commit_handle = '0;
-      flush_age = '0;
+      ldq0_valid_drive = 0;
+      ldq1_valid_drive = 0;
+      sti_valid_drive = 0;
+      std_valid_drive = 0;
+      commit_valid_drive = 0;
+      flush_valid_drive = 0;
+      ldr0_ready_drive = 1;
+      ldr1_ready_drive = 1;
+      drain_ready_drive = 1;
+      ldq0_addr_drive = '0;
+      ldq0_mask_drive = '0;
+      ldq0_age_drive = '0;
+      ldq0_tag_drive = '0;
+      ldq1_addr_drive = '0;
+      ldq1_mask_drive = '0;
+      ldq1_age_drive = '0;
+      ldq1_tag_drive = '0;
+      sti_addr_drive = '0;
+      sti_mask_drive = '0;
+      sti_age_drive = '0;
+      std_handle_drive = '0;
+      std_data_drive = '0;
+      commit_handle_drive = '0;
+      flush_age_drive = '0;
       age_next = 10'(urand(1024));
 
       run_clocks();

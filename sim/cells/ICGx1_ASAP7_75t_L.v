@@ -7,13 +7,22 @@ module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   input CLK;
 
   reg enable_latched;
+  reg gated;
 
-  // latch open while the clock is low
-  always_latch begin
-    if (!CLK)
-      enable_latched = ENA | SE;
+  // The latch and the gate are one process woken by its own inputs. As an always_latch with a continuous
+  // assignment, Verilator evaluated them with the flops of the clock's other branches, so a gated clock could
+  // miss its edge or rise after those flops had changed.
+  initial begin
+    enable_latched = 1'b0;
+    gated = 1'b0;
+    forever begin
+      @(CLK or ENA or SE);
+      if (!CLK)
+        enable_latched = ENA | SE;
+      gated = CLK & enable_latched;
+    end
   end
 
-  assign GCLK = CLK & enable_latched;
+  assign GCLK = gated;
 
 endmodule
