@@ -8,13 +8,10 @@ BANK_VIEW_FILES := $(BANK_VIEWS)/sq_bank.lef $(BANK_VIEWS)/sq_bank_slow.lib $(BA
 	$(BANK_VIEWS)/sq_bank_fast.lib
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BANK_VIEWS=$(BANK_VIEWS)
 
-# Synthesis maps to LVT only; the RVT library serves the cells that the RTL instantiates by name
-TOP_SYNTH_DONT_USE := $(SYNTH_DONT_USE) *_ASAP7_75t_R
-
 .PHONY: tobol_sq-synth tobol_sq-floorplan tobol_sq-place tobol_sq-clean sq_bank-abstract
 
 tobol_sq-synth: $(RELEASE_STAMP) $(BANK_VIEW_FILES)
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' synth
+	$(TOP_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 
 tobol_sq-floorplan: tobol_sq-synth
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' floorplan

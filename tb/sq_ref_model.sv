@@ -630,6 +630,11 @@ module sq_ref_model (
         o.data = '0;
         o.store = found[i];
         allowed.push_back(o);
+        // The bank checks the full address only when it reads the data, so an alias without data answers NODATA
+        if (stores[found[i]].write < 0 || stores[found[i]].write + 3 > load.query) begin
+          o.status = NODATA;
+          allowed.push_back(o);
+        end
         continue;
       end
       add_store_outcomes(allowed, found[i], load);

@@ -1,9 +1,25 @@
 # Every endpoint has a clock and every port a delay. The asynchronous reset inputs take a bound
-# (set_max_delay) in place of an input delay, so they alone may lack one.
+# (set_max_delay) in place of an input delay, and the scan outputs have no path until the chains are stitched
+# after placement, so only these may be missing.
 
 set asynchronous_inputs {core_rst_n hresetn}
+set unstitched_outputs {scan_out*}
+
+proc check_setup_names {report options} {
+  check_setup -verbose {*}$options > $report
+  set stream [open $report]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  set names {}
+  foreach line $lines {
+    if {[string match Warning:* $line] || [string trim $line] eq ""} continue
+    lappend names [string trim $line]
+  }
+  return [list [llength $lines] $names]
+}
+
 set report [file join $::env(REPORTS_DIR) check_setup.rpt]
-check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -multiple_clock -generated_clocks -loops > $report
+check_setup -verbose -no_clock -no_output_delay -multiple_clock -generated_clocks -loops > $report
 set stream [open $report]
 set faults [string trim [read $stream]]
 close $stream
@@ -12,18 +28,31 @@ if {$faults ne ""} {
   utl::error FLW 930 "check_setup reports faults, see $report"
 }
 
-set report_inputs [file join $::env(REPORTS_DIR) check_input_delay.rpt]
-check_setup -verbose -no_input_delay > $report_inputs
-set stream [open $report_inputs]
-set lines [split [string trim [read $stream]] "\n"]
-close $stream
+lassign [check_setup_names [file join $::env(REPORTS_DIR) check_input_delay.rpt] -no_input_delay] count names
 set unexpected {}
-foreach line [lrange $lines 1 end] {
-  if {[string trim $line] ni $asynchronous_inputs} {
-    lappend unexpected [string trim $line]
+foreach name $names {
+  if {$name ni $asynchronous_inputs} {
+    lappend unexpected $name
   }
 }
 if {[llength $unexpected]} {
   utl::error FLW 931 "inputs without an input delay: $unexpected"
 }
-puts "check_placed: check_setup is clean but for the asynchronous inputs $asynchronous_inputs"
+
+lassign [check_setup_names [file join $::env(REPORTS_DIR) check_endpoints.rpt] -unconstrained_endpoints] count names
+set unexpected {}
+foreach name $names {
+  set expected 0
+  foreach pattern $unstitched_outputs {
+    if {[string match $pattern $name]} {
+      set expected 1
+    }
+  }
+  if {!$expected} {
+    lappend unexpected $name
+  }
+}
+if {[llength $unexpected]} {
+  utl::error FLW 932 "unconstrained endpoints: [lrange $unexpected 0 20]"
+}
+puts "check_placed: check_setup is clean but for $asynchronous_inputs without input delay and [llength $names] unstitched scan outputs"

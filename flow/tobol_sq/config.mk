@@ -17,9 +17,8 @@ export BANK_VIEWS ?= $(PROJECT_DIR)/build/tobol_sq/abstract
 export BANK_NAME = sq_bank
 
 # Libraries
-# LVT gives the flops and clock buffers and SLVT is left to timing repair. RVT is loaded for the reset
-# synchronizer flops and clock gates that the RTL instantiates by name, and synthesis maps to no other RVT cell.
-export ASAP7_USE_VT = LVT SLVT RVT
+# LVT gives the flops and clock buffers; SLVT is left to timing repair
+export ASAP7_USE_VT = LVT SLVT
 export MACRO_NAME = fakeregfile_32x46
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/$(BANK_NAME).lef $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/$(BANK_NAME)_slow.lib $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
