@@ -244,3 +244,32 @@ Clocks, resets and scan
 Each domain's reset is released through a two-stage synchronizer of non-scan flops with an asynchronous clear (``DFFASRHQNx1``), so the synchronized reset falls in the cycle that the pin falls. It gates every ready and valid output directly. The rest of the logic uses it synchronously, because ASAP7 has no scan flop with an asynchronous reset, and every clock gate is forced open during reset. A bank registers the reset once more, so a core reset must last 8 cycles. ``sq_regs`` has its own synchronizer of the core reset and answers core-domain registers with ``ERROR`` while it is asserted. An address phase that arrives while ``sq_regs`` is still held by its own synchronizer is recorded in a flop that only ``hresetn`` clears, ``hreadyout`` is held low for it, and it is answered with ``ERROR`` when the reset ends.
 
 The wrappers are ``sq_regfile`` (the macro and its two port clock gates), ``sq_clock_gate`` (``ICGx1`` with ``scan_en`` as its test enable), ``sq_reset_sync`` and ``sq_sync`` (two-stage synchronizer for a level).
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+Synthesis at WAYS = 4 gives 21,933 cells a bank (3,835 flops), 2,977 um2 of cell area and 494 um2 of macro Liberty area. After the swap to scan flops the cells take 3,256 um2 by their outlines. The six macros take 613 um2 by their outlines (6.08 by 16.8 um each). Each macro input may need up to five hold buffers (the macros want 50 ps of hold at every corner), so we keep 227 um2 for 624 inputs. At the specification's 54% the core side is
+
+.. code-block:: text
+
+   side = sqrt((3256 + 613 + 227) / 0.54) = 87.1 um, rounded up to whole rows: 87.21 um
+
+and the die adds a 0.54 um margin on each side for the outer rails, 88.29 um square. The macros stand three along the west edge (mirrored, pins facing east) for depth 0 and three along the east edge (pins facing west) for depth 1, stacked from the south edge and flush with the core edge, so that the depth mux and the full-address compare sit between them. All 564 pins are on the north edge. The bank routes on M2 to M6, with M5 and M6 straps and its supply pins on M6.
+
+The plan estimated 24,000 cells a bank. WAYS = 4 gives 21,933, 8.6% under. WAYS = 5 would come to about 26,000 cells but needs a third macro row (nine macros a bank, 72 in all), which the macro count of the specification (six a bank, 48 in all) rules out, so WAYS stays at 4.
+
+Top
+~~~
+
+The die is sized from its strips and not from the banks alone. Four banks and three channels of at most 12 um fill the width between the west and east strips, and two banks, one channel, a north strip and a south strip fill the height:
+
+.. code-block:: text
+
+   height = south 4.86 + 2 x 88.29 + channel 11.88 + north 22.41 = 215.73 um
+   width  = 2 x height                                         = 431.46 um
+   west and east strips = (431.46 - 4 x 88.29 - 3 x 11.93) / 2  = 21.2 um (21.17 and 21.33 after snapping to the grid)
+
+The north strip carries the horizontal buses between the top units and the banks (about 450 signals at a column cut, 16 um of M4 and M6 at the usual track use) and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7, which the banks leave free. The top routes on M1 to M7, and M8 and M9 carry only power.

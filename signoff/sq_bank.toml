@@ -25,3 +25,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# Bank port budgets: the top's steer registers and merge logic take 680 ps of each cycle across the boundary,
+# leaving the bank 398 ps on each side (constraints/sq_bank_func.sdc derives them)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
