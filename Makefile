@@ -93,3 +93,8 @@ test-flow-checks: $(RELEASE_STAMP)
 		openroad -no_init -no_splash -exit $(PROJECT_DIR)/tests/cases/flow_checks_bad.tcl > $(BUILD_DIR)/tests/flow_checks.log
 
 ci-flow: sq_bank-ci test-check-withdrawn test-check-floorplan test-flow-checks
+
+# Landing checks
+.PHONY: ci
+ci:
+	bash $(PROJECT_DIR)/scripts/ci.sh

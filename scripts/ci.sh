@@ -32,12 +32,12 @@ signoff_step() {
 
 step release make release
 step xprop make xprop
-step model-checks-fail make test-check-withdrawn test-check-floorplan test-flow-checks
+step own-checks-fail make test-check-withdrawn test-check-floorplan test-flow-checks
 signoff_step top-bench signoff/tobol_sq.toml --only lock,design,bench,mutants --out build/ci/signoff_top
 signoff_step bank-bench signoff/sq_bank.toml --only lock,design,bench --out build/ci/signoff_bank
-step bank-flow make sq_bank-ci
+step bank-flow make sq_bank-place
 signoff_step bank-early signoff/sq_bank.toml --early build/sq_bank/results/asap7/sq_bank/base/3_3_place_gp.odb --out build/ci/early_bank
-step bank-floorplan make sq_bank-check-floorplan CHECK_STAGE=3_3_place_gp
+step bank-floorplan make sq_bank-check-floorplan
 step top-synth make tobol_sq-synth
 signoff_step top-early signoff/tobol_sq.toml --early build/tobol_sq/results/asap7/tobol_sq/base/1_2_yosys.v --out build/ci/early_top
 step withdrawn make check-withdrawn

@@ -25,8 +25,44 @@ read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name $::env(BANK_NAME)_$corner -cell_name $::env(BANK_NAME) \
-  $views/$::env(BANK_NAME)_$corner.lib
+set model $views/$::env(BANK_NAME)_$corner.lib
+write_timing_model -library_name $::env(BANK_NAME)_$corner -cell_name $::env(BANK_NAME) $model
+
+# Before the bank's tree is built, write_timing_model traces the unbuffered clock net and reports several ns of
+# clock tree path, so a view of a placed bank keeps an ideal clock like the top's, and drops those arcs
+set clock_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+if {!$clock_buffers} {
+  set stream [open $model]
+  set text [read $stream]
+  close $stream
+  set dropped 0
+  while {[regexp -indices {timing_type\s*:\s*(min|max)_clock_tree_path} $text found]} {
+    set start [string last "timing()" $text [lindex $found 0]]
+    set depth 0
+    for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+      set character [string index $text $index]
+      if {$character eq "\{"} {
+        incr depth
+      } elseif {$character eq "\}"} {
+        incr depth -1
+        if {$depth == 0} break
+      }
+    }
+    set text [string replace $text $start $index]
+    incr dropped
+  }
+  if {$dropped != 2} {
+    utl::error FLW 921 "expected a min and a max clock tree path in $model, found $dropped"
+  }
+  set stream [open $model w]
+  puts -nonewline $stream $text
+  close $stream
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(BANK_NAME).lef
 }
