@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one flow run that decided something. WNS, TNS and hold are at the slow corner (hold at the fast corner) with 5% OCV, the specification's uncertainty and, before the clock tree, ideal clocks. Figures that rest on the fakeregfile views are estimates, because the macro has a typical view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - bank-1
+     - ``sq_bank``
+     - detailed placement
+     - +65.3
+     - 0
+     - -11.8 (before hold repair)
+     - not routed
+     - not routed
+     - core 87.21 um square, 54.3% with the hold room
+     - `bank-1 <bank_1.rst>`_
+   * - top-1
+     - ``tobol_sq``
+     - detailed placement; trial global route on a stand-in
+     - -13.7
+     - -1,199
+     - +10.9 (before hold repair)
+     - 121,448 (stand-in placement)
+     - not routed
+     - die 431.46 x 215.73 um
+     - `top-1 <top_1.rst>`_
