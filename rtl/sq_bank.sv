@@ -161,8 +161,8 @@ module sq_bank
   logic                              write_insert;
   logic [ENTRY_W-1:0]                write_entry;
   logic                              count_insert;
-  logic [WAYS:0]                     count_remove;
-  logic [WAYS:0][FIDX_W-1:0]         count_index;
+  logic [WAYS+2:0]                   count_remove;
+  logic [WAYS+2:0][FIDX_W-1:0]       count_index;
   logic                              filter_nonzero;
 
   logic                              read_valid;
@@ -354,7 +354,7 @@ module sq_bank
     .busy            (entries_busy)
   );
 
-  sq_bank_filter #(.REMOVALS(WAYS + 1)) u_filter (
+  sq_bank_filter #(.REMOVALS(WAYS + 3)) u_filter (
     .clk           (bank_clk),
     .reset         (reset),
     .insert_valid  (count_insert),

@@ -2,7 +2,8 @@
 // the insert's way pick, the data write, the commit, the free and the flush
 // kill. Killed ways stay valid until the walk, which visits one set a cycle
 // from set 0 after each flush, frees them and hands their filter counts over
-// for removal.
+// for removal. A way taken in one of the two cycles before the flush's Q3 is
+// freed by the kill itself, because the top answers that insert FLUSHED.
 
 module sq_bank_entries
   import sq_pkg::*;
@@ -54,8 +55,8 @@ module sq_bank_entries
   output logic [ENTRY_W-1:0]                          write_entry,
 
   output logic                                        count_insert,
-  output logic [WAYS:0]                               count_remove,
-  output logic [WAYS:0][FIDX_W-1:0]                   count_index,
+  output logic [WAYS+2:0]                             count_remove,
+  output logic [WAYS+2:0][FIDX_W-1:0]                 count_index,
 
   output logic                                        ia_valid,
   output logic                                        ia_full,
@@ -83,6 +84,8 @@ module sq_bank_entries
   logic [SETS-1:0][WAYS-1:0]  free_take;
   logic [SETS-1:0][WAYS-1:0]  kill;
   logic [SETS-1:0][WAYS-1:0]  walk_take;
+  logic [1:0][SETS-1:0][WAYS-1:0] fresh_kill;
+  logic [SETS-1:0][WAYS-1:0]  drop;
   logic [SETS-1:0][WAYS-1:0]  valid_next;
   logic [SETS-1:0][WAYS-1:0]  remaining;
   logic [ENTRIES-1:0][FIDX_W-1:0] freed_fidx;
@@ -90,6 +93,12 @@ module sq_bank_entries
 
   logic                       walk_active;
   logic [3:0]                 walk_set;
+
+  // ways taken in the last two Q3 cycles, newest first
+  logic [1:0]                 recent_valid;
+  logic [1:0][3:0]            recent_set;
+  logic [1:0][2:0]            recent_way;
+  logic [1:0][FIDX_W-1:0]     recent_fidx;
 
   // insert way pick, lowest free way first
   assign free_ways = ~entry_valid[ins_set];
@@ -137,8 +146,17 @@ module sq_bank_entries
 
       assign walk_take[s][w] = walk_active && (walk_set == 4'(s)) && entry_killed[s][w];
 
+      // The top answers an insert FLUSHED when the flush follows it by up to two cycles, so that store never
+      // held the way. Its way is freed at once and keeps its generation, and its count goes with the kill.
+      for (genvar r = 0; r < 2; r++) begin : g_fresh
+        assign fresh_kill[r][s][w] = kill[s][w] && recent_valid[r] && (recent_set[r] == 4'(s)) &&
+                                     (recent_way[r] == 3'(w));
+      end
+
+      assign drop[s][w] = fresh_kill[0][s][w] || fresh_kill[1][s][w];
+
       assign valid_next[s][w] = insert_take[s][w] ||
-                                (entry_valid[s][w] && !free_take[s][w] && !walk_take[s][w]);
+                                (entry_valid[s][w] && !free_take[s][w] && !walk_take[s][w] && !drop[s][w]);
 
       assign freed_fidx[s*WAYS+w] = entry_fidx[s][w] & {FIDX_W{free_take[s][w]}};
     end
@@ -154,7 +172,7 @@ module sq_bank_entries
           entry_generation[s][w] <= 1'b0;
         end else begin
           entry_valid[s][w] <= valid_next[s][w];
-          entry_killed[s][w] <= kill[s][w] || (entry_killed[s][w] && !walk_take[s][w]);
+          entry_killed[s][w] <= (kill[s][w] && !drop[s][w]) || (entry_killed[s][w] && !walk_take[s][w]);
           entry_generation[s][w] <= entry_generation[s][w] ^ (free_take[s][w] || walk_take[s][w]);
         end
       end
@@ -206,6 +224,21 @@ module sq_bank_entries
     end
   end
 
+  // recent way picks
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      recent_valid <= '0;
+    end else begin
+      recent_valid <= {recent_valid[0], insert_accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_set <= {recent_set[0], ins_set};
+    recent_way <= {recent_way[0], pick_way};
+    recent_fidx <= {recent_fidx[0], ins_fidx};
+  end
+
   // filter counts
   assign count_insert = insert_accept;
 
@@ -243,6 +276,11 @@ module sq_bank_entries
     assign count_index[w+1] = way_fidx;
   end
 
+  for (genvar r = 0; r < 2; r++) begin : g_fresh_count
+    assign count_remove[WAYS+1+r] = |fresh_kill[r];
+    assign count_index[WAYS+1+r] = recent_fidx[r];
+  end
+
   // macro write of the insert or the data write, which never meet in a bank
   always_comb begin
     write_valid = insert_accept || (|data_take);
@@ -271,7 +309,7 @@ module sq_bank_entries
   end
 
   // empty without the insert's way pick, which is the late input
-  assign remaining = entry_valid & ~free_take & ~walk_take;
+  assign remaining = entry_valid & ~free_take & ~walk_take & ~drop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -281,6 +319,6 @@ module sq_bank_entries
     end
   end
 
-  assign busy = ia_valid || walk_active || !empty;
+  assign busy = ia_valid || walk_active || !empty || (|recent_valid);
 
 endmodule

@@ -1,13 +1,14 @@
 // Counting filter of a bank: 32 counters of the valid entries by filter
 // index. An insert counts at the end of its Q3, so a later load never reads
-// less than the truth. Removals (a free and the walk's killed ways) are
-// registered at the end of Q3 and subtracted one cycle later, which only
-// keeps a count high for a cycle and keeps the adders out of the Q3 path.
+// less than the truth. Removals (a free, the walk's killed ways and the ways
+// that a flush frees at once) are registered at the end of Q3 and subtracted
+// one cycle later, which only keeps a count high for a cycle and keeps the
+// adders out of the Q3 path.
 
 module sq_bank_filter
   import sq_pkg::*;
 #(
-  parameter int REMOVALS = 5,
+  parameter int REMOVALS = 7,
   localparam int COUNTERS = 2 ** FIDX_W,
   localparam int COUNT_W = 7
 ) (

@@ -23,11 +23,11 @@ step() {
     fi
 }
 
-# signoff prints SIGNOFF PARTIAL for a passing --only or --early run
+# A passing --only or --early run ends SIGNOFF PARTIAL (or OPEN) and exits 0; FAIL and ERROR exit non-zero
 signoff_step() {
     local name=$1
     shift
-    step "$name" bash -c 'signoff run "$@" 2>&1 | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"' _ "$@"
+    step "$name" bash -c 'set -o pipefail; signoff run "$@" 2>&1 | tee /dev/stderr | tail -1 | grep -E "^SIGNOFF (PARTIAL|OPEN)"' _ "$@"
 }
 
 step release make release
