@@ -32,6 +32,7 @@ all: sq_bank-place
 include $(PROJECT_DIR)/mk/bench.mk
 include $(PROJECT_DIR)/mk/model.mk
 include $(PROJECT_DIR)/mk/tobol_sq.mk
+include $(PROJECT_DIR)/mk/elaborate.mk
 
 # Memory release
 release: $(RELEASE_STAMP)

@@ -32,6 +32,7 @@ signoff_step() {
 
 step release make release
 step xprop make xprop
+step elaborate make elaborate
 step own-checks-fail make test-check-withdrawn test-check-floorplan test-flow-checks
 signoff_step top-bench signoff/tobol_sq.toml --only lock,design,bench,mutants --out build/ci/signoff_top
 signoff_step bank-bench signoff/sq_bank.toml --only lock,design,bench --out build/ci/signoff_bank
