@@ -76,6 +76,7 @@ module sq_ref_model (
   localparam int PARTIAL = 2;
   localparam int NODATA = 3;
   localparam int RETRY = 4;
+  localparam int QUERY_WAIT_LIMIT = 8;
   localparam int ERROR = 5;
 
   localparam int ACCEPTED = 0;
@@ -499,7 +500,9 @@ module sq_ref_model (
   // Visibility of a store to a load whose query transfer came in cycle q
 
   function automatic int visible(int id, int q);
-    if (q <= stores[id].insert) return NONE;
+    // A query that waits for its bank's read port searches after its transfer, by a few cycles at most
+    if (q < stores[id].insert - QUERY_WAIT_LIMIT) return NONE;
+    if (q <= stores[id].insert) return (stores[id].response == ACCEPTED && stores[id].kill < 0) ? MAYBE : NONE;
     if (stores[id].kill >= 0 && q > stores[id].kill) return NONE;
     if (stores[id].response != ACCEPTED) begin
       return (q <= stores[id].insert + INSERT_LATENCY) ? MAYBE : NONE;

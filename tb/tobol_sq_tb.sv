@@ -225,6 +225,9 @@ module tobol_sq_tb;
   logic scan_en_drive;
   logic [19:0] scan_in_drive;
   event        pins_changed;
+  realtime     hresetn_rise = -1000.0;
+
+  always @(posedge hresetn) hresetn_rise = $realtime;
   bit          clocks_on = 0;
 
   // clocks
@@ -2563,8 +2566,10 @@ module tobol_sq_tb;
         started = $realtime;
         reg_read(addr, data, result);
         if (result == ERROR_RESPONSE) begin
-          if (addr < LOADS) fail($sformatf("register %h answered ERROR", addr));
-          else if (core_rst_n && started > core_reset_end + 20.0 * hper && core_reset_start < started)
+          // sq_regs is held for two hclk edges after hresetn rises and answers ERROR then
+          if (addr < LOADS) begin
+            if (hresetn && started > hresetn_rise + 3.0 * hper) fail($sformatf("register %h answered ERROR", addr));
+          end else if (core_rst_n && started > core_reset_end + 20.0 * hper && core_reset_start < started)
             fail($sformatf("register %h answered ERROR with the core out of reset", addr));
         end
         if (result == TIMED_OUT) fail("register access hung");
