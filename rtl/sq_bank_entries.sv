@@ -82,9 +82,15 @@ module sq_bank_entries
   logic [SETS-1:0][WAYS-1:0]  data_take;
   logic [SETS-1:0][WAYS-1:0]  commit_take;
   logic [SETS-1:0][WAYS-1:0]  free_take;
-  logic [SETS-1:0][WAYS-1:0]  kill;
+  logic [SETS-1:0][WAYS-1:0]  kill_age;
+  logic [SETS-1:0][WAYS-1:0]  kill_state;
+  logic [SETS-1:0][WAYS-1:0]  keep;
   logic [SETS-1:0][WAYS-1:0]  walk_take;
-  logic [1:0][SETS-1:0][WAYS-1:0] fresh_kill;
+  logic [1:0][SETS-1:0][WAYS-1:0] recent_select;
+  logic [1:0]                 recent_live;
+  logic [1:0]                 recent_commit;
+  logic [1:0]                 fresh_kill;
+  logic [SETS-1:0][WAYS-1:0]  fresh;
   logic [SETS-1:0][WAYS-1:0]  drop;
   logic [SETS-1:0][WAYS-1:0]  valid_next;
   logic [SETS-1:0][WAYS-1:0]  remaining;
@@ -99,6 +105,7 @@ module sq_bank_entries
   logic [1:0][3:0]            recent_set;
   logic [1:0][2:0]            recent_way;
   logic [1:0][FIDX_W-1:0]     recent_fidx;
+  logic [1:0][AGE_W-1:0]      recent_age;
 
   // insert way pick, lowest free way first
   assign free_ways = ~entry_valid[ins_set];
@@ -141,22 +148,27 @@ module sq_bank_entries
       assign free_take[s][w] = fr_valid && (fr_set == 4'(s)) && (fr_way == 3'(w)) && entry_valid[s][w];
 
       // a commit in the same cycle wins over the flush
-      assign kill[s][w] = fl_valid && live && !entry_committed[s][w] && !commit_take[s][w] &&
-                          flush_kills(entry_age[s][w], fl_age);
+      assign kill_state[s][w] = fl_valid && live && !entry_committed[s][w] && !commit_take[s][w];
+
+      assign kill_age[s][w] = flush_kills(entry_age[s][w], fl_age);
 
       assign walk_take[s][w] = walk_active && (walk_set == 4'(s)) && entry_killed[s][w];
 
-      // The top answers an insert FLUSHED when the flush follows it by up to two cycles, so that store never
-      // held the way. Its way is freed at once and keeps its generation, and its count goes with the kill.
-      for (genvar r = 0; r < 2; r++) begin : g_fresh
-        assign fresh_kill[r][s][w] = kill[s][w] && recent_valid[r] && (recent_set[r] == 4'(s)) &&
-                                     (recent_way[r] == 3'(w));
+      for (genvar r = 0; r < 2; r++) begin : g_recent
+        assign recent_select[r][s][w] = (recent_set[r] == 4'(s)) && (recent_way[r] == 3'(w));
       end
 
-      assign drop[s][w] = fresh_kill[0][s][w] || fresh_kill[1][s][w];
+      // a way taken in the last two cycles is freed by its kill
+      assign fresh[s][w] = (recent_valid[0] && recent_select[0][s][w] && !recent_commit[0]) ||
+                           (recent_valid[1] && recent_select[1][s][w] && !recent_commit[1]);
 
-      assign valid_next[s][w] = insert_take[s][w] ||
-                                (entry_valid[s][w] && !free_take[s][w] && !walk_take[s][w] && !drop[s][w]);
+      assign drop[s][w] = kill_state[s][w] && fresh[s][w];
+
+      assign keep[s][w] = entry_valid[s][w] && !free_take[s][w] && !walk_take[s][w];
+
+      // the late age compare enters at the last gate
+      assign valid_next[s][w] = insert_take[s][w] || (keep[s][w] && !drop[s][w]) ||
+                                (keep[s][w] && !kill_age[s][w]);
 
       assign freed_fidx[s*WAYS+w] = entry_fidx[s][w] & {FIDX_W{free_take[s][w]}};
     end
@@ -172,7 +184,8 @@ module sq_bank_entries
           entry_generation[s][w] <= 1'b0;
         end else begin
           entry_valid[s][w] <= valid_next[s][w];
-          entry_killed[s][w] <= (kill[s][w] && !drop[s][w]) || (entry_killed[s][w] && !walk_take[s][w]);
+          entry_killed[s][w] <= (kill_state[s][w] && !fresh[s][w] && kill_age[s][w]) ||
+                                (entry_killed[s][w] && !walk_take[s][w]);
           entry_generation[s][w] <= entry_generation[s][w] ^ (free_take[s][w] || walk_take[s][w]);
         end
       end
@@ -237,6 +250,19 @@ module sq_bank_entries
     recent_set <= {recent_set[0], ins_set};
     recent_way <= {recent_way[0], pick_way};
     recent_fidx <= {recent_fidx[0], ins_fidx};
+    recent_age <= {recent_age[0], ins_age};
+  end
+
+  // The top answers an insert FLUSHED when the flush follows it by up to two cycles, so that store never
+  // held the way. The kill frees the way at once and keeps its generation, and removes its count. A commit
+  // to the way blocks it, and the count removal repeats the kill from the recent registers, off the entry path.
+  for (genvar r = 0; r < 2; r++) begin : g_fresh
+    assign recent_live[r] = |(entry_valid & ~entry_killed & ~entry_committed & recent_select[r]);
+
+    assign recent_commit[r] = cm_valid && (cm_set == recent_set[r]) && (cm_way == recent_way[r]);
+
+    assign fresh_kill[r] = fl_valid && recent_valid[r] && recent_live[r] && !recent_commit[r] &&
+                           flush_kills(recent_age[r], fl_age);
   end
 
   // filter counts
@@ -277,7 +303,7 @@ module sq_bank_entries
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_fresh_count
-    assign count_remove[WAYS+1+r] = |fresh_kill[r];
+    assign count_remove[WAYS+1+r] = fresh_kill[r];
     assign count_index[WAYS+1+r] = recent_fidx[r];
   end
 
@@ -308,8 +334,8 @@ module sq_bank_entries
     ia_generation <= |(entry_generation[ins_set] & pick);
   end
 
-  // empty without the insert's way pick, which is the late input
-  assign remaining = entry_valid & ~free_take & ~walk_take & ~drop;
+  // empty without the late inputs, the insert's way pick and a flush's drop
+  assign remaining = entry_valid & ~free_take & ~walk_take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
