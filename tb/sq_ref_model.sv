@@ -508,6 +508,7 @@ module sq_ref_model (
       return (q <= stores[id].insert + INSERT_LATENCY) ? MAYBE : NONE;
     end
     if (stores[id].drain >= 0 && q > stores[id].drain) return NONE;
+    if (stores[id].drain >= 0 && q >= stores[id].drain - QUERY_WAIT_LIMIT) return MAYBE;
     if (stores[id].kill >= 0) return MAYBE;
     if (q <= stores[id].insert + INSERT_LATENCY) return MAYBE;
     return SURE;
@@ -972,6 +973,8 @@ module sq_ref_model (
     return 0;
   endfunction
 
+  int last_conflict[2] = '{-100, -100};
+
   task automatic check_readies();
     int queue_load;
     int out_now[2];
@@ -1009,11 +1012,23 @@ module sq_ref_model (
         logic [2:0] bank;
         other = 1 - p;
         bank = hash_bank(ldq_addr[p]);
+        if (ldq_valid[p] && ldq_ready[p] &&
+            ((ldq_valid[other] && hash_bank(ldq_addr[other]) == bank) ||
+             (prev_ldq_valid[other] && hash_bank(prev_ldq_addr[other]) == bank) || drain_busy_in(bank)))
+          last_conflict[p] = cycle;
+      end
+      for (int p = 0; p < 2; p++) begin
+        int other;
+        logic [2:0] bank;
+        other = 1 - p;
+        bank = hash_bank(ldq_addr[p]);
         if (!ldq_valid[p] || ldq_ready[p]) continue;
         if (out_now[p] >= RESULT_PLACES || prev_outstanding[p] >= RESULT_PLACES) continue;
         if (ldq_valid[other] && hash_bank(ldq_addr[other]) == bank) continue;
         if (prev_ldq_valid[other] && hash_bank(prev_ldq_addr[other]) == bank) continue;
         if (drain_busy_in(bank)) continue;
+        // An accepted query that lost its read port holds the input queue for a few cycles
+        if (cycle - last_conflict[p] <= 4) continue;
         fail($sformatf("ldq%0d_ready low with %0d results out and no read port conflict in bank %0d",
                        p, out_now[p], bank));
       end
