@@ -8,7 +8,7 @@
 module sq_bank
   import sq_pkg::*;
 #(
-  parameter int WAYS = 4,
+  parameter int WAYS = BANK_WAYS,
   localparam int ENTRIES = SETS * WAYS,
   localparam int ENTRY_W = $clog2(ENTRIES),
   localparam int DEPTH = (ENTRIES + 31) / 32,

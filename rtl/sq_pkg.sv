@@ -9,6 +9,8 @@ package sq_pkg;
   localparam int PTAG_W = 8;
   localparam int FIDX_W = 5;
   localparam int SETS = 16;
+  // ways a set; 3 to 6 are accepted, and 5 or 6 add a third macro row
+  localparam int BANK_WAYS = 4;
   localparam int BANKS = 8;
   localparam int OVERFLOW_ENTRIES = 8;
   localparam int RESULT_CREDITS = 8;

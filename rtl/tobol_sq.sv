@@ -6,7 +6,7 @@
 module tobol_sq
   import sq_pkg::*;
 #(
-  parameter int WAYS = 4
+  parameter int WAYS = BANK_WAYS
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,
@@ -358,9 +358,7 @@ module tobol_sq
   );
 
   // banks
-  sq_bank #(
-    .WAYS(WAYS)
-  ) u_bank0 (
+  sq_bank u_bank0 (
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -434,9 +432,7 @@ module tobol_sq
     .empty(bank_empty[0])
   );
 
-  sq_bank #(
-    .WAYS(WAYS)
-  ) u_bank1 (
+  sq_bank u_bank1 (
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -510,9 +506,7 @@ module tobol_sq
     .empty(bank_empty[1])
   );
 
-  sq_bank #(
-    .WAYS(WAYS)
-  ) u_bank2 (
+  sq_bank u_bank2 (
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -586,9 +580,7 @@ module tobol_sq
     .empty(bank_empty[2])
   );
 
-  sq_bank #(
-    .WAYS(WAYS)
-  ) u_bank3 (
+  sq_bank u_bank3 (
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -662,9 +654,7 @@ module tobol_sq
     .empty(bank_empty[3])
   );
 
-  sq_bank #(
-    .WAYS(WAYS)
-  ) u_bank4 (
+  sq_bank u_bank4 (
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -738,9 +728,7 @@ module tobol_sq
     .empty(bank_empty[4])
   );
 
-  sq_bank #(
-    .WAYS(WAYS)
-  ) u_bank5 (
+  sq_bank u_bank5 (
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -814,9 +802,7 @@ module tobol_sq
     .empty(bank_empty[5])
   );
 
-  sq_bank #(
-    .WAYS(WAYS)
-  ) u_bank6 (
+  sq_bank u_bank6 (
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -890,9 +876,7 @@ module tobol_sq
     .empty(bank_empty[6])
   );
 
-  sq_bank #(
-    .WAYS(WAYS)
-  ) u_bank7 (
+  sq_bank u_bank7 (
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
