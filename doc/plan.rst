@@ -100,7 +100,7 @@ The bank keeps 32 counters of 7 bits, indexed by the filter index, counting the 
 Flush and walk
 ~~~~~~~~~~~~~~
 
-The flush age is registered in every bank and compared with all 64 ages in Q3. Each live, uncommitted entry younger than the flush, which is not being committed in the same cycle, gets ``killed``. A killed entry matches no load and takes no data write or commit. In the flush's Q3 the insert in the bank's Q3 is not allocated, and the top marks the inserts in its return register (t+4) and at the overflow write (t+5) as flushed when they are younger. The inserts in the port register, Q1 and Q2 transferred after the flush and are not compared. A killed overflow entry is freed at once, because it has no filter count. From the next cycle a walk visits one set a cycle, from set 0 to set 15. For each killed way of the set it decrements that way's filter counter, clears ``valid`` and ``killed`` and toggles ``generation``. A new flush restarts the walk at set 0, which is safe because entries already walked are free. A counter can lose up to ``WAYS`` counts from the walk, one from a free and gain one from an insert in the same cycle.
+The flush age is registered in every bank and compared with all 64 ages in Q3. Each live, uncommitted entry younger than the flush, which is not being committed in the same cycle, gets ``killed``. A killed entry matches no load and takes no data write or commit. In the flush's Q3 the insert in the bank's Q3 is not allocated, and the top marks the inserts in its return register (t+4) and at the overflow write (t+5) as flushed when they are younger. The inserts in the port register, Q1 and Q2 transferred after the flush and are not compared. A killed overflow entry is freed at once, because it has no filter count. From the next cycle a walk visits one set a cycle, from set 0 to set 15. For each killed way of the set it decrements that way's filter counter, clears ``valid`` and ``killed`` and toggles ``generation``. A new flush restarts the walk at set 0, which is safe because entries already walked are free. An insert that transferred one or two cycles before the flush has already taken its way when the flush reaches the bank, but is answered ``FLUSHED``, so no handle names it. The bank remembers the ways taken in its last two Q3 cycles and frees such a way at once, keeping its generation bit, instead of leaving it to the walk. A counter can therefore lose up to ``WAYS`` counts from the walk, two from these frees and one from a drain free, and gain one from an insert, in the same cycle. Removals are registered and subtracted one cycle after Q3, so a counter can read one high for a cycle but never low.
 
 Set search
 ~~~~~~~~~~
