@@ -3,22 +3,20 @@
 set -u
 cd "$(dirname "$0")/.."
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=""
 
+# A step's verdict goes to a file, so that two chains can run side by side
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        printf '%-28s PASS %5d s\n' "$name" $((SECONDS - start))
+        echo PASS > "$log_dir/$name.result"
+        printf '%-20s PASS %5d s\n' "$name" $((SECONDS - start))
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        printf '%-28s FAIL %5d s\n' "$name" $((SECONDS - start))
+        echo FAIL > "$log_dir/$name.result"
+        printf '%-20s FAIL %5d s\n' "$name" $((SECONDS - start))
         tail -25 "$log_dir/$name.log" | sed 's/^/    /'
     fi
 }
@@ -34,17 +32,26 @@ step release make release
 step xprop make xprop
 step elaborate make elaborate
 step own-checks-fail make test-check-withdrawn test-check-floorplan test-flow-checks
-signoff_step top-bench signoff/tobol_sq.toml --only lock,design,bench,mutants --out build/ci/signoff_top
-signoff_step bank-bench signoff/sq_bank.toml --only lock,design,bench --out build/ci/signoff_bank
-step bank-flow make sq_bank-place
+
+# function checks on 6 cores beside the flow on 8
+(
+    signoff_step top-bench signoff/tobol_sq.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_top
+    signoff_step bank-bench signoff/sq_bank.toml --only lock,design,bench -j 6 --out build/ci/signoff_bank
+) &
+function_chain=$!
+
+step bank-flow make sq_bank-place NUM_CORES=8
 signoff_step bank-early signoff/sq_bank.toml --early build/sq_bank/results/asap7/sq_bank/base/3_3_place_gp.odb --out build/ci/early_bank
 step bank-floorplan make sq_bank-check-floorplan
-step top-synth make tobol_sq-synth
+step top-synth make tobol_sq-synth NUM_CORES=8
 signoff_step top-early signoff/tobol_sq.toml --early build/tobol_sq/results/asap7/tobol_sq/base/1_2_yosys.v --out build/ci/early_top
 step withdrawn make check-withdrawn
+wait $function_chain
 
-if [ $failed -ne 0 ]; then
-    echo "failed:$failures"
+passed=$(grep -l PASS "$log_dir"/*.result | wc -l)
+failed=$(grep -l FAIL "$log_dir"/*.result | wc -l)
+if [ "$failed" -ne 0 ]; then
+    echo "failed: $(grep -l FAIL "$log_dir"/*.result | xargs -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-test $failed -eq 0
+test "$failed" -eq 0
