@@ -251,15 +251,15 @@ Floorplan
 Bank
 ~~~~
 
-Synthesis at WAYS = 4 gives 21,933 cells a bank (3,835 flops), 2,977 um2 of cell area and 494 um2 of macro Liberty area. After the swap to scan flops the cells take 3,256 um2 by their outlines. The six macros take 613 um2 by their outlines (6.08 by 16.8 um each). Each macro input may need up to five hold buffers (the macros want 50 ps of hold at every corner), so we keep 227 um2 for 624 inputs. At the specification's 54% the core side is
+Synthesis at WAYS = 4 gives 22,755 cells a bank (3,884 flops) and 494 um2 of macro Liberty area (run bank-2). After the swap to scan flops the cells take 3,367 um2 by their outlines. The six macros take 613 um2 by their outlines (6.08 by 16.8 um each). Each macro input may need up to five hold buffers (the macros want 50 ps of hold at every corner), so we keep 227 um2 for 624 inputs. At the specification's 54% the core side is
 
 .. code-block:: text
 
-   side = sqrt((3256 + 613 + 227) / 0.54) = 87.1 um, rounded up to whole rows: 87.21 um
+   side = sqrt((3367 + 613 + 227) / 0.54) = 88.26 um, rounded up to whole rows: 88.29 um
 
-and the die adds a 0.54 um margin on each side for the outer rails, 88.29 um square. The macros stand three along the west edge (mirrored, pins facing east) for depth 0 and three along the east edge (pins facing west) for depth 1, stacked from the south edge and flush with the core edge, so that the depth mux and the full-address compare sit between them. All 564 pins are on the north edge. The bank routes on M2 to M6, with M5 and M6 straps and its supply pins on M6.
+and the die adds a 0.54 um margin on each side for the outer rails, 89.37 um square. The macros stand three along the west edge (mirrored, pins facing east) for depth 0 and three along the east edge (pins facing west) for depth 1, stacked from the south edge and flush with the core edge, so that the depth mux and the full-address compare sit between them. All 564 pins are on the north edge. The bank routes on M2 to M6, with M5 and M6 straps and its supply pins on M6.
 
-The plan estimated 24,000 cells a bank. WAYS = 4 gives 21,933, 8.6% under. WAYS = 5 would come to about 26,000 cells but needs a third macro row (nine macros a bank, 72 in all), which the macro count of the specification (six a bank, 48 in all) rules out, so WAYS stays at 4.
+The plan estimated 24,000 cells a bank. WAYS = 4 gives 22,755, 5% under. WAYS = 5 would come to about 26,000 cells but needs a third macro row (nine macros a bank, 72 in all), which the macro count of the specification (six a bank, 48 in all) rules out, so WAYS stays at 4.
 
 Top
 ~~~
@@ -268,8 +268,8 @@ The die is sized from its strips and not from the banks alone. Four banks and th
 
 .. code-block:: text
 
-   height = south 4.86 + 2 x 88.29 + channel 11.88 + north 22.41 = 215.73 um
-   width  = 2 x height                                         = 431.46 um
-   west and east strips = (431.46 - 4 x 88.29 - 3 x 11.93) / 2  = 21.2 um (21.17 and 21.33 after snapping to the grid)
+   height = south 4.86 + 2 x 89.37 + channel 11.88 + north 22.41 = 217.89 um
+   width  = 2 x height                                         = 435.78 um
+   west and east strips = (435.78 - 4 x 89.37 - 3 x 11.72) / 2  = 21.6 um (21.17 and 21.98 after snapping to the grid)
 
 The north strip carries the horizontal buses between the top units and the banks (about 450 signals at a column cut, 16 um of M4 and M6 at the usual track use) and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7, which the banks leave free. The top routes on M1 to M7, and M8 and M9 carry only power.

@@ -36,3 +36,23 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 431.46 x 215.73 um
      - `top-1 <top_1.rst>`_
+   * - bank-2
+     - ``sq_bank``
+     - detailed placement
+     - +75.1
+     - 0
+     - -12.1 (before hold repair)
+     - not routed
+     - not routed
+     - core 88.29 um square, 53.5% at global placement
+     - `bank-2 <bank_2.rst>`_
+   * - top-2
+     - ``tobol_sq``
+     - detailed placement
+     - +0.9
+     - 0
+     - +30.6 (slow corner, before hold repair)
+     - not routed
+     - not routed
+     - die 435.78 x 217.89 um
+     - `top-2 <bank_2.rst>`_
