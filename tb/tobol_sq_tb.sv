@@ -1568,6 +1568,7 @@ module tobol_sq_tb;
       rob_on = 1;
       rob_dispatch = 1;
       start = cycle;
+      rob_head_cycle = cycle;
       while (cycle - start < cycles) begin
         if (rob.size() != 0 && cycle - rob_head_cycle > 3000) begin
           fail($sformatf("reorder buffer head %0d (kind %0d state %0d) stuck for 3000 cycles; %s", rob[0].uid,
@@ -1687,7 +1688,7 @@ module tobol_sq_tb;
     endtask
 
     // A flush with all 512 instructions in flight kills the one at distance 512
-    task automatic test_flush_full_window();
+    task automatic test_flush_full_window(int forced_bank = -1);
       logic [11:0] committed;
       logic [9:0] c0;
       logic [48:0] a;
@@ -1696,6 +1697,7 @@ module tobol_sq_tb;
       int set;
       bank = urand(8);
       set = urand(16);
+      if (forced_bank >= 0) bank = forced_bank;
       a = addr_in(bank, set);
       dc = random64();
       drain_policy = 1;
@@ -1798,10 +1800,205 @@ module tobol_sq_tb;
       cleanup();
     endtask
 
+    // Inserts one or two cycles before a flush at age distances 511, 512 and 513, in every bank
+    task automatic test_flush_distance_banks();
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int k = -2; k <= -1; k++) begin
+          for (int distance = 511; distance <= 513; distance++) begin
+            logic [9:0] f;
+            logic [9:0] s;
+            logic [48:0] a;
+            logic [63:0] d;
+            int t;
+            int insert_id;
+            int flush_id;
+            int expected;
+            insert_result_t r;
+            f = new_age();
+            s = f + 10'(distance);
+            a = addr_in(bank, urand(16));
+            t = cycle + 8;
+            insert_id = insert_op(a, 8'hFF, s, t + k);
+            flush_id = flush_op(f, t);
+            wait_insert(insert_id, r);
+            wait_transfer(flush_id);
+            if (transfer_cycle[insert_id] != t + k || transfer_cycle[flush_id] != t)
+              fail($sformatf("distance case: insert in %0d and flush in %0d, intended %0d and %0d",
+                             transfer_cycle[insert_id], transfer_cycle[flush_id], t + k, t));
+            expected = (distance <= 512) ? FLUSHED : ACCEPTED;
+            if (r.status != expected) begin
+              fail($sformatf("bank %0d, insert %0d cycles before a flush at distance %0d: answered %0d, expected %0d",
+                             bank, -k, distance, r.status, expected));
+            end else if (r.status == ACCEPTED && r.handle[11]) begin
+              fail($sformatf("bank %0d: surviving insert in the overflow buffer (handle %h)", bank, r.handle));
+            end
+            tick(2);
+            if (r.status == ACCEPTED) begin
+              d = random64();
+              write_data(r.handle, d);
+              tick(3);
+              expect_load(1, a, 8'hFF, s + 10'd1, FORWARD, 8'hFF, d, "insert older than a flush 513 ages on");
+              flush_at(s - 10'd1);
+              tick(FREE_CYCLES + 2);
+            end else begin
+              expect_load(0, a, 8'hFF, s + 10'd1, NOMATCH, 8'h00, 64'h0, "insert flushed at its distance");
+            end
+          end
+        end
+      end
+      cleanup();
+    endtask
+
+    // A flushed insert frees its way at once, and inserts beside it keep theirs
+    task automatic test_flush_recent_way();
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int k = -2; k <= -1; k++) begin
+          int set;
+          int other;
+          int t;
+          int victim_id;
+          int keep_id[2];
+          int flush_id;
+          int cycles[2];
+          logic [11:0] h;
+          int fresh_id[3];
+          insert_result_t fresh[3];
+          logic [48:0] a;
+          logic [48:0] keep_addr[2];
+          logic [9:0] keep_age[2];
+          logic [9:0] f;
+          logic [63:0] d;
+          insert_result_t r;
+          insert_result_t kept[2];
+          set = urand(16);
+          other = (set + 1 + urand(15)) % 16;
+          for (int i = 0; i < 2; i++) begin
+            must_store(addr_in(bank, set), 8'hFF, new_age(), 0, h);
+            write_data(h, random64());
+          end
+          for (int i = 0; i < 3; i++) begin
+            must_store(addr_in(bank, other), 8'hFF, new_age(), 0, h);
+            write_data(h, random64());
+          end
+
+          // Survivors in the two other cycles of the window, the victim younger than the flush
+          keep_age[0] = new_age();
+          keep_age[1] = new_age();
+          f = new_age();
+          keep_addr[0] = addr_in(bank, set);
+          keep_addr[1] = addr_in(bank, other);
+          cycles[0] = (k == -2) ? -1 : -2;
+          cycles[1] = 0;
+          t = cycle + 8;
+          victim_id = -1;
+          for (int c = -2; c <= 0; c++) begin
+            if (c == k) victim_id = insert_op(addr_in(bank, set), 8'hFF, new_age(), t + c);
+            if (c == cycles[0]) keep_id[0] = insert_op(keep_addr[0], 8'hFF, keep_age[0], t + c);
+            if (c == cycles[1]) keep_id[1] = insert_op(keep_addr[1], 8'hFF, keep_age[1], t + c);
+          end
+          flush_id = flush_op(f, t);
+
+          // Inserts right after the flush take the victim's way, then the overflow buffer
+          for (int i = 0; i < 3; i++) fresh_id[i] = insert_op(addr_in(bank, (i == 2) ? other : set), 8'hFF, new_age(), t + 1 + i);
+          wait_insert(victim_id, r);
+          for (int i = 0; i < 2; i++) wait_insert(keep_id[i], kept[i]);
+          for (int i = 0; i < 3; i++) wait_insert(fresh_id[i], fresh[i]);
+          if (transfer_cycle[victim_id] != t + k || transfer_cycle[flush_id] != t || transfer_cycle[fresh_id[0]] != t + 1)
+            fail($sformatf("recent way case: victim in %0d, flush in %0d and next insert in %0d, intended %0d, %0d and %0d",
+                           transfer_cycle[victim_id], transfer_cycle[flush_id], transfer_cycle[fresh_id[0]], t + k, t, t + 1));
+          if (r.status != FLUSHED)
+            fail($sformatf("bank %0d: insert %0d cycles before a flush that kills it answered %0d", bank, -k, r.status));
+          for (int i = 0; i < 2; i++) begin
+            if (kept[i].status != ACCEPTED || kept[i].handle[11])
+              fail($sformatf("bank %0d: older insert beside a flushed one answered %0d handle %h, expected a bank way",
+                             bank, kept[i].status, kept[i].handle));
+          end
+          if (fresh[0].status != ACCEPTED || fresh[0].handle[11] || fresh[0].handle[11:1] == kept[0].handle[11:1])
+            fail($sformatf("bank %0d: insert right after the flush answered %0d handle %h, expected the flushed insert's way",
+                           bank, fresh[0].status, fresh[0].handle));
+          for (int i = 1; i < 3; i++) begin
+            if (fresh[i].status != ACCEPTED || !fresh[i].handle[11])
+              fail($sformatf("bank %0d: insert to a full set after the flush answered %0d handle %h, expected the overflow buffer",
+                             bank, fresh[i].status, fresh[i].handle));
+          end
+
+          d = random64();
+          write_data(kept[0].handle, d);
+          write_data(kept[1].handle, ~d);
+          tick(3);
+          expect_load(0, keep_addr[0], 8'hFF, age_next, FORWARD, 8'hFF, d, "older insert beside a flushed one");
+          expect_load(1, keep_addr[1], 8'hFF, age_next, FORWARD, 8'hFF, ~d, "older insert to another set beside a flushed one");
+          cleanup();
+        end
+      end
+    endtask
+
+    // Commits to one way of a set in every bank, then a flush that kills some or all of its neighbours
+    task automatic test_flush_commit_ways();
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int variant = 0; variant < 3; variant++) begin
+          int set;
+          int other;
+          int chosen;
+          int commit_id;
+          int flush_id;
+          int t;
+          logic [9:0] base;
+          logic [9:0] f;
+          logic [48:0] a[$];
+          logic [11:0] h[$];
+          logic [63:0] d[$];
+          logic [9:0] ages[$];
+          set = urand(16);
+          other = (set + 1 + urand(15)) % 16;
+          chosen = (bank + variant) % 4;
+          drain_policy = 1;
+          base = age_next;
+          age_next = base + 10'd20;
+
+          // Four stores in the set with the oldest at the chosen way, and the other set up to the same way
+          for (int i = 0; i < 4 + chosen + 1; i++) begin
+            logic [11:0] x;
+            a.push_back(addr_in(bank, (i < 4) ? set : other));
+            ages.push_back((i < 4) ? base + 10'(2 * ((i + 4 - chosen) % 4)) : base + 10'(10 + i));
+            d.push_back(random64());
+            must_store(a[i], 8'hFF, ages[i], 0, x);
+            h.push_back(x);
+            write_data(x, d[i]);
+          end
+
+          // Variant 0 kills the two youngest of the set, variants 1 and 2 every uncommitted store. Variant 1 commits in the flush's cycle.
+          f = (variant == 0) ? base + 10'd3 : base - 10'd1;
+          t = cycle + 6;
+          commit_id = commit_op(h[chosen], (variant == 1) ? t : t - 4);
+          flush_id = flush_op(f, t);
+          wait_transfer(commit_id);
+          wait_transfer(flush_id);
+          if (variant == 1 && transfer_cycle[commit_id] != transfer_cycle[flush_id])
+            fail($sformatf("commit in %0d and flush in %0d, intended one cycle", transfer_cycle[commit_id],
+                           transfer_cycle[flush_id]));
+          tick(2);
+          foreach (a[i]) begin
+            bit killed;
+            killed = (i != chosen) && model.killed_by(ages[i], f);
+            if (killed) expect_load(i % 2, a[i], 8'hFF, base + 10'd19, NOMATCH, 8'h00, 64'h0, "neighbour of a committed store, flushed");
+            else expect_load(i % 2, a[i], 8'hFF, base + 10'd19, FORWARD, 8'hFF, d[i],
+                             (i == chosen) ? "committed store under a flush" : "neighbour older than the flush");
+          end
+          drain_policy = 0;
+          cleanup();
+        end
+      end
+    endtask
+
     task automatic test_flush();
       test_flush_insert_path();
       test_flush_full_window();
       test_flush_starved_data();
+      for (int bank = 0; bank < 8; bank++) test_flush_full_window(bank);
+      test_flush_distance_banks();
+      test_flush_recent_way();
+      test_flush_commit_ways();
       check_counters("flush");
     endtask
 
@@ -2058,6 +2255,155 @@ module tobol_sq_tb;
       cleanup();
     endtask
 
+    // A drain in a bank that loads keep busy: loads win for 4 cycles, then the drain
+    task automatic test_order_drain_waits();
+      for (int bank = 0; bank < 8; bank++) begin
+        int latency[2];
+        int delayed_query;
+        for (int busy_loads = 0; busy_loads < 2; busy_loads++) begin
+          logic [48:0] a;
+          logic [11:0] h;
+          int commit_id;
+          int t;
+          int ids[$];
+          a = addr_in(bank, urand(16));
+          must_store(a, 8'hFF, new_age(), 0, h);
+          write_data(h, random64());
+          tick(4);
+          drains.delete();
+          t = cycle + 12;
+          if (busy_loads) begin
+            for (int k = -8; k < 28; k++) ids.push_back(load_op(0, addr_in(bank, urand(16)), 8'hFF, age_next, t + k));
+          end
+          commit_id = commit_op(h, t);
+          wait_transfer(commit_id);
+          wait_quiet();
+          latency[busy_loads] = (drains.size() == 1) ? drains[0].cycle - transfer_cycle[commit_id] : -1;
+          if (drains.size() != 1) fail($sformatf("bank %0d: %0d drains of one committed store", bank, drains.size()));
+
+          // Loads in consecutive cycles up to the drain, each 7 cycles until one gives way to it
+          delayed_query = -1;
+          foreach (ids[k]) begin
+            load_result_t r;
+            wait_load(ids[k], r);
+            if (delayed_query < 0 && r.query != t - 8 + k)
+              fail($sformatf("bank %0d: load stream broken before the drain, query %0d in cycle %0d", bank, k, r.query));
+            if (delayed_query < 0 && r.cycle - r.query != 7) delayed_query = r.query - t;
+          end
+          drains.delete();
+        end
+        if (latency[1] - latency[0] != 4 || delayed_query < 0)
+          fail($sformatf("bank %0d: drain %0d cycles after its commit alone and %0d under loads (first delayed load %0d cycles after the commit), expected 4 more",
+                         bank, latency[0], latency[1], delayed_query));
+      end
+    endtask
+
+    // Two committed stores in one set, the later one in the lower way with the lower-looking age
+    task automatic test_order_commit_rank();
+      readies_high();
+      for (int bank = 0; bank < 8; bank++) begin
+        int set;
+        logic [48:0] a;
+        logic [11:0] hx;
+        logic [11:0] ha;
+        logic [11:0] hb;
+        logic [11:0] hc;
+        logic [11:0] hd;
+        logic [63:0] da;
+        logic [63:0] db;
+        logic [63:0] dc;
+        logic [63:0] dd;
+        logic [9:0] age_a;
+        logic [9:0] age_b;
+        set = urand(16);
+        a = addr_in(bank, set);
+        da = random64();
+        db = random64();
+        dc = random64();
+        dd = random64();
+        drain_policy = 1;
+
+        // X takes a way before A and dies in a flush that A survives, so B can take it
+        age_a = new_age();
+        must_store(addr_in(bank, set), 8'hFF, new_age(), 0, hx);
+        must_store(a, 8'hFF, age_a, 0, ha);
+        write_data(ha, da);
+        commit_store(ha);
+        flush_at(age_a - 10'd1);
+        tick(FREE_CYCLES + 2);
+
+        // B 600 ages after A and committed later, C younger than the load, D older on other bytes
+        age_b = age_a + 10'd600;
+        must_store(a, 8'hFF, age_b, 0, hb);
+        write_data(hb, db);
+        commit_store(hb);
+        tick(2);
+        expect_load(1, a, 8'h3C, age_a, FORWARD, 8'h3C, db & byte_bits(8'h3C), "later committed of two, load at the first age");
+        must_store(a, 8'hFF, age_b + 10'd5, 0, hc);
+        write_data(hc, dc);
+        must_store(a, 8'hF0, age_b + 10'd1, 0, hd);
+        write_data(hd, dd);
+        tick(3);
+        expect_load(0, a, 8'h0F, age_b + 10'd3, FORWARD, 8'h0F, db & byte_bits(8'h0F), "later committed of two, under uncommitted stores");
+        expect_load(1, a, 8'hFF, age_b + 10'd3, PARTIAL, 8'hF0, dd & byte_bits(8'hF0), "uncommitted over two committed");
+        expect_load(0, a, 8'hFF, age_b, FORWARD, 8'hFF, db, "later committed of two, 600 ages apart");
+
+        // Kill C and D, then both committed stores drain in commit order
+        flush_at(age_b);
+        age_next = age_b + 10'd8;
+        drain_policy = 0;
+        wait_quiet();
+        expect_load(0, a, 8'hFF, new_age(), NOMATCH, 8'h00, 64'h0, "after two committed stores drained");
+        tick(FREE_CYCLES);
+        drains.delete();
+      end
+    endtask
+
+    // Bank and overflow stores of one set committed alternately and drained under a toggling drain_ready
+    task automatic test_order_overflow_mix();
+      int order[8] = '{0, 4, 5, 1, 6, 2, 3, 7};
+      for (int round = 0; round < 8; round++) begin
+        int bank;
+        int set;
+        logic [48:0] a;
+        logic [9:0] base;
+        logic [11:0] h[8];
+        int ids[$];
+        bank = round;
+        set = urand(16);
+        a = addr_in(bank, set);
+        base = age_next;
+        age_next = base + 10'd8;
+        drain_policy = 1;
+        for (int k = 0; k < 8; k++) begin
+          logic [9:0] age;
+          age = base;
+          foreach (order[j]) if (order[j] == k) age = base + 10'(j);
+          must_store((k % 2 == 0) ? a : addr_in(bank, set), random_mask(), age, (k < 4) ? 0 : 1, h[k]);
+          write_data(h[k], random64());
+        end
+        drains.delete();
+        foreach (order[j]) ids.push_back(commit_op(h[order[j]]));
+        if (round % 2 == 0) begin
+          drain_policy = 2;
+          drain_percent = 50;
+          bursts = 0;
+        end else begin
+          drain_policy = 0;
+        end
+        for (int k = 0; k < 30; k++) begin
+          void'(load_op(k % 2, a, random_mask(), age_next));
+          tick();
+        end
+        foreach (ids[k]) wait_transfer(ids[k]);
+        wait_quiet();
+        if (drains.size() != 8) fail($sformatf("bank %0d: %0d of 8 bank and overflow stores drained", bank, drains.size()));
+        drains.delete();
+        readies_high();
+        expect_load(0, a, 8'hFF, new_age(), NOMATCH, 8'h00, 64'h0, "after mixed bank and overflow drains");
+      end
+    endtask
+
     task automatic test_order();
       readies_high();
       test_order_600_ages();
@@ -2068,6 +2414,9 @@ module tobol_sq_tb;
       test_order_overflow_then_bank(0);
       test_order_overflow_then_bank(1);
       test_order_just_written();
+      test_order_drain_waits();
+      test_order_commit_rank();
+      test_order_overflow_mix();
 
       // Random back-pressure on results and drain
       random_ready_setup(40, 40);
@@ -2577,6 +2926,75 @@ module tobol_sq_tb;
       end
     endtask
 
+    // Core reset with committed and just killed stores in every bank, then fresh stores to the same addresses
+    task automatic test_reset_committed();
+      logic [48:0] a[8][4];
+      logic [11:0] h;
+      logic [9:0] f;
+      logic [9:0] base;
+      readies_high();
+      drain_policy = 1;
+
+      // Two committed stores per bank, the oldest ages, and two uncommitted ones that the flush kills
+      base = age_next;
+      f = base + 10'd16;
+      age_next = base + 10'd40;
+      for (int bank = 0; bank < 8; bank++) begin
+        int set;
+        set = urand(16);
+        for (int k = 0; k < 4; k++) begin
+          logic [9:0] age;
+          age = (k < 2) ? base + 10'(2 * bank + k) : f + 10'(1 + 2 * bank + k - 2);
+          a[bank][k] = addr_in(bank, set);
+          must_store(a[bank][k], 8'hFF, age, 0, h);
+          write_data(h, random64());
+          if (k < 2) commit_store(h);
+        end
+      end
+      drain_policy = 0;
+      tick(6);
+      flush_at(f);
+      tick(2);
+      pulse_core_reset(core_reset_min() * 1.5);
+      tick(12);
+      drains.delete();
+
+      // Fresh stores to the same addresses
+      for (int round = 0; round < 2; round++) begin
+        logic [11:0] hs[8][4];
+        logic [63:0] d[8][4];
+        logic [9:0] s;
+        s = new_age();
+        for (int bank = 0; bank < 8; bank++) begin
+          for (int k = 0; k < 4; k++) begin
+            d[bank][k] = random64();
+            must_store(a[bank][k], 8'hFF, new_age(), 0, hs[bank][k]);
+            write_data(hs[bank][k], d[bank][k]);
+          end
+        end
+        tick(3);
+        for (int bank = 0; bank < 8; bank++) begin
+          for (int k = 0; k < 4; k++) begin
+            expect_load(k % 2, a[bank][k], 8'hFF, age_next, FORWARD, 8'hFF, d[bank][k], "fresh store after a core reset");
+            expect_load(1 - k % 2, a[bank][k], 8'hFF, s, NOMATCH, 8'h00, 64'h0, "fresh store younger than the load");
+          end
+        end
+        if (round == 0) begin
+          flush_at(s);
+          tick(2);
+          for (int bank = 0; bank < 8; bank++)
+            expect_load(bank % 2, a[bank][bank % 4], 8'hFF, age_next, NOMATCH, 8'h00, 64'h0, "fresh store flushed");
+          tick(FREE_CYCLES + 2);
+        end else begin
+          for (int bank = 0; bank < 8; bank++)
+            for (int k = 0; k < 4; k++) commit_store(hs[bank][k]);
+          wait_quiet();
+          if (drains.size() != 32) fail($sformatf("%0d of 32 fresh stores drained after a core reset", drains.size()));
+          drains.delete();
+        end
+      end
+    endtask
+
     task automatic test_reset_traffic();
       make_pool();
       random_ready_setup(70, 70);
@@ -2616,6 +3034,7 @@ module tobol_sq_tb;
         end
       join
       hready_tied = 0;
+      test_reset_committed();
       wait_core_out_of_reset();
       check_counters("reset traffic");
     endtask
