@@ -32,7 +32,7 @@ The figures come from commit 42da023 (runs bank-2 and top-2 in [runs/runs.rst](r
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
-Open items are listed in `signoff/pending` and in the runs: the mutant score (21 of 30 and 13 of 20 against 85% and 70%), the top's size (well above the estimate), the top's global route (the router takes M7 over a bank as blocked), the bank's root clock gate enable after clock tree synthesis, and everything from the clock tree on. RTL freeze has not been declared.
+The mutant check catches 26 of 30 and 14 of 20 (bars 85% and 70%, the second met exactly); the survivors are listed in [runs/mutants.rst](runs/mutants.rst). Open items are listed in `signoff/pending` and in the runs: the top's size (well above the estimate), the top's global route (the router takes M7 over a bank as blocked), the bank's root clock gate enable after clock tree synthesis, and everything from the clock tree on. RTL freeze has not been declared.
 
 Documents
 ---------
