@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 	FLOW_HOME=$(FLOW_HOME) SKIP_REPORT_METRICS=1
 
 .PHONY: all release check-withdrawn test-check-withdrawn \
-	sq_bank-synth sq_bank-floorplan sq_bank-place sq_bank-ci sq_bank-check-floorplan test-check-floorplan \
+	sq_bank-synth sq_bank-floorplan sq_bank-place sq_bank-cts sq_bank-route sq_bank-final sq_bank-ci sq_bank-check-floorplan test-check-floorplan \
 	sq_bank-clean ci-flow test-flow-checks
 
 all: sq_bank-place
@@ -33,6 +33,7 @@ include $(PROJECT_DIR)/mk/bench.mk
 include $(PROJECT_DIR)/mk/model.mk
 include $(PROJECT_DIR)/mk/tobol_sq.mk
 include $(PROJECT_DIR)/mk/elaborate.mk
+include $(PROJECT_DIR)/mk/checks.mk
 
 # Memory release
 release: $(RELEASE_STAMP)
@@ -65,6 +66,15 @@ sq_bank-floorplan: sq_bank-synth
 sq_bank-place: sq_bank-floorplan
 	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' place
 
+sq_bank-cts: sq_bank-place
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' cts
+
+sq_bank-route: sq_bank-cts
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' route
+
+sq_bank-final: sq_bank-route
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' finish
+
 # Through global placement, for CI
 sq_bank-ci: sq_bank-floorplan
 	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' $(BANK_RESULTS)/3_3_place_gp.odb
@@ -82,7 +92,7 @@ test-check-floorplan: $(RELEASE_STAMP)
 	CHECK_CONFIG=$(PROJECT_DIR)/tests/cases/floorplan_bad.mk CHECK_LIMITS=$(PROJECT_DIR)/signoff/sq_bank.limits.toml \
 		CHECK_DESIGN=$(PROJECT_DIR)/tests/cases/floorplan_bad.def CHECK_PLATFORM=$(RELEASE_DIR) \
 		$(CHECK_FLOORPLAN) > $(BUILD_DIR)/tests/check_floorplan.log; \
-		test $$? -eq 1 && grep -q "check_floorplan: FAIL, 10 faults" $(BUILD_DIR)/tests/check_floorplan.log
+		test $$? -eq 1 && grep -q "check_floorplan: FAIL, 11 faults" $(BUILD_DIR)/tests/check_floorplan.log
 
 sq_bank-clean:
 	rm -rf $(BANK_WORK)

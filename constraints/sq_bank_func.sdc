@@ -31,5 +31,12 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 680 $bank_inputs
 set_input_delay {*}$outside -min 0 $bank_inputs
+
+# Request valids and reset
+# These also open the root clock gate, whose clock pin sits near the clock port, about 300 ps ahead of the mean
+# register latency. They come straight from the top's steer and reset registers, so the top delivers them within
+# 450 ps, which leaves the gate's enable about 150 ps after the tree's skew.
+set wake_inputs [get_ports {rst_n rd_sel* ins_valid dw_valid cm_valid fr_valid fl_valid}]
+set_input_delay {*}$outside -max 450 $wake_inputs
 set_output_delay {*}$outside -max 680 $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs

@@ -28,14 +28,15 @@ set_load 4 [all_outputs]
 
 # Port groups
 set resets [get_ports {core_rst_n hresetn}]
-set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set bus_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
+# The last scan chain runs on hclk, so its ports go with the bus
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[19]}]
+set bus_outputs [get_ports {hreadyout hresp hrdata[*] irq scan_out[19]}]
 set commit_inputs [get_ports {commit_valid commit_handle[*] flush_valid flush_age[*]}]
 set drain_outputs [get_ports {drain_valid drain_addr[*] drain_mask[*] drain_data[*] drain_error}]
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_name $port]
-  if {[string match h* $name] || $name in {core_rst_n scan_en} || [string match commit_* $name] || [string match flush_* $name]} {
+  if {[string match h* $name] || $name in {core_rst_n scan_en scan_in\[19\]} || [string match commit_* $name] || [string match flush_* $name]} {
     continue
   }
   lappend core_inputs $port
@@ -43,7 +44,7 @@ foreach port [all_inputs -no_clocks] {
 set core_outputs {}
 foreach port [all_outputs] {
   set name [get_name $port]
-  if {[string match h* $name] || $name eq "irq" || [string match drain_* $name]} {
+  if {[string match h* $name] || $name in {irq scan_out\[19\]} || [string match drain_* $name]} {
     continue
   }
   lappend core_outputs $port

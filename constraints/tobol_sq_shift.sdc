@@ -28,12 +28,13 @@ set_load 4 [all_outputs]
 
 # Port groups
 set resets [get_ports {core_rst_n hresetn}]
-set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set bus_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
+# The last scan chain runs on hclk, so its ports go with the bus
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[19]}]
+set bus_outputs [get_ports {hreadyout hresp hrdata[*] irq scan_out[19]}]
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_name $port]
-  if {[string match h* $name] || $name in {core_rst_n scan_en}} {
+  if {[string match h* $name] || $name in {core_rst_n scan_en scan_in\[19\]}} {
     continue
   }
   lappend core_inputs $port
@@ -41,7 +42,7 @@ foreach port [all_inputs -no_clocks] {
 set core_outputs {}
 foreach port [all_outputs] {
   set name [get_name $port]
-  if {[string match h* $name] || $name eq "irq"} {
+  if {[string match h* $name] || $name in {irq scan_out\[19\]}} {
     continue
   }
   lappend core_outputs $port

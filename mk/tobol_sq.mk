@@ -8,7 +8,7 @@ BANK_VIEW_FILES := $(BANK_VIEWS)/sq_bank.lef $(BANK_VIEWS)/sq_bank_slow.lib $(BA
 	$(BANK_VIEWS)/sq_bank_fast.lib
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BANK_VIEWS=$(BANK_VIEWS)
 
-.PHONY: tobol_sq-synth tobol_sq-floorplan tobol_sq-place tobol_sq-clean sq_bank-abstract
+.PHONY: tobol_sq-synth tobol_sq-floorplan tobol_sq-place tobol_sq-cts tobol_sq-route tobol_sq-final tobol_sq-clean sq_bank-abstract
 
 tobol_sq-synth: $(RELEASE_STAMP) $(BANK_VIEW_FILES)
 	$(TOP_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
@@ -19,13 +19,25 @@ tobol_sq-floorplan: tobol_sq-synth
 tobol_sq-place: tobol_sq-floorplan
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' place
 
+tobol_sq-cts: tobol_sq-place
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' cts
+
+tobol_sq-route: tobol_sq-cts
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' route
+
+tobol_sq-final: tobol_sq-route
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' finish
+
 tobol_sq-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/abstract
 
-# Bank views from its placed database
+# Bank views from its placed database in CI, and from its routed database with sign-off's extraction for the
+# hand-off (BANK_VIEW_SOURCE and BANK_VIEW_SPEF, in which CORNER stands for the corner)
+BANK_VIEW_SOURCE ?= $(BANK_RESULTS)/3_place.odb
+BANK_VIEW_SPEF ?=
 BANK_VIEW_SDC := $(TOP_WORK)/abstract/sq_bank_views.sdc
 bank_views = mkdir -p $(TOP_WORK)/abstract && cd $(TOP_WORK)/abstract && VIEW_CORNER=$(1) BANK_NAME=sq_bank \
-	BANK_ODB=$(BANK_RESULTS)/3_place.odb PLATFORM_DIR=$(RELEASE_DIR) VIEW_DIR=$(TOP_WORK)/abstract \
+	BANK_ODB=$(BANK_VIEW_SOURCE) VIEW_SPEF=$(BANK_VIEW_SPEF) FLOW_LIB=$(PROJECT_DIR)/flow/lib PLATFORM_DIR=$(RELEASE_DIR) VIEW_DIR=$(TOP_WORK)/abstract \
 	VIEW_SDC=$(BANK_VIEW_SDC) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	-log $(TOP_WORK)/abstract/$(1).log $(PROJECT_DIR)/flow/tobol_sq/abstract.tcl
 
@@ -39,11 +51,11 @@ $(BANK_VIEW_SDC): $(PROJECT_DIR)/constraints/sq_bank_func.sdc
 	! grep -q set_driving_cell $@.partial
 	mv $@.partial $@
 
-$(TOP_WORK)/abstract/sq_bank.lef $(TOP_WORK)/abstract/sq_bank_slow.lib &: $(BANK_RESULTS)/3_place.odb $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+$(TOP_WORK)/abstract/sq_bank.lef $(TOP_WORK)/abstract/sq_bank_slow.lib &: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
 	$(call bank_views,slow)
 
-$(TOP_WORK)/abstract/sq_bank_typical.lib: $(BANK_RESULTS)/3_place.odb $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+$(TOP_WORK)/abstract/sq_bank_typical.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
 	$(call bank_views,typical)
 
-$(TOP_WORK)/abstract/sq_bank_fast.lib: $(BANK_RESULTS)/3_place.odb $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+$(TOP_WORK)/abstract/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
 	$(call bank_views,fast)

@@ -227,6 +227,35 @@ foreach net [$block getNets] {
 }
 
 # Scan flops
+# The scan enable may pass buffers that placement repair adds, but no inverter
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_ports {net} {
+  set ports {}
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      lappend ports [$port getName]
+    }
+  }
+  return $ports
+}
+
+proc through_buffers {net} {
+  while {$net ne "NULL" && ![llength [input_ports $net]]} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 set scan 0
 set plain {}
 set enable [$block findNet [dict get $settings BANK_SCAN_ENABLE]]
@@ -235,7 +264,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [$master getName]]} continue
   if {[regexp [dict get $settings KEPT_CELLS_PATTERN] [$master getName]]} continue
   if {[string match SDFH* [$master getName]]} {
-    set se [[$inst findITerm SE] getNet]
+    set se [through_buffers [[$inst findITerm SE] getNet]]
     if {$enable eq "NULL" || $se ne $enable} {
       fault "[$inst getName] has SE off the scan enable"
     }
@@ -248,6 +277,59 @@ if {[llength $plain] || !$scan} {
   fault "[llength $plain] flops without scan, $scan with: [lrange $plain 0 9]"
 } else {
   pass "$scan scan flops"
+}
+
+# Chains
+# Each scan_out[k] is traced back through QN and SI, across buffers, to scan_in[k]. Every scan flop lies on
+# exactly one chain, and no chain ends on a synchronizer's first stage.
+set on_chain 0
+set chains 0
+foreach term [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$term getName] -> index]} continue
+  incr chains
+  set net [through_buffers [$term getNet]]
+  set length 0
+  set last ""
+  set broken ""
+  while {1} {
+    if {$net eq "NULL"} {
+      set broken "an unconnected link"
+      break
+    }
+    set names [input_ports $net]
+    if {[llength $names]} {
+      if {"scan_in\[$index\]" ni $names} {
+        set broken "$names"
+      }
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      set broken "[expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]"
+      break
+    }
+    set flop [$driver getInst]
+    if {$last eq ""} {
+      set last [$flop getName]
+    }
+    incr length
+    if {$length > $scan} {
+      set broken "a loop"
+      break
+    }
+    set net [through_buffers [[$flop findITerm SI] getNet]]
+  }
+  if {$broken ne ""} {
+    fault "chain $index from scan_out\[$index\] ends at $broken after $length flops"
+  } elseif {[string match *sync_stage1* $last]} {
+    fault "chain $index ends on the synchronizer stage $last"
+  } else {
+    pass "chain $index has $length flops"
+  }
+  incr on_chain $length
+}
+if {!$chains || $on_chain != $scan} {
+  fault "$on_chain flops on $chains chains, $scan scan flops"
 }
 
 if {[llength $faults]} {

@@ -2,6 +2,7 @@
 
 # The SDC's at_mean_arrival gives each port delay a reference pin once the tree exists
 set ::clock_tree_built 1
+source $::env(FLOW_LIB)/clock_wires.tcl
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 

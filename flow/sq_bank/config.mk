@@ -25,7 +25,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Constraints
-export SDC_FILE = $(PROJECT_DIR)/constraints/sq_bank_func.sdc
+# The flow's SDC is the functional one with the scan enable free
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/sq_bank_flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Synthesis
@@ -62,12 +64,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/check_timing_setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch.tcl
+export SCAN_CHAINS = clk:0 clk:1
+export SCAN_STRIP_WIDTH = 5
+export PLACED_CHECK_TCL = $(FLOW_LIB)/check_timing_setup.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/report_placed.tcl
 export SETUP_REPAIR_MARGIN_PS = 10
 
 # Clock tree
+export PRE_CTS_TCL = $(FLOW_LIB)/clock_wires.tcl
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10

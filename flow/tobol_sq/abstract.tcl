@@ -20,22 +20,35 @@ foreach flavor {LVT SLVT RVT} {
 }
 read_liberty $library/fakeregfile_32x46.lib
 
-# The bank's constraints, less the port drivers: write_timing_model would count the driving cell into every arc
-read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-set model $views/$::env(BANK_NAME)_$corner.lib
-write_timing_model -library_name $::env(BANK_NAME)_$corner -cell_name $::env(BANK_NAME) $model
-
-# Before the bank's tree is built, write_timing_model traces the unbuffered clock net and reports several ns of
-# clock tree path, so a view of a placed bank keeps an ideal clock like the top's, and drops those arcs
+# Clock tree
 set clock_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clkbuf* [$inst getName]]} {
     incr clock_buffers
   }
 }
+set ::clock_tree_built [expr {$clock_buffers > 0}]
+
+# The bank's constraints, less the port drivers: write_timing_model would count the driving cell into every arc
+read_sdc $::env(VIEW_SDC)
+
+# Parasitics extracted at this corner where they exist, else estimated from the placement
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_LIB)/clock_wires.tcl
+set spef [string map [list CORNER $corner] [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]]
+if {$spef ne "" && [file exists $spef]} {
+  read_spef $spef
+  utl::info FLW 924 "parasitics from $spef"
+} else {
+  estimate_parasitics -placement
+  utl::info FLW 925 "parasitics estimated from the placement"
+}
+
+set model $views/$::env(BANK_NAME)_$corner.lib
+write_timing_model -library_name $::env(BANK_NAME)_$corner -cell_name $::env(BANK_NAME) $model
+
+# Before the bank's tree is built, write_timing_model traces the unbuffered clock net and reports several ns of
+# clock tree path, so a view of a placed bank keeps an ideal clock like the top's, and drops those arcs
 if {!$clock_buffers} {
   set stream [open $model]
   set text [read $stream]
@@ -63,6 +76,41 @@ if {!$clock_buffers} {
   puts -nonewline $stream $text
   close $stream
 }
+# LEF
+# With the bank's M6 obstruction in its LEF, the global router also takes M7 above the bank as full, so the
+# top could not cross a bank on M7 at all (1.56 M of M7 resource without it, 0.52 M with it). The LEF leaves M6
+# out, and the top puts an M6 routing blockage over each bank instead (flow/tobol_sq/route.tcl).
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(BANK_NAME).lef
+  set lef $views/$::env(BANK_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set stream [open $lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set kept {}
+  set in_obstruction 0
+  set on_m6 0
+  set dropped 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
+      set in_obstruction 0
+      set on_m6 0
+    } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
+      set on_m6 [expr {[lindex $words 1] eq "M6"}]
+    }
+    if {$in_obstruction && $on_m6} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped < 2} {
+    utl::error FLW 922 "no M6 obstruction found in $lef"
+  }
+  set stream [open $lef w]
+  puts -nonewline $stream [join $kept "\n"]
+  close $stream
+  utl::info FLW 923 "dropped [expr {$dropped - 1}] M6 obstruction rectangles from $lef"
 }

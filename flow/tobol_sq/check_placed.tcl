@@ -1,9 +1,7 @@
 # Every endpoint has a clock and every port a delay. The asynchronous reset inputs take a bound
-# (set_max_delay) in place of an input delay, and the scan outputs have no path until the chains are stitched
-# after placement, so only these may be missing.
+# (set_max_delay) in place of an input delay, so only these may be missing.
 
 set asynchronous_inputs {core_rst_n hresetn}
-set unstitched_outputs {scan_out*}
 
 proc check_setup_names {report options} {
   check_setup -verbose {*}$options > $report
@@ -40,19 +38,7 @@ if {[llength $unexpected]} {
 }
 
 lassign [check_setup_names [file join $::env(REPORTS_DIR) check_endpoints.rpt] -unconstrained_endpoints] count names
-set unexpected {}
-foreach name $names {
-  set expected 0
-  foreach pattern $unstitched_outputs {
-    if {[string match $pattern $name]} {
-      set expected 1
-    }
-  }
-  if {!$expected} {
-    lappend unexpected $name
-  }
+if {[llength $names]} {
+  utl::error FLW 932 "unconstrained endpoints: [lrange $names 0 20]"
 }
-if {[llength $unexpected]} {
-  utl::error FLW 932 "unconstrained endpoints: [lrange $unexpected 0 20]"
-}
-puts "check_placed: check_setup is clean but for $asynchronous_inputs without input delay and [llength $names] unstitched scan outputs"
+puts "check_placed: check_setup is clean but for $asynchronous_inputs without input delay"

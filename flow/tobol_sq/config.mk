@@ -28,7 +28,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/$(BANK_NAME)_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Constraints
-export SDC_FILE = $(PROJECT_DIR)/constraints/tobol_sq_func.sdc
+# The flow's SDC is the functional one with the scan enable free
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/tobol_sq_flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Synthesis
@@ -44,7 +46,7 @@ export PRE_SYNTH_TCL = $(FLOW_LIB)/check_sdc.tcl
 
 # Floorplan
 # The outline follows from the bank's size and these strips and channels (um); see setup.tcl
-export NORTH_STRIP = 22
+export NORTH_STRIP = 34
 export SOUTH_STRIP = 5
 export BANK_CHANNEL = 12
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/setup.tcl
@@ -65,11 +67,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/check_placed.tcl
+# Three chains on core_clk and one on hclk, beside the banks' sixteen on scan_in[15:0]
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch.tcl
+export SCAN_CHAINS = core_clk:16 core_clk:17 core_clk:18 hclk:19
+export SCAN_STRIP_WIDTH = 10
+export PLACED_CHECK_TCL = $(BLOCK_DIR)/check_placed.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/repair.tcl
 export SETUP_SLACK_MARGIN = 10
 
 # Clock tree
+export PRE_CTS_TCL = $(FLOW_LIB)/clock_wires.tcl
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl

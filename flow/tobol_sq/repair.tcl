@@ -1,11 +1,10 @@
 # Placement repair ahead of detailed placement
 
-# scan_en is constant in both modes, so repair_design leaves its net alone. It is repaired free, with every
-# scan flop's SE and SI on it until the chains are stitched, and then held again.
-unset_case_analysis [get_ports scan_en]
+# LVT scan flops may be sized from here on; they are dont-use only so that synthesis maps to plain flops
+unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_L]
+
 estimate_parasitics -placement
 repair_design_helper
-set_case_analysis 0 [get_ports scan_en]
 
 # Setup
 estimate_parasitics -placement

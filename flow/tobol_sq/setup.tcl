@@ -35,35 +35,6 @@ utl::info FLW 902 [format "bank %.3f um, die %.3f x %.3f um, west and east strip
   [expr {($width - 4 * $bank - 3 * $::env(BANK_CHANNEL)) / 2}]]
 
 # Scan flops
-# Every flop but a synchronizer's first stage becomes its scan twin. SE and SI go to scan_en until the chains
-# are stitched, which holds SI low in functional mode and gives shift no path yet.
-set scan_enable [[$block findBTerm scan_en] getNet]
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavor]} {
-    continue
-  }
-  if {[string match *sync_stage1* [$inst getName]]} {
-    continue
-  }
-  set scan_master [$db findMaster SDFH${drive}_ASAP7_75t_$flavor]
-  if {$scan_master eq "NULL"} {
-    utl::error FLW 903 "no scan twin SDFH${drive}_ASAP7_75t_$flavor for [$inst getName]"
-  }
-  set name [$inst getName]
-  set nets {}
-  foreach pin {D CLK QN} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set scan_inst [odb::dbInst_create $block $scan_master $name]
-  dict for {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$scan_inst findITerm $pin] connect $net
-    }
-  }
-  [$scan_inst findITerm SE] connect $scan_enable
-  [$scan_inst findITerm SI] connect $scan_enable
-  incr swapped
-}
-utl::info FLW 904 "$swapped flops swapped to scan flops"
+# Every flop but the reset synchronizers' becomes its scan twin; the chains are stitched after global placement
+source $::env(FLOW_LIB)/scan.tcl
+swap_to_scan_flops scan_en

@@ -1,0 +1,17 @@
+# Ahead of global routing: an M6 blockage over each bank
+# The bank's LEF leaves its M6 out, because the global router takes the layer above a macro's full obstruction
+# as blocked too. The bank routes and straps on M6, so the top must not use it there, while M7 stays free.
+
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set blocked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(BANK_NAME)} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr blocked
+}
+if {$blocked != 8} {
+  utl::error FLW 940 "expected 8 banks to block on M6, found $blocked"
+}
+utl::info FLW 941 "M6 blocked over $blocked banks"
