@@ -34,6 +34,8 @@ include $(PROJECT_DIR)/mk/model.mk
 include $(PROJECT_DIR)/mk/tobol_sq.mk
 include $(PROJECT_DIR)/mk/elaborate.mk
 include $(PROJECT_DIR)/mk/checks.mk
+include $(PROJECT_DIR)/mk/signoff.mk
+include $(PROJECT_DIR)/mk/handoff.mk
 
 # Memory release
 release: $(RELEASE_STAMP)

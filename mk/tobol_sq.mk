@@ -36,10 +36,11 @@ tobol_sq-clean:
 BANK_VIEW_SOURCE ?= $(BANK_RESULTS)/3_place.odb
 BANK_VIEW_SPEF ?=
 BANK_VIEW_SDC := $(TOP_WORK)/abstract/sq_bank_views.sdc
-bank_views = mkdir -p $(TOP_WORK)/abstract && cd $(TOP_WORK)/abstract && VIEW_CORNER=$(1) BANK_NAME=sq_bank \
-	BANK_ODB=$(BANK_VIEW_SOURCE) VIEW_SPEF=$(BANK_VIEW_SPEF) FLOW_LIB=$(PROJECT_DIR)/flow/lib PLATFORM_DIR=$(RELEASE_DIR) VIEW_DIR=$(TOP_WORK)/abstract \
-	VIEW_SDC=$(BANK_VIEW_SDC) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
-	-log $(TOP_WORK)/abstract/$(1).log $(PROJECT_DIR)/flow/tobol_sq/abstract.tcl
+bank_views = mkdir -p $(TOP_WORK)/abstract && cd $(TOP_WORK)/abstract && VIEW_CORNER=$(1) VIEW_CELL=sq_bank \
+	VIEW_DESIGN=$(BANK_VIEW_SOURCE) VIEW_SPEF=$(BANK_VIEW_SPEF) VIEW_OPEN_LAYER=M6 FLOW_LIB=$(PROJECT_DIR)/flow/lib \
+	PLATFORM_DIR=$(RELEASE_DIR) VIEW_DIR=$(TOP_WORK)/abstract VIEW_SDC=$(BANK_VIEW_SDC) \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_WORK)/abstract/$(1).log \
+	$(PROJECT_DIR)/flow/lib/views.tcl
 
 sq_bank-abstract: $(TOP_WORK)/abstract/sq_bank.lef $(TOP_WORK)/abstract/sq_bank_slow.lib \
 	$(TOP_WORK)/abstract/sq_bank_typical.lib $(TOP_WORK)/abstract/sq_bank_fast.lib

@@ -1,9 +1,10 @@
-# Views of the placed bank for the top: its LEF, and a Liberty model at one corner a session, because with
-# several corners loaded every model gets the slow corner's clock-to-output
+# Views of a level: its LEF, and a Liberty model at one corner a session, because with several corners loaded
+# every model gets the slow corner's clock-to-output
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
-read_db $::env(BANK_ODB)
+set cell $::env(VIEW_CELL)
+read_db $::env(VIEW_DESIGN)
 
 # Libraries of the corner
 set tag [dict get {slow SS typical TT fast FF} $corner]
@@ -19,6 +20,11 @@ foreach flavor {LVT SLVT RVT} {
   }
 }
 read_liberty $library/fakeregfile_32x46.lib
+
+# Views of the blocks inside, at the same corner
+foreach pattern [expr {[info exists ::env(VIEW_BLOCK_LIBS)] ? $::env(VIEW_BLOCK_LIBS) : ""}] {
+  read_liberty [string map [list CORNER $corner] $pattern]
+}
 
 # Clock tree
 set clock_buffers 0
@@ -44,8 +50,8 @@ if {$spef ne "" && [file exists $spef]} {
   utl::info FLW 925 "parasitics estimated from the placement"
 }
 
-set model $views/$::env(BANK_NAME)_$corner.lib
-write_timing_model -library_name $::env(BANK_NAME)_$corner -cell_name $::env(BANK_NAME) $model
+set model $views/${cell}_$corner.lib
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $model
 
 # Before the bank's tree is built, write_timing_model traces the unbuffered clock net and reports several ns of
 # clock tree path, so a view of a placed bank keeps an ideal clock like the top's, and drops those arcs
@@ -78,17 +84,21 @@ if {!$clock_buffers} {
 }
 # LEF
 # With the bank's M6 obstruction in its LEF, the global router also takes M7 above the bank as full, so the
-# top could not cross a bank on M7 at all (1.56 M of M7 resource without it, 0.52 M with it). The LEF leaves M6
-# out, and the top puts an M6 routing blockage over each bank instead (flow/tobol_sq/route.tcl).
+# top could not cross a bank on M7 at all (1.56 M of M7 resource without it, 0.52 M with it). The bank's LEF
+# leaves its top layer (VIEW_OPEN_LAYER) out, and the top puts a routing blockage over each bank instead
+# (flow/tobol_sq/route.tcl).
+set open_layer [expr {[info exists ::env(VIEW_OPEN_LAYER)] ? $::env(VIEW_OPEN_LAYER) : ""}]
 if {$corner eq "slow"} {
-  set lef $views/$::env(BANK_NAME).lef
+  set lef $views/$cell.lef
   write_abstract_lef -bloat_occupied_layers $lef
+}
+if {$corner eq "slow" && $open_layer ne ""} {
   set stream [open $lef]
   set lines [split [read $stream] "\n"]
   close $stream
   set kept {}
   set in_obstruction 0
-  set on_m6 0
+  set on_open_layer 0
   set dropped 0
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
@@ -96,21 +106,21 @@ if {$corner eq "slow"} {
       set in_obstruction 1
     } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
       set in_obstruction 0
-      set on_m6 0
+      set on_open_layer 0
     } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
-      set on_m6 [expr {[lindex $words 1] eq "M6"}]
+      set on_open_layer [expr {[lindex $words 1] eq $open_layer}]
     }
-    if {$in_obstruction && $on_m6} {
+    if {$in_obstruction && $on_open_layer} {
       incr dropped
       continue
     }
     lappend kept $line
   }
   if {$dropped < 2} {
-    utl::error FLW 922 "no M6 obstruction found in $lef"
+    utl::error FLW 922 "no $open_layer obstruction found in $lef"
   }
   set stream [open $lef w]
   puts -nonewline $stream [join $kept "\n"]
   close $stream
-  utl::info FLW 923 "dropped [expr {$dropped - 1}] M6 obstruction rectangles from $lef"
+  utl::info FLW 923 "dropped [expr {$dropped - 1}] $open_layer obstruction rectangles from $lef"
 }

@@ -1,0 +1,51 @@
+# Full sign-off from a clean checkout: every level to GDS, the sign-off command on each, the bank views from the
+# routed bank, the hand-off views and the project's own checks. It takes hours and runs outside CI.
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOG := $(BUILD_DIR)/signoff_logs
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+
+.PHONY: signoff signoff-bank signoff-top signoff-views signoff-checks
+
+# Every step runs even after a failure, and the target fails at the end if any did
+signoff: release
+	mkdir -p $(SIGNOFF_LOG)
+	rm -f $(SIGNOFF_LOG)/*.failed
+	$(MAKE) -k signoff-bank signoff-views signoff-top handoff signoff-checks || touch $(SIGNOFF_LOG)/make.failed
+	@if ls $(SIGNOFF_LOG)/*.failed > /dev/null 2>&1; then \
+	  echo "make signoff: FAIL in $$(ls $(SIGNOFF_LOG)/*.failed | xargs -n1 basename | sed 's/\.failed//' | tr '\n' ' ')"; \
+	  exit 1; \
+	fi
+	@echo "make signoff: PASS"
+
+# A level passes only on SIGNOFF PASS; OPEN means that pending rows cover its misses
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
+	tail -1 $(SIGNOFF_LOG)/$(1).log; \
+	tail -1 $(SIGNOFF_LOG)/$(1).log | grep -q '^SIGNOFF PASS' || touch $(SIGNOFF_LOG)/$(1).failed
+
+signoff-bank:
+	$(MAKE) sq_bank-final NUM_CORES=$(SIGNOFF_JOBS)
+	$(call signoff_run,sq_bank)
+
+# The top's views of the bank: its routed database with sign-off's extraction at each corner
+signoff-views:
+	rm -rf $(TOP_WORK)/abstract
+	$(MAKE) sq_bank-abstract BANK_VIEW_SOURCE=$(BANK_RESULTS)/6_final.odb \
+		BANK_VIEW_SPEF=$(SIGNOFF_OUT)/sq_bank/parasitics/CORNER.spef NUM_CORES=$(SIGNOFF_JOBS)
+
+signoff-top:
+	$(MAKE) tobol_sq-final NUM_CORES=$(SIGNOFF_JOBS)
+	$(call signoff_run,tobol_sq)
+
+# Own checks of the targets that the command does not measure
+SIGNOFF_CHECKS := check-withdrawn own-checks flat-timing clock-tree-check scan-shift-bank scan-shift-top
+
+signoff-checks:
+	@for target in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) $$target > $(SIGNOFF_LOG)/$$target.log 2>&1; then \
+	    echo "$$target: PASS"; \
+	  else \
+	    echo "$$target: FAIL, see $(SIGNOFF_LOG)/$$target.log"; \
+	    touch $(SIGNOFF_LOG)/$$target.failed; \
+	  fi; \
+	done
