@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LOG := $(BUILD_DIR)/signoff_logs
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: signoff signoff-bank signoff-top signoff-views signoff-checks
+.PHONY: signoff signoff-bank signoff-top signoff-views signoff-checks bump-sites
 
 # Every step runs even after a failure, and the target fails at the end if any did
 signoff: release
@@ -33,9 +33,18 @@ signoff-views:
 	$(MAKE) sq_bank-abstract BANK_VIEW_SOURCE=$(BANK_RESULTS)/6_final.odb \
 		BANK_VIEW_SPEF=$(SIGNOFF_OUT)/sq_bank/parasitics/CORNER.spef NUM_CORES=$(SIGNOFF_JOBS)
 
+# The committed bump sites must be those of this floorplan
 signoff-top:
 	$(MAKE) tobol_sq-final NUM_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) bump-sites BUMP_OUTPUT=$(SIGNOFF_LOG)/tobol_sq_bumps.toml
+	cmp $(SIGNOFF_LOG)/tobol_sq_bumps.toml signoff/tobol_sq_bumps.toml || touch $(SIGNOFF_LOG)/bump-sites.failed
 	$(call signoff_run,tobol_sq)
+
+BUMP_OUTPUT ?= signoff/tobol_sq_bumps.toml
+
+bump-sites:
+	BUMP_DESIGN=$(TOP_RESULTS)/2_floorplan.odb BUMP_OUTPUT=$(BUMP_OUTPUT) \
+		openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/bump_sites.tcl
 
 # Own checks of the targets that the command does not measure
 SIGNOFF_CHECKS := check-withdrawn own-checks flat-timing clock-tree-check scan-shift-bank scan-shift-top

@@ -1,4 +1,4 @@
-include = "signoff/tobol_sq.limits.toml"
+include = ["signoff/tobol_sq.limits.toml", "signoff/tobol_sq_bumps.toml"]
 design = "designs/tobol_sq.json"
 
 [vars]
