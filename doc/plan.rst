@@ -201,6 +201,8 @@ The top drives every bank input from a register (the steer registers, end of Q1)
 
 The bank's clock gate sits at the root of its tree. Its enable is the OR of every request valid at the bank's inputs, every valid inside the bank (entries, pipeline stages, output registers and the walk) and reset, so a bank with no store and nothing in flight stops. The output valids are part of the enable, so a result register is always cleared by one more edge before the clock stops.
 
+Each bank port has a budget of 680 ps of the cycle outside the bank, counted from the mean clock arrival at the bank's registers, which leaves the bank 1111 - 680 - 33 = 398 ps on each side. The request valids (``rd_sel``, ``ins_valid``, ``dw_valid``, ``cm_valid``, ``fr_valid``, ``fl_valid``) and ``rst_n`` get 450 ps, because they also open the root gate, whose clock pin sits about 300 ps ahead of the registers (run bank-3). The top drives all of them straight from its steer and reset registers.
+
 Top
 ---
 
@@ -240,6 +242,10 @@ Clocks, resets and scan
 -----------------------
 
 ``core_clk`` reaches the banks through a top trunk and each bank's own tree. The bank's root gate stops the whole bank when it is idle. The top's pipeline registers are gated by stage, and every macro port's clock is gated by its enable inside the ``sq_regfile`` wrapper.
+
+Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the registers to the macros with delay buffers, because an ``ICGx1`` takes about 150 ps to drive a macro's clock pin. The registers are clocked about 330 ps after the bank's clock pin at the slow corner. The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above.
+
+Every flop except the reset synchronizers' is a scan flop (``SDFH``, whose output is inverted, so every link of a chain inverts). Chains are stitched by location after global placement and never mix clocks: two chains in each bank (1,942 flops each), and at the top three on ``core_clk`` and one on ``hclk``, on ``scan_in[19:16]`` and ``scan_out[19:16]``, while ``scan_in[15:0]`` and ``scan_out[15:0]`` go to the banks. A synchronizer's first stage always feeds its second stage on the chain, so that no chain ends on it. No lockup latch is needed, because every chain stays on one clock and its shift paths are repaired for hold. In both modes ``scan_en`` is held constant, so the flow times it free with a small budget only to build its buffer tree.
 
 Each domain's reset is released through a two-stage synchronizer of non-scan flops with an asynchronous clear (``DFFASRHQNx1``), so the synchronized reset falls in the cycle that the pin falls. It gates every ready and valid output directly. The rest of the logic uses it synchronously, because ASAP7 has no scan flop with an asynchronous reset, and every clock gate is forced open during reset. A bank registers the reset once more, so a core reset must last 8 cycles. ``sq_regs`` has its own synchronizer of the core reset and answers core-domain registers with ``ERROR`` while it is asserted. An address phase that arrives while ``sq_regs`` is still held by its own synchronizer is recorded in a flop that only ``hresetn`` clears, ``hreadyout`` is held low for it, and it is answered with ``ERROR`` when the reset ends.
 

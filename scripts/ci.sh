@@ -35,8 +35,8 @@ step own-checks-fail make test-check-withdrawn test-check-floorplan test-flow-ch
 
 # function checks on 6 cores beside the flow on 8
 (
-    signoff_step top-bench signoff/tobol_sq.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_top
-    signoff_step bank-bench signoff/sq_bank.toml --only lock,design,bench -j 6 --out build/ci/signoff_bank
+    signoff_step top-bench signoff/tobol_sq.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/signoff_top
+    signoff_step bank-bench signoff/sq_bank.toml --only lock,design,bench,coverage -j 6 --out build/ci/signoff_bank
 ) &
 function_chain=$!
 

@@ -34,3 +34,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched after placement, and the RTL ties their scan outputs low"
+
+# Power on the workload's sustained traffic, not its idle tail
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+[[coverage.exclude]]
+module = "sq_drain"
+text = ["request_waited != 3'd4"]
+reason = "a drain request that has waited 4 cycles is forced and always granted, so its wait count never holds at 4"

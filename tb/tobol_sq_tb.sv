@@ -31,6 +31,7 @@ module tobol_sq_tb;
   localparam int DONE = 2;
 
   localparam int FREE_CYCLES = 20;
+  localparam int IDLE_CYCLES = 2200;
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -394,6 +395,9 @@ module tobol_sq_tb;
   int drain_burst;
   bit bursts;
 
+  // Idle phase of the workload
+  bit quiet_pins = 0;
+
   // Directed helpers
 
   logic [9:0] age_next = 10'd0;
@@ -727,6 +731,13 @@ module tobol_sq_tb;
       return chance(percent);
     endfunction
 
+    // Payload of an idle port: random bits, held while quiet_pins is set
+    function automatic logic [63:0] payload(bit busy_port, logic [63:0] value, logic [63:0] held);
+      if (busy_port) return value;
+      if (quiet_pins) return held;
+      return random64();
+    endfunction
+
     task automatic drive_core();
       if (rob_on) rob_step();
       for (int p = 0; p < PORTS; p++) begin
@@ -741,26 +752,26 @@ module tobol_sq_tb;
         end
       end
       ldq0_valid_drive = busy[LDQ0];
-      ldq0_addr_drive = busy[LDQ0] ? current[LDQ0].addr : 49'(random64());
-      ldq0_mask_drive = busy[LDQ0] ? current[LDQ0].mask : 8'(random64());
-      ldq0_age_drive = busy[LDQ0] ? current[LDQ0].age : 10'(random64());
-      ldq0_tag_drive = busy[LDQ0] ? current[LDQ0].tag : 7'(random64());
+      ldq0_addr_drive = 49'(payload(busy[LDQ0], 64'(current[LDQ0].addr), 64'(ldq0_addr_drive)));
+      ldq0_mask_drive = 8'(payload(busy[LDQ0], 64'(current[LDQ0].mask), 64'(ldq0_mask_drive)));
+      ldq0_age_drive = 10'(payload(busy[LDQ0], 64'(current[LDQ0].age), 64'(ldq0_age_drive)));
+      ldq0_tag_drive = 7'(payload(busy[LDQ0], 64'(current[LDQ0].tag), 64'(ldq0_tag_drive)));
       ldq1_valid_drive = busy[LDQ1];
-      ldq1_addr_drive = busy[LDQ1] ? current[LDQ1].addr : 49'(random64());
-      ldq1_mask_drive = busy[LDQ1] ? current[LDQ1].mask : 8'(random64());
-      ldq1_age_drive = busy[LDQ1] ? current[LDQ1].age : 10'(random64());
-      ldq1_tag_drive = busy[LDQ1] ? current[LDQ1].tag : 7'(random64());
+      ldq1_addr_drive = 49'(payload(busy[LDQ1], 64'(current[LDQ1].addr), 64'(ldq1_addr_drive)));
+      ldq1_mask_drive = 8'(payload(busy[LDQ1], 64'(current[LDQ1].mask), 64'(ldq1_mask_drive)));
+      ldq1_age_drive = 10'(payload(busy[LDQ1], 64'(current[LDQ1].age), 64'(ldq1_age_drive)));
+      ldq1_tag_drive = 7'(payload(busy[LDQ1], 64'(current[LDQ1].tag), 64'(ldq1_tag_drive)));
       sti_valid_drive = busy[STI];
-      sti_addr_drive = busy[STI] ? current[STI].addr : 49'(random64());
-      sti_mask_drive = busy[STI] ? current[STI].mask : 8'(random64());
-      sti_age_drive = busy[STI] ? current[STI].age : 10'(random64());
+      sti_addr_drive = 49'(payload(busy[STI], 64'(current[STI].addr), 64'(sti_addr_drive)));
+      sti_mask_drive = 8'(payload(busy[STI], 64'(current[STI].mask), 64'(sti_mask_drive)));
+      sti_age_drive = 10'(payload(busy[STI], 64'(current[STI].age), 64'(sti_age_drive)));
       std_valid_drive = busy[STD];
-      std_handle_drive = busy[STD] ? current[STD].handle : 12'(random64());
-      std_data_drive = busy[STD] ? current[STD].data : random64();
+      std_handle_drive = 12'(payload(busy[STD], 64'(current[STD].handle), 64'(std_handle_drive)));
+      std_data_drive = payload(busy[STD], current[STD].data, std_data_drive);
       commit_valid_drive = busy[COMMIT];
-      commit_handle_drive = busy[COMMIT] ? current[COMMIT].handle : 12'(random64());
+      commit_handle_drive = 12'(payload(busy[COMMIT], 64'(current[COMMIT].handle), 64'(commit_handle_drive)));
       flush_valid_drive = busy[FLUSH];
-      flush_age_drive = busy[FLUSH] ? current[FLUSH].age : 10'(random64());
+      flush_age_drive = 10'(payload(busy[FLUSH], 64'(current[FLUSH].age), 64'(flush_age_drive)));
       ldr0_ready_drive = ready_value(ldr_policy[0], ldr_percent[0], ldr_burst[0]);
       ldr1_ready_drive = ready_value(ldr_policy[1], ldr_percent[1], ldr_burst[1]);
       drain_ready_drive = ready_value(drain_policy, drain_percent, drain_burst);
@@ -1491,6 +1502,11 @@ module tobol_sq_tb;
       int load_ids[$];
       int j;
       real rate;
+      real load_start_ns;
+      real load_end_ns;
+      real idle_start_ns;
+      real idle_end_ns;
+      int idle_count[PORTS + 1];
 
       if (!$value$plusargs("cycles=%d", total)) total = 3000;
       readies_high();
@@ -1524,10 +1540,12 @@ module tobol_sq_tb;
         end
         if (cycle == window_start) begin
           for (int p = 0; p <= PORTS; p++) start_count[p] = transfers[p];
+          load_start_ns = last_core_rise;
         end
         tick();
       end
       for (int p = 0; p <= PORTS; p++) end_count[p] = transfers[p];
+      load_end_ns = last_core_rise;
 
       // Let the tail finish
       while (store_ops.size() != 0) begin
@@ -1558,8 +1576,26 @@ module tobol_sq_tb;
                end_count[PORTS] - start_count[PORTS]);
       $display("FIGURE sustained_ops_per_cycle %0.3f", rate);
       $display("FIGURE load_latency_cycles %0d", worst);
-      $display("FIGURE cycles %0d", cycle);
       check_counters("workload");
+
+      // Idle tail with the queue empty, the payload pins held and the clocks running
+      wait_quiet();
+      quiet_pins = 1;
+      tick();
+      idle_start_ns = last_core_rise;
+      for (int p = 0; p <= PORTS; p++) idle_count[p] = transfers[p];
+      tick(IDLE_CYCLES);
+      idle_end_ns = last_core_rise;
+      quiet_pins = 0;
+      for (int p = 0; p <= PORTS; p++) begin
+        if (transfers[p] != idle_count[p]) fail($sformatf("%0d transfers on port %0d during the idle phase", transfers[p] - idle_count[p], p));
+      end
+      if (!model.quiet()) fail("queue not empty at the end of the idle phase");
+      $display("FIGURE load_start_ns %0.3f", load_start_ns);
+      $display("FIGURE load_end_ns %0.3f", load_end_ns);
+      $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
+      $display("FIGURE idle_end_ns %0.3f", idle_end_ns);
+      $display("FIGURE cycles %0d", cycle);
     endtask
 
     task automatic random_traffic(int cycles);
@@ -2748,9 +2784,68 @@ module tobol_sq_tb;
       wait_quiet();
       check_counters("parity");
 
+      test_parity_overflow();
       test_core_reset_registers();
       test_hclk_reset_address_phase();
       test_hclk_reset_keeps_stores();
+    endtask
+
+    // Inverted parity in an overflow entry, seen by ldr1 and the drain; writes to read-only registers
+    task automatic test_parity_overflow();
+      int bank;
+      int set;
+      int result;
+      logic [48:0] a;
+      logic [11:0] hw[4];
+      logic [11:0] h;
+      logic [63:0] d;
+      logic [11:0] read_only[6];
+      bank = urand(8);
+      set = urand(16);
+      a = addr_in(bank, set);
+      d = random64();
+      for (int k = 0; k < 4; k++) begin
+        must_store(addr_in(bank, set), 8'hFF, new_age(), 0, hw[k]);
+        write_data(hw[k], random64());
+      end
+      expect_write(CTRL, 32'h1, "CTRL inject only");
+      tick(60);
+      must_store(a, 8'hFF, new_age(), 1, h);
+      write_data(h, d);
+      expect_write(CTRL, 32'h0, "CTRL");
+      tick(3);
+      expect_load(1, a, 8'hFF, new_age(), ERROR, 8'hFF, d, "overflow store with inverted parity");
+      expect_load(0, a, 8'hFE, new_age(), FORWARD, 8'hFE, d & byte_bits(8'hFE), "overflow store without byte 0");
+      expect_load(1, a, 8'h01, new_age(), ERROR, 8'h01, d & byte_bits(8'h01), "byte 0 of the overflow store");
+      wait_hclk(12);
+      if (irq) fail("irq high with IRQ_ENABLE clear");
+      expect_read(STATUS, 32'h2, "STATUS after an overflow parity error");
+
+      // Read-only registers ignore writes and answer OKAY
+      read_only = '{LOADS, INSERTS, DRAINS, PARITY_ERRORS, ERROR_LOG, STATUS};
+      foreach (read_only[k]) begin
+        reg_write(read_only[k], 32'hFFFF_FFFF, result);
+        if (result != OKAY_RESPONSE) fail($sformatf("write to read-only register %h answered %0d", read_only[k], result));
+      end
+      expect_read(STATUS, 32'h2, "STATUS after writes to it");
+      check_counters("read-only writes");
+
+      // The drain flags the overflow store only
+      drains.delete();
+      for (int k = 0; k < 4; k++) commit_store(hw[k]);
+      commit_store(h);
+      wait_quiet();
+      if (drains.size() != 5) begin
+        fail($sformatf("%0d of 5 stores drained", drains.size()));
+      end else begin
+        for (int k = 0; k < 5; k++) begin
+          if (drains[k].error != (k == 4)) fail($sformatf("drain %0d: drain_error %0b", k, drains[k].error));
+        end
+      end
+      wait_hclk(12);
+      expect_write(ERROR_CLEAR, 32'h1, "ERROR_CLEAR");
+      expect_read(STATUS, 32'h0, "STATUS after ERROR_CLEAR");
+      check_counters("overflow parity");
     endtask
 
     task automatic test_core_reset_registers();
@@ -2765,6 +2860,8 @@ module tobol_sq_tb;
       if (result != ERROR_RESPONSE) fail($sformatf("LOADS during core reset answered %0d, expected ERROR", result));
       reg_read(ERROR_LOG, data, result);
       if (result != ERROR_RESPONSE) fail($sformatf("ERROR_LOG during core reset answered %0d, expected ERROR", result));
+      reg_write(DRAINS, 32'hFFFF_FFFF, result);
+      if (result != ERROR_RESPONSE) fail($sformatf("write to DRAINS during core reset answered %0d, expected ERROR", result));
       expect_read(STATUS, 32'h1, "STATUS during core reset");
       expect_write(CTRL, 32'h3, "CTRL during core reset");
       expect_read(CTRL, 32'h3, "CTRL during core reset");
