@@ -243,7 +243,7 @@ Clocks, resets and scan
 
 ``core_clk`` reaches the banks through a top trunk and each bank's own tree. The bank's root gate stops the whole bank when it is idle. The top's pipeline registers are gated by stage, and every macro port's clock is gated by its enable inside the ``sq_regfile`` wrapper.
 
-Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the registers to the macros with delay buffers, because an ``ICGx1`` takes about 150 ps to drive a macro's clock pin. The registers are clocked about 330 ps after the bank's clock pin at the slow corner. The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above.
+Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the two with delay buffers. An ``ICGx1`` took 153 ps to drive a macro's clock pin (25 fF), which put three delay buffers ahead of every register and the registers at about 330 ps (run bank-3), so the flow upsizes the macros' port gates to ``ICGx4`` before the tree is built (59 ps). The registers are then clocked about 215 ps after the bank's clock pin and the macros at about 250 ps at the slow corner, with placement parasitics (run bank-5). The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above.
 
 Every flop except the reset synchronizers' is a scan flop (``SDFH``, whose output is inverted, so every link of a chain inverts). Chains are stitched by location after global placement and never mix clocks: two chains in each bank (1,942 flops each), and at the top three on ``core_clk`` and one on ``hclk``, on ``scan_in[19:16]`` and ``scan_out[19:16]``, while ``scan_in[15:0]`` and ``scan_out[15:0]`` go to the banks. A synchronizer's first stage always feeds its second stage on the chain, so that no chain ends on it. No lockup latch is needed, because every chain stays on one clock and its shift paths are repaired for hold. In both modes ``scan_en`` is held constant, so the flow times it free with a small budget only to build its buffer tree.
 
@@ -270,12 +270,15 @@ The plan estimated 24,000 cells a bank. WAYS = 4 gives 22,755, 5% under. WAYS = 
 Top
 ~~~
 
-The die is sized from its strips and not from the banks alone. Four banks and three channels of at most 12 um fill the width between the west and east strips, and two banks, one channel, a north strip and a south strip fill the height:
+The die is sized from its strips and not from the banks alone. Four banks and three channels of at most 12 um fill the width between the west and east strips, and two banks, one channel, a north strip and a south strip fill the height. The banks come from the specification's 54% utilization (89.37 um square above) and the channels from its 12 um limit, snapped to the site and M5 grid (11.72 um) and to whole rows (11.88 um). The strips are sized by what must cross them:
 
 .. code-block:: text
 
-   height = south 4.86 + 2 x 89.37 + channel 11.88 + north 22.41 = 217.89 um
-   width  = 2 x height                                         = 435.78 um
-   west and east strips = (435.78 - 4 x 89.37 - 3 x 11.72) / 2  = 21.6 um (21.17 and 21.98 after snapping to the grid)
+   height = south 4.86 + 2 x 89.37 + channel 11.88 + north 34.29 = 229.77 um
+   width  = 2 x height                                         = 459.54 um
+   west and east strips = (459.54 - 4 x 89.37 - 3 x 11.72) / 2  = 33.0 um
+   die area = 459.54 x 229.77                                  = 105,588 um2
 
-The north strip carries the horizontal buses between the top units and the banks (about 450 signals at a column cut, 16 um of M4 and M6 at the usual track use) and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7, which the banks leave free. The top routes on M1 to M7, and M8 and M9 carry only power.
+The banks obstruct M2 to M6, so every horizontal wire of the top runs in the north strip, the middle channel or the south strip, and only M7 (vertical) crosses a bank. Each bank has about 180 outputs of its own (result, order key and insert answer), which all run to the merge and steer logic in the middle of the north strip, and about 350 inputs that every bank shares. At the middle column the four western banks' outputs and the shared inputs make about 1,100 horizontal signals. A trial global route with the first north strip of 22.4 um overflowed there (4,400 overflows outside the banks and 11,600 where the router was pushed across a bank, on M2, M4 and M6). M2, M4 and M6 give 62 tracks a micrometre together, of which about half are usable among the cells and rails, so the north strip and the middle channel need at least 1,100 / 31 = 36 um together for these wires alone. The north strip also holds most of the top's cells, whose pins and rails take much of M2 there, so it grows by 12 um to 34.29 um (whole rows), 46 um together with the channel.
+
+The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7. The bank's LEF leaves out its M6 obstruction, because the global router takes the layer above a macro's full obstruction as blocked too (M7 resource 0.52 M with it, 1.56 M without), and the top blocks M6 over each bank with a routing blockage instead. The top routes on M1 to M7, and M8 and M9 carry only power.

@@ -73,8 +73,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/report_placed.tcl
 export SETUP_REPAIR_MARGIN_PS = 10
 
 # Clock tree
-export PRE_CTS_TCL = $(FLOW_LIB)/clock_wires.tcl
+export PRE_CTS_TCL = $(FLOW_LIB)/clock_prepare.tcl
+export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl

@@ -83,4 +83,8 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# The first pass goes through to detailed routing however dirty, so that every class of violation shows: the
+# global router keeps its overflow, and timing is repaired by ECO on the routed database instead
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
