@@ -36,6 +36,7 @@ include $(PROJECT_DIR)/mk/elaborate.mk
 include $(PROJECT_DIR)/mk/checks.mk
 include $(PROJECT_DIR)/mk/signoff.mk
 include $(PROJECT_DIR)/mk/handoff.mk
+include $(PROJECT_DIR)/mk/scan_timing.mk
 
 # Memory release
 release: $(RELEASE_STAMP)
