@@ -83,8 +83,10 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-# The first pass goes through to detailed routing however dirty, so that every class of violation shows: the
-# global router keeps its overflow, and timing is repaired by ECO on the routed database instead
+# The first pass goes through to detailed routing however dirty, so that every class of violation shows. The
+# global router keeps its overflow after three congestion iterations (each took about 5 minutes here), the
+# detailed router stops after ten, and timing is repaired by ECO on the routed database instead.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 10
