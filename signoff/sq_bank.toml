@@ -47,6 +47,11 @@ input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
+name = ["clk", "scan_en"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 50.0]
@@ -59,3 +64,9 @@ load_ff = 4
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Way numbers
+[[allow]]
+what = "constant_output"
+names = ["ia_way[2]", "rr_way[2]"]
+reason = "a way number is three bits wide for up to six ways, and with the planned four ways its top bit is always 0"
