@@ -56,3 +56,43 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 435.78 x 217.89 um
      - `top-2 <bank_2.rst>`_
+   * - bank-3
+     - ``sq_bank``
+     - clock tree; stopped in global routing
+     - -144.6 after the tree (root gate enable)
+     - -1,166
+     - +10.0 after repair (1,385 hold buffers)
+     - 0 (first global route)
+     - not routed
+     - core 88.29 um square
+     - `bank-3 <bank_3.rst>`_
+   * - bank-4
+     - ``sq_bank``
+     - global routing failed (GRT-0232, 3 overflows after repair)
+     - +8.7 after the tree
+     - 0
+     - +10.0 after repair
+     - 3 (incremental, 25% adjustment)
+     - not routed
+     - core 88.29 um square
+     - `bank-3 <bank_3.rst>`_, `bank-5 <bank_5.rst>`_
+   * - bank-5
+     - ``sq_bank``
+     - GDS and a whole sign-off run
+     - -34.9 (sign-off, SS, 28 endpoints)
+     - -386
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0 (router and deck)
+     - core 88.29 um square, 55.0%
+     - `bank-5 <bank_5.rst>`_
+   * - top-3
+     - ``tobol_sq``
+     - see the record
+     - -436 after the tree (flow)
+     - -1,611,081 (flow)
+     - 9,939 hold buffers
+     - see the record
+     - see the record
+     - die 459.54 x 229.77 um
+     - `top-3 <top_3.rst>`_

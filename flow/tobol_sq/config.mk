@@ -85,8 +85,8 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 # The first pass goes through to detailed routing however dirty, so that every class of violation shows. The
 # global router keeps its overflow after three congestion iterations (each took about 5 minutes here), the
-# detailed router stops after ten, and timing is repaired by ECO on the routed database instead.
+# detailed router stops after six, and timing is repaired by ECO on the routed database instead.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 6

@@ -15,3 +15,15 @@ if {$blocked != 8} {
   utl::error FLW 940 "expected 8 banks to block on M6, found $blocked"
 }
 utl::info FLW 941 "M6 blocked over $blocked banks"
+
+# Clock nets without the tree's non-default rule
+# With the double-spaced rule, the global router dropped the rule one congested clock net at a time and routed the
+# whole top again after each (57 times in 40 minutes), so the top's clock nets route at the default spacing
+set plain 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr plain
+  }
+}
+utl::info FLW 942 "non-default rule taken off $plain clock nets"
