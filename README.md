@@ -3,36 +3,40 @@ Tobol-SQ
 
 Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query.
 
-![bank partition after placement](runs/sq_bank_place.png)
+![bank partition after routing](runs/sq_bank_routed.png)
 
-The design is **not signed off**. This revision holds the trial netlist: specification, protocol models, full RTL, testbench, constraints and both levels placed at 1.111 ns. Clock trees, routing, scan stitching and the sign-off runs come next.
+The design is **not signed off**. This revision takes both levels through scan, clock trees, routing and GDS for the first time, and runs the sign-off command and the project's own checks on them. The bank (run bank-5) passes equivalence, DRC, LVS, crossings, gate-level simulation, coverage, power and IR, and misses setup by 35 ps, the slew limit on 227 pins, utilization and its own mutant draw. The top's first pass (run top-3) is routed with its violations left in, to show every class of them. What is still open stands in `signoff/pending` and in the run records.
+
+RTL freeze is declared at commit 42da023, the last change to `rtl/`. The runs of this pass called for constraint and flow changes only (the bank's port budgets for its root clock gate, the macros' clock gates upsized before the tree, the bank view without M6, the north strip), so the RTL stands as it was. The die outline derived in the plan (section Floorplan) is 459.54 x 229.77 um, 105,588 um2.
 
 Targets and results
 -------------------
 
-The figures come from commit 42da023 (runs bank-2 and top-2 in [runs/runs.rst](runs/runs.rst), and the testbench at the landing commit). Timing is at placement with ideal clocks, and rests on the typical-only view of the macros, so every timing figure is an estimate until the clock trees and routing are done.
+Figures of the bank come from run bank-5 and its sign-off run; those of the top from run top-3 (see [runs/runs.rst](runs/runs.rst)). Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | bank WNS +75.1 ps; top WNS +0.9 ps (placed, ideal clocks) | bank-2, top-2 |
-| hold, 8 ps uncertainty, also at FF | not judged yet: no clock tree and no hold repair | |
-| AHB-Lite clock 250 MHz, asynchronous, 120 ps setup uncertainty | constrained; crossings bounded at 1.111 ns; `signoff --early` passes sdc, constrained and exceptions | CI |
-| modes functional and scan shift at 100 MHz | both SDCs written and judged by `signoff --early`; scan flops swapped in, chains not stitched yet | CI |
-| I/O budgets (500, 610, 555, 445 ps; AHB-Lite 2.0 ns) | written by `at_mean_arrival`; `signoff --early` passes sdc | CI |
+| core clock 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | bank: setup -34.9 ps at SS (28 endpoints), +110 ps at TT; top: -436 ps after the tree in the flow | bank-5 sign-off, top-3 |
+| hold, 8 ps uncertainty, also at FF | bank +4.7 ps at FF; top: 9,939 hold buffers after a tree that was not balanced | bank-5 sign-off, top-3 |
+| AHB-Lite clock 250 MHz, asynchronous, 120 ps setup uncertainty | constrained, crossings bounded at 1.111 ns; top sign-off run pending | CI |
+| modes functional and scan shift at 100 MHz | bank passes shift at SS with +4.33 ns; chains stitched in both levels (bank 2 x 1,942 flops, top 3 x 2,318 and 1 x 55 on `hclk`) | bank-5 sign-off, top-3 |
+| I/O delay budgets (500, 610, 555, 445 ps; AHB-Lite 2.0 ns) | written by `at_mean_arrival`; the bank's ports have 680 ps outside the bank, its request valids 450 ps | CI, bank-5 |
 | load result within 8 cycles | 7 cycles | bench, workload |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench, workload |
-| partition utilization 54% | 53.5% at global placement (54% of cells, macros and hold room at sizing) | bank-2 |
-| channels at most 12 um | 11.72 um across, 11.88 um between rows | top-2 |
-| SLVT at most 28% of cells | bank 0%, top 23 of 37,868 cells (0.1%) | bank-2, top-2 |
-| clock insertion at most 595 ps, skew at most 100 ps | not measured: no clock tree yet | |
-| idle power at most 15% of full load | not measured | |
-| static IR drop at most 3% per rail | not measured | |
-| no `fakeregfile_64x64` at any level | none in the release or any netlist (`make check-withdrawn`) | CI |
-| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,755 cells at WAYS = 4 (3,884 flops), six macros; top 34,996 cells, 48 macros in all | bank-2, top-2 |
+| partition utilization 54% | 55.0% after routing (cells, taps and macros over the core); missed | bank-5, `make check-utilization` |
+| channels at most 12 um | 11.72 um across, 11.88 um between the rows | top-3, `make check-channels` |
+| SLVT at most 28% of cells | bank 0.17%, top 1.08% (after its tree) | `make check-slvt` |
+| clock insertion at most 595 ps, skew at most 100 ps | bank alone 253 ps mean latency, 33 ps skew; top: about 840 ps at its registers in top-3, missed | bank-5 sign-off, top-3 |
+| idle power at most 15% of full load | 2.8% of the whole design (estimate: placement parasitics, typical corner); the top alone 16.3% | `make check-idle-power` on the bank after its tree (bank-4) and the top's placement (top-3) |
+| static IR drop at most 3% per rail | bank 0.37% of its 2%; top pending | bank-5 sign-off |
+| no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
+| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,755 cells after synthesis (3,884 flops), six macros; top 34,996 cells, 2.5 times the estimate | bank-5, top-3 |
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
-The mutant check catches 26 of 30 and 14 of 20 (bars 85% and 70%, the second met exactly); the survivors are listed in [runs/mutants.rst](runs/mutants.rst). Open items are listed in `signoff/pending` and in the runs: the top's size (well above the estimate), the top's global route (the router takes M7 over a bank as blocked), the bank's root clock gate enable after clock tree synthesis, and everything from the clock tree on. RTL freeze has not been declared.
+Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 26 of 30 and 14 of 20; the bank's draw catches 23 of 30, under its bar. Survivors are listed in [runs/mutants.rst](runs/mutants.rst).
+
+The locked planned sizes (48,000 cells a bank, 28,000 at the top) are twice the statement of work's estimates; this is kept as a project row in `signoff/pending`.
 
 Documents
 ---------
@@ -57,7 +61,15 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make bench` | builds the testbench with Verilator and runs its 11 runs |
 | `make xprop` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
-| `make sq_bank-place` | bank synthesis, floorplan and placement in `build/sq_bank` |
-| `make tobol_sq-place` | the bank's abstract views, then top synthesis, floorplan and placement in `build/tobol_sq` |
+| `make sq_bank-place`, `sq_bank-cts`, `sq_bank-final` | the bank through placement, clock tree, or routing, fill and GDS, in `build/sq_bank` |
+| `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
+| `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
+| `make signoff` | from a clean checkout: both levels to GDS, `signoff run` on each, the bank's views from its routed database, the hand-off views and every own check; fails on any miss (hours) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff` |
+| `make own-checks` | utilization, channels, SLVT share, IR split between the levels, clock slew limits and idle power |
+| `make flat-timing`, `make clock-tree-check` | sta on both levels' final netlists and SPEFs (banks by `-path`), in both modes at SS and FF; core clock insertion and skew across the hierarchy |
+| `make scan-shift-bank`, `make scan-shift-top` | shifts a pattern through every chain of the final netlist in Icarus and checks each chain's length and data |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design,bench` on the bank, the four-state check, the bank flow through global placement with `signoff run --early` on it, the floorplan check on the placed bank, top synthesis with `signoff run --early` on its netlist, the check for the withdrawn macro, and the project's own checks against bad inputs under `tests/cases`. It ends with a line `N passed, N failed`.
+`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design,bench,coverage` on the bank, the four-state check, the elaboration of the bank at 3 to 6 ways, the bank flow through global placement (with the scan chains stitched) and `signoff run --early` on it, the floorplan and scan check on the placed bank, top synthesis with `signoff run --early` on its netlist, the check for the withdrawn macro, and every own check against its bad input under `tests/cases`. It ends with a line `N passed, N failed`.
+
+The targets that the sign-off command does not measure are held by the project's own scripts under `scripts/`: scan shift, flat timing and the flat clock tree, partition utilization, channels, SLVT share, the IR split, clock slew limits, idle power and the withdrawn macro. Each is seen to fail on its bad input in `make ci`.
