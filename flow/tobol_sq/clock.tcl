@@ -1,8 +1,18 @@
-# Port budgets against the built tree, then setup repair
+# Bank trunk, port budgets against the built tree, then setup and hold repair
 
 set ::clock_tree_built 1
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/clock_wires.tcl
+
+# Bank trunk, balanced against the main tree, and delay ahead of clock gates whose registers are early
+source $::env(BLOCK_DIR)/clock_trunk.tcl
+build_bank_trunk
+balance_bank_trunk
+balance_early_groups
+balance_bank_trunk
+detailed_placement
+estimate_parasitics -placement
+
 read_sdc_strict $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper

@@ -76,7 +76,7 @@ export POST_RESIZE_TCL = $(BLOCK_DIR)/repair.tcl
 export SETUP_SLACK_MARGIN = 10
 
 # Clock tree
-export PRE_CTS_TCL = $(FLOW_LIB)/clock_wires.tcl
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_prepare.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl

@@ -45,12 +45,16 @@ utl::info FLW 911 [format "banks from x %.3f, y %.3f; channels %.3f um across, %
 # North faces the execution cluster, west the reorder buffer, south the L1 data cache, and east the AHB-Lite
 # fabric and the scan tester
 set sides {
-  top    {core_clk ldq* ldr* sti_* sth_* std_*}
+  top    {ldq* ldr* sti_* sth_* std_*}
   left   {core_rst_n commit_* flush_*}
   bottom {drain_*}
   right  {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq scan_*}
 }
-set placed {}
+# The clock enters at the middle of the north edge, over the channel between the middle columns, where the
+# banks' trunk runs down to the rows
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set_io_pin_constraint -pin_names core_clk -region "top:[expr {$middle - 1}]-[expr {$middle + 1}]"
+set placed {core_clk}
 dict for {side patterns} $sides {
   set names {}
   foreach term [$block getBTerms] {

@@ -27,3 +27,15 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 942 "non-default rule taken off $plain clock nets"
+
+# The flow ends global routing with an incremental pass after power recovery, which stops on any overflow. In
+# this first pass the overflow is kept, so that pass keeps it too.
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    return [uplevel 1 [list ::global_route_stock {*}$args]]
+  }
+}

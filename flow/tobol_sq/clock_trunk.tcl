@@ -1,0 +1,312 @@
+# Banks on a trunk of their own, delayed against the main tree so that their registers meet the top's
+# Left on core_clk, the banks share the tree builder's macro tree with the top's clock gates, and every register of
+# the top is then delayed to the banks' insertion (about 840 ps in run top-3). Trials are in the record of top-3.
+
+source /opt/signoff/sdc.tcl
+
+# Bank registers after the bank's clock pin, slow corner: the mean of the clock tree path arcs in its view
+proc bank_insertion {view} {
+  set stream [open $view]
+  set text [read $stream]
+  close $stream
+  set values {}
+  foreach {whole kind table} [regexp -all -inline {timing_type\s*:\s*(min|max)_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([^"]+)"} $text] {
+    foreach value [split $table ", "] {
+      if {$value ne ""} {
+        lappend values $value
+      }
+    }
+  }
+  if {![llength $values]} {
+    utl::error FLW 967 "no clock tree path in $view"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set ::bank_internal_mean [bank_insertion $::env(BANK_VIEWS)/$::env(BANK_NAME)_slow.lib]
+set ::bank_net_name bank_clk_free
+set ::clock_delays 0
+
+proc trunk_um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc trunk_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc trunk_buffer {name master x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [trunk_um $x] [trunk_um $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Repeaters along a straight line
+proc trunk_line {prefix net x0 y0 x1 y1 {step 60}} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / double($step))))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
+    set output [trunk_net ${prefix}_$index]
+    trunk_buffer ${prefix}_$index BUFx12_ASAP7_75t_L $x $y $net $output
+    set net $output
+  }
+  return $net
+}
+
+proc trunk_banks {} {
+  set banks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(BANK_NAME)} {
+      lappend banks $inst
+    }
+  }
+  if {[llength $banks] != 8} {
+    utl::error FLW 960 "expected 8 banks, found [llength $banks]"
+  }
+  return $banks
+}
+
+# Ahead of the tree builder
+# Left on core_clk, the banks share a macro tree with the clock gates, and the registers are delayed to the banks'
+# insertion
+proc detach_banks {} {
+  set net [trunk_net $::bank_net_name]
+  foreach inst [trunk_banks] {
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    $pin connect $net
+  }
+  utl::info FLW 961 "bank clock pins moved to $::bank_net_name"
+}
+
+# After the tree builder
+# Port buffer, down the channel between the middle columns to the root, one branch a row, one leaf a row and side
+proc build_bank_trunk {} {
+  set block [ord::get_db_block]
+  set free [$block findNet $::bank_net_name]
+  if {$free eq "NULL"} {
+    utl::error FLW 962 "no net $::bank_net_name: detach_banks did not run ahead of the tree"
+  }
+  set rows {}
+  set lefts {}
+  set rights {}
+  foreach inst [trunk_banks] {
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    dict lappend rows $y [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $inst]
+    set box [$inst getBBox]
+    lappend lefts [expr {[$box xMin] / 1000.0}]
+    lappend rights [expr {[$box xMax] / 1000.0}]
+  }
+  if {[dict size $rows] != 2} {
+    utl::error FLW 963 "expected the bank clock pins in two rows, found [dict size $rows]"
+  }
+  set lefts [lsort -real $lefts]
+  set rights [lsort -real $rights]
+  set channel [expr {([lindex $rights 3] + [lindex $lefts 4]) / 2}]
+  lassign [lsort -real [dict keys $rows]] lower upper
+  set lower_y [expr {$lower / 1000.0 + 6}]
+  set upper_y [expr {$upper / 1000.0 + 6}]
+  set middle [expr {($lower_y + $upper_y) / 2}]
+
+  set port [[$block findBTerm core_clk] getNet]
+  set port_box [lindex [[$block findBTerm core_clk] getBPins] 0]
+  set port_y [expr {[[lindex [$port_box getBoxes] 0] yMin] / 1000.0 - 6}]
+  set input [trunk_net bank_clk_input]
+  trunk_buffer bank_clk_port BUFx12_ASAP7_75t_L $channel $port_y $port $input
+  set ::bank_trunk_input $input
+  set ::bank_trunk_x $channel
+  set ::bank_trunk_y $middle
+  set root [trunk_net bank_clk_root]
+  trunk_buffer bank_clk_root BUFx12_ASAP7_75t_L $channel $middle $input $root
+  foreach row {lower upper} y [list $lower_y $upper_y] key [list $lower $upper] {
+    set row_net [trunk_line bank_clk_$row $root $channel $middle $channel $y]
+    set sinks [lsort -real -index 0 [dict get $rows $key]]
+    foreach side {left right} pair [list [lrange $sinks 0 1] [lrange $sinks 2 3]] {
+      set x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
+      set leaf [trunk_line bank_clk_${row}_$side $row_net $channel $y $x $y]
+      foreach sink $pair {
+        set pin [[lindex $sink 2] findITerm clk]
+        $pin disconnect
+        $pin connect $leaf
+      }
+    }
+  }
+  odb::dbNet_destroy $free
+}
+
+# Mean arrivals at the slow corner, ps
+proc trunk_arrivals {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set scale [expr {1e12}]
+  set registers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend registers [expr {[dict get $corners slow] * $scale}]
+  }
+  set banks {}
+  foreach inst [trunk_banks] {
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend banks [expr {[dict get $arrival core_clk slow] * $scale + $::bank_internal_mean}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
+    [expr {[tcl::mathop::+ {*}$banks] / [llength $banks]}]]
+}
+
+# Delay chains
+# One buffer at a time, ahead of the trunk's root or of the main tree, until the means lie within 12 ps
+proc balance_bank_trunk {{master BUFx4_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set port [[$block findBTerm core_clk] getNet]
+  set root [$block findInst bank_clk_root]
+  lassign [trunk_arrivals] top banks
+  set count 0
+  while {abs($banks - $top) > 12 && $count < 30} {
+    incr count
+    incr ::clock_delays
+    set name clock_delay_$::clock_delays
+    set net [trunk_net $name]
+    if {$banks < $top} {
+      set pin [$root findITerm A]
+      $pin disconnect
+      $pin connect $net
+      trunk_buffer $name $master $::bank_trunk_x [expr {$::bank_trunk_y - 6}] $::bank_trunk_input $net
+      set ::bank_trunk_input $net
+    } else {
+      foreach pin [$port getITerms] {
+        if {[$pin getIoType] ne "INPUT" || [[$pin getInst] getName] eq "bank_clk_port"} continue
+        $pin disconnect
+        $pin connect $net
+      }
+      trunk_buffer $name $master $::bank_trunk_x [expr {$::bank_trunk_y + 6}] $port $net
+    }
+    lassign [trunk_arrivals] top banks
+  }
+  utl::info FLW 964 [format "%d delay buffers; mean arrival at the top's registers %.0f ps, at the banks' %.0f ps" \
+    $count $top $banks]
+}
+
+# Clock pins of registers below a net, through the tree's buffers
+proc tree_sinks {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT"} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[tree_sinks $output]
+      }
+    } elseif {![string match ICG* $master]} {
+      lappend found "[string map {\\ {}} [$inst getName]]/[[$pin getMTerm] getName]"
+    }
+  }
+  return $found
+}
+
+# Groups that move together: each clock gate with its subtree, each leaf buffer of the free tree
+proc balance_groups {} {
+  set groups {}
+  set below_gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    dict set groups [$inst getName] [list gate CLK [tree_sinks $net]]
+    foreach name [tree_buffers $net] {
+      dict set below_gates $name 1
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf* $name] || [dict exists $below_gates $name]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    # Only buffers that drive registers alone: a chain above a branch would move the whole branch
+    set pins {}
+    set branch 0
+    foreach pin [$output getITerms] {
+      if {[$pin getIoType] ne "INPUT"} continue
+      set master [[[$pin getInst] getMaster] getName]
+      if {[string match ICG* $master] || ([string match BUF* $master] && [[[$pin getInst] findITerm Y] getNet] ne "NULL")} {
+        set branch 1
+      } elseif {![string match BUF* $master]} {
+        lappend pins "[string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"
+      }
+    }
+    if {[llength $pins] && !$branch} {
+      dict set groups $name [list leaf A $pins]
+    }
+  }
+  return $groups
+}
+
+proc tree_buffers {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT"} continue
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[tree_buffers $output]
+      }
+    }
+  }
+  return $found
+}
+
+# Early groups get delay buffers ahead of their driver, until their mean lies near the top's mean plus offset
+# Clock gates only by default: leaf buffers too (kinds "leaf gate leaf gate") took 208 buffers for no less skew
+proc balance_early_groups {{kinds {gate gate}} {offset 20} {step 27.0} {master BUFx4_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set groups [balance_groups]
+  lassign [trunk_arrivals] top banks
+  set target [expr {$top + $offset}]
+  set added 0
+  set pass 0
+  foreach kind $kinds {
+    incr pass
+    # Arrivals are searched again only on demand
+    sta::worst_slack_cmd max
+    dict for {name entry} $groups {
+      lassign $entry group input pins
+      if {$group ne $kind} continue
+      set values {}
+      foreach pin $pins {
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+        if {[dict exists $arrival core_clk slow]} {
+          lappend values [expr {[dict get $arrival core_clk slow] * 1e12}]
+        }
+      }
+      # hclk's groups
+      if {![llength $values]} continue
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set count [expr {int(floor(($target - $mean) / $step + 0.3))}]
+      if {$count <= 0} continue
+      set inst [$block findInst $name]
+      set pin [$inst findITerm $input]
+      set net [$pin getNet]
+      lassign [$inst getLocation] x y
+      for {set index 1} {$index <= $count} {incr index} {
+        set output [trunk_net ${name}_delay_${pass}_$index]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_delay_${pass}_$index]
+        $buffer setLocation $x [expr {$y + 270 * $index}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set net $output
+      }
+      $pin disconnect
+      $pin connect $net
+      incr added $count
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 966 "$added delay buffers ahead of [dict size $groups] clock gates and leaf buffers"
+}
