@@ -29,7 +29,8 @@ foreach net [$block getNets] {
 utl::info FLW 942 "non-default rule taken off $plain clock nets"
 
 # The flow ends global routing with an incremental pass after power recovery, which stops on any overflow. In
-# this first pass the overflow is kept, so that pass keeps it too.
+# this first pass the overflow is kept, so that pass keeps it too, and the estimate that follows falls back to
+# the placement when the router left no routes to read (EST-0005).
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
@@ -37,5 +38,18 @@ if {[info commands ::global_route_stock] eq ""} {
       lappend args -allow_congestion
     }
     return [uplevel 1 [list ::global_route_stock {*}$args]]
+  }
+}
+if {[info commands ::estimate_parasitics_stock] eq ""} {
+  rename ::estimate_parasitics ::estimate_parasitics_stock
+  proc ::estimate_parasitics {args} {
+    if {![catch {uplevel 1 [list ::estimate_parasitics_stock {*}$args]} message]} {
+      return $message
+    }
+    if {"-global_routing" ni $args} {
+      error $message
+    }
+    utl::warn FLW 943 "estimate from the placement: $message"
+    return [uplevel 1 [list ::estimate_parasitics_stock -placement]]
   }
 }
