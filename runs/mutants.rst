@@ -1,34 +1,81 @@
 Mutants
 =======
 
-The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. The first run, on the testbench as first written, caught 21 of 30 and 13 of 20. Directed cases were then added in every bank (flush at distances 511 to 513 for inserts in flight, the immediate free of flushed recent inserts, commits beside flushes, commit rank across ways, the drain's 4-cycle wait under loads, overflow and bank drains mixed, a core reset with committed stores), and the check caught 26 of 30 and 14 of 20, against bars of 85% and 70%. The control score sits exactly on its bar.
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, against bars of 26 and 14. It runs for the top and for the bank partition. The bank's configuration uses the top's testbench, so its draw replaces the ``sq_bank`` module and each mutant sits in all eight banks at once, while a mutant of the top's draw sits in one bank instance.
 
-These mutants still survive. Each is a weakness of the testbench, kept here until a test catches it.
+For the top, the testbench as first written caught 21 of 30 and 13 of 20. Directed cases were then added in every bank (flush at distances 511 to 513 for inserts in flight, the immediate free of flushed recent inserts, commits beside flushes, commit rank across ways, the drain's 4-cycle wait under loads, overflow and bank drains mixed, a core reset with committed stores), which brought the top to 26 of 30 and 14 of 20. The first check of the bank then caught only 23 of 30 and 15 of 20, so it failed its bar of 26.
+
+The bank's seven survivors pointed at four gaps. No test took a way in each set and way of a bank by an insert one or two cycles before a flush, and none reused that way after an accepted store, where the generation bit shows whether the way was freed at once or by the walk. No test held a committed bank store and a committed overflow store to the same bytes with commit sequences one apart. No test loaded at an age older than a store in a high way. And no test made a filter counter run past its range. We added these directed cases, each checked against the reference model and by the test itself:
+
+- In the flush run, for every way of every set in every bank, a store killed by a flush while inserts flushed one and two cycles before it went to its own set or to its own way in another set, and then flushed inserts at that way one and two cycles before a flush and in its own cycle. The next store of the set must take the way with the generation bit of its last accepted store toggled once, and a load of that store's own age must answer ``NOMATCH``, also after commits of free entries at the same way (protocol errors).
+- In the flush run, a store with data beside 130 inserts flushed one cycle before their flushes and 130 flushed two cycles before, with a load of it in every cycle. A filter count that is not removed with its flushed insert wraps to zero within 128 of them.
+- In the order run, for each way of a set in every bank, a store committed right after an overflow store to the same bytes. The second round of each bank starts two commits later, so every way meets bit 1 of the commit sequence both set and clear.
+- In the visibility run, four stores on one filter index in each set of each bank, so that every filter counter reads 4.
 
 .. list-table::
    :header-rows: 1
 
-   * - place
+   * - configuration
+     - draw
+     - before
+     - after
+     - bar
+   * - ``tobol_sq``
+     - all
+     - 26 of 30
+     - 29 of 30
+     - 26
+   * - ``tobol_sq``
+     - control
+     - 14 of 20
+     - 20 of 20
+     - 14
+   * - ``sq_bank``
+     - all
+     - 23 of 30
+     - 28 of 30
+     - 26
+   * - ``sq_bank``
+     - control
+     - 15 of 20
+     - 17 of 20
+     - 14
+
+The eleven runs now take 4.7 s of simulation together in the top's check (3.97 s before) and 4.9 s in the bank's. Line and branch coverage of the top stay at 100%.
+
+Survivors
+---------
+
+The top's survivor changes only the timing of some drains, which the interface specification leaves free. Each of the bank's survivors changes no port of the top under any input sequence, for the reason given, so no testbench of the top can catch it. The check cannot prove this, because it looks at the bank's own ports and cuts out the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - place
      - mutant
-     - note
-   * - ``sq_bank_entries.sv:158`` (bank 2)
-     - a bit of the recent set compare stuck at 0
-     - the directed recent-way case passes with it in
-   * - ``sq_bank_entries.sv:158``, ``:162`` (banks 2 and 5)
-     - recent set or way compare stuck at 1, recent valid stuck at 0
-     - as above
-   * - ``sq_drain.sv:309``
-     - a constant of the overflow bypass inverted
-     - overflow and bank drains mixed with random ``drain_ready`` do not show it
-   * - ``sq_bank_entries.sv:145`` (bank 6)
-     - set compare of the commit match inverted
-     - the commit-and-flush cases do not show it
-   * - ``sq_bank_filter.sv:70`` (bank 7)
-     - a bit of a filter counter
-     - a counter that reads high only costs power
-   * - ``sq_bank_entries.sv:171``, ``:210`` (bank 0)
-     - kill age inverted, insert load stuck at 0
-     - partial flushes in bank 0 do not show them
-   * - ``sq_bank_entries.sv:195`` (bank 4)
-     - reset value of the committed flag inverted
-     - the core reset with committed stores does not show it
+     - reason
+   * - ``tobol_sq``
+     - ``sq_drain.sv:309``
+     - ``READY`` state of an overflow drain return becomes ``REPLAY``
+     - A store that returns before its slot can go to the output register is read again from the overflow buffer until it goes there directly. Order, data and errors are unchanged, and no drain latency is specified.
+   * - ``sq_bank``
+     - ``sq_clock_gate.sv:10``
+     - write clock gate of the macro at depth 1, column 0, enable stuck at 1
+     - The macro's own write enable pin still carries the write enable, so the extra clock edges write nothing. Only power changes.
+   * - ``sq_bank``
+     - ``sq_bank_entries.sv:338``
+     - entry 4 left out of ``empty``
+     - The top does not use a bank's ``empty``. Inside the bank it can only close the root clock gate while nothing is in flight (no request, pipeline stage, walk, filter removal or result), when no register would change anyway.
+   * - ``sq_bank``
+     - ``sq_bank_search.sv:244``
+     - macro read enable without the data valid of the selected entry
+     - The extra word read belongs to an entry without data. ``NODATA`` and the drain's replay status carry no data, and the drain keeps only good returns, so the word is never used.
+   * - ``sq_bank``
+     - ``sq_bank_entries.sv:140``
+     - an insert that meets a killing flush in the bank's Q3 is allocated
+     - Both requests have the same latency, so they meet in Q3 only when their transfers share a cycle, and ``sq_steer`` drops such an insert before it reaches a bank.
+   * - ``sq_bank``
+     - ``sq_bank_read.sv:185``
+     - ``rr_port`` inverted
+     - The top routes load results by ``rk_port`` and leaves ``rr_port`` unused.

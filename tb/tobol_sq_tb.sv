@@ -2027,6 +2027,174 @@ module tobol_sq_tb;
       end
     endtask
 
+    // Every way of every set in every bank, as a store killed beside a flushed insert in its own set or at its own way
+    // in another set, and as a flushed insert itself, one or two cycles before the flush
+    task automatic test_flush_fresh_ways();
+      for (int bank = 0; bank < 8; bank++) begin
+        int ptag;
+        logic [11:0] first[16];
+        ptag = urand(256);
+        for (int way = 0; way < 4; way++) begin
+          logic [9:0] f;
+          logic [48:0] a[16];
+          logic [9:0] ages[16];
+          int ids[16];
+          int victims[$];
+          int flushes[$];
+          int loads[16];
+          int t;
+
+          // Half the sets take a store at this way, and each flush kills one of them beside two flushed inserts
+          for (int pass = 0; pass < 4; pass++) begin
+            int half;
+            logic [9:0] base;
+            half = pass % 2;
+            base = age_next;
+            t = cycle + 4;
+            for (int i = 0; i < 8; i++) ids[i] = insert_op(addr_in(bank, 8 * half + i), 8'hFF, new_age(), t + i);
+            for (int i = 0; i < 8; i++) begin
+              insert_result_t r;
+              wait_insert(ids[i], r);
+              first[8 * half + i] = r.handle;
+              if (r.status != ACCEPTED || r.handle[11] || r.handle[10:8] != 3'(bank) || r.handle[3:1] != 3'(way))
+                fail($sformatf("bank %0d set %0d: insert answered %0d handle %h, expected way %0d", bank,
+                               8 * half + i, r.status, r.handle, way));
+            end
+
+            // The same set's next way is full at way 3, so there both inserts go to other sets
+            victims.delete();
+            flushes.delete();
+            t = cycle + 6;
+            for (int j = 0; j < 8; j++) begin
+              int killed_set;
+              int other_set[2];
+              bit own_first;
+              killed_set = 8 * half + 7 - j;
+              other_set[0] = 8 * (1 - half) + j;
+              other_set[1] = (way == 3) ? 8 * (1 - half) + (j + 4) % 8 : killed_set;
+              own_first = (j + pass / 2) % 2 == 0;
+              victims.push_back(insert_op(addr_in(bank, other_set[own_first ? 1 : 0]), 8'hFF, base + 10'(7 - j),
+                                          t + 3 * j - 2));
+              victims.push_back(insert_op(addr_in(bank, other_set[own_first ? 0 : 1]), 8'hFF, base + 10'(7 - j),
+                                          t + 3 * j - 1));
+              flushes.push_back(flush_op(base + 10'(6 - j), t + 3 * j));
+            end
+            foreach (victims[k]) begin
+              insert_result_t r;
+              wait_insert(victims[k], r);
+              if (transfer_cycle[victims[k]] != t + 3 * (k / 2) - 2 + k % 2)
+                fail($sformatf("victim %0d transferred in %0d, intended %0d", k, transfer_cycle[victims[k]],
+                               t + 3 * (k / 2) - 2 + k % 2));
+              if (r.status != FLUSHED)
+                fail($sformatf("bank %0d way %0d: insert %0d cycles before a flush that kills it answered %0d",
+                               bank, way, 2 - k % 2, r.status));
+            end
+            foreach (flushes[k]) wait_transfer(flushes[k]);
+            tick(FREE_CYCLES + 2);
+          end
+
+          // Two cycles before each flush a victim in set j, one cycle before it a victim in set j + 8, and in the
+          // flush's own cycle one in set j + 4
+          f = age_next - 10'd1;
+          victims.delete();
+          flushes.delete();
+          t = cycle + 6;
+          for (int j = 0; j < 16; j++) begin
+            victims.push_back(insert_op(addr_in(bank, j), 8'hFF, f + 10'd1, t + 3 * j - 2));
+            victims.push_back(insert_op(addr_in(bank, (j + 8) % 16), 8'hFF, f + 10'd1, t + 3 * j - 1));
+            victims.push_back(insert_op(addr_in(bank, (j + 4) % 16), 8'hFF, f + 10'd1, t + 3 * j));
+            flushes.push_back(flush_op(f, t + 3 * j));
+          end
+          foreach (victims[k]) begin
+            insert_result_t r;
+            wait_insert(victims[k], r);
+            if (transfer_cycle[victims[k]] != t + 3 * (k / 3) - 2 + k % 3)
+              fail($sformatf("victim %0d transferred in %0d, intended %0d", k, transfer_cycle[victims[k]],
+                             t + 3 * (k / 3) - 2 + k % 3));
+            if (r.status != FLUSHED)
+              fail($sformatf("bank %0d way %0d: insert %0d cycles before a flush that kills it answered %0d",
+                             bank, way, 2 - k % 3, r.status));
+          end
+          foreach (flushes[k]) wait_transfer(flushes[k]);
+          tick(FREE_CYCLES + 2);
+
+          // The way comes back with the generation bit of its last accepted store toggled once
+          t = cycle + 4;
+          for (int s = 0; s < 16; s++) begin
+            a[s] = make_addr(bank, s, urand(32), (ptag + way) % 256);
+            ages[s] = new_age();
+            ids[s] = insert_op(a[s], 8'hFF, ages[s], t + s);
+          end
+          for (int s = 0; s < 16; s++) begin
+            insert_result_t r;
+            wait_insert(ids[s], r);
+            if (r.status != ACCEPTED || r.handle[11:1] != first[s][11:1] || r.handle[0] == first[s][0])
+              fail($sformatf("bank %0d set %0d after flushed inserts: answered %0d handle %h, expected %h", bank, s,
+                             r.status, r.handle, {first[s][11:1], ~first[s][0]}));
+          end
+
+          // Commits of free entries at this way in another bank, with either generation bit, commit none of these
+          for (int g = 0; g < 2; g++) commit_store({1'b0, 3'((bank + 1) % 8), 4'(urand(16)), 3'(way), 1'(g)});
+          tick(2);
+
+          // A store is never older than a load of its own age, and no other store of the set shares its partial tag
+          for (int s = 0; s < 16; s++) loads[s] = load_op(s % 2, a[s], 8'hFF, ages[s]);
+          for (int s = 0; s < 16; s++) begin
+            load_result_t r;
+            wait_load(loads[s], r);
+            if (r.status != NOMATCH)
+              fail($sformatf("bank %0d set %0d way %0d: load of the store's own age answered %0d", bank, s, way,
+                             r.status));
+          end
+        end
+        cleanup();
+      end
+    endtask
+
+    // A store's filter count outlives 128 flushed inserts beside it, one and then two cycles before each flush
+    task automatic test_flush_filter_wrap();
+      logic [48:0] a;
+      logic [63:0] d;
+      logic [9:0] s;
+      logic [11:0] h;
+      int fidx;
+      int ptag;
+      int ids[$];
+      int loads[$];
+      int t;
+      fidx = urand(32);
+      ptag = urand(256);
+      a = make_addr(0, 4, fidx, ptag);
+      d = random64();
+      s = new_age();
+      must_store(a, 8'hFF, s, 0, h);
+      write_data(h, d);
+      tick(3);
+      for (int gap = 1; gap <= 2; gap++) begin
+        int period;
+        period = gap + 1;
+        t = cycle + 6;
+        for (int k = 0; k < 130; k++) begin
+          ids.push_back(insert_op(make_addr(0, 4, fidx, (ptag + 1 + k % 255) % 256), 8'hFF, s + 10'd1,
+                                  t + period * k - gap));
+          ids.push_back(flush_op(s, t + period * k));
+        end
+        for (int c = -4; c < 130 * period + 4; c++) loads.push_back(load_op(0, a, 8'hFF, s + 10'd1, t + c));
+        foreach (ids[k]) wait_transfer(ids[k]);
+        foreach (loads[k]) begin
+          load_result_t r;
+          wait_load(loads[k], r);
+          if (r.status != FORWARD || r.data != d)
+            fail($sformatf("store beside %0d flushed inserts %0d cycles before their flushes answered %0d",
+                           (r.query - t) / period, gap, r.status));
+        end
+        ids.delete();
+        loads.delete();
+        tick(FREE_CYCLES);
+      end
+      cleanup();
+    endtask
+
     task automatic test_flush();
       test_flush_insert_path();
       test_flush_full_window();
@@ -2035,6 +2203,8 @@ module tobol_sq_tb;
       test_flush_distance_banks();
       test_flush_recent_way();
       test_flush_commit_ways();
+      test_flush_fresh_ways();
+      test_flush_filter_wrap();
       check_counters("flush");
     endtask
 
@@ -2440,6 +2610,53 @@ module tobol_sq_tb;
       end
     endtask
 
+    // In each way of a set in every bank, a store committed right after an overflow store to the same bytes. The
+    // second round of a bank starts two commits later, so each way's store meets bit 1 of the commit sequence set and clear.
+    task automatic test_order_rank_pairs();
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int round = 0; round < 2; round++) begin
+          int set;
+          logic [48:0] a[4];
+          logic [63:0] bank_data[4];
+          logic [11:0] bank_handle[4];
+          logic [11:0] overflow_handle[4];
+          logic [11:0] extra[2];
+          int ids[$];
+          set = urand(16);
+          drain_policy = 1;
+          for (int w = 0; w < 4; w++) begin
+            a[w] = addr_in(bank, set);
+            bank_data[w] = random64();
+            must_store(a[w], 8'hFF, new_age(), 0, bank_handle[w]);
+            write_data(bank_handle[w], bank_data[w]);
+            if (bank_handle[w][3:1] != 3'(w))
+              fail($sformatf("bank %0d set %0d: store %0d took handle %h", bank, set, w, bank_handle[w]));
+          end
+          for (int w = 0; w < 4; w++) begin
+            must_store(a[w], 8'hFF, new_age(), 1, overflow_handle[w]);
+            write_data(overflow_handle[w], random64());
+          end
+          for (int k = 0; k < 2 * round; k++) begin
+            must_store(addr_in((bank + 1) % 8, urand(16)), 8'hFF, new_age(), 0, extra[k]);
+            write_data(extra[k], random64());
+            ids.push_back(commit_op(extra[k]));
+          end
+          for (int w = 0; w < 4; w++) begin
+            ids.push_back(commit_op(overflow_handle[w]));
+            ids.push_back(commit_op(bank_handle[w]));
+          end
+          foreach (ids[k]) wait_transfer(ids[k]);
+          tick(2);
+          for (int w = 0; w < 4; w++)
+            expect_load(w % 2, a[w], 8'hFF, new_age(), FORWARD, 8'hFF, bank_data[w],
+                        $sformatf("way %0d committed right after an overflow store", w));
+          drain_policy = 0;
+          wait_quiet();
+          drains.delete();
+        end
+      end
+    endtask
+
     task automatic test_order();
       readies_high();
       test_order_600_ages();
@@ -2453,6 +2670,7 @@ module tobol_sq_tb;
       test_order_drain_waits();
       test_order_commit_rank();
       test_order_overflow_mix();
+      test_order_rank_pairs();
 
       // Random back-pressure on results and drain
       random_ready_setup(40, 40);
@@ -2678,6 +2896,45 @@ module tobol_sq_tb;
       cleanup();
     endtask
 
+    // Each set full with four stores on one filter index, so that every filter counter of every bank holds 4
+    task automatic test_visibility_filter_counts();
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int round = 0; round < 2; round++) begin
+          logic [48:0] a[16];
+          int ids[$];
+          int loads[16];
+          int ptag;
+          int t;
+          ptag = urand(256);
+          t = cycle + 4;
+          for (int s = 0; s < 16; s++) begin
+            for (int w = 0; w < 4; w++) begin
+              logic [48:0] x;
+              x = make_addr(bank, s, 16 * round + s, (ptag + w) % 256);
+              if (w == 0) a[s] = x;
+              ids.push_back(insert_op(x, 8'hFF, new_age(), t + 4 * s + w));
+            end
+          end
+          foreach (ids[k]) begin
+            insert_result_t r;
+            wait_insert(ids[k], r);
+            if (r.status != ACCEPTED || r.handle[11])
+              fail($sformatf("bank %0d: insert %0d to an empty set answered %0d handle %h", bank, k, r.status,
+                             r.handle));
+          end
+          for (int s = 0; s < 16; s++) loads[s] = load_op(s % 2, a[s], 8'hFF, new_age());
+          for (int s = 0; s < 16; s++) begin
+            load_result_t r;
+            wait_load(loads[s], r);
+            if (r.status != NODATA)
+              fail($sformatf("bank %0d filter index %0d with four stores: load answered %0d", bank, 16 * round + s,
+                             r.status));
+          end
+          cleanup();
+        end
+      end
+    endtask
+
     task automatic test_visibility();
       readies_high();
       test_visibility_latency();
@@ -2685,6 +2942,7 @@ module tobol_sq_tb;
       test_visibility_full_recovery();
       test_visibility_partial();
       test_visibility_alias();
+      test_visibility_filter_counts();
       check_counters("visibility");
     endtask
 
