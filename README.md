@@ -5,7 +5,7 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 
 ![bank partition after routing](runs/sq_bank_routed.png)
 
-The design is **not signed off**. This revision takes both levels through scan, clock trees, routing and GDS for the first time, and runs the sign-off command and the project's own checks on them. The bank (run bank-5) passes equivalence, DRC, LVS, crossings, gate-level simulation, coverage, power and IR, and misses setup by 35 ps, the slew limit on 227 pins, utilization and its own mutant draw. The top's first pass (run top-3) is routed with its violations left in, to show every class of them. What is still open stands in `signoff/pending` and in the run records.
+The design is **not signed off**. This revision takes both levels through scan, clock trees, routing and GDS for the first time, and runs the sign-off command and the project's own checks on them. The bank (run bank-5) passes equivalence, DRC, LVS, crossings, gate-level simulation, coverage, power and IR, and misses setup by 35 ps, the slew limit on 227 pins and utilization. The top's first pass (run top-3) is routed with its violations left in, to show every class of them. What is still open stands in `signoff/pending` and in the run records.
 
 RTL freeze is declared at commit 42da023, the last change to `rtl/`. The runs of this pass called for constraint and flow changes only (the bank's port budgets for its root clock gate, the macros' clock gates upsized before the tree, the bank view without M6, the north strip), so the RTL stands as it was. The die outline derived in the plan (section Floorplan) is 459.54 x 229.77 um, 105,588 um2.
 
@@ -19,7 +19,7 @@ Figures of the bank come from run bank-5 and its sign-off run; those of the top 
 | core clock 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | bank: setup -34.9 ps at SS (28 endpoints), +110 ps at TT; top: -436 ps after the tree in the flow | bank-5 sign-off, top-3 |
 | hold, 8 ps uncertainty, also at FF | bank +4.7 ps at FF; top: 9,939 hold buffers after a tree that was not balanced | bank-5 sign-off, top-3 |
 | AHB-Lite clock 250 MHz, asynchronous, 120 ps setup uncertainty | constrained, crossings bounded at 1.111 ns; top sign-off run pending | CI |
-| modes functional and scan shift at 100 MHz | bank passes shift at SS with +4.33 ns; chains stitched in both levels (bank 2 x 1,942 flops, top 3 x 2,318 and 1 x 55 on `hclk`) | bank-5 sign-off, top-3 |
+| modes functional and scan shift at 100 MHz | bank passes shift at SS with +4.33 ns, and both its chains (1,942 flops each) shift in simulation of its final netlist; top chains stitched (3 x 2,318 and 1 x 55 on `hclk`) | bank-5 sign-off and `make scan-shift-bank`, top-3 |
 | I/O delay budgets (500, 610, 555, 445 ps; AHB-Lite 2.0 ns) | written by `at_mean_arrival`; the bank's ports have 680 ps outside the bank, its request valids 450 ps | CI, bank-5 |
 | load result within 8 cycles | 7 cycles | bench, workload |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench, workload |
@@ -34,7 +34,7 @@ Figures of the bank come from run bank-5 and its sign-off run; those of the top 
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
-Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 26 of 30 and 14 of 20; the bank's draw catches 23 of 30, under its bar. Survivors are listed in [runs/mutants.rst](runs/mutants.rst).
+Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20, the bank's draw 28 of 30 and 17 of 20 (bars 26 and 14). Survivors are listed with the reason why no output shows them in [runs/mutants.rst](runs/mutants.rst).
 
 The locked planned sizes (48,000 cells a bank, 28,000 at the top) are twice the statement of work's estimates; this is kept as a project row in `signoff/pending`.
 
