@@ -89,3 +89,20 @@ Trials on top-3's placement with the bank views of run bank-5 (about 218 ps of i
      - 1,977 to 2,002
 
 The last construction is now the flow's (``flow/tobol_sq/clock_trunk.tcl``, ``clock_prepare.tcl`` and ``clock.tcl``, with the clock port moved to the middle of the north edge in ``floorplan.tcl``). It balances the banks' registers within 12 ps of the top's, but misses the skew limit, and the enables of the drain slots' clock gates, which come from ``drain_ready`` through about 700 ps of logic, still miss by about 470 ps before repair. That path needs timing repair with the real tree, or fewer logic levels between ``drain_ready`` and the gates.
+
+Route of the first pass
+-----------------------
+
+The global route of top-3's tree (three congestion iterations, the overflow kept) took 12 minutes and left 83,933 overflows, mostly horizontal on M4 (40,905) and M6 (29,114):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1148990        346980           30.20%             8 /  3 / 5215
+   M3             1394888        448068           32.12%             4 /  8 / 2431
+   M4             1145503        411877           35.96%             7 /  3 / 40905
+   M5             1041214        287714           27.63%             3 /  4 / 2332
+   M6              762914        256970           33.68%             5 /  1 / 29114
+   M7             1736096        463552           26.70%             2 /  7 / 3936
+
+Two of the flow's own steps stopped on that overflow before this run got through: the incremental route after power recovery (GRT-0116) and the parasitic estimate that follows it (EST-0005), so ``flow/tobol_sq/route.tcl`` lets both keep it in this pass. Before that, with the tree's double-spaced rule on the clock nets, the router had dropped the rule one net at a time and routed the whole top again after each, 57 times in 40 minutes, so the top's clock nets now route at the default spacing. The first detailed routing iteration of this database ran at about 10% in 4 minutes on 7 threads beside other jobs, and the six iterations of the pass had not finished when this record was written, so the top has no GDS and no sign-off run yet. The 9,939 hold buffers of the stock tree account for about a fifth of the top's 56,793 cells, which the bank trunk now in the flow should cut to about 2,000 hold endpoints.
