@@ -88,11 +88,11 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - `bank-5 <bank_5.rst>`_
    * - top-3
      - ``tobol_sq``
-     - see the record
+     - global route; detailed routing not finished
      - -436 after the tree (flow)
      - -1,611,081 (flow)
      - 9,939 hold buffers
-     - see the record
-     - see the record
+     - 83,933 (kept)
+     - not routed
      - die 459.54 x 229.77 um
      - `top-3 <top_3.rst>`_
