@@ -64,7 +64,7 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make sq_bank-place`, `sq_bank-cts`, `sq_bank-final` | the bank through placement, clock tree, or routing, fill and GDS, in `build/sq_bank` |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
-| `make signoff` | from a clean checkout: both levels to GDS, `signoff run` on each, the bank's views from its routed database, the hand-off views and every own check; fails on any miss (hours; its steps have run one by one, not yet end to end) |
+| `make signoff` | from a clean checkout: both levels to GDS, `signoff run` on each, the bank's views from its routed database, the hand-off views and every own check; fails on any miss (hours; not yet run end to end, and its hand-off and view steps have not run on a routed bank) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff` |
 | `make own-checks` | utilization, channels, SLVT share, IR split between the levels, clock slew limits and idle power |
 | `make flat-timing`, `make clock-tree-check` | sta on both levels' final netlists and SPEFs (banks by `-path`), in both modes at SS and FF; core clock insertion and skew across the hierarchy |
