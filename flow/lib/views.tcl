@@ -41,8 +41,12 @@ read_sdc $::env(VIEW_SDC)
 # Parasitics extracted at this corner where they exist, else estimated from the placement
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_LIB)/clock_wires.tcl
-set spef [string map [list CORNER $corner] [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]]
-if {$spef ne "" && [file exists $spef]} {
+# CORNER in VIEW_SPEF stands for sign-off's corner name (SS, TT or FF)
+set spef [string map [list CORNER $tag] [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]]
+if {$spef ne ""} {
+  if {![file exists $spef]} {
+    utl::error FLW 926 "no parasitics $spef"
+  }
   read_spef $spef
   utl::info FLW 924 "parasitics from $spef"
 } else {
