@@ -27,7 +27,7 @@ Figures of the bank come from run bank-5 and its sign-off run; those of the top 
 | channels at most 12 um | 11.72 um across, 11.88 um between the rows | top-3, `make check-channels` |
 | SLVT at most 28% of cells | bank 0.17%, top 1.08% (after its tree) | `make check-slvt` |
 | clock insertion at most 595 ps, skew at most 100 ps | bank alone 253 ps mean latency, 33 ps skew; top: about 840 ps at its registers in top-3, missed | bank-5 sign-off, top-3 |
-| idle power at most 15% of full load | 2.8% of the whole design (estimate: placement parasitics, typical corner); the top alone 16.3% | `make check-idle-power` on the bank after its tree (bank-4) and the top's placement (top-3) |
+| idle power at most 15% of full load | 5.90% of the whole design's standard cells (6.5 of 110.4 mW; an estimate: the top's parasitics from its placement, typical corner); the top alone 27.0% | `make check-idle-power` on the routed bank (bank-5) and the top after its tree (top-3) |
 | static IR drop at most 3% per rail | bank 0.37% of its 2%; top pending | bank-5 sign-off |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
 | 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,755 cells after synthesis (3,884 flops), six macros; top 34,996 cells, 2.5 times the estimate | bank-5, top-3 |
