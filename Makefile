@@ -37,6 +37,7 @@ include $(PROJECT_DIR)/mk/checks.mk
 include $(PROJECT_DIR)/mk/signoff.mk
 include $(PROJECT_DIR)/mk/handoff.mk
 include $(PROJECT_DIR)/mk/scan_timing.mk
+include $(PROJECT_DIR)/mk/eco.mk
 
 # Memory release
 release: $(RELEASE_STAMP)

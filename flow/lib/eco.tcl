@@ -1,0 +1,380 @@
+# ECO rounds on a routed database
+
+# Both corners' Liberty, the database, and the flow SDC against the built tree
+proc eco_read_design {design} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db $design
+
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(FLOW_SDC_FILE)
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  source $::env(FLOW_LIB)/clock_wires.tcl
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Sign-off turns the SPEF's divider into | where names hold a slash, and reads it so
+proc eco_read_spef {corner file} {
+  set divider /
+  set stream [open $file]
+  for {set line 0} {$line < 40 && [gets $stream text] >= 0} {incr line} {
+    regexp {^\*DIVIDER\s+(\S)} $text -> divider
+  }
+  close $stream
+  sta::set_path_divider $divider
+  log_cmd read_spef -corner $corner $file
+  sta::set_path_divider /
+}
+
+# Parasitics, in order: sign-off's extraction for every corner, the flow's own, an estimate from the global routes.
+# An extraction older than the database belongs to another layout and is passed over. spefs is a dict of corner and
+# file. Returns the source's name.
+proc eco_read_parasitics {design spefs} {
+  set found {}
+  foreach corner $::env(CORNERS) {
+    if {![dict exists $spefs $corner]} continue
+    set file [dict get $spefs $corner]
+    if {[file exists $file] && [file mtime $file] >= [file mtime $design]} {
+      dict set found $corner $file
+    }
+  }
+  set source "sign-off's extraction"
+  if {[dict size $found] != [llength $::env(CORNERS)]} {
+    set found {}
+    set flow_spef [file rootname $design].spef
+    if {[file exists $flow_spef] && [file mtime $flow_spef] >= [file mtime $design]} {
+      foreach corner $::env(CORNERS) {
+        dict set found $corner $flow_spef
+      }
+      set source "the flow's extraction"
+    }
+  }
+
+  if {![dict size $found]} {
+    utl::warn FLW 980 "no extraction of [file tail $design] at every corner, so parasitics are estimated from the global routes"
+    log_cmd estimate_parasitics -global_routing
+    return "global route estimate"
+  }
+  dict for {corner file} $found {
+    eco_read_spef $corner $file
+  }
+
+  # With no source set, a net that repair creates would have no wire at all (EST-0027). From here, every net that
+  # repair touches is estimated from the placement, and the others keep their extracted parasitics.
+  est::set_parasitics_src placement
+  return $source
+}
+
+# Wire resistance and capacitance of the placement estimate, times factor, at every corner
+proc eco_scale_signal_wires {factor} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set resistance [expr {$factor * [est::wire_signal_resistance $scene]}]
+    set capacitance [expr {$factor * [est::wire_signal_capacitance $scene]}]
+    est::set_h_wire_signal_rc_cmd $scene $resistance $capacitance
+    est::set_v_wire_signal_rc_cmd $scene $resistance $capacitance
+  }
+}
+
+proc eco_ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+# Worst and total slack at each corner, and the electrical violations
+# The fanout count is left out, because it crashes OpenSTA (CheckFanouts) on these designs.
+proc eco_figures {} {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    dict set figures $corner setup_wns [eco_ps [sta::worst_slack_scene $corner max]]
+    dict set figures $corner setup_tns [eco_ps [sta::total_negative_slack_scene_cmd $corner max]]
+    dict set figures $corner hold_wns [eco_ps [sta::worst_slack_scene $corner min]]
+    dict set figures $corner hold_tns [eco_ps [sta::total_negative_slack_scene_cmd $corner min]]
+  }
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  return $figures
+}
+
+proc eco_summary {figures} {
+  set parts {}
+  foreach corner $::env(CORNERS) {
+    lappend parts [format "%s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $corner \
+      [dict get $figures $corner setup_wns] [dict get $figures $corner setup_tns] \
+      [dict get $figures $corner hold_wns] [dict get $figures $corner hold_tns]]
+  }
+  lappend parts "[dict get $figures slew] slew and [dict get $figures capacitance] capacitance violations"
+  return [join $parts "; "]
+}
+
+proc eco_violated {figures} {
+  foreach corner $::env(CORNERS) {
+    if {[dict get $figures $corner setup_wns] < 0 || [dict get $figures $corner hold_wns] < 0} {
+      return 1
+    }
+  }
+  return [expr {[dict get $figures slew] > 0 || [dict get $figures capacitance] > 0}]
+}
+
+# Every cell's master and place, and every signal net's pins
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [dict create cells $cells nets $nets]
+}
+
+proc eco_cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+proc eco_legalize {snapshot} {
+  set cells [dict get $snapshot cells]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+    if {[dict get $cells $name] eq [eco_cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Cells added, removed, resized and moved since the snapshot, and the nets whose pins changed or moved
+proc eco_changes {snapshot} {
+  set block [ord::get_db_block]
+  set cells [dict get $snapshot cells]
+  set changes [dict create added 0 removed 0 resized 0 moved 0 nets {}]
+  set changed {}
+  set present {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $cells $name]} {
+      dict incr changes added
+      dict set changed $name 1
+      continue
+    }
+    set old [dict get $cells $name]
+    set new [eco_cell_state $inst]
+    if {[lindex $old 0] ne [lindex $new 0]} {
+      dict incr changes resized
+      dict set changed $name 1
+    } elseif {$old ne $new} {
+      dict incr changes moved
+      dict set changed $name 1
+    }
+  }
+  foreach name [dict keys $cells] {
+    if {![dict exists $present $name]} {
+      dict incr changes removed
+    }
+  }
+
+  set nets [dict get $snapshot nets]
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $changed [$inst getName]]} {
+        set moved 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {$moved || ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      lappend touched $net
+    }
+  }
+  dict set changes nets $touched
+  return $changes
+}
+
+proc eco_unroute {nets} {
+  set destroyed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# Nets named in the router's DRT-1231 lines, by net or by pin
+proc eco_nets_without_access {log} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $log "\n"] {
+    if {![string match {*DRT-1231*} $line]} continue
+    foreach word [regexp -all -inline {[^\s(),]+} $line] {
+      set word [string trimright $word .]
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [set slash [string last / $word]] > 0} {
+        set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+      if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Detailed routing with the flow's arguments
+# It can stop with DRT-1231 (a pin without an access point) on nets that the round never touched. Their wires are
+# destroyed too, and the router runs again.
+proc eco_detailed_route {drc_report} {
+  set arguments [list -output_drc $drc_report -output_maze $::env(OBJECTS_DIR)/eco_maze.log -verbose 1]
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt == 3} {
+      error $message
+    }
+    set nets [eco_nets_without_access $log]
+    if {![llength $nets]} {
+      utl::error FLW 981 "DRT-1231 named no net or pin of the design"
+    }
+    utl::warn FLW 982 "DRT-1231 on [llength $nets] nets ([join [lmap net [lrange $nets 0 9] {$net getName}]]), their wires destroyed, routing again"
+    eco_unroute $nets
+  }
+}
+
+# Antennas of the rerouted nets, repaired as in the flow's routing step
+proc eco_repair_antennas {drc_report} {
+  set report $::env(REPORTS_DIR)/eco_antennas.log
+  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+    if {![check_antennas -report_file $report]} break
+    repair_antennas
+    eco_detailed_route $drc_report
+  }
+  check_antennas -report_file $report
+}
+
+# Violations left by the router
+proc eco_drc_count {drc_report} {
+  if {![file exists $drc_report]} {
+    utl::error FLW 983 "the router wrote no report $drc_report"
+  }
+  set stream [open $drc_report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# One round: repair on the placement, legalization of the changed cells, and routing of the nets they touch. The
+# router runs only when some cell changed.
+proc eco_round {setup_margin hold_margin drc_report} {
+  log_cmd remove_fillers
+  set snapshot [eco_snapshot]
+
+  log_cmd global_route -start_incremental
+  repair_design_helper
+  log_cmd repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+  eco_legalize $snapshot
+
+  set changes [eco_changes $snapshot]
+  set unrouted [eco_unroute [dict get $changes nets]]
+  utl::info FLW 984 [format "%d cells added, %d removed, %d resized, %d moved; wires of %d nets destroyed" \
+    [dict get $changes added] [dict get $changes removed] [dict get $changes resized] [dict get $changes moved] $unrouted]
+  log_cmd global_route -end_incremental
+
+  if {[eco_changed $changes]} {
+    eco_detailed_route $drc_report
+    if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+      eco_repair_antennas $drc_report
+    }
+  }
+  log_cmd filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  return $changes
+}
+
+proc eco_changed {changes} {
+  return [expr {[dict get $changes added] + [dict get $changes removed] + [dict get $changes resized] > 0}]
+}
+
+# Extraction of the routed result, read for every corner
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    eco_read_spef $corner $spef
+  }
+}
+
+# Before and after, one line a figure, then the notes given; written to the file and the log
+proc eco_report {file before after notes} {
+  set lines [list [format "%-24s %12s %12s" figure before after]]
+  foreach corner $::env(CORNERS) {
+    foreach figure {setup_wns setup_tns hold_wns hold_tns} {
+      lappend lines [format "%-24s %12.1f %12.1f" "${corner}_${figure}_ps" \
+        [dict get $before $corner $figure] [dict get $after $corner $figure]]
+    }
+  }
+  foreach figure {slew capacitance} {
+    lappend lines [format "%-24s %12d %12d" "${figure}_violations" [dict get $before $figure] [dict get $after $figure]]
+  }
+  lappend lines {*}$notes
+  set stream [open $file w]
+  puts $stream [join $lines "\n"]
+  close $stream
+  puts [join $lines "\n"]
+}

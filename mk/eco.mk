@@ -1,0 +1,18 @@
+# ECO rounds on the routed bank, written as the flow variant eco beside the base, included by the Makefile
+
+ECO_SETUP_MARGIN_PS ?= 10
+ECO_HOLD_MARGIN_PS ?= 10
+ECO_ROUNDS ?= 2
+
+# Sign-off names its extraction after the kit's corners
+BANK_ECO_SPEF ?= slow $(SIGNOFF_OUT)/sq_bank/parasitics/SS.spef fast $(SIGNOFF_OUT)/sq_bank/parasitics/FF.spef
+BANK_ECO_ORFS = $(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
+
+.PHONY: sq_bank-eco
+
+# The base is not rebuilt from here, so that the round starts from the database that sign-off judged
+sq_bank-eco: $(BANK_RESULTS)/6_final.odb $(RELEASE_STAMP)
+	$(BANK_ECO_ORFS) ECO_SOURCE=$< ECO_SPEF='$(BANK_ECO_SPEF)' ECO_ROUNDS=$(ECO_ROUNDS) \
+		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(BANK_ECO_ORFS) do-6_report do-gds
