@@ -88,7 +88,7 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - `bank-5 <bank_5.rst>`_
    * - top-3
      - ``tobol_sq``
-     - global route; detailed routing not finished
+     - global route; detailed routing stopped at 60% of its first iteration (164,524 violations)
      - -436 after the tree (flow)
      - -1,611,081 (flow)
      - 9,939 hold buffers

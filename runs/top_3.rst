@@ -105,4 +105,4 @@ The global route of top-3's tree (three congestion iterations, the overflow kept
    M6              762914        256970           33.68%             5 /  1 / 29114
    M7             1736096        463552           26.70%             2 /  7 / 3936
 
-Two of the flow's own steps stopped on that overflow before this run got through: the incremental route after power recovery (GRT-0116) and the parasitic estimate that follows it (EST-0005), so ``flow/tobol_sq/route.tcl`` lets both keep it in this pass. Before that, with the tree's double-spaced rule on the clock nets, the router had dropped the rule one net at a time and routed the whole top again after each, 57 times in 40 minutes, so the top's clock nets now route at the default spacing. The first detailed routing iteration of this database ran at about 10% in 4 minutes on 7 threads beside other jobs, and the six iterations of the pass had not finished when this record was written, so the top has no GDS and no sign-off run yet. The 9,939 hold buffers of the stock tree account for about a fifth of the top's 56,793 cells, which the bank trunk now in the flow should cut to about 2,000 hold endpoints.
+Two of the flow's own steps stopped on that overflow before this run got through: the incremental route after power recovery (GRT-0116) and the parasitic estimate that follows it (EST-0005), so ``flow/tobol_sq/route.tcl`` lets both keep it in this pass. Before that, with the tree's double-spaced rule on the clock nets, the router had dropped the rule one net at a time and routed the whole top again after each, 57 times in 40 minutes, so the top's clock nets now route at the default spacing. The first detailed routing iteration reached 60% after 43 minutes on 7 threads, beside other jobs, with 164,524 violations, and was stopped there, so the top has no GDS and no sign-off run yet. At that rate the pass needs several hours, and the overflow that it inherits (the middle column and the crossings over the banks) is the first thing to cut before the next one. The 9,939 hold buffers of the stock tree account for about a fifth of the top's 56,793 cells, which the bank trunk now in the flow should cut to about 2,000 hold endpoints.
