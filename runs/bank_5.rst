@@ -50,3 +50,17 @@ The first try at routing (run bank-4, with the platform's 25% layer adjustment) 
      - 0, 0
 
 The setup misses run from the flush age registers through the age compare into the filter counters, and the slew misses are scan links and heavily loaded ``QN`` pins of ``SDFHx1`` flops that the routed wires made longer than the placement estimate. Both are the work of the ECO stage on the routed database. Utilization is 55.0%, by sign-off's figure and by the project's own check alike, over the specification's 54%, because the core was sized for the hold buffers but not for the clock tree and the other repair buffers. The bank's mutant draw differs from the top's and needs more directed cases in the bank.
+
+ECO on the routed bank
+----------------------
+
+``make sq_bank-eco`` read bank-5's final database with sign-off's SS and FF extraction and ran repair rounds on it, each ending in an incremental global and detailed route. Its own timing scales the signal wires of repaired nets by 1.3, the median ratio of extracted to estimated capacitance here.
+
+.. code-block:: text
+
+   [INFO FLW-0991] before: slow setup -34.9 ps (TNS -378.9), hold 23.5 ps; fast hold 0.1 ps; 227 slew and 0 capacitance violations
+   [INFO FLW-0984] 216 cells added, 0 removed, 13 resized, 0 moved; wires of 259 nets destroyed
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0992] after round 1: slow setup -0.6 ps (TNS -0.6), hold 28.3 ps; fast hold 9.4 ps; 9 slew and 0 capacitance violations
+
+A second round was still routing when this record was written. The eco variant has not been through the sign-off command, and the sign-off configuration still points at the base variant.

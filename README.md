@@ -5,7 +5,7 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 
 ![bank partition after routing](runs/sq_bank_routed.png)
 
-The design is **not signed off**. This revision takes both levels through scan, clock trees, routing and GDS for the first time, and runs the sign-off command and the project's own checks on them. The bank (run bank-5) passes equivalence, DRC, LVS, crossings, gate-level simulation, coverage, power and IR, and misses setup by 35 ps, the slew limit on 227 pins and utilization. The top's first pass (run top-3) is routed with its violations left in, to show every class of them. What is still open stands in `signoff/pending` and in the run records.
+The design is **not signed off**. This revision takes both levels through scan, clock trees, routing and GDS for the first time, and runs the sign-off command and the project's own checks on them. The bank (run bank-5) passes equivalence, DRC, LVS, crossings, gate-level simulation, coverage, power and IR, and misses setup by 35 ps, the slew limit on 227 pins and utilization. A first ECO round on the routed bank (`make sq_bank-eco`) brought setup to -0.6 ps and the slew misses to 9 in its own timing on sign-off's extraction, and has not been through the sign-off command yet. The top's first pass (run top-3) is routed with its violations left in, to show every class of them. What is still open stands in `signoff/pending` and in the run records.
 
 RTL freeze is declared at commit 42da023, the last change to `rtl/`. The runs of this pass called for constraint and flow changes only (the bank's port budgets for its root clock gate, the macros' clock gates upsized before the tree, the bank view without M6, the north strip), so the RTL stands as it was. The die outline derived in the plan (section Floorplan) is 459.54 x 229.77 um, 105,588 um2.
 
