@@ -81,19 +81,15 @@ proc eco_scale_signal_wires {factor} {
   }
 }
 
-proc eco_ps {seconds} {
-  return [sta::time_sta_ui $seconds]
-}
-
 # Worst and total slack at each corner, and the electrical violations
 # The fanout count is left out, because it crashes OpenSTA (CheckFanouts) on these designs.
 proc eco_figures {} {
   set figures {}
   foreach corner $::env(CORNERS) {
-    dict set figures $corner setup_wns [eco_ps [sta::worst_slack_scene $corner max]]
-    dict set figures $corner setup_tns [eco_ps [sta::total_negative_slack_scene_cmd $corner max]]
-    dict set figures $corner hold_wns [eco_ps [sta::worst_slack_scene $corner min]]
-    dict set figures $corner hold_tns [eco_ps [sta::total_negative_slack_scene_cmd $corner min]]
+    dict set figures $corner setup_wns [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
+    dict set figures $corner setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]]
+    dict set figures $corner hold_wns [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
+    dict set figures $corner hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]
   }
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
