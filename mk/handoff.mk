@@ -11,7 +11,7 @@ handoff: handoff-bank handoff-top
 handoff-bank:
 	rm -rf $(HANDOFF_DIR)/sq_bank
 	mkdir -p $(HANDOFF_DIR)/sq_bank
-	cp $(BANK_RESULTS)/6_final.gds $(HANDOFF_DIR)/sq_bank/sq_bank.gds
+	cp $(BANK_FINAL)/6_final.gds $(HANDOFF_DIR)/sq_bank/sq_bank.gds
 	cp $(BANK_VIEWS)/sq_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(BANK_VIEWS)/sq_bank_$(corner).lib) \
 		$(HANDOFF_DIR)/sq_bank/
 	cp $(SIGNOFF_OUT)/sq_bank/layout/final.v $(HANDOFF_DIR)/sq_bank/sq_bank.v

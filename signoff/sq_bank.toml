@@ -1,10 +1,14 @@
 include = "signoff/sq_bank.limits.toml"
 design = "designs/sq_bank.json"
 
+# The final database is the ECO stage's on the routed base; make signoff also extracts the base with -D variant=base
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/sq_bank/results/asap7/sq_bank/base/1_2_yosys.v"
-odb = "build/sq_bank/results/asap7/sq_bank/base/6_final.odb"
-gds = "build/sq_bank/results/asap7/sq_bank/base/6_final.gds"
+odb = "build/sq_bank/results/asap7/sq_bank/$variant/6_final.odb"
+gds = "build/sq_bank/results/asap7/sq_bank/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"

@@ -12,7 +12,7 @@ gds = "build/tobol_sq/results/asap7/tobol_sq/base/6_final.gds"
 [[macro]]
 name = "sq_bank"
 lef = "$bank_views/sq_bank.lef"
-gds = "build/sq_bank/results/asap7/sq_bank/base/6_final.gds"
+gds = "build/sq_bank/results/asap7/sq_bank/eco/6_final.gds"
 lib = { slow = "$bank_views/sq_bank_slow.lib", typical = "$bank_views/sq_bank_typical.lib", fast = "$bank_views/sq_bank_fast.lib" }
 
 [[macro]]

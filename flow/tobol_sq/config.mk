@@ -46,7 +46,7 @@ export PRE_SYNTH_TCL = $(FLOW_LIB)/check_sdc.tcl
 
 # Floorplan
 # The outline follows from the bank's size and these strips and channels (um); see setup.tcl
-export NORTH_STRIP = 34
+export NORTH_STRIP = 76
 export SOUTH_STRIP = 5
 export BANK_CHANNEL = 12
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/setup.tcl
@@ -84,9 +84,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing
 # The first pass goes through to detailed routing however dirty, so that every class of violation shows. The
-# global router keeps its overflow after three congestion iterations (each took about 5 minutes here), the
-# detailed router stops after six, and timing is repaired by ECO on the routed database instead.
+# global router keeps any overflow left after ten congestion iterations, the detailed router stops after eight,
+# and timing is repaired by ECO on the routed database instead.
+export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 6
+export DETAILED_ROUTE_END_ITERATION = 8

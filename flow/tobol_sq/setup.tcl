@@ -16,7 +16,8 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 #   height = south + 2 * bank + channel + north, rounded up to whole rows
 #   width  = 2 * height
 # Four banks and three channels take 4 * bank + 3 * channel of the width, so the west and east strips are
-# each (2 * (south + north) + 2 * channel - 3 * channel) / 2 = (54 - 12) / 2 = 21 um, whatever the bank's size.
+# each (2 * (south + north) + 2 * channel - 3 * channel) / 2 = south + north - channel / 2, whatever the bank's
+# size.
 set bank_master [$db findMaster $::env(BANK_NAME)]
 if {$bank_master eq "NULL"} {
   utl::error FLW 901 "no master $::env(BANK_NAME) among the libraries"
