@@ -274,11 +274,20 @@ The die is sized from its strips and not from the banks alone. Four banks and th
 
 .. code-block:: text
 
-   height = south 4.86 + 2 x 89.37 + channel 11.88 + north 34.29 = 229.77 um
-   width  = 2 x height                                         = 459.54 um
-   west and east strips = (459.54 - 4 x 89.37 - 3 x 11.72) / 2  = 33.0 um
-   die area = 459.54 x 229.77                                  = 105,588 um2
+   height = south 4.86 + 2 x 89.37 + channel 11.88 + north 76.41 = 271.89 um
+   width  = 2 x height                                         = 543.78 um
+   west and east strips = (543.78 - 4 x 89.37 - 3 x 11.72) / 2  = 75.15 um
+   die area = 543.78 x 271.89                                  = 147,848 um2
 
-The banks obstruct M2 to M6, so every horizontal wire of the top runs in the north strip, the middle channel or the south strip, and only M7 (vertical) crosses a bank. Each bank has about 180 outputs of its own (result, order key and insert answer), which all run to the merge and steer logic in the middle of the north strip, and about 350 inputs that every bank shares. At the middle column the four western banks' outputs and the shared inputs make about 1,100 horizontal signals. A trial global route with the first north strip of 22.4 um overflowed there (4,400 overflows outside the banks and 11,600 where the router was pushed across a bank, on M2, M4 and M6). M2, M4 and M6 give 62 tracks a micrometre together, of which about half are usable among the cells and rails, so the north strip and the middle channel need at least 1,100 / 31 = 36 um together for these wires alone. The north strip also holds most of the top's cells, whose pins and rails take much of M2 there, so it grows by 12 um to 34.29 um (whole rows), 46 um together with the channel.
+The banks obstruct M2 to M6, so every horizontal wire of the top runs in the north strip, the middle channel or the south strip, and only M7 (vertical) crosses a bank. Each bank has about 180 outputs of its own (result, order key and insert answer), which all run to the merge and steer logic in the north strip, and about 350 inputs that every bank shares.
+
+The north strip is sized from the wires that cross a column cut. In the placement of run top-3 (north strip 34.29 um), 2,323 nets span the cut at the middle of the die (x = 230 um), and more than 2,000 span every cut between x = 180 and 330 um: the western banks' outputs, the shared inputs, and the top's own nets in the steer, overflow and merge logic. The global router's horizontal capacity outside the banks was about 40 tracks a micrometre (M2, M4 and M6 after its derating and the cells' pins: 23 tracks in a 0.57 um cell of the middle channel), so the strips and channel of that die, 51 um together, gave about 2,040 tracks at the cut, fewer than the nets. That route overflowed there (83,933 in all, run top-3). Allowing for detours round the banks' pins, the cut should use at most two thirds of its tracks:
+
+.. code-block:: text
+
+   strips and channel >= 2,323 / (2/3 x 40) = 87 um
+   north strip        >= 87 - channel 11.88 - south 4.86 = 70.3 um, taken as 76 um (76.41 um in whole rows)
+
+An earlier estimate, which counted only the western banks' outputs and the shared inputs (about 1,100 signals) and half of 62 tracks a micrometre, gave 34.29 um; the first trial with 22.4 um had already overflowed at the middle column.
 
 The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7. The bank's LEF leaves out its M6 obstruction, because the global router takes the layer above a macro's full obstruction as blocked too (M7 resource 0.52 M with it, 1.56 M without), and the top blocks M6 over each bank with a routing blockage instead. The top routes on M1 to M7, and M8 and M9 carry only power.

@@ -23,15 +23,17 @@ proc bank_insertion {view} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 set ::bank_internal_mean [bank_insertion $::env(BANK_VIEWS)/$::env(BANK_NAME)_slow.lib]
-set ::bank_net_name bank_clk_free
+set ::bank_net_name bank_clk_free_net
 set ::clock_delays 0
 
 proc trunk_um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Nets take a suffix, because the trunk's buffers take the same stems, and a Verilog module may not give a net and
+# a cell one name (Yosys stops on the written netlist)
 proc trunk_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  return [odb::dbNet_create [ord::get_db_block] ${name}_net]
 }
 
 proc trunk_buffer {name master x y input output} {
@@ -74,7 +76,7 @@ proc trunk_banks {} {
 # Left on core_clk, the banks share a macro tree with the clock gates, and the registers are delayed to the banks'
 # insertion
 proc detach_banks {} {
-  set net [trunk_net $::bank_net_name]
+  set net [trunk_net bank_clk_free]
   foreach inst [trunk_banks] {
     set pin [$inst findITerm clk]
     $pin disconnect
