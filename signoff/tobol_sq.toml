@@ -35,6 +35,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched after placement, and the RTL ties their scan outputs low"
 
+# Crossings between hclk and core_clk (the plan, section Clocks, resets and scan; sq_regs)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bus.ctrl[0]", "u_regs.u_bus.error_toggle_last", "u_regs.u_bus.request", "u_regs.u_core.acknowledge", "u_regs.u_core.error_toggle"]
+reason = "the four-phase request and acknowledge, the error toggle and its echo, and the bus-side enable bit each pass a two-stage synchronizer (sq_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bus.core_index"]
+to = ["u_regs.u_core.read_data"]
+reason = "the register index is written a cycle before the request rises and held until the acknowledge falls, and the core side reads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.read_data"]
+to = ["u_regs.u_bus.hrdata"]
+reason = "the read data is written before the acknowledge rises and held until the next request, and the bus side takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2", "u_regs.u_core_reset_bus_sync.sync_stage1", "u_regs.u_core_reset_bus_sync.sync_stage2"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.u_bus.u_held.held_flop"]
+reason = "the held flop is cleared only by the raw bus reset, so that an address phase taken while the bus reset synchronizer still holds sq_regs is answered ERROR after release (the interface specification, section Reset); its data input is in hclk and it is read only after the synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+reason = "the bus reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.ia_way", "u_bank*.rr_way"]
+reason = "bit 2 of a bank's way number is tied low inside the bank at four ways (the bank's constant_output allowance), so the top sees a constant with no clock"
+
 # Power on the workload's sustained traffic, not its idle tail
 [power]
 workload = "test=workload"
