@@ -2,12 +2,12 @@
 
 # A 10 ps setup margin left -16 ps at sign-off after the first round, and a second round at 10 ps made it worse
 # (-8.6 ps); one round at 25 ps gave +14.3 ps at sign-off, with 13 slew misses left on nets that the router took
-# round the register files, longer than their placement estimate. The second round sees those in its own
-# extraction, and the slew margin makes repair_design buffer nets near the limit too.
+# round the register files, longer than their placement estimate. ECO_SLEW_MARGIN_PCT, when set, is passed to
+# repair_design (run bank-5, ECO section: at 20% the first round rerouted 1,024 nets and was stopped in routing).
 ECO_SETUP_MARGIN_PS ?= 25
 ECO_HOLD_MARGIN_PS ?= 10
-ECO_SLEW_MARGIN_PCT ?= 20
-ECO_ROUNDS ?= 2
+ECO_SLEW_MARGIN_PCT ?=
+ECO_ROUNDS ?= 1
 
 # Sign-off names its extraction after the kit's corners
 BANK_ECO_SPEF ?= slow $(SIGNOFF_OUT)/sq_bank_base/parasitics/SS.spef fast $(SIGNOFF_OUT)/sq_bank_base/parasitics/FF.spef
@@ -19,6 +19,6 @@ BANK_ECO_ORFS = $(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
 sq_bank-eco: $(BANK_RESULTS)/6_final.odb $(RELEASE_STAMP)
 	$(BANK_ECO_ORFS) ECO_SOURCE=$< ECO_SPEF='$(BANK_ECO_SPEF)' ECO_ROUNDS=$(ECO_ROUNDS) \
 		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-		SLEW_MARGIN=$(ECO_SLEW_MARGIN_PCT) \
+		$(if $(ECO_SLEW_MARGIN_PCT),SLEW_MARGIN=$(ECO_SLEW_MARGIN_PCT)) \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(BANK_ECO_ORFS) do-6_report do-gds

@@ -1,5 +1,7 @@
 include = ["signoff/tobol_sq.limits.toml", "signoff/tobol_sq_bumps.toml"]
 design = "designs/tobol_sq.json"
+# The top holds eight banks flat in its layout and netlist, so each tool gets three times its time-out
+patience = 3
 
 [vars]
 bank_views = "build/tobol_sq/abstract"

@@ -38,7 +38,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {inc
   }
 
   incr routed
-  eco_extract $::env(OBJECTS_DIR)/6_eco.spef
+  # OpenRCX drops the router's patches (minimum area and via enclosure), so the routed database is written before
+  # each extraction, and a round that follows the extraction would work on the design without them: only the last
+  # round is extracted, the ones before it are judged on the global routes
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  if {$round < $::env(ECO_ROUNDS)} {
+    estimate_parasitics -global_routing
+  } else {
+    eco_extract $::env(OBJECTS_DIR)/6_eco.spef
+  }
   set figures [eco_figures]
   utl::info FLW 992 "after round $round: [eco_summary $figures]"
   lappend notes [format "%s, %d nets rerouted, %d routing violations, %d s" $note \
@@ -50,7 +59,9 @@ if {$routed} {
 lappend notes "runtime: [expr {[clock seconds] - $start}] s on $::env(NUM_CORES) threads"
 eco_report $::env(REPORTS_DIR)/6_eco.rpt $before $figures $notes
 
-# Inputs of the flow's final report and GDS merge
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# Inputs of the flow's final report and GDS merge; a routed round has written them before its extraction
+if {!$routed} {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -67,6 +67,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+# No cells in the channels between the bank columns (channels.tcl). A buffer that the resizer puts there or over a
+# bank may then lie farther from a free site than the legalizer's default reach (27 um; 21 cells failed in run
+# top-5), so the legalizer may move cells up to 200 um. The placement optimizer after it is left off, as in top-5,
+# since it was not run there with the blockages.
+export CHANNEL_KEEPOUT = 1
+export DETAIL_PLACEMENT_ARGS = -max_displacement {200 100}
+export ENABLE_DPO = 0
 # Three chains on core_clk and one on hclk, beside the banks' sixteen on scan_in[15:0]
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch.tcl
 export SCAN_CHAINS = core_clk:16 core_clk:17 core_clk:18 hclk:19

@@ -1,0 +1,62 @@
+top-4 and top-5: the taller north strip, and the channels between the bank columns
+==================================================================================
+
+Run top-4: north strip of 76 um
+-------------------------------
+
+Run top-3 overflowed where the horizontal buses cross the middle of the die. Counted on its placement, 2,323 nets span the column cut at x = 230 um, against about 2,040 horizontal tracks in its strips and channel (derivation in the plan, section Floorplan). Run top-4 starts from synthesis with the north strip grown from 34.29 to 76.41 um (die 543.78 x 271.89 um), the bank views written from the bank's first ECO round with sign-off's extraction (about 252 ps of clock insertion at SS), the banks on their own clock trunk, and the global router's derating cut from 25% to 15% on M4 to M7 (``flow/tobol_sq/fastroute.tcl``), where the top has no cell pins. Figures are from the flow at the slow corner with placement parasitics, the register files' typical view making them estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-3
+     - top-4
+   * - placer's routing overflow (last routability iteration)
+     - 6.9% of tiles
+     - 2.9% of tiles
+   * - wire length after detailed placement (HPWL)
+     - 1.04 m
+     - 0.93 m
+   * - mean clock arrival, top registers and banks
+     - about 840 ps (stock tree)
+     - 594 and 586 ps
+   * - hold buffers after the tree
+     - 9,939
+     - 7,140
+   * - setup after the tree and repair
+     - -436 ps
+     - -144 ps (the drain slots' clock gate enables)
+   * - global route overflow
+     - 83,933 (3 iterations)
+     - 36,177 (10 iterations)
+
+The overflow fell by more than half but stayed, now mostly on M6 (25,981) and M4 (6,577), at 15% of the horizontal layers' capacity in use over the whole die. The congestion report puts it round the channels between the bank columns: 11,782 of the reported overflow lies in cells of zero capacity inside the banks next to the middle channel (x = 225 to 300 um, both rows), where the router pushed horizontal wires across a bank, and most of the rest inside the middle channel itself. The placement shows why: the placer had put 5,693 cells in the three channels between the bank columns (3,322 in the middle one) and 4,833 in the channel between the rows. A cell in a channel between two banks can leave it horizontally only across a bank, which the top cannot do below M7.
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2281145        307013           13.46%             6 /  0 / 1414
+   M3             2732289        456068           16.69%             1 /  4 / 798
+   M4             2522281        403948           16.02%             6 /  1 / 6577
+   M5             2281545        340619           14.93%             1 /  4 / 620
+   M6             1736911        259855           14.96%             6 /  1 / 25981
+   M7             2772879        397716           14.34%             1 /  4 / 787
+   Total         14327050       2165219           15.11%            21 / 14 / 36177
+
+The detailed router was started on this route all the same, on 8 threads, and was stopped at 80% of its first iteration after 38 minutes, with 161,279 violations and 22.5 GB in use:
+
+.. code-block:: text
+
+   Completing 50% with 111177 violations.
+       elapsed time = 00:22:11, memory = 19735.59 (MB).
+   Completing 80% with 161279 violations.
+       elapsed time = 00:38:23, memory = 22521.51 (MB).
+
+At that rate its eight iterations would not have ended within the session, and the overflow that it inherited sits where the next run changes the placement, so run top-4 has no routed database.
+
+Run top-5: no cells in the channels between the bank columns
+------------------------------------------------------------
+
+Run top-5 repeats top-4 from the floorplan with placement blockages over the six channel segments between the bank columns (``flow/tobol_sq/channels.tcl``, CHANNEL_KEEPOUT = 1), leaving a 40 um window in the middle channel for the banks' clock trunk root, and the channel between the rows open for the south row's pins and the trunk's lower branch.
