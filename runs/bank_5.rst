@@ -54,13 +54,70 @@ The setup misses run from the flush age registers through the age compare into t
 ECO on the routed bank
 ----------------------
 
-``make sq_bank-eco`` read bank-5's final database with sign-off's SS and FF extraction and ran repair rounds on it, each ending in an incremental global and detailed route. Its own timing scales the signal wires of repaired nets by 1.3, the median ratio of extracted to estimated capacitance here.
+``make sq_bank-eco`` reads bank-5's final database with sign-off's SS and FF extraction of it, repairs it, legalizes only the new and resized cells, destroys the wires of the nets whose pins changed or moved, and routes them again (incremental global route, then detailed route). Its own timing scales the signal wires of repaired nets by 1.3, the median ratio of extracted to estimated capacitance here. The result is the flow variant ``eco``, which ``signoff/sq_bank.toml`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup margin, rounds
+     - result
+   * - 1
+     - 10 ps, 1
+     - own timing -0.6 ps setup and 9 slew misses; sign-off on that extraction about -16 ps
+   * - 2
+     - 10 ps, 2
+     - the second round made setup worse (-8.6 ps in its own timing)
+   * - 3
+     - 25 ps, 1
+     - 216 cells added, 15 resized, 267 nets routed again with 0 router violations; own timing +20.9 ps setup, +9.5 ps hold at FF, 13 slew misses
+   * - 4
+     - 25 ps, 2, slew margin 20%
+     - 522 cells added and 1,024 nets routed again in the first round; 15,500 router violations after the second of its iterations, stopped after 95 minutes for time
+
+Trial 3 is now the default (``mk/eco.mk``). The whole sign-off run on its database passed setup for the first time (+14.3 ps at SS, +9.87 ps hold at FF) and left 13 slew misses, but failed three layout checks that bank-5 had passed:
 
 .. code-block:: text
 
-   [INFO FLW-0991] before: slow setup -34.9 ps (TNS -378.9), hold 23.5 ps; fast hold 0.1 ps; 227 slew and 0 capacitance violations
-   [INFO FLW-0984] 216 cells added, 0 removed, 13 resized, 0 moved; wires of 259 nets destroyed
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO FLW-0992] after round 1: slow setup -0.6 ps (TNS -0.6), hold 28.3 ps; fast hold 9.4 ps; 9 slew and 0 capacitance violations
+   FAIL  routing      rules/Min_Area/M2: 6474 ...; rules/Corner_Spacing/M3: 3038 ...
+   FAIL  drc          rule/V1.M2.EN.2: 11967 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   FAIL  lvs          gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 37.056 35.595 um
+         note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
 
-A second round was still routing when this record was written. The eco variant has not been through the sign-off command, and the sign-off configuration still points at the base variant.
+The ECO script had extracted its result with OpenRCX for its own figures and written the database after that, so the router's patches (minimum-area and via-enclosure fills) were lost. Each routed round now writes the database before its extraction (``flow/sq_bank/eco.tcl``), and trial 3 was run again with that order.
+
+The second run of trial 3 gave the same repair (216 cells added, 15 resized, 0 router violations, 36 minutes on 6 threads), and the whole sign-off run on its database ended SIGNOFF OPEN: 26 checks pass, among them slack, routing, drc, lvs, equiv, rtl, gatesim, power and ir, and only electrical stays open on its pending row.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  electrical   fail slew/func/SS: 13 pins over; worst ins_q_ptag[2]$_DFF_P_/D 0.5226 ns (at most 0.32), u_entries.entry_ptag[292]$_DFFE_PP_/SI 0.4278 ns
+   SIGNOFF OPEN sq_bank (not signed off): 26 passed; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank-5
+     - bank-5 after the ECO
+   * - setup slack, func, SS / TT / FF
+     - -34.9 / +110.1 / +144.5 ps
+     - +14.3 / +109.1 / +143.0 ps
+   * - hold slack, func, SS / TT / FF
+     - +28.2 / +17.1 / +4.7 ps
+     - +30.1 / +17.8 / +9.9 ps
+   * - slew misses at SS
+     - 227
+     - 13
+   * - placed cells, cell area, utilization
+     - 25,339 cells, 3,646 um2, 55.0%
+     - 25,555 cells, 3,667 um2, 55.3%
+   * - power on the workload's load window, static IR drop
+     - 20.8 mW, 0.37%
+     - 20.8 mW, 0.40%
+
+The 13 slew misses are on nets that the router took round the register files, longer than the repair estimated from the placement; the worst, ``ins_q_ptag[2]``, is a request input's net. They need a second round that sees its own extraction (trial 4 was its first try) or buffers placed along the routed path. The utilization of 55.3% stays over the specification's 54% (``make check-utilization``).
+

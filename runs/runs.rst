@@ -86,6 +86,16 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 0 (router and deck)
      - core 88.29 um square, 55.0%
      - `bank-5 <bank_5.rst>`_
+   * - bank-5 ECO
+     - ``sq_bank``
+     - one ECO round on bank-5's routed database, GDS, a whole sign-off run (OPEN: electrical)
+     - +14.3 (sign-off, SS)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0 (router and deck); 13 slew misses
+     - core 88.29 um square, 55.3%
+     - `bank-5 <bank_5.rst>`_ (ECO section)
    * - top-3
      - ``tobol_sq``
      - global route; detailed routing stopped at 60% of its first iteration (164,524 violations)
@@ -96,3 +106,14 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 459.54 x 229.77 um
      - `top-3 <top_3.rst>`_
+   * - top-4
+     - ``tobol_sq``
+     - global route; detailed routing stopped at 80% of its first iteration (161,279 violations)
+     - -144 after the tree (flow)
+     - not recorded
+     - 7,140 hold buffers
+     - 36,177 (kept)
+     - not routed
+     - die 543.78 x 271.89 um
+     - `top-4 <top_4.rst>`_
+

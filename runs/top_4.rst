@@ -60,3 +60,38 @@ Run top-5: no cells in the channels between the bank columns
 ------------------------------------------------------------
 
 Run top-5 repeats top-4 from the floorplan with placement blockages over the six channel segments between the bank columns (``flow/tobol_sq/channels.tcl``, CHANNEL_KEEPOUT = 1), leaving a 40 um window in the middle channel for the banks' clock trunk root, and the channel between the rows open for the south row's pins and the trunk's lower branch.
+
+Two legalizations stopped on the blockages before the run got through. After placement, 21 repeaters that the resizer had put over the channels or the banks lay beyond the legalizer's default reach of 27 um (DPL-0036), and the tap cells at the row ends inside the channels failed its row check under the first, wider blockages (DPL-0033, 3,678 cells). The blockages now leave the row ends' tap cells out, and the legalizer may move a cell up to 200 um (DETAIL_PLACEMENT_ARGS after placement, and LEGALIZER_REACH_UM through a wrapper for the tree step's own calls, since the flow clears DETAIL_PLACEMENT_ARGS after placement; 52 clock buffers had failed there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-4
+     - top-5
+   * - placer's routing overflow (last routability iteration)
+     - 2.9% of tiles
+     - 2.4% of tiles
+   * - mean clock arrival, top registers and banks
+     - 594 and 586 ps
+     - 592 and 586 ps
+   * - hold buffers after the tree
+     - 7,140
+     - 9,768
+   * - setup after the tree and repair
+     - -144 ps
+     - -256 ps (the drain slots' clock gate enables)
+   * - global route overflow (M2 / M4 / M6)
+     - 36,177 (1,414 / 6,577 / 25,981)
+     - 19,327 (2,225 / 2,464 / 14,389)
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2280946        300289           13.17%             4 /  0 / 2225
+   M4             2522281        400811           15.89%             5 /  0 / 2464
+   M6             1736911        253342           14.59%             5 /  0 / 14389
+   Total         14326851       2102608           14.68%            19 /  4 / 19327
+
+The overflow fell by half again. What is left lies in the channel between the rows and in the window left open for the trunk's root: the placer filled both with cells (the drain slots' registers and long-wire repeaters among them), and their nets run along the 11.88 um channel for up to 170 um (``net13409`` from x = 208 to 374 um at y = 102 um), so the router pushed horizontal wires through the banks on either side (9,988 of the 11,791 reported overflow lies in cells of zero capacity inside the banks, at x = 250 to 375 um). Keeping cells out of the channel between the rows as well needs the bank trunk's lower branch, whose repeaters stand in that channel, to be moved first.

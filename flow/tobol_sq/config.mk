@@ -72,7 +72,8 @@ export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 # top-5), so the legalizer may move cells up to 200 um. The placement optimizer after it is left off, as in top-5,
 # since it was not run there with the blockages.
 export CHANNEL_KEEPOUT = 1
-export DETAIL_PLACEMENT_ARGS = -max_displacement {200 100}
+export LEGALIZER_REACH_UM = 200 100
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZER_REACH_UM)}
 export ENABLE_DPO = 0
 # Three chains on core_clk and one on hclk, beside the banks' sixteen on scan_in[15:0]
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch.tcl
