@@ -290,4 +290,4 @@ The north strip is sized from the wires that cross a column cut. In the placemen
 
 An earlier estimate, which counted only the western banks' outputs and the shared inputs (about 1,100 signals) and half of 62 tracks a micrometre, gave 34.29 um; the first trial with 22.4 um had already overflowed at the middle column.
 
-The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7. The bank's LEF leaves out its M6 obstruction, because the global router takes the layer above a macro's full obstruction as blocked too (M7 resource 0.52 M with it, 1.56 M without), and the top blocks M6 over each bank with a routing blockage instead. The top routes on M1 to M7, and M8 and M9 carry only power.
+The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7. The bank's LEF leaves out its M6 obstruction, because the global router takes the layer above a macro's full obstruction as blocked too (M7 resource 0.52 M with it, 1.56 M without), and the top blocks M6 over each bank with a routing blockage instead. The top routes on M1 to M7, and M8 and M9 carry only power. No cell stands in the channels between the bank columns (placement blockages, with the row ends' tap cells and a window for the bank clock trunk's root left out), because a cell there can reach anything only vertically or across a bank: in run top-4 the placer had put 5,693 cells there, and the global route overflowed round them.

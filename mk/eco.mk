@@ -22,3 +22,18 @@ sq_bank-eco: $(BANK_RESULTS)/6_final.odb $(RELEASE_STAMP)
 		$(if $(ECO_SLEW_MARGIN_PCT),SLEW_MARGIN=$(ECO_SLEW_MARGIN_PCT)) \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(BANK_ECO_ORFS) do-6_report do-gds
+
+# A second ECO stage on the first one's database, with sign-off's extraction of that database (make signoff does
+# not run it): the slew misses that remain after the first are nets routed longer than the repair estimated, which
+# only an extraction shows. Setup was met by the first stage, so the margin here is the hold margin's. Its one
+# run took the bank from 13 to 9 slew misses in its own timing (run bank-5, ECO section).
+BANK_ECO2_SPEF ?= slow $(SIGNOFF_OUT)/sq_bank_eco/parasitics/SS.spef fast $(SIGNOFF_OUT)/sq_bank_eco/parasitics/FF.spef
+ECO2_SETUP_MARGIN_PS ?= 10
+
+.PHONY: sq_bank-eco2
+
+sq_bank-eco2: $(BANK_WORK)/results/asap7/sq_bank/eco/6_final.odb $(RELEASE_STAMP)
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco2 ECO_SOURCE=$< ECO_SPEF='$(BANK_ECO2_SPEF)' \
+		ECO_ROUNDS=1 ECO_SETUP_MARGIN_PS=$(ECO2_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco2 do-6_report do-gds

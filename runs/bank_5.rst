@@ -119,5 +119,5 @@ The second run of trial 3 gave the same repair (216 cells added, 15 resized, 0 r
      - 20.8 mW, 0.37%
      - 20.8 mW, 0.40%
 
-The 13 slew misses are on nets that the router took round the register files, longer than the repair estimated from the placement; the worst, ``ins_q_ptag[2]``, is a request input's net. They need a second round that sees its own extraction (trial 4 was its first try) or buffers placed along the routed path. The utilization of 55.3% stays over the specification's 54% (``make check-utilization``).
+The 13 slew misses are on nets that the router took round the register files, longer than the repair estimated from the placement; the worst, ``ins_q_ptag[2]``, is a request input's net. They need a round that sees the routed result or buffers placed along the routed path. Trial 5 (``make sq_bank-eco2``) repaired trial 3's database once more on sign-off's extraction of it: repair_design buffered 10 of the nets (8 buffers) and hold repair added 5, 24 nets were routed again (0 router violations after 47 minutes on 6 threads), and its own timing on its OpenRCX extraction still counted 9 slew misses of 13. It was not taken for the bank's final database, and was not run through sign-off. The utilization of 55.3% stays over the specification's 54% (``make check-utilization``).
 

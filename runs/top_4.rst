@@ -95,3 +95,21 @@ Two legalizations stopped on the blockages before the run got through. After pla
    Total         14326851       2102608           14.68%            19 /  4 / 19327
 
 The overflow fell by half again. What is left lies in the channel between the rows and in the window left open for the trunk's root: the placer filled both with cells (the drain slots' registers and long-wire repeaters among them), and their nets run along the 11.88 um channel for up to 170 um (``net13409`` from x = 208 to 374 um at y = 102 um), so the router pushed horizontal wires through the banks on either side (9,988 of the 11,791 reported overflow lies in cells of zero capacity inside the banks, at x = 250 to 375 um). Keeping cells out of the channel between the rows as well needs the bank trunk's lower branch, whose repeaters stand in that channel, to be moved first.
+
+.. image:: tobol_sq_cts.png
+
+The picture of run top-5 after its tree (banks in red, standard cells in blue, from ``scripts/layout_png.py``) shows the top's logic gathered in the middle of the north strip and along the channel between the rows, the west and east strips nearly empty, and the cells in the trunk root's window.
+
+Scan shift after the tree
+-------------------------
+
+The top's netlist after its tree in run top-5 (written from ``4_cts.odb``), with the bank's netlist after its ECO round, shifts every chain in Icarus (``make scan-shift-top SCAN_TOP_NETLIST=...``, about 40 minutes on 4 jobs): the sixteen bank chains of 1,942 flops, the three top chains of 2,318 on ``core_clk`` and the one of 55 on ``hclk``, 38,081 scan flops in all.
+
+.. code-block:: text
+
+   chain scan_in[15] -> scan_out[15]: PASS, 440 bits after 1942 cycles
+   chain scan_in[16] -> scan_out[16]: PASS, 64 bits after 2318 cycles
+   chain scan_in[19] -> scan_out[19]: PASS, 2327 bits after 55 cycles
+   scan_shift: PASS
+
+This is not the final netlist, which the top does not have yet, so the pending row for the top's scan shift stays.
