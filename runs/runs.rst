@@ -116,4 +116,14 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 543.78 x 271.89 um
      - `top-4 <top_4.rst>`_
+   * - top-5
+     - ``tobol_sq``
+     - global route; detailed routing still in its second iteration at the landing (98,469 violations after the first, 59 minutes on 8 threads)
+     - -256 after the tree (flow)
+     - -75,515 (flow, the repair log's StTNS)
+     - 9,768 hold buffers
+     - 19,327 (kept)
+     - not routed
+     - die 543.78 x 271.89 um
+     - `top-5 <top_4.rst>`_
 

@@ -96,6 +96,13 @@ Two legalizations stopped on the blockages before the run got through. After pla
 
 The overflow fell by half again. What is left lies in the channel between the rows and in the window left open for the trunk's root: the placer filled both with cells (the drain slots' registers and long-wire repeaters among them), and their nets run along the 11.88 um channel for up to 170 um (``net13409`` from x = 208 to 374 um at y = 102 um), so the router pushed horizontal wires through the banks on either side (9,988 of the 11,791 reported overflow lies in cells of zero capacity inside the banks, at x = 250 to 375 um). Keeping cells out of the channel between the rows as well needs the bank trunk's lower branch, whose repeaters stand in that channel, to be moved first.
 
+The detailed router started on this route on 8 threads. Its first iteration ended after 59 minutes with 98,469 violations (24.9 GB at its peak), against 161,279 at 80% of top-4's first iteration, and it was still in its second iteration when this record was written, so run top-5 has no routed database in this record either:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 98469.
+   [INFO DRT-0267] cpu time = 07:19:22, elapsed time = 00:59:19, memory = 23185.13 (MB), peak = 24941.67 (MB)
+
 .. image:: tobol_sq_cts.png
 
 The picture of run top-5 after its tree (banks in red, standard cells in blue, from ``scripts/layout_png.py``) shows the top's logic gathered in the middle of the north strip and along the channel between the rows, the west and east strips nearly empty, and the cells in the trunk root's window.
