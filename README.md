@@ -21,7 +21,7 @@ Figures of the bank come from run bank-5 after its ECO round and the sign-off ru
 | core clock 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | bank: setup +14.3 ps at SS, +109 ps at TT; top: -256 ps after the tree in the flow (the drain slots' clock gate enables) | bank-5 ECO sign-off, top-5 |
 | hold, 8 ps uncertainty, also at FF | bank +9.9 ps at FF; top: 9,768 hold buffers after its tree, +10 ps in the flow | bank-5 ECO sign-off, top-5 |
 | AHB-Lite clock 250 MHz, asynchronous, 120 ps setup uncertainty | constrained, crossings bounded at 1.111 ns; top sign-off run pending | CI |
-| modes functional and scan shift at 100 MHz | bank passes shift at SS with +4.35 ns, and both its chains (1,942 flops each) shift in simulation of its final netlist; top chains stitched (3 x 2,318 and 1 x 55 on `hclk`) | bank-5 ECO sign-off and `make scan-shift-bank`, top-5 |
+| modes functional and scan shift at 100 MHz | bank passes shift at SS with +4.35 ns, and both its chains (1,942 flops each) shift in simulation of its final netlist; top chains stitched (3 x 2,318 and 1 x 55 on `hclk`), and all 20 chains of the top's netlist after its tree shift in simulation (not yet the final netlist) | bank-5 ECO sign-off, `make scan-shift-bank` and `make scan-shift-top`, top-5 |
 | I/O delay budgets (500, 610, 555, 445 ps; AHB-Lite 2.0 ns) | written by `at_mean_arrival`; the bank's ports have 680 ps outside the bank, its request valids 450 ps | CI, bank-5 |
 | load result within 8 cycles | 7 cycles | bench, workload |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench, workload |
