@@ -243,7 +243,7 @@ Clocks, resets and scan
 
 ``core_clk`` reaches the banks through a top trunk and each bank's own tree. The bank's root gate stops the whole bank when it is idle. The top's pipeline registers are gated by stage, and every macro port's clock is gated by its enable inside the ``sq_regfile`` wrapper.
 
-Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the two with delay buffers. An ``ICGx1`` took 153 ps to drive a macro's clock pin (25 fF), which put three delay buffers ahead of every register and the registers at about 330 ps (run bank-3), so the flow upsizes the macros' port gates to ``ICGx4`` before the tree is built (59 ps). The registers are then clocked about 215 ps after the bank's clock pin and the macros at about 250 ps at the slow corner, with placement parasitics (run bank-5). The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above.
+Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the two with delay buffers. An ``ICGx1`` took 153 ps to drive a macro's clock pin (25 fF), which put three delay buffers ahead of every register and the registers at about 330 ps (run bank-3), so the flow upsizes the macros' port gates to ``ICGx4`` before the tree is built (59 ps). The registers are then clocked about 215 ps after the bank's clock pin and the macros at about 250 ps at the slow corner, with placement parasitics (run bank-5). The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. The banks hang on a trunk of their own, built after the tree builder has clocked the top's registers: a port buffer and the root in the north strip above the channel between the middle columns, one row buffer a row (the south row's at the middle crossing, reached down that channel) and one side buffer for each pair of banks (the south row's on the outer crossings). Delay buffers ahead of the root or of the main tree then bring the mean arrival at the banks' registers, through their views, within 12 ps of the top's. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above.
 
 Every flop except the reset synchronizers' is a scan flop (``SDFH``, whose output is inverted, so every link of a chain inverts). Chains are stitched by location after global placement and never mix clocks: two chains in each bank (1,942 flops each), and at the top three on ``core_clk`` and one on ``hclk``, on ``scan_in[19:16]`` and ``scan_out[19:16]``, while ``scan_in[15:0]`` and ``scan_out[15:0]`` go to the banks. A synchronizer's first stage always feeds its second stage on the chain, so that no chain ends on it. No lockup latch is needed, because every chain stays on one clock and its shift paths are repaired for hold. In both modes ``scan_en`` is held constant, so the flow times it free with a small budget only to build its buffer tree.
 
@@ -290,4 +290,4 @@ The north strip is sized from the wires that cross a column cut. In the placemen
 
 An earlier estimate, which counted only the western banks' outputs and the shared inputs (about 1,100 signals) and half of 62 tracks a micrometre, gave 34.29 um; the first trial with 22.4 um had already overflowed at the middle column.
 
-The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7. The bank's LEF leaves out its M6 obstruction, because the global router takes the layer above a macro's full obstruction as blocked too (M7 resource 0.52 M with it, 1.56 M without), and the top blocks M6 over each bank with a routing blockage instead. The top routes on M1 to M7, and M8 and M9 carry only power. No cell stands in the channels between the bank columns (placement blockages, with the row ends' tap cells and a window for the bank clock trunk's root left out), because a cell there can reach anything only vertically or across a bank: in run top-4 the placer had put 5,693 cells there, and the global route overflowed round them.
+The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7. The bank's LEF leaves out its M6 obstruction, because the global router takes the layer above a macro's full obstruction as blocked too (M7 resource 0.52 M with it, 1.56 M without), and the top blocks M6 over each bank with a routing blockage instead. The top routes on M1 to M7, and M8 and M9 carry only power. No cell stands in the channels between the banks, because a cell there can reach anything only along the channel, across a bank: in run top-4 the placer had put 5,693 cells in the channels between the columns, and in run top-5, with placement blockages there, 4,833 in the channel between the rows, and the global route overflowed round them both times. The placement rows over the whole bank array are therefore cut away, except 4 um of rows at the middle of each of the three crossings of the channels, which hold the bank clock trunk's buffers for the south row.

@@ -86,7 +86,11 @@ proc detach_banks {} {
 }
 
 # After the tree builder
-# Port buffer, down the channel between the middle columns to the root, one branch a row, one leaf a row and side
+# Port buffer, root in the north strip above the channel between the middle columns, then one row buffer and one
+# side buffer a row. The lower row's branch runs down that channel to its row buffer at the crossing with the
+# channel between the rows, and its side buffers stand on the other crossings. The rows in the channels are cut
+# away but for a few at the crossings (channels.tcl), so no repeater may stand between them: each line has its one
+# buffer at its end, and both rows pass the same number of buffers.
 proc build_bank_trunk {} {
   set block [ord::get_db_block]
   set free [$block findNet $::bank_net_name]
@@ -96,12 +100,16 @@ proc build_bank_trunk {} {
   set rows {}
   set lefts {}
   set rights {}
+  set bottoms {}
+  set tops {}
   foreach inst [trunk_banks] {
     lassign [[$inst findITerm clk] getAvgXY] found x y
     dict lappend rows $y [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $inst]
     set box [$inst getBBox]
     lappend lefts [expr {[$box xMin] / 1000.0}]
     lappend rights [expr {[$box xMax] / 1000.0}]
+    lappend bottoms [expr {[$box yMin] / 1000.0}]
+    lappend tops [expr {[$box yMax] / 1000.0}]
   }
   if {[dict size $rows] != 2} {
     utl::error FLW 963 "expected the bank clock pins in two rows, found [dict size $rows]"
@@ -109,10 +117,10 @@ proc build_bank_trunk {} {
   set lefts [lsort -real $lefts]
   set rights [lsort -real $rights]
   set channel [expr {([lindex $rights 3] + [lindex $lefts 4]) / 2}]
+  # Middle of the channel between the rows, and the north strip just above the upper row's pins
+  set crossing_y [expr {([lindex [lsort -real $tops] 0] + [lindex [lsort -real $bottoms] end]) / 2}]
   lassign [lsort -real [dict keys $rows]] lower upper
-  set lower_y [expr {$lower / 1000.0 + 6}]
   set upper_y [expr {$upper / 1000.0 + 6}]
-  set middle [expr {($lower_y + $upper_y) / 2}]
 
   set port [[$block findBTerm core_clk] getNet]
   set port_box [lindex [[$block findBTerm core_clk] getBPins] 0]
@@ -121,15 +129,17 @@ proc build_bank_trunk {} {
   trunk_buffer bank_clk_port BUFx12_ASAP7_75t_L $channel $port_y $port $input
   set ::bank_trunk_input $input
   set ::bank_trunk_x $channel
-  set ::bank_trunk_y $middle
+  set ::bank_trunk_y $upper_y
+  set ::bank_trunk_port_y $port_y
   set root [trunk_net bank_clk_root]
-  trunk_buffer bank_clk_root BUFx12_ASAP7_75t_L $channel $middle $input $root
-  foreach row {lower upper} y [list $lower_y $upper_y] key [list $lower $upper] {
-    set row_net [trunk_line bank_clk_$row $root $channel $middle $channel $y]
+  trunk_buffer bank_clk_root BUFx12_ASAP7_75t_L $channel $upper_y $input $root
+  set line_step 1000
+  foreach row {lower upper} y [list $crossing_y $upper_y] key [list $lower $upper] {
+    set row_net [trunk_line bank_clk_$row $root $channel $upper_y $channel $y $line_step]
     set sinks [lsort -real -index 0 [dict get $rows $key]]
     foreach side {left right} pair [list [lrange $sinks 0 1] [lrange $sinks 2 3]] {
       set x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
-      set leaf [trunk_line bank_clk_${row}_$side $row_net $channel $y $x $y]
+      set leaf [trunk_line bank_clk_${row}_$side $row_net $channel $y $x $y $line_step]
       foreach sink $pair {
         set pin [[lindex $sink 2] findITerm clk]
         $pin disconnect
@@ -176,7 +186,7 @@ proc balance_bank_trunk {{master BUFx4_ASAP7_75t_L}} {
       set pin [$root findITerm A]
       $pin disconnect
       $pin connect $net
-      trunk_buffer $name $master $::bank_trunk_x [expr {$::bank_trunk_y - 6}] $::bank_trunk_input $net
+      trunk_buffer $name $master $::bank_trunk_x $::bank_trunk_y $::bank_trunk_input $net
       set ::bank_trunk_input $net
     } else {
       foreach pin [$port getITerms] {
@@ -184,7 +194,7 @@ proc balance_bank_trunk {{master BUFx4_ASAP7_75t_L}} {
         $pin disconnect
         $pin connect $net
       }
-      trunk_buffer $name $master $::bank_trunk_x [expr {$::bank_trunk_y + 6}] $port $net
+      trunk_buffer $name $master $::bank_trunk_x $::bank_trunk_port_y $port $net
     }
     lassign [trunk_arrivals] top banks
   }

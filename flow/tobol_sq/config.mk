@@ -67,11 +67,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
-# No cells in the channels between the bank columns (channels.tcl). A buffer that the resizer puts there or over a
-# bank may then lie farther from a free site than the legalizer's default reach (27 um; 21 cells failed in run
-# top-5), so the legalizer may move cells up to 200 um. The placement optimizer after it is left off, as in top-5,
-# since it was not run there with the blockages.
+# No rows in the channels between the banks but a few at their crossings (channels.tcl). A buffer that the resizer
+# or the tree builder puts over a bank may then lie farther from a free site than the legalizer's default reach
+# (27 um; 21 cells failed in run top-5), so the legalizer may move cells up to 200 um. The placement optimizer after
+# it is left off, as in top-5.
 export CHANNEL_KEEPOUT = 1
+export CROSSING_ROWS_UM = 4
 export LEGALIZER_REACH_UM = 200 100
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZER_REACH_UM)}
 export ENABLE_DPO = 0

@@ -80,7 +80,7 @@ if {[llength $missing]} {
   utl::error FLW 912 "ports without a side: $missing"
 }
 
-# Channels between the bank columns, kept free of cells when CHANNEL_KEEPOUT is 1
+# No rows in the channels between the banks when CHANNEL_KEEPOUT is 1
 if {[env_var_equals CHANNEL_KEEPOUT 1]} {
   source $::env(BLOCK_DIR)/channels.tcl
 }
