@@ -19,8 +19,8 @@ SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 BANK_CONFIG := $(PROJECT_DIR)/flow/sq_bank/config.mk
 BANK_WORK ?= $(BUILD_DIR)/sq_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/sq_bank/base
-# The bank's final database is the ECO stage's, on the routed base (mk/eco.mk)
-BANK_FINAL := $(BANK_WORK)/results/asap7/sq_bank/eco
+# The bank's final database is the second ECO stage's, on the first on the routed base (mk/eco.mk)
+BANK_FINAL := $(BANK_WORK)/results/asap7/sq_bank/eco2
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
 	FLOW_HOME=$(FLOW_HOME) SKIP_REPORT_METRICS=1
 

@@ -23,14 +23,19 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_O
 	tail -1 $(SIGNOFF_LOG)/$(1).log; \
 	tail -1 $(SIGNOFF_LOG)/$(1).log | grep -q '^SIGNOFF PASS' || touch $(SIGNOFF_LOG)/$(1).failed
 
-# The routed base is extracted and timed by sign-off, the ECO stage repairs it on that extraction, and the
-# whole sign-off run judges the ECO's database (the variant in signoff/sq_bank.toml)
+# The routed base is extracted and timed by sign-off, the first ECO stage repairs it on that extraction, sign-off
+# extracts that in turn, the second stage splits the nets still over the slew limit, and the whole sign-off run
+# judges the second stage's database (the variant in signoff/sq_bank.toml)
 signoff-bank:
 	$(MAKE) sq_bank-final NUM_CORES=$(SIGNOFF_JOBS)
 	signoff run signoff/sq_bank.toml -D variant=base --only timing -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/sq_bank_base > $(SIGNOFF_LOG)/sq_bank_base.log 2>&1; \
 		test -s $(SIGNOFF_OUT)/sq_bank_base/parasitics/SS.spef || touch $(SIGNOFF_LOG)/sq_bank_base.failed
 	$(MAKE) sq_bank-eco NUM_CORES=$(SIGNOFF_JOBS)
+	signoff run signoff/sq_bank.toml -D variant=eco --only timing -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/sq_bank_eco > $(SIGNOFF_LOG)/sq_bank_eco.log 2>&1; \
+		test -s $(SIGNOFF_OUT)/sq_bank_eco/parasitics/SS.spef || touch $(SIGNOFF_LOG)/sq_bank_eco.failed
+	$(MAKE) sq_bank-eco2 NUM_CORES=$(SIGNOFF_JOBS)
 	$(call signoff_run,sq_bank)
 
 # The top's views of the bank: its routed database with sign-off's extraction at each corner

@@ -121,3 +121,48 @@ The second run of trial 3 gave the same repair (216 cells added, 15 resized, 0 r
 
 The 13 slew misses are on nets that the router took round the register files, longer than the repair estimated from the placement; the worst, ``ins_q_ptag[2]``, is a request input's net. They need a round that sees the routed result or buffers placed along the routed path. Trial 5 (``make sq_bank-eco2``) repaired trial 3's database once more on sign-off's extraction of it: repair_design buffered 10 of the nets (8 buffers) and hold repair added 5, 24 nets were routed again (0 router violations after 47 minutes on 6 threads), and its own timing on its OpenRCX extraction still counted 9 slew misses of 13. It was not taken for the bank's final database, and was not run through sign-off. The utilization of 55.3% stays over the specification's 54% (``make check-utilization``).
 
+
+Second ECO stage: slew splits
+-----------------------------
+
+The whole sign-off run on the ECO database left 13 slew misses at SS (3 at TT, 2 at FF):
+
+.. code-block:: text
+
+   fail slew/func/SS: 13 pins over; worst ins_q_ptag[2]$_DFF_P_/D 0.5226 ns (at most 0.32),
+        u_entries.entry_ptag[292]$_DFFE_PP_/SI 0.4278 ns (at most 0.32)
+
+Each failing net was read in the routed database with sign-off's SS extraction. The router had detoured them across the bank to two to four times their pin-to-pin distance, and the base database has the same routes. ``ins_q_ptag[2]`` runs 212 um from its input buffer (BUFx2) to a flop 54 um away (44 fF), and even a BUFx16f gave 391 ps on that wire. The scan link into ``entry_ptag[292]`` runs 189 um (39 fF) from an ``SDFHx2``. The others are ``SDFHx1`` ``QN`` pins driving 97 to 123 um of wire. A repair round on them (trial 5 above) left 9, because its buffers were placed from the estimate and then routed round again.
+
+The second stage (``make sq_bank-eco2``) no longer repairs. Each net with a pin over 315 ps (5 ps under the kit's limit, because new wires change their neighbours' coupling) gets one ``BUFx6f`` for its loads more than 20 um from the driver, halfway along a route over 150 um and beside the driver otherwise, and only the split nets are routed again (``eco_slew_round`` in ``flow/lib/eco.tcl``).
+
+.. code-block:: text
+
+   slew step at 315 ps: 20 nets split by BUFx6f_ASAP7_75t_L, 40 nets rerouted, 0 routing violations, 2453 s
+     net416 (BUFx2_ASAP7_75t_L, 1 far loads, 212 um routed): buffer at 36.1 61.4 um, worst slew 522.6 ps before,
+       61.4 ps on the driver's side and 43.2 ps on the buffer's after
+   pass slew/func/SS 0 pins over; worst u_entries.entry_mask[115]$_DFFE_PP_/SI 0.3198 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first ECO stage
+     - second stage
+   * - slew pins SS / TT / FF
+     - 13 / 3 / 2
+     - 0 / 0 / 0
+   * - worst slew SS
+     - 522.6 ps
+     - 319.8 ps
+   * - setup slack, func, SS / TT / FF
+     - +14.3 / +109.1 / +143.0 ps
+     - +14.5 / +170.5 / +226.6 ps
+   * - hold slack, FF
+     - +9.9 ps
+     - +9.9 ps
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+
+The worst pin left, ``entry_mask[115]/SI``, was not split. It rose from 314.7 to 319.8 ps through coupling to the new wires and passes by 0.16 ps, which is no margin. The second stage's database is now the bank's final database (``signoff/sq_bank.toml`` variant ``eco2``), and ``make signoff`` runs both stages with sign-off's extraction between them.

@@ -1,9 +1,10 @@
 include = "signoff/sq_bank.limits.toml"
 design = "designs/sq_bank.json"
 
-# The final database is the ECO stage's on the routed base; make signoff also extracts the base with -D variant=base
+# The final database is the second ECO stage's (slew splits) on the first (repair round) on the routed base. make
+# signoff also extracts the base and the first stage with -D variant=base and -D variant=eco
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/sq_bank/results/asap7/sq_bank/base/1_2_yosys.v"

@@ -322,6 +322,11 @@ proc eco_round {setup_margin hold_margin drc_report} {
   repair_design_helper
   log_cmd repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+  return [eco_route_changes $snapshot $drc_report]
+}
+
+# Legalization of the changed cells, and routing of the nets they touch, after global_route -start_incremental
+proc eco_route_changes {snapshot drc_report} {
   eco_legalize $snapshot
 
   set changes [eco_changes $snapshot]
@@ -344,6 +349,146 @@ proc eco_round {setup_margin hold_margin drc_report} {
 
 proc eco_changed {changes} {
   return [expr {[dict get $changes added] + [dict get $changes removed] + [dict get $changes resized] > 0}]
+}
+
+# Signal nets with a pin over threshold_ps at any corner
+proc eco_slew_nets {threshold_ps} {
+  set limit [expr {$threshold_ps * 1e-12}]
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::time_ui_sta [get_property $pin slew_max]] <= $limit} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set name [get_full_name $net]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      utl::warn FLW 985 "clock net $name is over the slew threshold and is left to the tree"
+      continue
+    }
+    dict set nets $name $net
+  }
+  return [dict values $nets]
+}
+
+proc eco_worst_slew {pins} {
+  set worst 0
+  foreach pin $pins {
+    set worst [expr {max($worst, [sta::time_ui_sta [get_property $pin slew_max]] * 1e12)}]
+  }
+  return $worst
+}
+
+proc eco_pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Routed length of a net in microns, from its wire's paths
+proc eco_wire_length {net} {
+  set wire [[sta::sta_to_db_net $net] getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  # Opcodes of dbWireDecoder: 0 to 2 start a path, 4 and 5 are points, 12 ends
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode <= 2} {
+      set previous {}
+    } elseif {$opcode == 4 || $opcode == 5} {
+      set point [$decoder getPoint]
+      if {[llength $previous]} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# One buffer for the far loads of a net, so that the driver keeps only its near loads. A net routed longer than
+# long_um gets the buffer halfway to the far loads: a strong driver on the 190 to 210 um of the worst routes still
+# gave over 330 ps at the slow corner, while 100 to 120 um gave 115 to 140 ps. A shorter one gets it beside the
+# driver. Returns the split's record, or an empty list for a net without a far load.
+proc eco_split_net {net buffer_cell index {near_um 20} {long_um 150}} {
+  set name [get_full_name $net]
+  set driver {}
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    switch [get_property $pin direction] {
+      output { set driver $pin }
+      input { lappend loads $pin }
+    }
+  }
+  if {$driver eq ""} {
+    utl::warn FLW 986 "net $name has no cell driving it, so it is not split"
+    return {}
+  }
+
+  lassign [eco_pin_location $driver] driver_x driver_y
+  set far {}
+  set far_x 0.0
+  set far_y 0.0
+  foreach pin $loads {
+    lassign [eco_pin_location $pin] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $near_um} {
+      lappend far $pin
+      set far_x [expr {$far_x + $x}]
+      set far_y [expr {$far_y + $y}]
+    }
+  }
+  if {![llength $far]} {
+    utl::warn FLW 987 "net $name has no load beyond $near_um um of its driver, so it is not split"
+    return {}
+  }
+
+  set length [eco_wire_length $net]
+  set fraction [expr {$length > $long_um ? 0.5 : 0.0}]
+  set x [expr {$driver_x + $fraction * ($far_x / [llength $far] - $driver_x)}]
+  set y [expr {$driver_y + $fraction * ($far_y / [llength $far] - $driver_y)}]
+  set before [eco_worst_slew [concat $driver $loads]]
+  log_cmd insert_buffer -buffer_cell $buffer_cell -load_pins $far -location [list $x $y] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  return [dict create net $name driver [get_full_name $driver] cell [get_property [get_cells -of_objects $driver] ref_name] \
+    far [lmap pin $far {get_full_name $pin}] length $length x $x y $y before $before]
+}
+
+# Slew step: every net over threshold_ps is split once, and only the split nets are routed again. Returns the
+# changes, with the splits' records under splits.
+proc eco_slew_round {threshold_ps buffer_cell drc_report} {
+  set nets [eco_slew_nets $threshold_ps]
+  utl::info FLW 988 "[llength $nets] nets with a pin over $threshold_ps ps"
+  if {![llength $nets]} {
+    return [dict create added 0 removed 0 resized 0 moved 0 nets {} splits {}]
+  }
+
+  log_cmd remove_fillers
+  set snapshot [eco_snapshot]
+  log_cmd global_route -start_incremental
+  set splits {}
+  foreach net $nets {
+    set split [eco_split_net $net $buffer_cell [expr {[llength $splits] + 1}]]
+    if {[llength $split]} {
+      lappend splits $split
+    }
+  }
+  set changes [eco_route_changes $snapshot $drc_report]
+  dict set changes splits $splits
+  return $changes
+}
+
+# One line a split, with the worst slew of the driver's side and of the buffer's side as timed now
+proc eco_split_summary {split} {
+  set driver [get_pins [dict get $split driver]]
+  set far [get_pins [dict get $split far]]
+  set driver_side [get_pins -of_objects [get_nets -of_objects $driver]]
+  set buffer_side [get_pins -of_objects [get_nets -of_objects [lindex $far 0]]]
+  return [format "%s (%s, %d far loads, %.0f um routed): buffer at %.1f %.1f um, worst slew %.1f ps before, %.1f ps on the driver's side and %.1f ps on the buffer's after" \
+    [dict get $split net] [dict get $split cell] [llength $far] [dict get $split length] [dict get $split x] \
+    [dict get $split y] [dict get $split before] [eco_worst_slew $driver_side] \
+    [eco_worst_slew $buffer_side]]
 }
 
 # Extraction of the routed result, read for every corner

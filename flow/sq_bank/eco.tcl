@@ -26,6 +26,7 @@ if {![eco_violated $before]} {
 }
 set figures $before
 set routed 0
+set slew_step [env_var_exists_and_non_empty ECO_SLEW_LIMIT_PS]
 for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {incr round} {
   set round_start [clock seconds]
   set drc_report $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
@@ -40,10 +41,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {inc
   incr routed
   # OpenRCX drops the router's patches (minimum area and via enclosure), so the routed database is written before
   # each extraction, and a round that follows the extraction would work on the design without them: only the last
-  # round is extracted, the ones before it are judged on the global routes
+  # routed step is extracted, the ones before it are judged on the global routes
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  if {$round < $::env(ECO_ROUNDS)} {
+  if {$round < $::env(ECO_ROUNDS) || $slew_step} {
     estimate_parasitics -global_routing
   } else {
     eco_extract $::env(OBJECTS_DIR)/6_eco.spef
@@ -53,6 +54,32 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {inc
   lappend notes [format "%s, %d nets rerouted, %d routing violations, %d s" $note \
     [llength [dict get $changes nets]] [eco_drc_count $drc_report] [expr {[clock seconds] - $round_start}]]
 }
+
+# Slew step
+# Nets that the router took longer than any estimate are split by a buffer where their routes show the need
+if {$slew_step} {
+  set step_start [clock seconds]
+  set drc_report $::env(REPORTS_DIR)/6_eco_drc_slew.rpt
+  set changes [eco_slew_round $::env(ECO_SLEW_LIMIT_PS) $::env(ECO_SLEW_BUFFER) $drc_report]
+  set note [format "slew step at %s ps: %d nets split by %s" $::env(ECO_SLEW_LIMIT_PS) \
+    [llength [dict get $changes splits]] $::env(ECO_SLEW_BUFFER)]
+  if {[eco_changed $changes]} {
+    incr routed
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    eco_extract $::env(OBJECTS_DIR)/6_eco.spef
+    set figures [eco_figures]
+    utl::info FLW 989 "after the slew step: [eco_summary $figures]"
+    lappend notes [format "%s, %d nets rerouted, %d routing violations, %d s" $note \
+      [llength [dict get $changes nets]] [eco_drc_count $drc_report] [expr {[clock seconds] - $step_start}]]
+    foreach split [dict get $changes splits] {
+      lappend notes "  [eco_split_summary $split]"
+    }
+  } else {
+    lappend notes "$note, so nothing was routed"
+  }
+}
+
 if {$routed} {
   lappend notes "parasitics after: OpenRCX extraction"
 }
