@@ -6,7 +6,8 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/tobol_sq/base
 BANK_VIEWS ?= $(TOP_WORK)/abstract
 BANK_VIEW_FILES := $(BANK_VIEWS)/sq_bank.lef $(BANK_VIEWS)/sq_bank_slow.lib $(BANK_VIEWS)/sq_bank_typical.lib \
 	$(BANK_VIEWS)/sq_bank_fast.lib
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BANK_VIEWS=$(BANK_VIEWS)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BANK_VIEWS=$(BANK_VIEWS) \
+	BANK_GDS=$(BANK_FINAL)/6_final.gds
 
 .PHONY: tobol_sq-synth tobol_sq-floorplan tobol_sq-place tobol_sq-cts tobol_sq-route tobol_sq-final tobol_sq-clean sq_bank-abstract
 
@@ -60,3 +61,17 @@ $(TOP_WORK)/abstract/sq_bank_typical.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $
 
 $(TOP_WORK)/abstract/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
 	$(call bank_views,fast)
+
+# ECO round on the routed top with sign-off's extraction of it, written as the flow variant eco
+TOP_ECO_SPEF ?= slow $(SIGNOFF_OUT)/tobol_sq_base/parasitics/SS.spef fast $(SIGNOFF_OUT)/tobol_sq_base/parasitics/FF.spef
+TOP_ECO_SETUP_MARGIN_PS ?= 25
+TOP_ECO_HOLD_MARGIN_PS ?= 10
+TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
+
+.PHONY: tobol_sq-eco
+
+tobol_sq-eco: $(TOP_RESULTS)/6_final.odb $(RELEASE_STAMP)
+	$(TOP_ECO_ORFS) ECO_SOURCE=$< ECO_SPEF='$(TOP_ECO_SPEF)' ECO_ROUNDS=1 \
+		ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(TOP_ECO_ORFS) do-6_report do-gds

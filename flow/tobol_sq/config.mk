@@ -26,6 +26,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/$(BANK_NAME)_slow.lib $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/$(BANK_NAME)_fast.lib $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
 export GDS_ALLOW_EMPTY = fake.*
+# The banks' layout, from their final database, goes into the top's GDS
+export BANK_GDS ?= $(PROJECT_DIR)/build/sq_bank/results/asap7/sq_bank/eco2/6_final.gds
+export ADDITIONAL_GDS = $(BANK_GDS)
 
 # Constraints
 # The flow's SDC is the functional one with the scan enable free

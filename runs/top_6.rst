@@ -1,0 +1,83 @@
+top-6: no rows over the bank array, the first routed top
+========================================================
+
+Run top-5 had kept cells out of the channels between the bank columns with placement blockages, and its global route still overflowed 19,327 times, in the channel between the bank rows (4,833 cells there) and in the window left open for the bank trunk's root. Its detailed router ended the first iteration with 98,469 violations after 59 minutes and was stopped.
+
+Run top-6 starts from top-5's netlist (same synthesis, bank views from the first bank ECO stage) and changes two things.
+
+- The placement rows over the whole bank array are cut away at the floorplan (``flow/tobol_sq/channels.tcl``), except 4 um of rows at the middle of each of the three crossings of the channels. The tap cells follow the cut, so no blockage meets a tap cell, and no cell can be legalized into a channel.
+- The bank trunk's root moves to the north strip above the middle channel, and each trunk line has its one buffer at its end (``flow/tobol_sq/clock_trunk.tcl``): the south row's row buffer stands on the middle crossing and its two side buffers on the outer crossings, so nothing of the trunk needs a row inside a channel.
+
+.. code-block:: text
+
+   [INFO FLW-0951] 706 rows cut over the bank array, 1454 pieces kept beside it and at the crossings
+
+.. image:: tobol_sq_place.png
+
+After placement the channels hold no cell; 563 cells (trunk, repair and hold buffers) stand on the three crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-5
+     - top-6
+   * - placer's routing overflow (last routability iteration)
+     - 2.4% of tiles
+     - 2.0% of tiles
+   * - wire length after detailed placement (HPWL)
+     - 0.93 m
+     - 0.82 m
+   * - mean clock arrival, top registers and banks (flow, SS, placement parasitics)
+     - 592 and 586 ps
+     - 484 and 482 ps
+   * - hold buffers after the tree
+     - 9,768
+     - 5,777
+   * - setup after the tree and repair (flow, SS)
+     - -256 ps
+     - -331 ps (``scan_out[9]``)
+   * - global route overflow
+     - 19,327
+     - 0 (usage 11.9%)
+   * - detailed routing
+     - stopped in iteration 1 (98,469 after iteration 0)
+     - 13 violations after 8 iterations, 137 minutes on 8 threads
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2328897        304711           13.08%             0 /  0 /  0
+   M4             2525778        352906           13.97%             0 /  0 /  0
+   M6             1742010        201155           11.55%             0 /  0 /  0
+   M7             2775407        150471            5.42%             0 /  0 /  0
+   Total         14455865       1717216           11.88%             0 /  0 /  0
+
+The detailed router started with 25,464 violations, most of them M2 end-of-line keep-outs and shorts in the dense middle of the north strip, and came down to 13 in its eighth iteration (peak 32.9 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25464.
+   [INFO DRT-0199]   Number of violations = 4627.
+   [INFO DRT-0199]   Number of violations = 3326.
+   [INFO DRT-0199]   Number of violations = 149.
+   [INFO DRT-0199]   Number of violations = 13.
+   Viol/Layer          M2     M3     M4     M5     M6
+   Metal Spacing        0      4      1      1      0
+   Short                1      1      1      1      2
+
+Timing at global route
+----------------------
+
+On the global routes (slow corner, estimated parasitics) setup is -487 ps (TNS -17,960 ps) and hold -14.6 ps. The worst paths are new: with no rows along the channels, the wires of the south row's pins cross the north row on M7 and their repeaters stand in the north strip or on the crossings.
+
+.. code-block:: text
+
+   scan_out[9] (output)                 1054.8 1542.0 -487.2 (VIOLATED)
+   scan_out[8] (output)                 1054.8 1380.4 -325.6 (VIOLATED)
+   u_bank4/scan_in[1] (sq_bank)         1408.7 1578.5 -169.8 (VIOLATED)
+   u_bank7/ld0_age[9] (sq_bank)         1347.8 1487.9 -140.1 (VIOLATED)
+   u_drain.g_slot[0].u_gate.u_gate/ENA (ICGx1_ASAP7_75t_L) 1371.2 1482.6 -111.4 (VIOLATED)
+
+``scan_out[9]`` is the end of a chain in the south-west bank (``u_bank4``), timed in the functional mode as a core output with 555 ps outside. Its net crosses the die to the east edge through two buffers of 354 and 418 ps each, placed about 200 um apart because no row lies on the way. The bank inputs of the south row (``ld0_age``, ``dw_data``) miss by up to 140 ps the same way. The drain slots' clock gate enables, top-5's worst paths, now miss by 78 to 111 ps. These are the work of an ECO round on the routed top with sign-off's extraction, and of repeater sites for the south row.
