@@ -81,3 +81,22 @@ On the global routes (slow corner, estimated parasitics) setup is -487 ps (TNS -
    u_drain.g_slot[0].u_gate.u_gate/ENA (ICGx1_ASAP7_75t_L) 1371.2 1482.6 -111.4 (VIOLATED)
 
 ``scan_out[9]`` is the end of a chain in the south-west bank (``u_bank4``), timed in the functional mode as a core output with 555 ps outside. Its net crosses the die to the east edge through two buffers of 354 and 418 ps each, placed about 200 um apart because no row lies on the way. The bank inputs of the south row (``ld0_age``, ``dw_data``) miss by up to 140 ps the same way. The drain slots' clock gate enables, top-5's worst paths, now miss by 78 to 111 ps. These are the work of an ECO round on the routed top with sign-off's extraction, and of repeater sites for the south row.
+
+First ECO round on the routed top
+---------------------------------
+
+``make tobol_sq-eco`` runs the bank's ECO procedures on the routed top with sign-off's SS and FF extraction of it (``flow/tobol_sq/eco.tcl``, 4 threads, setup margin 25 ps, hold margin 10 ps). On that extraction the flow's own timing read:
+
+.. code-block:: text
+
+   [INFO FLW-0991] before: slow setup -199.0 ps (TNS -84341.1), hold -13.1 ps (TNS -47.8);
+     fast setup -101.2 ps (TNS -173.1), hold -26.7 ps (TNS -1457.7); 544 slew and 0 capacitance violations
+
+Slew repair buffered 333 nets (252 buffers) and setup repair brought the worst path to -154.5 ps (``scan_out[9]``, 1,347 endpoints), and then the incremental global route stopped the round:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 252 buffers in 333 nets.
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The net behind the error was not identified within this run, so the round wrote no database and the top has no ECO result. The same procedures ran clean on the bank, where no cell is moved outside rows that are cut away; a buffer that repair put over the bank array and the legalizer moved up to 200 um is the first suspect.

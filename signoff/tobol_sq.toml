@@ -3,18 +3,20 @@ design = "designs/tobol_sq.json"
 # The top holds eight banks flat in its layout and netlist, so each tool gets three times its time-out
 patience = 3
 
+# The routed base; with -D variant=eco, the ECO round on it (make tobol_sq-eco)
 [vars]
 bank_views = "build/tobol_sq/abstract"
+variant = "base"
 
 [files]
 synth = "build/tobol_sq/results/asap7/tobol_sq/base/1_2_yosys.v"
-odb = "build/tobol_sq/results/asap7/tobol_sq/base/6_final.odb"
-gds = "build/tobol_sq/results/asap7/tobol_sq/base/6_final.gds"
+odb = "build/tobol_sq/results/asap7/tobol_sq/$variant/6_final.odb"
+gds = "build/tobol_sq/results/asap7/tobol_sq/$variant/6_final.gds"
 
 [[macro]]
 name = "sq_bank"
 lef = "$bank_views/sq_bank.lef"
-gds = "build/sq_bank/results/asap7/sq_bank/eco/6_final.gds"
+gds = "build/sq_bank/results/asap7/sq_bank/eco2/6_final.gds"
 lib = { slow = "$bank_views/sq_bank_slow.lib", typical = "$bank_views/sq_bank_typical.lib", fast = "$bank_views/sq_bank_fast.lib" }
 
 [[macro]]
