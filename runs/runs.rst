@@ -96,6 +96,16 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 0 (router and deck); 13 slew misses
      - core 88.29 um square, 55.3%
      - `bank-5 <bank_5.rst>`_ (ECO section)
+   * - bank-5 second ECO stage
+     - ``sq_bank``
+     - slew splits on the ECO database, GDS, a whole sign-off run: SIGNOFF PASS (28 passed)
+     - +14.5 (sign-off, SS)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0 (router and deck); 0 slew misses (worst 319.8 ps)
+     - core 88.29 um square, 55.34%
+     - `bank-5 <bank_5.rst>`_ (second ECO stage)
    * - top-3
      - ``tobol_sq``
      - global route; detailed routing stopped at 60% of its first iteration (164,524 violations)
@@ -126,4 +136,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 543.78 x 271.89 um
      - `top-5 <top_4.rst>`_
-
+   * - top-6
+     - ``tobol_sq``
+     - routed (8 detailed-routing iterations, 137 minutes), GDS, a whole sign-off run (SIGNOFF FAIL: 22 passed, LVS among them)
+     - -195.6 (sign-off, SS, ``scan_out[9]``)
+     - -83,690 (1,190 endpoints)
+     - -21.4 (sign-off, FF)
+     - 0
+     - 13 router markers; 51,759 deck markers (V6 spacing in the power grid)
+     - die 543.78 x 271.89 um
+     - `top-6 <top_6.rst>`_

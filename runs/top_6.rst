@@ -100,3 +100,46 @@ Slew repair buffered 333 nets (252 buffers) and setup repair brought the worst p
    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
 The net behind the error was not identified within this run, so the round wrote no database and the top has no ECO result. The same procedures ran clean on the bank, where no cell is moved outside rows that are cut away; a buffer that repair put over the bank array and the legalizer moved up to 200 um is the first suspect.
+
+Sign-off run and the project's checks
+-------------------------------------
+
+The GDS merge first stopped on the banks, which the top's flow did not stream (``[ERROR] LEF Cell 'sq_bank' has no matching GDS/OAS cell``); the top's configuration now takes the bank's final GDS (``BANK_GDS``). The whole sign-off run on the routed top, with the bank views written from the bank's final database and its extraction, took 74 minutes on 10 cores, 70 of them in DRC, and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tobol_sq (not signed off): 22 passed; failed: structure, ir, drc, clocks, electrical, record;
+     open: routing, slack; not applicable: frozen, antenna, rebuilt, faults
+   setup/func/SS fail -0.18022 ns, u_bank4/rr_drain to u_drain.g_slot[1].u_gate.u_gate/ENA; 1190 of 17100 endpoints miss
+   output_setup/func/SS fail -0.19561 ns, u_bank4/scan_out[1] to scan_out[9]
+   hold/func/FF fail -0.021359 ns; 276 of 17100 endpoints miss
+   drop/VDD fail 18.095 % (at most 1), 127 mV at clkbuf_5_31_0_core_clk_regs (324.432, 196.29)
+   rule/V6.S.1-2-3 fail 51759 of 'Min. spacing between V6 : 45nm' at (375.77, 218.43) in tobol_sq
+   slew/func/SS fail 528 pins over; worst place15809/A 0.7179 ns (at most 0.32)
+
+LVS, equivalence, gate-level simulation, crossings, power (190.4 mW with the banks' own runs), the testbench, coverage, mutants and the levels check pass. Each failure has a row in ``signoff/pending`` with its cause. Two of them decide the next run:
+
+- IR drop. The worst 1,134 supply nodes below 3% lie on the first row above the north banks (y = 196.29 um) and on the rows of the middle crossing. The rows stop 0.81 um from a bank, inside the 1 um halo of the bank's power grid, where pdngen places no via stack from the rails to the M7 straps, so those rails are fed only from the strips' ends.
+- DRC. Every marker is a V6 spacing in the via stacks from the M2 rails up to the M7 straps in the north strip, the connection that the bank grid already makes with a wider cut pitch.
+
+The project's checks on both final databases (``make scan-shift-top``, ``flat-timing``, ``clock-tree-check``, ``check-idle-power``, ``check-channels``, ``check-slvt``, ``check-ir-split``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, top and bank final netlists
+     - PASS, all 20 chains (38,081 flops)
+   * - flat timing, functional mode
+     - setup -221.7 ps at SS, -82.2 ps at FF; hold -13.1 ps at SS, -21.4 ps at FF
+   * - flat clock tree
+     - FAIL: 616.7 ps insertion and 135.3 ps skew at SS, 397.8 and 108.7 ps at FF
+   * - idle power
+     - PASS, 5.64% (6.06 of 107.5 mW, typical corner, the flow's extraction)
+   * - channels, SLVT share
+     - PASS, 11.88 um; 0.18% in the bank, 2.31% at the top
+   * - IR split
+     - FAIL, 18.5% on VDD and 7.9% on VSS against 3%
+
+The flat clock tree misses because the top's registers spread from 481 to 617 ps. The latest is ``u_steer.rd_sel[6]``; its clock path was not read in this run. The macros' clock pins inside the banks lie between 484 and 562 ps.

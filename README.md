@@ -5,34 +5,34 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 
 ![bank partition after routing](runs/sq_bank_routed.png)
 
-![top after its clock tree, run top-5: banks in red, standard cells in blue](runs/tobol_sq_cts.png)
+![top after routing, run top-6: banks in red, standard cells in blue](runs/tobol_sq_routed.png)
 
-The design is **not signed off**. This revision takes the bank through scan, its clock tree, routing, an ECO round and GDS to a whole sign-off run, and the top through scan, its clock tree and global routing. The bank, after one ECO round on its routed database (run bank-5, ECO section), ends its whole sign-off run SIGNOFF OPEN: 26 checks pass, among them slack (+14.3 ps setup at SS), routing, DRC, LVS, equivalence, gate-level simulation, power and IR, and only the slew limit stays open on 13 pins; its utilization (55.3%) misses the specification's 54%. The top has not been routed yet: its north strip was resized from the wires that cross the die's middle (76.41 um, die 543.78 x 271.89 um), and cells are kept out of the channels between the bank columns, which halved its global-route overflow twice (83,933 in run top-3, 36,177 in top-4, 19,327 in top-5); the rest lies in the channel between the bank rows. The top has no GDS and no sign-off run yet. What is still open stands in `signoff/pending` and in the run records.
+The design is **not signed off**. Both levels have now been through scan, their clock trees, routing and GDS, and through a whole sign-off run. The bank signs off: after its routed base and two ECO stages on sign-off's extraction (a repair round, then buffers on the nets that the router detoured over the slew limit; run bank-5), its whole run ends SIGNOFF PASS with 28 checks passed, setup +14.5 ps at SS and hold +9.9 ps at FF. Its utilization (55.34%) still misses the specification's 54%, by the project's own check. The top (run top-6) routes with no global-route overflow once the placement rows over the bank array are cut away but for the channel crossings, and its detailed route ends with 13 violations; its whole sign-off run passes LVS, equivalence, gate-level simulation, crossings, power and the testbench, and ends SIGNOFF FAIL: setup -180 ps and hold -21.4 ps, 528 slew pins, port skew and clock slew, 13 routing markers, 51,759 V6 spacing markers in the power grid's via stacks, static IR drop of 18.1% on VDD (rows inside the power grid's halo round the banks), 36 unread AHB-Lite inputs not yet listed, and no recorded figures yet. Each stands in `signoff/pending` with its figure, so the next run of the same database reads OPEN. Flat across both levels, setup is -221.7 ps at SS, and the clock reaches the registers between 481 and 617 ps (595 ps and 100 ps of skew allowed). What is still open stands in `signoff/pending` and in the run records.
 
-RTL freeze is declared at commit 42da023, the last change to `rtl/`. The runs of this pass called for constraint and flow changes only (the bank's port budgets for its root clock gate, the macros' clock gates upsized before the tree, the bank view without M6, the north strip, the channels kept free of cells), so the RTL stands as it was. The die outline derived in the plan (section Floorplan) is 543.78 x 271.89 um, 147,848 um2.
+RTL freeze is declared at commit 42da023, the last change to `rtl/`. The runs of this pass called for constraint and flow changes only (the bank's port budgets for its root clock gate, the macros' clock gates upsized before the tree, the bank view without M6, the north strip, the rows cut over the bank array, the bank ECO stages), so the RTL stands as it was. The die outline derived in the plan (section Floorplan) is 543.78 x 271.89 um, 147,848 um2.
 
 Targets and results
 -------------------
 
-Figures of the bank come from run bank-5 after its ECO round and the sign-off run on it; those of the top from the flow in run top-5, at the slow corner with placement parasitics (see [runs/runs.rst](runs/runs.rst)). Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Figures of the bank come from the whole sign-off run on its final database (run bank-5, second ECO stage); those of the top from the whole sign-off run on run top-6 and from the project's own scripts on both final netlists (see [runs/runs.rst](runs/runs.rst)). Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | bank: setup +14.3 ps at SS, +109 ps at TT; top: -256 ps after the tree in the flow (the drain slots' clock gate enables) | bank-5 ECO sign-off, top-5 |
-| hold, 8 ps uncertainty, also at FF | bank +9.9 ps at FF; top: 9,768 hold buffers after its tree, +10 ps in the flow | bank-5 ECO sign-off, top-5 |
-| AHB-Lite clock 250 MHz, asynchronous, 120 ps setup uncertainty | constrained, crossings bounded at 1.111 ns; top sign-off run pending | CI |
-| modes functional and scan shift at 100 MHz | bank passes shift at SS with +4.35 ns, and both its chains (1,942 flops each) shift in simulation of its final netlist; top chains stitched (3 x 2,318 and 1 x 55 on `hclk`), and all 20 chains of the top's netlist after its tree shift in simulation (not yet the final netlist) | bank-5 ECO sign-off, `make scan-shift-bank` and `make scan-shift-top`, top-5 |
-| I/O delay budgets (500, 610, 555, 445 ps; AHB-Lite 2.0 ns) | written by `at_mean_arrival`; the bank's ports have 680 ps outside the bank, its request valids 450 ps | CI, bank-5 |
+| core clock 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | bank: setup +14.5 ps at SS, +170 ps at TT; top: -180 ps at SS (a bank's drain request to a drain slot's clock gate enable, 1,190 endpoints) and -196 ps at `scan_out[9]`; flat across both levels -221.7 ps at SS | bank-5 sign-off, top-6 sign-off, `make flat-timing` |
+| hold, 8 ps uncertainty, also at FF | bank +9.9 ps at FF; top -21.4 ps at FF (276 scan links); flat -21.4 ps at FF | bank-5 sign-off, top-6 sign-off, `make flat-timing` |
+| AHB-Lite clock 250 MHz, asynchronous, 120 ps setup uncertainty | met at the top (+1,368 ps on the global routes); crossings pass sign-off (9 of 9) | top-6 |
+| modes functional and scan shift at 100 MHz | shift met at both levels in sign-off's setup; all 20 chains of the final netlists (top and bank, 38,081 flops) shift in simulation | bank-5 and top-6 sign-off, `make scan-shift-top` |
+| I/O delay budgets (500, 610, 555, 445 ps; AHB-Lite 2.0 ns) | written by `at_mean_arrival`; the south row's ports and the bank chains' `scan_out` miss them at the top (worst `scan_out[9]`) | top-6 |
 | load result within 8 cycles | 7 cycles | bench, workload |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench, workload |
-| partition utilization 54% | 55.3% after the ECO round (cells, taps and macros over the core); missed | bank-5 ECO, `make check-utilization` |
-| channels at most 12 um | 11.72 um across, 11.88 um between the rows | top-5 after its tree, `make check-channels` |
-| SLVT at most 28% of cells | bank 0.18%, top 2.46% (after its tree) | bank-5 ECO, top-5, `make check-slvt` |
-| clock insertion at most 595 ps, skew at most 100 ps | bank alone 252 ps mean latency, 33 ps skew; top in the flow: mean arrival 592 ps at its registers and 586 ps at the banks' clock pins, not yet measured flat on final netlists | bank-5 ECO sign-off, top-5 |
-| idle power at most 15% of full load | 5.90% of the whole design's standard cells (6.5 of 110.4 mW; an estimate: the top's parasitics from its placement, typical corner); the top alone 27.0% | `make check-idle-power` on the routed bank (bank-5) and the top after its tree (top-3) |
-| static IR drop at most 3% per rail | bank 0.40% of its 2%; top pending | bank-5 ECO sign-off |
+| partition utilization 54% | 55.34% (cells, taps and macros over the core); missed | bank-5, `make check-utilization` |
+| channels at most 12 um | 11.72 um across, 11.88 um between the rows | top-6, `make check-channels` |
+| SLVT at most 28% of cells | bank 0.18%, top 2.31% | bank-5, top-6, `make check-slvt` |
+| clock insertion at most 595 ps, skew at most 100 ps | flat at SS: 616.7 ps insertion and 135.3 ps skew (registers from 481 to 617 ps); missed | `make clock-tree-check` on both final netlists |
+| idle power at most 15% of full load | 5.64% of the whole design's standard cells (6.06 of 107.5 mW, typical corner, the flow's extraction); the top alone 29.2% | `make check-idle-power` on both routed databases |
+| static IR drop at most 3% per rail | bank 0.40% of its 2%; top 18.1% on VDD and 7.6% on VSS; missed | bank-5 and top-6 sign-off |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
-| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,755 cells after synthesis (3,884 flops), six macros; top 34,996 cells, 2.5 times the estimate | bank-5, top-3 |
+| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 34,996 cells, 2.5 times the estimate | bank-5, top-6 |
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
@@ -64,10 +64,11 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make xprop` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make sq_bank-place`, `sq_bank-cts`, `sq_bank-final` | the bank through placement, clock tree, or routing, fill and GDS, in `build/sq_bank` |
-| `make sq_bank-eco` | a repair round on the routed bank with sign-off's extraction of it, as the flow variant `eco` (`make sq_bank-eco2` repeats it on that result, outside `make signoff`) |
+| `make sq_bank-eco`, `make sq_bank-eco2` | the bank's two ECO stages on the routed bank, each on sign-off's extraction of the database before it: a repair round (variant `eco`), then a buffer on each net over the slew limit (variant `eco2`, the final database) |
+| `make tobol_sq-eco` | a repair round on the routed top with sign-off's extraction of it (variant `eco`); its first run stopped in incremental global routing (GRT-0703, run top-6) |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
-| `make signoff` | from a clean checkout: both levels to GDS, the bank's ECO stage on sign-off's extraction, `signoff run` on each level, the bank's views from its final database, the hand-off views and every own check; fails on any miss (hours; not yet run end to end: its bank steps and the bank's views have run one by one, the top's route, hand-off and final checks have not) |
+| `make signoff` | from a clean checkout: both levels to GDS, the bank's ECO stage on sign-off's extraction, `signoff run` on each level, the bank's views from its final database, the hand-off views and every own check; fails on any miss (hours; not yet run end to end: every step but the hand-off has run one by one on runs bank-5 and top-6) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff` |
 | `make own-checks` | utilization, channels, SLVT share, IR split between the levels, clock slew limits and idle power |
 | `make flat-timing`, `make clock-tree-check` | sta on both levels' final netlists and SPEFs (banks by `-path`), in both modes at SS and FF; core clock insertion and skew across the hierarchy |
