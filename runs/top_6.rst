@@ -117,7 +117,7 @@ The GDS merge first stopped on the banks, which the top's flow did not stream (`
    rule/V6.S.1-2-3 fail 51759 of 'Min. spacing between V6 : 45nm' at (375.77, 218.43) in tobol_sq
    slew/func/SS fail 528 pins over; worst place15809/A 0.7179 ns (at most 0.32)
 
-LVS, equivalence, gate-level simulation, crossings, power (190.4 mW with the banks' own runs), the testbench, coverage, mutants and the levels check pass. Each failure has a row in ``signoff/pending`` with its cause. Two of them decide the next run:
+LVS, equivalence, gate-level simulation, crossings, power (190.4 mW with the banks' own runs), the testbench, coverage, mutants and the levels check pass. Each failure has a row in ``signoff/pending`` with its cause. The structure check failed only on 36 AHB-Lite inputs that ``sq_regs`` does not read (``haddr[1:0]``, ``hsize``, ``htrans[0]`` and ``hwdata[31:2]``, as the interface specification's section Registers implies); they are now listed under ``[[allow]]`` with that reason, and ``signoff run --only structure`` on the same database passes (7 of 7). Two of them decide the next run:
 
 - IR drop. The worst 1,134 supply nodes below 3% lie on the first row above the north banks (y = 196.29 um) and on the rows of the middle crossing. The rows stop 0.81 um from a bank, inside the 1 um halo of the bank's power grid, where pdngen places no via stack from the rails to the M7 straps, so those rails are fed only from the strips' ends.
 - DRC. Every marker is a V6 spacing in the via stacks from the M2 rails up to the M7 straps in the north strip, the connection that the bank grid already makes with a wider cut pitch.

@@ -39,6 +39,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched after placement, and the RTL ties their scan outputs low"
 
+# AHB-Lite inputs that sq_regs does not need (the interface specification, section Registers)
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]",
+         "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]",
+         "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]",
+         "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]",
+         "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the registers are 32 bits wide at word addresses and byte and halfword accesses are treated as word accesses, so the low address bits and hsize are not read; only CTRL bits 1:0 and ERROR_CLEAR bit 0 are writable, so hwdata[31:2] are not read; NONSEQ and SEQ are handled alike, so htrans[1] alone marks a transfer"
+
 # Crossings between hclk and core_clk (the plan, section Clocks, resets and scan; sq_regs)
 [[crossing]]
 scheme = "synchroniser"

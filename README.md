@@ -7,7 +7,7 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 
 ![top after routing, run top-6: banks in red, standard cells in blue](runs/tobol_sq_routed.png)
 
-The design is **not signed off**. Both levels have now been through scan, their clock trees, routing and GDS, and through a whole sign-off run. The bank signs off: after its routed base and two ECO stages on sign-off's extraction (a repair round, then buffers on the nets that the router detoured over the slew limit; run bank-5), its whole run ends SIGNOFF PASS with 28 checks passed, setup +14.5 ps at SS and hold +9.9 ps at FF. Its utilization (55.34%) still misses the specification's 54%, by the project's own check. The top (run top-6) routes with no global-route overflow once the placement rows over the bank array are cut away but for the channel crossings, and its detailed route ends with 13 violations; its whole sign-off run passes LVS, equivalence, gate-level simulation, crossings, power and the testbench, and ends SIGNOFF FAIL: setup -180 ps and hold -21.4 ps, 528 slew pins, port skew and clock slew, 13 routing markers, 51,759 V6 spacing markers in the power grid's via stacks, static IR drop of 18.1% on VDD (rows inside the power grid's halo round the banks), 36 unread AHB-Lite inputs not yet listed, and no recorded figures yet. Each stands in `signoff/pending` with its figure. Flat across both levels, setup is -221.7 ps at SS, and the clock reaches the registers between 481 and 617 ps (595 ps and 100 ps of skew allowed). What is still open stands in `signoff/pending` and in the run records.
+The design is **not signed off**. Both levels have now been through scan, their clock trees, routing and GDS, and through a whole sign-off run. The bank signs off: after its routed base and two ECO stages on sign-off's extraction (a repair round, then buffers on the nets that the router detoured over the slew limit; run bank-5), its whole run ends SIGNOFF PASS with 28 checks passed, setup +14.5 ps at SS and hold +9.9 ps at FF. Its utilization (55.34%) still misses the specification's 54%, by the project's own check. The top (run top-6) routes with no global-route overflow once the placement rows over the bank array are cut away but for the channel crossings, and its detailed route ends with 13 violations; its whole sign-off run passes LVS, equivalence, gate-level simulation, crossings, power and the testbench, and ends SIGNOFF FAIL: setup -180 ps and hold -21.4 ps, 528 slew pins, port skew and clock slew, 13 routing markers, 51,759 V6 spacing markers in the power grid's via stacks, static IR drop of 18.1% on VDD (rows inside the power grid's halo round the banks), 36 AHB-Lite inputs that the registers do not read and that were not yet listed (listed since, and `signoff run --only structure` then passes), and no recorded figures yet. Each open item stands in `signoff/pending` with its figure. Flat across both levels, setup is -221.7 ps at SS, and the clock reaches the registers between 481 and 617 ps (595 ps and 100 ps of skew allowed). What is still open stands in `signoff/pending` and in the run records.
 
 RTL freeze is declared at commit 42da023, the last change to `rtl/`. The runs of this pass called for constraint and flow changes only (the bank's port budgets for its root clock gate, the macros' clock gates upsized before the tree, the bank view without M6, the north strip, the rows cut over the bank array, the bank ECO stages), so the RTL stands as it was. The die outline derived in the plan (section Floorplan) is 543.78 x 271.89 um, 147,848 um2.
 
