@@ -68,7 +68,7 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make tobol_sq-eco` | a repair round on the routed top with sign-off's extraction of it (variant `eco`); its first run stopped in incremental global routing (GRT-0703, run top-6) |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
-| `make signoff` | from a clean checkout: both levels to GDS, the bank's ECO stage on sign-off's extraction, `signoff run` on each level, the bank's views from its final database, the hand-off views and every own check; fails on any miss (hours; not yet run end to end: every step but the hand-off has run one by one on runs bank-5 and top-6) |
+| `make signoff` | from a clean checkout: both levels to GDS, the bank's ECO stage on sign-off's extraction, `signoff run` on each level, the bank's views from its final database, the hand-off views and every own check; fails on any miss (hours; not yet run end to end: each of its steps has run on its own on runs bank-5 and top-6) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff` |
 | `make own-checks` | utilization, channels, SLVT share, IR split between the levels, clock slew limits and idle power |
 | `make flat-timing`, `make clock-tree-check` | sta on both levels' final netlists and SPEFs (banks by `-path`), in both modes at SS and FF; core clock insertion and skew across the hierarchy |
