@@ -42,6 +42,9 @@ export PRE_SYNTH_TCL = $(FLOW_LIB)/check_sdc.tcl
 
 # Floorplan
 export TARGET_UTILIZATION = 54
+# Final area over the floorplan's estimate in run bank-5 (4,314.0 um2 after the tree, hold repair and both ECO stages,
+# against 4,207.0 um2 of cells, macros and hold buffers at the floorplan): 1.0254, rounded up
+export BANK_AREA_GROWTH = 1.026
 export BANK_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export BANK_HOLD_BUFFERS_PER_INPUT = 5
 export BANK_CLOCK_PORT = clk

@@ -25,16 +25,17 @@ swap_to_scan_flops $::env(BANK_SCAN_ENABLE)
 
 # Core
 # Square core at the target utilization of cells, macros and BANK_HOLD_BUFFERS_PER_INPUT hold buffers on every macro
-# input: side = sqrt((cells + macros + holds) / utilization), rounded up to whole rows.
+# input, grown by BANK_AREA_GROWTH for the clock tree, the repair buffers and both ECO stages:
+# side = sqrt((cells + macros + holds) * growth / utilization), rounded up to whole rows.
 set macro_inputs [macro_input_count]
 set hold_area [expr {$macro_inputs * $::env(BANK_HOLD_BUFFERS_PER_INPUT) * [master_area $::env(BANK_HOLD_BUFFER)]}]
 set cell_area [standard_cell_area]
 set macro_area [macro_area]
 set row_height [master_height $::env(TAP_CELL_NAME)]
-set side [expr {sqrt(($cell_area + $macro_area + $hold_area) / ($::env(TARGET_UTILIZATION) / 100.0))}]
+set side [expr {sqrt(($cell_area + $macro_area + $hold_area) * $::env(BANK_AREA_GROWTH) / ($::env(TARGET_UTILIZATION) / 100.0))}]
 set side [expr {ceil($side / $row_height) * $row_height}]
 set side [format %.3f $side]
-utl::info FLW 911 "cells $cell_area um2, macros $macro_area um2, hold buffers $hold_area um2 for $macro_inputs inputs, core $side um square"
+utl::info FLW 911 "cells $cell_area um2, macros $macro_area um2, hold buffers $hold_area um2 for $macro_inputs inputs, growth $::env(BANK_AREA_GROWTH), core $side um square"
 
 # The margin keeps the outer rails and their vias inside the die
 set margin $::env(BANK_CORE_MARGIN)
