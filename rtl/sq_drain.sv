@@ -1,8 +1,9 @@
 // Drain queue, return slots and drain output.
 // Committed handles wait in a 32-entry queue. The head takes the next of eight return slots in commit order
 // and is read through its bank (or the overflow buffer); a slot answered with replay is read again ahead of
-// new ones, and a stale slot is dropped. Slots leave strictly in order through the drain output register,
-// and each drain transfer sends the free request for its entry.
+// new ones, and a stale slot is dropped. A bank's result is registered before it updates or bypasses its slot.
+// Slots leave strictly in order through the drain output register, and each drain transfer sends the free
+// request for its entry.
 
 module sq_drain
   import sq_pkg::*;
@@ -98,13 +99,19 @@ module sq_drain
   logic [2:0]                           request_waited;
 
   // returns
+  logic                                 bank_read_valid;
+  logic [2:0]                           bank_read_slot;
+  logic [2:0]                           bank_read_status;
+  logic [ADDR_W-1:0]                    bank_read_addr;
+  logic [7:0]                           bank_read_mask;
+  logic [63:0]                          bank_read_data;
+  logic [63:0]                          bank_mask_bits;
   logic                                 bank_return_valid;
   logic [2:0]                           bank_return_slot;
   logic [2:0]                           bank_return_status;
   logic [ADDR_W-1:0]                    bank_return_addr;
   logic [7:0]                           bank_return_mask;
   logic [63:0]                          bank_return_data;
-  logic [63:0]                          bank_mask_bits;
   logic                                 bank_return_good;
   logic                                 overflow_return_good;
   logic [STORE_W-1:0]                   bank_return_store;
@@ -216,37 +223,57 @@ module sq_drain
     end
   end
 
-  // bank return
+  // bank read result
   always_comb begin
-    bank_return_valid = 1'b0;
-    bank_return_slot = '0;
-    bank_return_status = '0;
-    bank_return_addr = '0;
-    bank_return_mask = '0;
-    bank_return_data = '0;
+    bank_read_valid = 1'b0;
+    bank_read_slot = '0;
+    bank_read_status = '0;
+    bank_read_addr = '0;
+    bank_read_mask = '0;
+    bank_read_data = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (rr_valid[bank] && rr_drain[bank]) begin
-        bank_return_valid = 1'b1;
-        bank_return_slot = bank_return_slot | rr_slot[bank];
-        bank_return_status = bank_return_status | rr_status[bank];
-        bank_return_addr = bank_return_addr | rr_addr[bank];
-        bank_return_mask = bank_return_mask | rr_mask[bank];
-        bank_return_data = bank_return_data | rr_data[bank];
+        bank_read_valid = 1'b1;
+        bank_read_slot = bank_read_slot | rr_slot[bank];
+        bank_read_status = bank_read_status | rr_status[bank];
+        bank_read_addr = bank_read_addr | rr_addr[bank];
+        bank_read_mask = bank_read_mask | rr_mask[bank];
+        bank_read_data = bank_read_data | rr_data[bank];
       end
     end
   end
 
   always_comb begin
     for (int byte_index = 0; byte_index < 8; byte_index++) begin
-      bank_mask_bits[8*byte_index+:8] = {8{bank_return_mask[byte_index]}};
+      bank_mask_bits[8*byte_index+:8] = {8{bank_read_mask[byte_index]}};
     end
+  end
+
+  // bank return register
+  // The result is registered before the slot decision, at the cost of one cycle for a bank store, because it
+  // arrives from the banks too late in the cycle for the slot clock gates high in the tree. The fields load
+  // every cycle and stay zero without a drain result, so they need no gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_return_valid <= 1'b0;
+    end else begin
+      bank_return_valid <= bank_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_return_slot <= bank_read_slot;
+    bank_return_status <= bank_read_status;
+    bank_return_addr <= bank_read_addr;
+    bank_return_mask <= bank_read_mask;
+    bank_return_data <= bank_read_data & bank_mask_bits;
   end
 
   assign bank_return_good = (bank_return_status == DR_OK) || (bank_return_status == DR_PARITY);
 
   assign overflow_return_good = (overflow_return_status == DR_OK) || (overflow_return_status == DR_PARITY);
 
-  assign bank_return_store = {bank_return_addr, bank_return_mask, bank_return_data & bank_mask_bits, (bank_return_status == DR_PARITY)};
+  assign bank_return_store = {bank_return_addr, bank_return_mask, bank_return_data, (bank_return_status == DR_PARITY)};
 
   assign overflow_return_store = {overflow_return_addr, overflow_return_mask, overflow_return_data, (overflow_return_status == DR_PARITY)};
 

@@ -502,7 +502,8 @@ module sq_ref_model (
   function automatic int visible(int id, int q);
     // A query that waits for its bank's read port searches after its transfer, by a few cycles at most
     if (q < stores[id].insert - QUERY_WAIT_LIMIT) return NONE;
-    if (q <= stores[id].insert) return (stores[id].response == ACCEPTED && stores[id].kill < 0) ? MAYBE : NONE;
+    // A flush after the insert comes after such a query too, so the load may have seen the store before it died
+    if (q <= stores[id].insert) return (stores[id].response == ACCEPTED || stores[id].response == FLUSHED) ? MAYBE : NONE;
     if (stores[id].kill >= 0 && q > stores[id].kill) return NONE;
     if (stores[id].response != ACCEPTED) begin
       return (q <= stores[id].insert + INSERT_LATENCY) ? MAYBE : NONE;
@@ -583,7 +584,8 @@ module sq_ref_model (
     set = hash_set(load.addr);
     ptag = hash_ptag(load.addr);
 
-    // Candidates: same address, or a bank alias on the partial tag
+    // Candidates: same address, or a bank alias on the partial tag. A FLUSHED store has no handle and may have
+    // taken a way of the set before the flush.
     foreach (active[k]) begin
       int id;
       int v;
@@ -593,7 +595,7 @@ module sq_ref_model (
       if ((stores[id].mask & load.mask) == 0) continue;
       if (stores[id].addr == load.addr) begin
         is_alias = 0;
-      end else if (stores[id].response == ACCEPTED && !stores[id].handle[11] &&
+      end else if ((stores[id].response == FLUSHED || (stores[id].response == ACCEPTED && !stores[id].handle[11])) &&
                    hash_bank(stores[id].addr) == bank && hash_set(stores[id].addr) == set &&
                    hash_ptag(stores[id].addr) == ptag) begin
         is_alias = 1;

@@ -3269,11 +3269,11 @@ module tobol_sq_tb;
         addr = chance(50) ? STATUS : (LOADS + 12'(4 * urand(9)));
         started = $realtime;
         reg_read(addr, data, result);
-        if (result == ERROR_RESPONSE) begin
-          // sq_regs is held for two hclk edges after hresetn rises and answers ERROR then
-          if (addr < LOADS) begin
-            if (hresetn && started > hresetn_rise + 3.0 * hper) fail($sformatf("register %h answered ERROR", addr));
-          end else if (core_rst_n && started > core_reset_end + 20.0 * hper && core_reset_start < started)
+        // sq_regs is held for two hclk edges after hresetn rises and answers every register ERROR then, core-domain
+        // ones included
+        if (result == ERROR_RESPONSE && hresetn && started > hresetn_rise + 3.0 * hper) begin
+          if (addr < LOADS) fail($sformatf("register %h answered ERROR", addr));
+          else if (core_rst_n && started > core_reset_end + 20.0 * hper && core_reset_start < started)
             fail($sformatf("register %h answered ERROR with the core out of reset", addr));
         end
         if (result == TIMED_OUT) fail("register access hung");
@@ -3330,7 +3330,26 @@ module tobol_sq_tb;
         tick(3);
         for (int bank = 0; bank < 8; bank++) begin
           for (int k = 0; k < 4; k++) begin
-            expect_load(k % 2, a[bank][k], 8'hFF, age_next, FORWARD, 8'hFF, d[bank][k], "fresh store after a core reset");
+            int status;
+            logic [7:0] rmask;
+            logic [63:0] rdata;
+
+            // A younger store of the set with the same partial tag and another address hides this one
+            status = FORWARD;
+            rmask = 8'hFF;
+            rdata = d[bank][k];
+            for (int j = k + 1; j < 4; j++) begin
+              if (a[bank][j] == a[bank][k]) begin
+                status = FORWARD;
+                rmask = 8'hFF;
+                rdata = d[bank][j];
+              end else if (model.hash_ptag(a[bank][j]) == model.hash_ptag(a[bank][k])) begin
+                status = RETRY;
+                rmask = 8'h00;
+                rdata = 64'h0;
+              end
+            end
+            expect_load(k % 2, a[bank][k], 8'hFF, age_next, status, rmask, rdata, "fresh store after a core reset");
             expect_load(1 - k % 2, a[bank][k], 8'hFF, s, NOMATCH, 8'h00, 64'h0, "fresh store younger than the load");
           end
         end
