@@ -62,6 +62,11 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 set_output_delay {*}$core_outside -max 445 $drain_outputs
 set_output_delay {*}$core_outside -min 0 $drain_outputs
 
+# Scan outputs
+# With scan_en low, the chains' last flops hold functional state and no tester samples scan_out, so the ports
+# keep only their hold check here. Their setup budget applies in the shift mode, where the chains move.
+set_false_path -setup -to [get_ports scan_out*]
+
 # AHB-Lite on hclk
 set bus_outside [at_mean_arrival hclk]
 set_input_delay {*}$bus_outside -max 2000 $bus_inputs

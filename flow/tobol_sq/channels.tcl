@@ -1,10 +1,12 @@
-# No rows inside the banks' array, except a few at the crossings of the channels
+# No rows inside the banks' array, except along the channel between the rows
 # A cell in a channel can reach anything only along the channel, across a bank, which the top cannot do below M7.
 # With placement blockages over the channels between the columns (run top-5), the placer still filled the channel
-# between the rows (4,833 cells) and the window left there for the bank trunk's root, and the global route
-# overflowed round them. The rows there are now cut away, so the tap cells follow the cut and nothing can be
-# legalized into a channel. The crossings keep CROSSING_ROWS_UM of rows about the channel's middle for the bank
-# trunk's root, row and side buffers (clock_trunk.tcl).
+# between the rows (4,833 cells) and the global route overflowed round them, so the rows between the columns are
+# cut away and the taps follow the cut. The channel between the rows keeps its rows from the array's west edge to
+# its east edge, because the south row's pins face it: repeaters of the wires that come down over the north row on
+# M7 stand there, beside the pins they drive, instead of 200 um away in the north strip (run top-6). A hard
+# blockage keeps global placement out of it, and the hook after global placement (place.tcl) removes it, so that
+# only repair buffers, the clock tree and the bank trunk are placed there.
 
 proc channel_rows {} {
   set block [ord::get_db_block]
@@ -28,12 +30,15 @@ proc channel_rows {} {
   set array_y1 [expr {[lindex $rows 1] + $bank_height}]
   set channel_y0 [expr {[lindex $rows 0] + $bank_height}]
   set channel_y1 [lindex $rows 1]
-  set keep [expr {round($::env(CROSSING_ROWS_UM) * $dbu / 2)}]
-  set crossing_y0 [expr {($channel_y0 + $channel_y1) / 2 - $keep}]
-  set crossing_y1 [expr {($channel_y0 + $channel_y1) / 2 + $keep}]
-  set crossings {}
-  foreach left [lrange $columns 0 2] right [lrange $columns 1 3] {
-    lappend crossings [list [expr {$left + $bank_width}] $right]
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] == $array_x0 && [$box yMin] == $channel_y0 && [$box xMax] == $array_x1 && [$box yMax] == $channel_y1} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    odb::dbBlockage_create $block $array_x0 $channel_y0 $array_x1 $channel_y1
   }
 
   set cut 0
@@ -43,19 +48,12 @@ proc channel_rows {} {
     set y0 [$box yMin]
     set y1 [$box yMax]
     if {$y1 <= $array_y0 || $y0 >= $array_y1} continue
+    if {$y0 >= $channel_y0 && $y1 <= $channel_y1} continue
     set x0 [$box xMin]
     set x1 [$box xMax]
     set spans {}
     if {$x0 < $array_x0} {
       lappend spans [list $x0 [expr {min($x1, $array_x0)}]]
-    }
-    if {$y0 >= $crossing_y0 && $y1 <= $crossing_y1} {
-      foreach crossing $crossings {
-        lassign $crossing cx0 cx1
-        if {$cx1 > $x0 && $cx0 < $x1} {
-          lappend spans [list [expr {max($x0, $cx0)}] [expr {min($x1, $cx1)}]]
-        }
-      }
     }
     if {$x1 > $array_x1} {
       lappend spans [list [expr {max($x0, $array_x1)}] $x1]
@@ -85,6 +83,6 @@ proc channel_rows {} {
       incr kept
     }
   }
-  utl::info FLW 951 "$cut rows cut over the bank array, $kept pieces kept beside it and at the crossings"
+  utl::info FLW 951 "$cut rows cut over the bank array, $kept pieces kept beside it and in the channel between the rows"
 }
 channel_rows

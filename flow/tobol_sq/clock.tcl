@@ -7,9 +7,12 @@ source $::env(FLOW_LIB)/clock_wires.tcl
 # Bank trunk, balanced against the main tree, and delay ahead of clock gates whose registers are early
 source $::env(BLOCK_DIR)/clock_trunk.tcl
 build_bank_trunk
+upsize_clock_buffers $::env(CLOCK_SLEW_TARGET_PS)
+balance_bank_leaves
 balance_bank_trunk
 balance_early_groups
 balance_bank_trunk
+advance_late_leaves
 detailed_placement
 estimate_parasitics -placement
 

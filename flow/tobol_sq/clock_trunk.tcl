@@ -25,6 +25,7 @@ proc bank_insertion {view} {
 set ::bank_internal_mean [bank_insertion $::env(BANK_VIEWS)/$::env(BANK_NAME)_slow.lib]
 set ::bank_net_name bank_clk_free_net
 set ::clock_delays 0
+set ::clock_splits 0
 
 proc trunk_um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -33,7 +34,9 @@ proc trunk_um {value} {
 # Nets take a suffix, because the trunk's buffers take the same stems, and a Verilog module may not give a net and
 # a cell one name (Yosys stops on the written netlist)
 proc trunk_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  return $net
 }
 
 proc trunk_buffer {name master x y input output} {
@@ -46,14 +49,14 @@ proc trunk_buffer {name master x y input output} {
 }
 
 # Repeaters along a straight line
-proc trunk_line {prefix net x0 y0 x1 y1 {step 60}} {
+proc trunk_line {prefix net x0 y0 x1 y1 {step 60} {master BUFx12_ASAP7_75t_L}} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil($length / double($step))))}]
   for {set index 1} {$index <= $count} {incr index} {
     set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
     set y [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
     set output [trunk_net ${prefix}_$index]
-    trunk_buffer ${prefix}_$index BUFx12_ASAP7_75t_L $x $y $net $output
+    trunk_buffer ${prefix}_$index $master $x $y $net $output
     set net $output
   }
   return $net
@@ -86,11 +89,15 @@ proc detach_banks {} {
 }
 
 # After the tree builder
-# Port buffer, root in the north strip above the channel between the middle columns, then one row buffer and one
-# side buffer a row. The lower row's branch runs down that channel to its row buffer at the crossing with the
-# channel between the rows, and its side buffers stand on the other crossings. The rows in the channels are cut
-# away but for a few at the crossings (channels.tcl), so no repeater may stand between them: each line has its one
-# buffer at its end, and both rows pass the same number of buffers.
+# Port buffer, root in the north strip above the channel between the middle columns, and for each row a row buffer
+# on that channel, a side buffer between the two banks of each half and a leaf buffer beside each bank's clock pin.
+# The upper row's lines run in the north strip just above its pins, the lower row's in the channel between the
+# rows. The channels between the columns have no rows, so the lower row buffer stands at the crossing and its line
+# from the root has no repeater. Lines get the strong buffer, and each bank pin a wire of a few um of its own: in
+# run top-6 one buffer drove two bank pins 50 um apart, and the pins saw 100 to 134 ps of slew at TT.
+set ::bank_line_master BUFx16f_ASAP7_75t_L
+set ::bank_leaf_master BUFx12_ASAP7_75t_L
+
 proc build_bank_trunk {} {
   set block [ord::get_db_block]
   set free [$block findNet $::bank_net_name]
@@ -126,24 +133,30 @@ proc build_bank_trunk {} {
   set port_box [lindex [[$block findBTerm core_clk] getBPins] 0]
   set port_y [expr {[[lindex [$port_box getBoxes] 0] yMin] / 1000.0 - 6}]
   set input [trunk_net bank_clk_input]
-  trunk_buffer bank_clk_port BUFx12_ASAP7_75t_L $channel $port_y $port $input
+  trunk_buffer bank_clk_port $::bank_line_master $channel $port_y $port $input
   set ::bank_trunk_input $input
   set ::bank_trunk_x $channel
   set ::bank_trunk_y $upper_y
   set ::bank_trunk_port_y $port_y
   set root [trunk_net bank_clk_root]
-  trunk_buffer bank_clk_root BUFx12_ASAP7_75t_L $channel $upper_y $input $root
+  trunk_buffer bank_clk_root $::bank_line_master $channel $upper_y $input $root
+  set ::bank_leaves {}
   set line_step 1000
   foreach row {lower upper} y [list $crossing_y $upper_y] key [list $lower $upper] {
-    set row_net [trunk_line bank_clk_$row $root $channel $upper_y $channel $y $line_step]
+    set row_net [trunk_line bank_clk_$row $root $channel $upper_y $channel $y $line_step $::bank_line_master]
     set sinks [lsort -real -index 0 [dict get $rows $key]]
     foreach side {left right} pair [list [lrange $sinks 0 1] [lrange $sinks 2 3]] {
       set x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
-      set leaf [trunk_line bank_clk_${row}_$side $row_net $channel $y $x $y $line_step]
+      set side_net [trunk_line bank_clk_${row}_$side $row_net $channel $y $x $y $line_step $::bank_line_master]
       foreach sink $pair {
-        set pin [[lindex $sink 2] findITerm clk]
+        set inst [lindex $sink 2]
+        set name bank_clk_leaf_[$inst getName]
+        set leaf [trunk_net $name]
+        trunk_buffer $name $::bank_leaf_master [lindex $sink 0] $y $side_net $leaf
+        set pin [$inst findITerm clk]
         $pin disconnect
         $pin connect $leaf
+        lappend ::bank_leaves [list $name $inst]
       }
     }
   }
@@ -200,6 +213,206 @@ proc balance_bank_trunk {{master BUFx4_ASAP7_75t_L}} {
   }
   utl::info FLW 964 [format "%d delay buffers; mean arrival at the top's registers %.0f ps, at the banks' %.0f ps" \
     $count $top $banks]
+}
+
+# Bank pins at the slow corner, ps
+proc bank_pin_arrivals {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set found {}
+  foreach entry $::bank_leaves {
+    lassign $entry name inst
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict set found $name [expr {[dict get $arrival core_clk slow] * 1e12}]
+  }
+  return $found
+}
+
+# Delay ahead of the leaf buffers of early banks, until every bank pin lies within the tolerance of the latest
+# The two rows differ by the lower row's line down the channel, and the halves by their routes
+proc balance_bank_leaves {{tolerance 8} {step 25.0} {master BUFx4_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach pass {1 2} {
+    set arrivals [bank_pin_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {name arrival} $arrivals {
+      set count [expr {int(floor(($latest - $arrival) / $step + 0.5))}]
+      if {$latest - $arrival <= $tolerance || $count <= 0} continue
+      set inst [$block findInst $name]
+      set pin [$inst findITerm A]
+      set net [$pin getNet]
+      lassign [$inst getLocation] x y
+      for {set index 1} {$index <= $count} {incr index} {
+        set output [trunk_net ${name}_delay_${pass}_$index]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_delay_${pass}_$index]
+        $buffer setLocation [expr {$x - 1350 * $index}] $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set net $output
+      }
+      $pin disconnect
+      $pin connect $net
+      incr added $count
+    }
+  }
+  set arrivals [bank_pin_arrivals]
+  utl::info FLW 968 [format "%d delay buffers ahead of bank leaves; bank pins from %.0f to %.0f ps" $added \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+}
+
+# A net too long for the largest buffer is split: the loads on its far half get a copy of the buffer
+proc split_clock_net {inst} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] found x y
+    lappend loads [list $load $x $y]
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set near [lrange $loads 0 [expr {$half - 1}]]
+  set far [lrange $loads $half end]
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  set own [expr {$axis == 1 ? $x : $y}]
+  if {abs([lindex $near end $axis] - $own) > abs([lindex $far 0 $axis] - $own)} {
+    lassign [list $far $near] near far
+  }
+  incr ::clock_splits
+  set name [$inst getName]_split_$::clock_splits
+  set net [trunk_net $name]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set count [llength $far]
+  $copy setLocation [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double($count))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double($count))}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach load $far {
+    set pin [lindex $load 0]
+    $pin disconnect
+    $pin connect $net
+  }
+  return 1
+}
+
+# Clock buffers whose loads see a slow edge at the slow corner, one size up a pass, and split at the largest
+# In run top-6, leaf buffers (BUFx8) of the overflow's gated trees drove 8 to 10 registers over 85 to 120 um, and
+# 93 register clock pins saw up to 119 ps at TT. The placement estimate reads lower than the routed net, so the
+# limit stands well below the specification's.
+proc upsize_clock_buffers {limit} {
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set db [ord::get_db]
+  set total 0
+  set split 0
+  foreach pass {1 2 3 4 5 6} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$size < 0 || [string match bank_clk_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      set worst 0
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} continue
+        set pin [get_pins -quiet "[string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]"]
+        if {![llength $pin]} continue
+        set slew [get_property $pin slew_max_rise]
+        if {[string is double -strict $slew] && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst <= $limit} continue
+      if {$size < [llength $sizes] - 1} {
+        $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+        incr swapped
+      } else {
+        incr split [split_clock_net $inst]
+      }
+    }
+    incr total $swapped
+    if {!$swapped && !$split} break
+  }
+  utl::info FLW 969 "$total clock buffer sizes raised and $split nets split for a slew of $limit ps at the slow corner"
+}
+
+# Late leaf buffers of the free tree, moved onto an earlier tree net nearby, once the trunk is balanced
+# CTS left leaf buffers far from their H-tree tap (run top-6: leaf_147 in the east strip, 180 um from its tap at
+# the middle, behind a long-wire repeater), and their registers came 60 to 100 ps after the rest. The east and
+# west strips have no early net of the free tree nearby but the bank trunk's lines.
+proc advance_late_leaves {{margin 25} {reach 120} {rate 0.25}} {
+  set block [ord::get_db_block]
+  set groups [balance_groups]
+  lassign [trunk_arrivals] top banks
+  sta::worst_slack_cmd max
+  # Nets of the free tree with their driver's arrival and place, the bank trunk's lines among them. A net behind a
+  # clock gate would gate the moved registers, and a bank's own leaf keeps its bank's balance.
+  set drivers {}
+  foreach name [tree_buffers [[$block findBTerm core_clk] getNet]] {
+    if {[string match bank_clk_leaf_* $name]} continue
+    set inst [$block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 13} continue
+    set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/Y"]
+    if {![llength $pin]} continue
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival core_clk slow]} continue
+    lassign [[$inst findITerm Y] getAvgXY] found x y
+    lappend drivers [list $inst $output [expr {[dict get $arrival core_clk slow] * 1e12}] $x $y]
+  }
+  set moved 0
+  dict for {name entry} $groups {
+    lassign $entry group input pins
+    if {$group ne "leaf"} continue
+    set values {}
+    foreach pin $pins {
+      set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+      if {[dict exists $arrival core_clk slow]} {
+        lappend values [expr {[dict get $arrival core_clk slow] * 1e12}]
+      }
+    }
+    if {![llength $values]} continue
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$mean < $top + $margin} continue
+    set inst [$block findInst $name]
+    set pin [$inst findITerm A]
+    set current [$pin getNet]
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins "[string map {\\ {}} $name]/A"] vertices] 0] rise]
+    set wanted [expr {[dict get $arrival core_clk slow] * 1e12 - ($mean - $top)}]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_error 1e9
+    foreach driver $drivers {
+      lassign $driver candidate net time dx dy
+      if {$net eq $current || $candidate eq $inst} continue
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
+      if {$distance > $reach} continue
+      set error [expr {abs($time + $rate * $distance - $wanted)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+      }
+    }
+    if {$best eq "" || $best_error > $margin} continue
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  }
+  estimate_parasitics -placement
+  utl::info FLW 970 "$moved late leaf buffers moved onto earlier tree nets"
 }
 
 # Clock pins of registers below a net, through the tree's buffers

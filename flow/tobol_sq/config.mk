@@ -60,27 +60,36 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.81
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+# Below MACRO_ROWS_HALO_Y, so that the rows next to a bank keep their via stacks
+export BANK_GRID_HALO = 0.5 0.5 0.5 0.5
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/layer_rc.tcl
 export POST_PDN_TCL = $(FLOW_LIB)/check_grid.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
+# The detailed router met 25,464 markers in its first pass in run top-6, most of them M2 end-of-line keep-outs and
+# shorts between abutting cells' pins in the dense middle of the north strip, whose global route was at 13% on M2.
+# A site of padding each side keeps pins of neighbours apart; the strip has the room.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
-# No rows in the channels between the banks but a few at their crossings (channels.tcl). A buffer that the resizer
-# or the tree builder puts over a bank may then lie farther from a free site than the legalizer's default reach
-# (27 um; 21 cells failed in run top-5), so the legalizer may move cells up to 200 um. The placement optimizer after
-# it is left off, as in top-5.
+# No rows in the channels between the columns, and rows along the channel between the rows for repair buffers only
+# (channels.tcl). A buffer that the resizer or the tree builder puts over a bank may lie farther from a free site
+# than the legalizer's default reach (27 um; 21 cells failed in run top-5), so the legalizer may move cells up to
+# 200 um. The placement optimizer after it is left off, as in top-5.
 export CHANNEL_KEEPOUT = 1
-export CROSSING_ROWS_UM = 4
 export LEGALIZER_REACH_UM = 200 100
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZER_REACH_UM)}
 export ENABLE_DPO = 0
-# Three chains on core_clk and one on hclk, beside the banks' sixteen on scan_in[15:0]
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch.tcl
+# Three chains on core_clk and one on hclk, beside the banks' sixteen on scan_in[15:0]. The hook also frees the
+# channel between the rows and buffers the chain ports (place.tcl).
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_PORTS = core_clk hclk
 export SCAN_CHAINS = core_clk:16 core_clk:17 core_clk:18 hclk:19
 export SCAN_STRIP_WIDTH = 10
 export PLACED_CHECK_TCL = $(BLOCK_DIR)/check_placed.tcl
@@ -90,6 +99,8 @@ export SETUP_SLACK_MARGIN = 10
 # Clock tree
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_prepare.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Worst slew at a clock buffer's loads after the tree, slow corner, placement estimate (ps); see clock_trunk.tcl
+export CLOCK_SLEW_TARGET_PS = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -17,14 +17,18 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 6.25
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 6.25
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# pdngen's V6 cuts in the stacks down to the rails stand 34 nm apart where the deck wants 45 (51,759 markers in
+# run top-6), so they are spread as in the bank grid
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # pdngen's V8 arrays break the deck's cut spacing
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Banks
 # The top's M7 straps cross each bank's M6 supply pins. pdngen's V6 arrays stand 34 nm apart where the deck wants
-# 45, so the cuts are spread.
-define_pdn_grid -name bank -macro -cells $::env(BANK_NAME) -halo {1 1 1 1} -voltage_domains CORE
+# 45, so the cuts are spread. The halo, inside which the top grid drops its rails' via stacks, stays under the rows'
+# own distance from a bank (MACRO_ROWS_HALO_X and _Y): with 1 um, the first row above the north banks and the
+# rows between the bank rows got no stack to the M7 straps (18.1% of drop in run top-6).
+define_pdn_grid -name bank -macro -cells $::env(BANK_NAME) -halo $::env(BANK_GRID_HALO) -voltage_domains CORE
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.08 0.08}
 
