@@ -223,6 +223,58 @@ Top
    * - ``sq_regs``
      - AHB-Lite slave in the ``hclk`` domain, counters and error log in the ``core_clk`` domain, crossings through synchronizers and a request and acknowledge handshake
 
+Size
+~~~~
+
+The statement of work estimated 14,000 cells for the top. The flow's synthesis gives 35,642 cells (run top-7), which are the eight bank instances and 35,634 standard cells, 7,146 of them flops. The planned size of the top is therefore 36,000 cells, 2.5 times the estimate. Runs top-3 to top-6 had 34,996 cells and 7,018 flops, before the drain registered the banks' results (128 flops, section Drain).
+
+The flow flattens the top, so its report has no figure per unit. For the table below we synthesized the RTL of runs top-3 to top-6 a second time with each unit kept as a module of its own and the modules below it flattened into it. The run mirrors the flow's settings: Yosys with ``read_slang``, ``synth`` with the flow's ``-noabc`` and ``-extra-map`` arguments, ``dfflibmap`` and ``abc`` with the flow's speed script at 1,111 ps on the LVT and SLVT SS Liberty of the memory release, the synthesis don't-use list of the Makefile (so LVT only), and the bank as a black box from its Liberty view. ``stat`` then counts each module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 9 59
+
+   * - unit
+     - cells
+     - flops
+     - largest groups of flops
+   * - ``sq_steer``
+     - 3,707
+     - 1,008
+     - steer registers that drive the bank buses 448, input FIFOs of the load and data ports 454, insert, commit and flush port registers 92
+   * - ``sq_overflow``
+     - 13,271
+     - 2,434
+     - entries 1,200, search pipelines of both load ports 564, insert records and response register 248, drain read and return register (``overflow_return_*``) 262, aligned update registers 104, pairwise entry order 56
+   * - ``sq_merge``, both ports, with the result FIFOs
+     - 6,152
+     - 1,512
+     - result FIFOs with their head registers 1,312, load records 120, merge select, credits and counters 80
+   * - ``sq_drain``
+     - 10,620
+     - 1,671
+     - return slots 1,096, drain queue 400, drain output register 135
+   * - ``sq_regs`` with its synchronizers
+     - 1,993
+     - 396
+     - eight 32-bit counters 256
+   * - core reset synchronizer
+     - 3
+     - 2
+     -
+   * - ``tobol_sq`` itself (ready and valid gating, event sums, error log select)
+     - 82
+     - 0
+     -
+   * - total
+     - 35,828
+     - 7,023
+     -
+
+Most of the flops hold stores and results. A store's address, mask and data take 121 bits, and the top keeps them in the eight overflow entries (1,112 flops), the eight drain return slots (1,096 with their handles and states), the two result FIFOs (1,312), the input FIFOs (454) and the steer registers (448), together 4,422 of the 7,023 flops. The overflow buffer and the drain also hold two thirds of the cells. In every cycle the overflow buffer is searched by two loads against all eight entries (address, mask and age, with the entries' pairwise order), and the drain takes results from eight banks and the overflow buffer into its slots and presents the oldest.
+
+The hierarchical count is 35,828 standard cells and 7,023 flops against 34,988 and 7,018 in the flow's flat run of the same RTL, 840 cells (2.4%) and 5 flops more, because Yosys optimizes a flat design across the units' boundaries and a kept module only inside itself. The units' figures are therefore slightly high against the flat count. ABC's result for a unit also moves with changes elsewhere in the design. With the drain's result register (128 more flops), the drain came out at 10,935 cells and 1,799 flops, and the unchanged ``sq_steer`` at 4,424 cells instead of 3,707, so a unit's cell count holds to about 20% and its flop count exactly.
+
 Arbitration
 ~~~~~~~~~~~
 
@@ -231,7 +283,9 @@ Each bank has one read port and one write port. For the read port the older of t
 Drain
 ~~~~~
 
-The drain queue takes each committed handle in commit order. Its head is issued into the next return slot when one is free, and slots are presented on the drain port strictly in order. A bank read returns in Q6, and a result that arrives for the oldest slot goes straight into the drain output register. A slot whose read comes back as replay is issued again, ahead of new ones. A stale slot is dropped and counted as a protocol error. The overflow buffer answers a drain read from its flops two cycles after issue. A slot is free again when its store moves into the output register, about 6 cycles after its issue, so 8 slots sustain one drain a cycle.
+The drain queue takes each committed handle in commit order. Its head is issued into the next return slot when one is free, and slots are presented on the drain port strictly in order. A bank read returns in Q6 and is registered at the top, and in Q7 a result for the oldest slot goes straight into the drain output register. A slot whose read comes back as replay is issued again, ahead of new ones. A stale slot is dropped and counted as a protocol error. The overflow buffer answers a drain read from its flops two cycles after issue. A slot is free again when its store moves into the output register, about 7 cycles after its issue, so 8 slots still sustain one drain a cycle (the workload gives 5.0 transfers a cycle).
+
+The bank's result is registered before the slot decision because it arrives too late for it. In run top-6 it went straight from the bank's pins into the slot decision and missed setup at the slow corner on 1,146 endpoints of the drain, by up to 180 ps at the enable of a slot clock gate. On that path ``u_bank4`` is clocked at 295 ps and drives ``rr_drain`` 515 ps later, the transport to the drain takes 188 ps and the slot decision another 558 ps in ten cells, so the enable arrives at 1,556 ps. The gate sits above its branch of the tree and is clocked at 340 ps, 116 ps ahead of its slot registers, so with its 42 ps setup and the 33 ps uncertainty the enable was due at 1,376 ps. Clocking the slot registers freely with a data enable would keep the cycle timing, but it gains only about 125 ps of required time, and the enable's fanout to 122 multiplexers a slot costs about as much, while the slot state and the drain output register, 106 and 108 ps short, would still wait for the result. From the delays of the same run we estimate about 170 ps in hand from the banks to the register and about 400 ps at the gates' enables. The register adds 128 flops, which load every cycle without a gate.
 
 Load credits
 ~~~~~~~~~~~~
@@ -257,27 +311,31 @@ Floorplan
 Bank
 ~~~~
 
-Synthesis at WAYS = 4 gives 22,755 cells a bank (3,884 flops) and 494 um2 of macro Liberty area (run bank-2). After the swap to scan flops the cells take 3,367 um2 by their outlines. The six macros take 613 um2 by their outlines (6.08 by 16.8 um each). Each macro input may need up to five hold buffers (the macros want 50 ps of hold at every corner), so we keep 227 um2 for 624 inputs. At the specification's 54% the core side is
+Synthesis at WAYS = 4 gives 22,755 cells a bank (3,884 flops) and 494 um2 of macro Liberty area (run bank-2). After the swap to scan flops the cells take 3,367 um2 by their outlines. The six macros take 613 um2 by their outlines (6.08 by 16.8 um each). Each macro input may need up to five hold buffers (the macros want 50 ps of hold at every corner), so we keep 227 um2 for 624 inputs, 4,207 um2 in all at the floorplan.
+
+The clock tree, the repair buffers and both ECO stages add to that. Run bank-5 ended at 4,314 um2 of cells, taps and macros, 2.54% over the floorplan's figure, and at 55.34% in a core sized for the floorplan's figure alone (88.29 um). The core is therefore sized for the final area, with the growth of run bank-5 rounded up to 1.026:
 
 .. code-block:: text
 
-   side = sqrt((3367 + 613 + 227) / 0.54) = 88.26 um, rounded up to whole rows: 88.29 um
+   side = sqrt(4207 x 1.026 / 0.54) = 89.41 um, rounded up to whole rows: 89.64 um (332 rows)
 
-and the die adds a 0.54 um margin on each side for the outer rails, 89.37 um square. The macros stand three along the west edge (mirrored, pins facing east) for depth 0 and three along the east edge (pins facing west) for depth 1, stacked from the south edge and flush with the core edge, so that the depth mux and the full-address compare sit between them. All 564 pins are on the north edge. The bank routes on M2 to M6, with M5 and M6 straps and its supply pins on M6.
+and the die adds a 0.54 um margin on each side for the outer rails, 90.72 um square (8,230 um2). The macros stand three along the west edge (mirrored, pins facing east) for depth 0 and three along the east edge (pins facing west) for depth 1, stacked from the south edge and flush with the core edge, so that the depth mux and the full-address compare sit between them. All 564 pins are on the north edge. The bank routes on M2 to M6, with M5 and M6 straps and its supply pins on M6.
 
 The plan estimated 24,000 cells a bank. WAYS = 4 gives 22,755, 5% under. WAYS = 5 would come to about 26,000 cells but needs a third macro row (nine macros a bank, 72 in all), which the macro count of the specification (six a bank, 48 in all) rules out, so WAYS stays at 4.
 
 Top
 ~~~
 
-The die is sized from its strips and not from the banks alone. Four banks and three channels of at most 12 um fill the width between the west and east strips, and two banks, one channel, a north strip and a south strip fill the height. The banks come from the specification's 54% utilization (89.37 um square above) and the channels from its 12 um limit, snapped to the site and M5 grid (11.72 um) and to whole rows (11.88 um). The strips are sized by what must cross them:
+The die is sized from its strips and not from the banks alone. Four banks and three channels of at most 12 um fill the width between the west and east strips, and two banks, one channel, a north strip and a south strip fill the height. The banks come from the specification's 54% utilization (90.72 um square above) and the channels from its 12 um limit, snapped to the site and M5 grid (11.664 um) and to whole rows (11.88 um). The strips are sized by what must cross them:
 
 .. code-block:: text
 
-   height = south 4.86 + 2 x 89.37 + channel 11.88 + north 76.41 = 271.89 um
-   width  = 2 x height                                         = 543.78 um
-   west and east strips = (543.78 - 4 x 89.37 - 3 x 11.72) / 2  = 75.15 um
-   die area = 543.78 x 271.89                                  = 147,848 um2
+   height = south 4.86 + 2 x 90.72 + channel 11.88 + north 76.41 = 274.59 um
+   width  = 2 x height                                          = 549.18 um
+   west and east strips = (549.18 - 4 x 90.72 - 3 x 11.664) / 2 = 75.65 um (75.60 um on the site grid)
+   die area = 549.18 x 274.59                                   = 150,799 um2
+
+Runs top-1 to top-6 used the banks of the floorplan's own estimate (89.37 um) and a die of 543.78 x 271.89 um.
 
 The banks obstruct M2 to M6, so every horizontal wire of the top runs in the north strip, the middle channel or the south strip, and only M7 (vertical) crosses a bank. Each bank has about 180 outputs of its own (result, order key and insert answer), which all run to the merge and steer logic in the north strip, and about 350 inputs that every bank shares.
 
@@ -290,4 +348,18 @@ The north strip is sized from the wires that cross a column cut. In the placemen
 
 An earlier estimate, which counted only the western banks' outputs and the shared inputs (about 1,100 signals) and half of 62 tracks a micrometre, gave 34.29 um; the first trial with 22.4 um had already overflowed at the middle column.
 
-The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7. The bank's LEF leaves out its M6 obstruction, because the global router takes the layer above a macro's full obstruction as blocked too (M7 resource 0.52 M with it, 1.56 M without), and the top blocks M6 over each bank with a routing blockage instead. The top routes on M1 to M7, and M8 and M9 carry only power. No cell stands in the channels between the banks, because a cell there can reach anything only along the channel, across a bank: in run top-4 the placer had put 5,693 cells in the channels between the columns, and in run top-5, with placement blockages there, 4,833 in the channel between the rows, and the global route overflowed round them both times. The placement rows over the whole bank array are therefore cut away, except 4 um of rows at the middle of each of the three crossings of the channels, which hold the bank clock trunk's buffers for the south row.
+The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7. The bank's LEF leaves out its M6 obstruction, because the global router takes the layer above a macro's full obstruction as blocked too (M7 resource 0.52 M with it, 1.56 M without), and the top blocks M6 over each bank with a routing blockage instead. The top routes on M1 to M7, and M8 and M9 carry only power. No cell stands in the channels between the banks, because a cell there can reach anything only along the channel, across a bank: in run top-4 the placer had put 5,693 cells in the channels between the columns, and in run top-5, with placement blockages there, 4,833 in the channel between the rows, and the global route overflowed round them both times. The placement rows between the bank columns are therefore cut away.
+
+The channel between the rows keeps its rows from the array's west edge to its east edge, but only for repeaters. Every input of a south bank comes from the north strip, over a north bank on M7, and ends at a pin on the south bank's north edge, in that channel. With no row on the way, the repeaters of those wires stood in the north strip or at the crossings, about 200 um apart, and the inputs ``ld0_age`` and ``dw_data`` of the south row missed setup by up to 140 ps and ``scan_out[9]`` by 196 ps (run top-6). A placement blockage keeps global placement out of the channel, and the hook after it removes the blockage, so that the resizer's repeaters, the clock tree and the bank trunk (whose row and side buffers for the south row stand there) are the only cells legalized into it.
+
+In the functional mode ``scan_en`` is low, so the chains' last flops carry functional state and no tester samples ``scan_out``. Its setup check is therefore taken out of the functional mode, with that reason in the SDC, and its hold check stays. The shift mode keeps the outputs' budget.
+
+Power grid
+~~~~~~~~~~
+
+Each bank has M1 and M2 rails, M5 and M6 straps 5.4 um apart and its supply pins on M6, with M5 straps 1.8 um apart over the register files' M4 supply bars. The top has M1 and M2 rails in its strips and in the channel between the bank rows, M7 straps 10.8 um apart for each rail that cross the banks' M6 pins, and M8 and M9 straps 25 um apart. The bumps are on M9, 50 um apart for each rail, so each lands on every second M9 strap of its rail, and the VSS array is moved 25 um north of the VDD array. A bump's 16 um pad touches its strap at three points 6 um apart, which sign-off takes as the supply's sources.
+
+The top's grid drops the via stacks from its rails to M7 within a halo round each bank, so that no stack lands on a bank's own M6. The halo must stay under the rows' own distance from a bank (1.08 um beside it, 0.81 um above and below it), or the first row beside a bank loses every stack over the bank's width. With a halo of 1 um, the first row above the north banks and the short rows at the channel crossings reached no M7 strap, and VDD dropped 18.1% and VSS 7.5% (run top-6). The halo is now 0.5 um. The stacks from M2 to M7 and from M6 to M7 use a cut pitch of 0.08 um, because pdngen's own arrays put the V6 cuts 34 nm apart where the deck wants 45 nm (51,759 markers in run top-6).
+
+The specification splits the static drop into 1.0% in a bank and 2.0% at the top, 3% for each rail in all.
+
