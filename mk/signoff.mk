@@ -1,25 +1,39 @@
 # Full sign-off from a clean checkout: every level to GDS, the sign-off command on each, the bank views from the
 # routed bank, the hand-off views and the project's own checks. It takes hours and runs outside CI.
+# Once the bank's tree is built, the bank's routing, ECO stages and sign-off run beside the top's flow, which takes
+# the bank's views from its database after the tree (signoff-top-flow). The top's ECO stage and its sign-off then
+# read the views of the bank's final database, which also settles the 40 ps or so of clock latency by which the
+# views after the tree differ.
 
+BANK_JOBS ?= 6
+TOP_JOBS ?= 8
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOG := $(BUILD_DIR)/signoff_logs
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
+TOP_FLOW_VIEWS := $(TOP_WORK)/abstract_cts
 
-.PHONY: signoff signoff-bank signoff-top signoff-views signoff-checks bump-sites
+.PHONY: signoff signoff-levels signoff-bank signoff-top-flow signoff-top signoff-views signoff-checks bump-sites
 
 # Every step runs even after a failure, and the target fails at the end if any did
 signoff: release
 	mkdir -p $(SIGNOFF_LOG)
 	rm -f $(SIGNOFF_LOG)/*.failed
-	$(MAKE) -k signoff-bank signoff-views signoff-top handoff signoff-checks || touch $(SIGNOFF_LOG)/make.failed
+	$(MAKE) -k signoff-levels handoff signoff-checks || touch $(SIGNOFF_LOG)/make.failed
 	@if ls $(SIGNOFF_LOG)/*.failed > /dev/null 2>&1; then \
 	  echo "make signoff: FAIL in $$(ls $(SIGNOFF_LOG)/*.failed | xargs -n1 basename | sed 's/\.failed//' | tr '\n' ' ')"; \
 	  exit 1; \
 	fi
 	@echo "make signoff: PASS"
 
-# A level passes only on SIGNOFF PASS; OPEN means that pending rows cover its misses
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
+signoff-levels:
+	$(MAKE) sq_bank-cts NUM_CORES=$(BANK_JOBS)
+	$(MAKE) -k -j 2 signoff-bank signoff-top-flow
+	$(MAKE) signoff-views
+	$(MAKE) signoff-top
+
+# A level passes only on SIGNOFF PASS; OPEN means that pending rows cover its misses. Each whole run writes its
+# figures to runs/signoff.csv (--record)
+signoff_run = signoff run signoff/$(1).toml --record -j $(2) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
 	tail -1 $(SIGNOFF_LOG)/$(1).log; \
 	tail -1 $(SIGNOFF_LOG)/$(1).log | grep -q '^SIGNOFF PASS' || touch $(SIGNOFF_LOG)/$(1).failed
 
@@ -27,29 +41,42 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_O
 # extracts that in turn, the second stage splits the nets still over the slew limit, and the whole sign-off run
 # judges the second stage's database (the variant in signoff/sq_bank.toml)
 signoff-bank:
-	$(MAKE) sq_bank-final NUM_CORES=$(SIGNOFF_JOBS)
-	signoff run signoff/sq_bank.toml -D variant=base --only timing -j $(SIGNOFF_JOBS) \
+	$(MAKE) sq_bank-final NUM_CORES=$(BANK_JOBS)
+	signoff run signoff/sq_bank.toml -D variant=base --only timing -j $(BANK_JOBS) \
 		--out $(SIGNOFF_OUT)/sq_bank_base > $(SIGNOFF_LOG)/sq_bank_base.log 2>&1; \
 		test -s $(SIGNOFF_OUT)/sq_bank_base/parasitics/SS.spef || touch $(SIGNOFF_LOG)/sq_bank_base.failed
-	$(MAKE) sq_bank-eco NUM_CORES=$(SIGNOFF_JOBS)
-	signoff run signoff/sq_bank.toml -D variant=eco --only timing -j $(SIGNOFF_JOBS) \
+	$(MAKE) sq_bank-eco NUM_CORES=$(BANK_JOBS)
+	signoff run signoff/sq_bank.toml -D variant=eco --only timing -j $(BANK_JOBS) \
 		--out $(SIGNOFF_OUT)/sq_bank_eco > $(SIGNOFF_LOG)/sq_bank_eco.log 2>&1; \
 		test -s $(SIGNOFF_OUT)/sq_bank_eco/parasitics/SS.spef || touch $(SIGNOFF_LOG)/sq_bank_eco.failed
-	$(MAKE) sq_bank-eco2 NUM_CORES=$(SIGNOFF_JOBS)
-	$(call signoff_run,sq_bank)
+	$(MAKE) sq_bank-eco2 NUM_CORES=$(BANK_JOBS)
+	$(call signoff_run,sq_bank,$(BANK_JOBS))
 
-# The top's views of the bank: its routed database with sign-off's extraction at each corner
+# The top's flow up to detailed routing, on the bank's views after its tree
+signoff-top-flow:
+	rm -rf $(TOP_FLOW_VIEWS)
+	$(MAKE) sq_bank-abstract BANK_VIEWS=$(TOP_FLOW_VIEWS) BANK_VIEW_SOURCE=$(BANK_RESULTS)/4_cts.odb NUM_CORES=2
+	$(MAKE) tobol_sq-route BANK_VIEWS=$(TOP_FLOW_VIEWS) NUM_CORES=$(TOP_JOBS)
+
+# The views of the bank's final database with sign-off's extraction at each corner, for the top's ECO stage,
+# its sign-off, flat timing and the hand-off
 signoff-views:
-	rm -rf $(TOP_WORK)/abstract
+	rm -rf $(BANK_VIEWS)
 	$(MAKE) sq_bank-abstract BANK_VIEW_SOURCE=$(BANK_FINAL)/6_final.odb \
 		BANK_VIEW_SPEF=$(SIGNOFF_OUT)/sq_bank/parasitics/CORNER.spef NUM_CORES=$(SIGNOFF_JOBS)
 
-# The committed bump sites must be those of this floorplan
+# The routed base is finished with the bank's final GDS and extracted by sign-off, the ECO stage repairs it on
+# that extraction and the bank's final views, and the whole sign-off run judges the ECO stage's database (the
+# variant in signoff/tobol_sq.toml). The committed bump sites must be those of this floorplan.
 signoff-top:
-	$(MAKE) tobol_sq-final NUM_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) tobol_sq-final BANK_VIEWS=$(TOP_FLOW_VIEWS) NUM_CORES=$(TOP_JOBS)
 	$(MAKE) bump-sites BUMP_OUTPUT=$(SIGNOFF_LOG)/tobol_sq_bumps.toml
 	cmp $(SIGNOFF_LOG)/tobol_sq_bumps.toml signoff/tobol_sq_bumps.toml || touch $(SIGNOFF_LOG)/bump-sites.failed
-	$(call signoff_run,tobol_sq)
+	signoff run signoff/tobol_sq.toml -D variant=base --only timing -j $(TOP_JOBS) \
+		--out $(SIGNOFF_OUT)/tobol_sq_base > $(SIGNOFF_LOG)/tobol_sq_base.log 2>&1; \
+		test -s $(SIGNOFF_OUT)/tobol_sq_base/parasitics/SS.spef || touch $(SIGNOFF_LOG)/tobol_sq_base.failed
+	$(MAKE) tobol_sq-eco NUM_CORES=$(TOP_JOBS)
+	$(call signoff_run,tobol_sq,$(SIGNOFF_JOBS))
 
 BUMP_OUTPUT ?= signoff/tobol_sq_bumps.toml
 

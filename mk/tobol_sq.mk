@@ -32,19 +32,19 @@ tobol_sq-final: tobol_sq-route
 tobol_sq-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/abstract
 
-# Bank views from its placed database in CI, and from its routed database with sign-off's extraction for the
-# hand-off (BANK_VIEW_SOURCE and BANK_VIEW_SPEF, in which CORNER stands for the corner)
+# Bank views, written into BANK_VIEWS: from the bank's placed database in CI, from its database after the tree
+# for the top's flow in make signoff, and from its final database with sign-off's extraction for sign-off, the
+# top's ECO stage and the hand-off (BANK_VIEW_SOURCE and BANK_VIEW_SPEF, in which CORNER stands for the corner)
 BANK_VIEW_SOURCE ?= $(BANK_RESULTS)/3_place.odb
 BANK_VIEW_SPEF ?=
-BANK_VIEW_SDC := $(TOP_WORK)/abstract/sq_bank_views.sdc
-bank_views = mkdir -p $(TOP_WORK)/abstract && cd $(TOP_WORK)/abstract && VIEW_CORNER=$(1) VIEW_CELL=sq_bank \
+BANK_VIEW_SDC := $(BANK_VIEWS)/sq_bank_views.sdc
+bank_views = mkdir -p $(BANK_VIEWS) && cd $(BANK_VIEWS) && VIEW_CORNER=$(1) VIEW_CELL=sq_bank \
 	VIEW_DESIGN=$(BANK_VIEW_SOURCE) VIEW_SPEF=$(BANK_VIEW_SPEF) VIEW_OPEN_LAYER=M6 FLOW_LIB=$(PROJECT_DIR)/flow/lib \
-	PLATFORM_DIR=$(RELEASE_DIR) VIEW_DIR=$(TOP_WORK)/abstract VIEW_SDC=$(BANK_VIEW_SDC) \
-	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(TOP_WORK)/abstract/$(1).log \
+	PLATFORM_DIR=$(RELEASE_DIR) VIEW_DIR=$(BANK_VIEWS) VIEW_SDC=$(BANK_VIEW_SDC) \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BANK_VIEWS)/$(1).log \
 	$(PROJECT_DIR)/flow/lib/views.tcl
 
-sq_bank-abstract: $(TOP_WORK)/abstract/sq_bank.lef $(TOP_WORK)/abstract/sq_bank_slow.lib \
-	$(TOP_WORK)/abstract/sq_bank_typical.lib $(TOP_WORK)/abstract/sq_bank_fast.lib
+sq_bank-abstract: $(BANK_VIEW_FILES)
 
 # write_timing_model would count the port drivers into every arc, so the views come from the SDC without them
 $(BANK_VIEW_SDC): $(PROJECT_DIR)/constraints/sq_bank_func.sdc
@@ -53,19 +53,21 @@ $(BANK_VIEW_SDC): $(PROJECT_DIR)/constraints/sq_bank_func.sdc
 	! grep -q set_driving_cell $@.partial
 	mv $@.partial $@
 
-$(TOP_WORK)/abstract/sq_bank.lef $(TOP_WORK)/abstract/sq_bank_slow.lib &: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+$(BANK_VIEWS)/sq_bank.lef $(BANK_VIEWS)/sq_bank_slow.lib &: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
 	$(call bank_views,slow)
 
-$(TOP_WORK)/abstract/sq_bank_typical.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+$(BANK_VIEWS)/sq_bank_typical.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
 	$(call bank_views,typical)
 
-$(TOP_WORK)/abstract/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+$(BANK_VIEWS)/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
 	$(call bank_views,fast)
 
 # ECO round on the routed top with sign-off's extraction of it, written as the flow variant eco
 TOP_ECO_SPEF ?= slow $(SIGNOFF_OUT)/tobol_sq_base/parasitics/SS.spef fast $(SIGNOFF_OUT)/tobol_sq_base/parasitics/FF.spef
 TOP_ECO_SETUP_MARGIN_PS ?= 25
 TOP_ECO_HOLD_MARGIN_PS ?= 10
+# A repair buffer that legalization moves farther than this from where repair put it is undone (eco.tcl)
+TOP_ECO_BUFFER_REACH_UM ?= 20
 TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
 
 .PHONY: tobol_sq-eco
@@ -73,5 +75,6 @@ TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
 tobol_sq-eco: $(TOP_RESULTS)/6_final.odb $(RELEASE_STAMP)
 	$(TOP_ECO_ORFS) ECO_SOURCE=$< ECO_SPEF='$(TOP_ECO_SPEF)' ECO_ROUNDS=1 \
 		ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
-		RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+		ECO_BUFFER_REACH_UM=$(TOP_ECO_BUFFER_REACH_UM) RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco.tcl \
+		RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_ECO_ORFS) do-6_report do-gds
