@@ -5,6 +5,126 @@ source $::env(FLOW_LIB)/eco.tcl
 set_thread_count $::env(NUM_CORES)
 set start [clock seconds]
 
+# Repair buffers that the legalizer moved off their nets
+# Over the banks there are no rows, so a buffer that repair puts there is legalized up to LEGALIZER_REACH_UM away,
+# into the north strip, a flank or a crossing, and its net then runs out to it and back. Such a buffer is taken out
+# again once it is legal, and its loads go back to the net it split. The nets are joined by hand rather than by
+# remove_buffers, because the global router would try to join their old routes at the buffer (see top_eco_round).
+proc top_buffer_nets {inst} {
+  set input {}
+  set output {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  return [list $input $output]
+}
+
+proc top_undo_buffer {inst snapshot} {
+  lassign [top_buffer_nets $inst] input output
+  if {$input eq "" || $output eq "" || [$input isDoNotTouch] || [$output isDoNotTouch]} {
+    return 0
+  }
+  set nets [dict get $snapshot nets]
+  if {[dict exists $nets [$output getName]] && ![dict exists $nets [$input getName]]} {
+    set keep $output
+    set drop $input
+  } else {
+    set keep $input
+    set drop $output
+  }
+  if {[llength [$drop getBTerms]]} {
+    return 0
+  }
+
+  set name [$inst getName]
+  set keep_name [$keep getName]
+  set drop_name [$drop getName]
+  foreach iterm [$drop getITerms] {
+    if {[[$iterm getInst] getName] eq $name} continue
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    disconnect_pin $drop_name $pin
+    connect_pin $keep_name $pin
+  }
+  delete_instance $name
+  delete_net $drop_name
+  return 1
+}
+
+# Every buffer added since the snapshot that is now more than reach_um (Manhattan) from where repair placed it is
+# undone. placed holds each added cell's location before legalization. Returns one record a buffer.
+proc top_undo_far_buffers {snapshot placed reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set undone {}
+  dict for {name location} $placed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![get_property [get_cells $name] is_buffer]} continue
+    lassign $location x0 y0
+    lassign [$inst getLocation] x y
+    set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+    if {$distance <= $reach_um} continue
+    set cell [[$inst getMaster] getName]
+    if {[top_undo_buffer $inst $snapshot]} {
+      lappend undone [list $name $cell $distance [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+    }
+  }
+  return $undone
+}
+
+proc top_undone_summary {undone reach_um} {
+  if {![llength $undone]} {
+    return "no repair buffer legalized more than $reach_um um from its place"
+  }
+  set worst [lindex [lsort -real -decreasing -index 2 $undone] 0]
+  return [format "%d repair buffers legalized more than %s um from their place were undone, the farthest %s (%s) at %.1f um from %.1f %.1f" \
+    [llength $undone] $reach_um {*}$worst]
+}
+
+# One round as eco_round, with three changes for the top
+# Setup repair does not remove buffers. With global_route -start_incremental active, a removal joins the two nets'
+# global routes at the buffer, and on the routed top of run top-6 that stopped setup repair with GRT-0703 (no segment
+# at the pin position) as it removed place16370, which drives u_bank5/scan_in[0] over 320 um of the channel.
+# Buffers that legalization takes far from their nets are undone before the changed nets are routed.
+proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
+  log_cmd remove_fillers
+  set snapshot [eco_snapshot]
+  set cells [dict get $snapshot cells]
+
+  log_cmd global_route -start_incremental
+  repair_design_helper
+  log_cmd repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -hold_margin $hold_margin \
+    -repair_tns 100 -verbose
+  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
+
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+      dict set placed [$inst getName] [$inst getLocation]
+    }
+  }
+
+  # The routed top of run top-6 was placed without the site of padding that the config now gives (14,922 cells fail
+  # the padding check), so only the added cells are padded
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) 0
+  set_placement_padding -instances [get_cells [dict keys $placed]] -left $padding -right $padding
+  eco_legalize $snapshot
+  set undone [top_undo_far_buffers $snapshot $placed $reach_um]
+  utl::info FLW 993 [top_undone_summary $undone $reach_um]
+  foreach record $undone {
+    utl::info FLW 994 [format "undone %s (%s), %.1f um from %.1f %.1f" {*}$record]
+  }
+
+  set changes [eco_route_changes $snapshot $drc_report]
+  dict set changes undone $undone
+  return $changes
+}
+
 eco_read_design $::env(ECO_SOURCE)
 unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_L]
 
@@ -34,9 +154,11 @@ set routed 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {incr round} {
   set round_start [clock seconds]
   set drc_report $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
-  set changes [eco_round $::env(ECO_SETUP_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS) $drc_report]
+  set changes [top_eco_round $::env(ECO_SETUP_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_BUFFER_REACH_UM) \
+    $drc_report]
   set note [format "round %d: %d cells added, %d removed, %d resized" $round \
     [dict get $changes added] [dict get $changes removed] [dict get $changes resized]]
+  lappend notes [top_undone_summary [dict get $changes undone] $::env(ECO_BUFFER_REACH_UM)]
   if {![eco_changed $changes]} {
     lappend notes "$note, so nothing was routed"
     break
