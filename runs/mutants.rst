@@ -43,6 +43,44 @@ The bank's seven survivors pointed at four gaps. No test took a way in each set 
 
 The eleven runs now take 4.7 s of simulation together in the top's check (3.97 s before) and 4.9 s in the bank's. Line and branch coverage of the top stay at 100%.
 
+Reset synchronizer
+------------------
+
+Once the drain registered a bank's result before the slot decision, the top's check caught 28 of 30 and 20 of 20. One survivor was the known drain mutant, now at ``sq_drain.sv:336``. It still turns the ``READY`` state of an overflow return that cannot bypass into ``REPLAY``, and the new register sits only on the bank path, so the reason in the table below still holds. The other was new:
+
+.. code-block:: text
+
+   survivor 10 (all): rtl/sq_reset_sync.sv:21: g_merge[0].u_merge.g_tail[0].u_gate.clk inverted at pin CLK of u_core_reset_sync.sync_stage2
+
+With the second stage of the core reset synchronizer on the falling edge, the synchronized reset is released half a cycle after the first stage instead of a full cycle. It gates every ready and valid output directly (``flush_ready`` is the synchronized reset itself), so the readies are already high at the second rising edge after ``core_rst_n`` rises, where a two-stage synchronizer (interface specification, section Reset) still holds them low. Every register of the core, the banks' own reset register included, leaves reset one cycle early, so the rest of the behaviour matches an earlier release of the pin. The testbench only checked that the readies rise by the 4th edge and take a transfer in their first high cycle, so an early release passed.
+
+We added a check to the testbench that runs at every ``core_clk`` edge in every test. Every ready and valid output must be low while ``core_rst_n`` is low and at the first two edges after it rises. Edges within 20 ps of a change of the pin are skipped, since the bench cannot tell which side of the edge the synchronizer saw. The mutant now fails at the end of the first reset of a run (mutant 10, in the parity run with seed 6):
+
+.. code-block:: text
+
+   BENCH ERROR cycle 13: ready or valid outputs 1111110000 high 1.500 ns after core_rst_n rose
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - draw
+     - before
+     - after
+     - bar
+   * - ``tobol_sq``
+     - all
+     - 28 of 30
+     - 29 of 30
+     - 26
+   * - ``tobol_sq``
+     - control
+     - 20 of 20
+     - 20 of 20
+     - 14
+
+The default bench passes all eleven runs with the check, and the check of the top took 596 s with three jobs. The bank's configuration was not run again for this change.
+
 Survivors
 ---------
 
@@ -56,7 +94,7 @@ The top's survivor changes only the timing of some drains, which the interface s
      - mutant
      - reason
    * - ``tobol_sq``
-     - ``sq_drain.sv:309``
+     - ``sq_drain.sv:336``
      - ``READY`` state of an overflow drain return becomes ``REPLAY``
      - A store that returns before its slot can go to the output register is read again from the overflow buffer until it goes there directly. Order, data and errors are unchanged, and no drain latency is specified.
    * - ``sq_bank``

@@ -488,6 +488,35 @@ module tobol_sq_tb;
 
   // Resets
 
+  bit      core_clk_armed = 0;
+  realtime core_rst_fall = -1000.0;
+  realtime core_rst_rise = -1000.0;
+
+  always @(negedge core_rst_n) core_rst_fall = $realtime;
+
+  always @(posedge core_rst_n) core_rst_rise = $realtime;
+
+  // Every ready and valid must be low in a core reset and at the two synchronizer edges after core_rst_n rises.
+  // An edge within 20 ps of a reset pin change is skipped, because the bench cannot tell which side of it the
+  // design saw.
+  always @(posedge core_clk) begin
+    realtime since;
+    logic [9:0] handshake;
+    if (!core_rst_n) core_clk_armed = 1;
+    handshake = {ldq0_ready, ldq1_ready, sti_ready, std_ready, commit_ready, flush_ready,
+                 ldr0_valid, ldr1_valid, sth_valid, drain_valid};
+    if (core_clk_armed && handshake != '0) begin
+      if (!core_rst_n) begin
+        since = $realtime - core_rst_fall;
+        if (since > 0.02) fail($sformatf("ready or valid outputs %b high while core_rst_n is low", handshake));
+      end else begin
+        since = $realtime - core_rst_rise;
+        if (since > 0.02 && since < 2.0 * per - 0.02)
+          fail($sformatf("ready or valid outputs %b high %0.3f ns after core_rst_n rose", handshake, since));
+      end
+    end
+  end
+
   // Sustained workload
 
   // Random traffic against the model
