@@ -6,6 +6,7 @@ patience = 3
 # The routed base; with -D variant=eco, the ECO round on it (make tobol_sq-eco)
 [vars]
 bank_views = "build/tobol_sq/abstract"
+bank_variant = "eco2"
 variant = "base"
 
 [files]
@@ -16,7 +17,7 @@ gds = "build/tobol_sq/results/asap7/tobol_sq/$variant/6_final.gds"
 [[macro]]
 name = "sq_bank"
 lef = "$bank_views/sq_bank.lef"
-gds = "build/sq_bank/results/asap7/sq_bank/eco2/6_final.gds"
+gds = "build/sq_bank/results/asap7/sq_bank/$bank_variant/6_final.gds"
 lib = { slow = "$bank_views/sq_bank_slow.lib", typical = "$bank_views/sq_bank_typical.lib", fast = "$bank_views/sq_bank_fast.lib" }
 
 [[macro]]

@@ -258,8 +258,9 @@ proc eco_nets_without_access {log} {
 }
 
 # Detailed routing with the flow's arguments
-# It can stop with DRT-1231 (a pin without an access point) on nets that the round never touched. Their wires are
-# destroyed too, and the router runs again.
+# It can stop with DRT-1231 (a pin without an access point) on nets that the round never touched. In run bank-6
+# each retry on the named nets alone met another such pin, and the third route stuck at 1,696 violations for 64
+# iterations, so the wires of every signal net are destroyed instead and all are routed again on their guides.
 proc eco_detailed_route {drc_report} {
   set arguments [list -output_drc $drc_report -output_maze $::env(OBJECTS_DIR)/eco_maze.log -verbose 1]
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -278,14 +279,20 @@ proc eco_detailed_route {drc_report} {
     if {!$failed} {
       return
     }
-    if {$message ne "DRT-1231" || $attempt == 3} {
+    if {$message ne "DRT-1231" || $attempt == 2} {
       error $message
     }
-    set nets [eco_nets_without_access $log]
-    if {![llength $nets]} {
+    set named [eco_nets_without_access $log]
+    if {![llength $named]} {
       utl::error FLW 981 "DRT-1231 named no net or pin of the design"
     }
-    utl::warn FLW 982 "DRT-1231 on [llength $nets] nets ([join [lmap net [lrange $nets 0 9] {$net getName}]]), their wires destroyed, routing again"
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    utl::warn FLW 982 "DRT-1231 on [llength $named] nets ([join [lmap net [lrange $named 0 9] {$net getName}]]), the wires of all [llength $nets] signal nets destroyed, routing again"
     eco_unroute $nets
   }
 }
