@@ -146,3 +146,23 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 13 router markers; 51,759 deck markers (V6 spacing in the power grid)
      - die 543.78 x 271.89 um
      - `top-6 <top_6.rst>`_
+   * - bank-6
+     - ``sq_bank``
+     - routed (0 violations), sign-off timing on the base; first ECO stage stuck at 1,696 router markers after DRT-1231
+     - -75.6 (sign-off, SS, base); -6.9 after the ECO round
+     - -2,741 (84 endpoints, base)
+     - +4.6 (sign-off, FF, base)
+     - 0 (usage 47.4%)
+     - 0 on the base; 1,696 router markers on the ECO stage
+     - die 90.72 um square; 53.29% on the base
+     - `bank-6 <bank_6.rst>`_
+   * - top-7
+     - ``tobol_sq``
+     - routed (8 detailed-routing iterations, 134 minutes)
+     - -28.9 after the tree (flow)
+     - -470.6 (flow, endpoints)
+     - 5,879 hold buffers
+     - 0 (usage 11.8%)
+     - 49 router markers
+     - die 549.18 x 274.59 um
+     - `top-7 <top_7.rst>`_

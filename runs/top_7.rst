@@ -1,0 +1,103 @@
+top-7: the 90.72 um bank, repeater rows, a fed power grid and the drain's result register
+========================================================================================
+
+Run top-6 ended its whole sign-off run with SIGNOFF FAIL on seven classes (record top-6). Run top-7 starts from synthesis and takes one fix for each class whose cause was read from top-6's reports, on the bank of run bank-6 (90.72 um square, views from its database after the tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class in top-6
+     - cause read
+     - change in top-7
+   * - IR drop 18.1% on VDD, 7.5% on VSS
+     - the worst points lie on the first row above the north banks (y = 196.29 um) and on the rows of the middle crossing (265.9, 100.44); those rails lie inside the bank grid's 1 um halo or reach no M7 strap
+     - bank grid halo 0.5 um, under the rows' 0.81 um; rows along the whole channel between the bank rows
+   * - 51,759 V6 spacing markers
+     - pdngen's M2-to-M7 via stacks in the strips put the V6 cuts 34 nm apart
+     - ``-cut_pitch {0.08 0.08}`` on that connection, as on the bank's M6-to-M7 one
+   * - setup -180 ps, 1,146 drain endpoints
+     - ``u_bank4/rr_drain`` reached the slot clock gates' enables at 1,556 ps against 1,376 ps; the gates sit 116 ps above their registers (breakdown in the plan, section Drain)
+     - the banks' drain result registered before the slot decision (RTL, one cycle of latency)
+   * - south-row inputs up to -140 ps, ``scan_out[9]`` -196 ps, 528 slew pins
+     - no row between the north strip and the south banks' pins, so repeaters stood about 200 um apart
+     - rows along the channel between the bank rows, for repair buffers only; scan outputs leave the functional mode's setup check
+   * - ``scan_out[18]``, ``scan_out[19]`` without a port buffer
+     - the stitch hangs those ports straight on a flop's functional net, after the flow buffered the ports
+     - a buffer for each such port after the stitch (``flow/tobol_sq/place.tcl``)
+   * - port skew 88 ps, clock slew 118.8 ps at TT, flat insertion 617 ps
+     - the late leaf ``clknet_5_31_0`` (156 um) behind a long-wire repeater feeds ``u_inject_sync`` and ``u_steer.rd_sel``; 91 of the 93 slow pins are leaf nets of the overflow's gated trees driven by BUFx8 over 72 to 122 um
+     - clock buffers upsized or their nets split for 45 ps of slew at SS, late free-tree leaves moved onto earlier nets, a BUFx12 beside each bank pin at the end of the bank trunk
+   * - detailed route: 25,464 markers in the first pass, 137 minutes
+     - M2 end-of-line keep-outs and shorts between abutting cells' pins in the dense middle of the north strip
+     - one site of placement padding on each side of every cell
+
+Trial top-7a
+------------
+
+A trial on top-6's netlist with the new floorplan, power grid and hooks ran to the tree and was stopped there for the run proper. Every rail segment of its floorplan has an M2 via within 12 um (run top-6: one VDD rail at y = 196.29 um with none over 54 um), and after placement the channel between the bank rows held 818 repair buffers and 17 other cells:
+
+.. code-block:: text
+
+   [INFO FLW-0951] 672 rows cut over the bank array, 1344 pieces kept beside it and in the channel between the rows
+   [INFO FLW-0960] 1 placement blockages removed from the channel between the rows
+   [INFO FLW-0961] 8 ports given a buffer
+   channel y 95.58-107.46: place 700 _ 13 output 1 input 3 wire 118 u_steer 1
+
+Run top-7
+---------
+
+Synthesis of the new RTL gives 35,642 cells (eight banks, 7,146 flops), 646 more than top-6's netlist. Figures are the flow's at SS with placement parasitics and the bank's views after its tree, and rest on the register files' typical view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-6
+     - top-7
+   * - die
+     - 543.78 x 271.89 um
+     - 549.18 x 274.59 um
+   * - wire length after detailed placement (HPWL)
+     - 0.82 m
+     - 0.82 m
+   * - setup after placement and repair
+     - -16.0 ps (``scan_out[9]``)
+     - +2.4 ps
+   * - mean clock arrival, top registers and banks
+     - 484 and 482 ps
+     - 461 and 470 ps
+   * - hold buffers after the tree
+     - 5,777
+     - 5,879
+   * - setup after the tree and repair
+     - -331 ps (``scan_out[9]``)
+     - -28.9 ps (a drain slot gate's enable, from ``drain_ready``)
+   * - global route overflow
+     - 0 (usage 11.88%)
+     - 0 (usage 11.79%)
+
+.. code-block:: text
+
+   [INFO FLW-0969] 143 clock buffer sizes raised and 86 nets split for a slew of 45 ps at the slow corner
+   [INFO FLW-0968] 4 delay buffers ahead of bank leaves; bank pins from 237 to 238 ps
+   [INFO FLW-0964] 1 delay buffers; mean arrival at the top's registers 461 ps, at the banks' 470 ps
+   [INFO FLW-0970] 13 late leaf buffers moved onto earlier tree nets
+
+The drain's worst path is no longer the bank's result: it now starts at ``drain_ready``, whose 500 ps input budget and the 45 ps wire from the south edge leave the slot decision and the gate's 49 ps setup 48 ps short at the tree's stage. The ready outputs ``commit_ready`` and ``flush_ready`` read -72 ps at the same stage.
+
+Detailed routing
+----------------
+
+Detailed routing ran 8 iterations on 8 threads in 134 minutes and ended with 49 violations, 43 of them M3 shorts between a signal net and a VDD or VSS via stack of the grid in the north strip:
+
+.. code-block:: text
+
+   iteration      0      1      2     3     4    5    6    7    8
+   violations 26163   6122   5418   503   123   55   50   49   49
+
+   [INFO DRT-0199]   Number of violations = 26163.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2025     84   2886    101    569     63    273     43    327      0      0
+   eolKeepOut           0   5634      0    910      0   1225      0    385      0    365      0      6
+
+The placement padding did not shorten the route: the first pass met 26,163 markers against top-6's 25,464, with as many M2 end-of-line keep-outs, and took 42 minutes against 41. Its cause is therefore not the abutment of neighbouring cells' pins. The padding is still in the flow, untested against a run without it. The route converged one iteration later than top-6's, and its remainder sits on the stacks from the M2 rails to the M7 straps, which now have the 0.08 um cut pitch (top-6 ended with 4 M3 spacings to VSS there).
