@@ -52,4 +52,15 @@ The ECO round (``make sq_bank-eco``) on sign-off's extraction of the base added 
    [INFO DRT-0199]   Number of violations = 1696.      (iterations 6 to 64)
    [INFO FLW-0992] after round 1: slow setup -6.9 ps (TNS -16.4), hold 31.5 ps (TNS 0.0); fast setup 240.4 ps (TNS 0.0), hold 8.9 ps (TNS 0.0); 3 slew and 0 capacitance violations
 
-The 1,696 markers are shorts and spacings on M2 to M6 along the new buffers' nets (``net5713`` alone has 73), so that database cannot be signed off, and ``make signoff-bank`` was stopped before the second stage. The ECO's router now destroys the wires of every signal net after the first DRT-1231 and routes them all again on their guides (``flow/lib/eco.tcl``), which is what served elsewhere on this kind of stop.
+The 1,696 markers are shorts and spacings on M2 to M6 along the new buffers' nets (``net5713`` alone has 73), so that database cannot be signed off, and ``make signoff-bank`` was stopped before the second stage. Sign-off's timing run on it read -6.9 ps at SS (3 endpoints) and 3 slew pins, so the repair itself had done most of its work.
+
+A second try destroyed the wires of every signal net after the first DRT-1231 and routed all 25,716 again on their guides (``flow/lib/eco.tcl``), which served elsewhere on this kind of stop. It stuck as well, at 1,472 markers from the third iteration on, spread over the whole bank and again led by ``net5713`` (62), a repair buffer's net of 27 um from ``wire5713`` to four loads near y = 74 um:
+
+.. code-block:: text
+
+   [WARNING FLW-0982] DRT-1231 on 1 nets (net4045), the wires of all 25716 signal nets destroyed, routing again
+   [INFO DRT-0199]   Number of violations = 15267.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 1472.      (iterations 2 to 64)
+   round 1: 212 cells added, 0 removed, 14 resized, 464 nets rerouted, 1472 routing violations, 4517 s
+
+Both tries had the same placement of the round's 212 cells, and both stuck, so the cause lies in that placement or in the guides of the incremental global route, not in which wires were kept; run bank-5's round, on the smaller core, routed clean. That is still to be found. For this pass the bank's routed base is its final database: the top's views, its GDS and the bank's whole sign-off run below all come from ``base/6_final.odb``.

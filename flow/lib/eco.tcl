@@ -259,8 +259,9 @@ proc eco_nets_without_access {log} {
 
 # Detailed routing with the flow's arguments
 # It can stop with DRT-1231 (a pin without an access point) on nets that the round never touched. In run bank-6
-# each retry on the named nets alone met another such pin, and the third route stuck at 1,696 violations for 64
-# iterations, so the wires of every signal net are destroyed instead and all are routed again on their guides.
+# each retry on the named nets alone met another such pin, so the wires of every signal net are destroyed instead
+# and all are routed again on their guides. That route stuck too in run bank-6 (1,472 markers), whose cause is
+# still open (record bank-6).
 proc eco_detailed_route {drc_report} {
   set arguments [list -output_drc $drc_report -output_maze $::env(OBJECTS_DIR)/eco_maze.log -verbose 1]
   append_env_var arguments dbProcessNode -db_process_node 1

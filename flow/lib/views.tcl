@@ -95,6 +95,38 @@ set open_layer [expr {[info exists ::env(VIEW_OPEN_LAYER)] ? $::env(VIEW_OPEN_LA
 if {$corner eq "slow"} {
   set lef $views/$cell.lef
   write_abstract_lef -bloat_occupied_layers $lef
+
+  # Each obstruction covers the whole die. The bloated shapes end where the database's shapes end, at the core
+  # after the tree and near the die edge once routed and filled, so a top laid out on the views after the tree
+  # would not match the final LEF (sign-off's macros check, run top-7).
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die_rect [format "RECT 0 0 %g %g ;" [expr {double([$die xMax] - [$die xMin]) / $dbu}] \
+    [expr {double([$die yMax] - [$die yMin]) / $dbu}]]
+  set stream [open $lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set in_obstruction 0
+  set widened 0
+  set kept {}
+  foreach line $lines {
+    set word [lindex [regexp -all -inline {\S+} $line] 0]
+    if {$word eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && $word eq "END"} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && $word eq "RECT"} {
+      set line "      $die_rect"
+      incr widened
+    }
+    lappend kept $line
+  }
+  if {!$widened} {
+    utl::error FLW 924 "no obstruction found in $lef"
+  }
+  set stream [open $lef w]
+  puts -nonewline $stream [join $kept "\n"]
+  close $stream
 }
 if {$corner eq "slow" && $open_layer ne ""} {
   set stream [open $lef]

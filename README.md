@@ -3,7 +3,7 @@ Tobol-SQ
 
 Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query.
 
-![top after routing, run top-6: banks in red, standard cells in blue](runs/tobol_sq_routed.png)
+![top after routing, run top-7](runs/tobol_sq_routed.png)
 
 The design is **not signed off**. No level ends its whole `signoff run` with SIGNOFF PASS at this commit.
 
