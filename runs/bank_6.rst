@@ -64,3 +64,8 @@ A second try destroyed the wires of every signal net after the first DRT-1231 an
    round 1: 212 cells added, 0 removed, 14 resized, 464 nets rerouted, 1472 routing violations, 4517 s
 
 Both tries had the same placement of the round's 212 cells, and both stuck, so the cause lies in that placement or in the guides of the incremental global route, not in which wires were kept; run bank-5's round, on the smaller core, routed clean. That is still to be found. For this pass the bank's routed base is its final database: the top's views, its GDS and the bank's whole sign-off run below all come from ``base/6_final.odb``.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/sq_bank.toml -D variant=base --record`` (23 minutes on 4 cores) ends SIGNOFF FAIL with 26 checks passed, among them routing, drc, lvs, equiv, ir (0.31% on VDD and 0.33% on VSS against 1.0%) and power (20.6 mW), and only slack (-75.6 ps at SS) and electrical (222 slew pins) failed. Its figures are in ``runs/signoff.csv``. The bank's hold at FF is +4.6 ps, under the 4 to 6 ps by which flat timing read a bank's hold worse than the bank alone in run top-6.

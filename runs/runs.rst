@@ -148,7 +148,7 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - `top-6 <top_6.rst>`_
    * - bank-6
      - ``sq_bank``
-     - routed (0 violations), sign-off timing on the base; first ECO stage stuck at 1,696 router markers after DRT-1231
+     - routed (0 violations), whole sign-off run on the base (SIGNOFF FAIL: 26 passed, slack and electrical failed); first ECO stage stuck at 1,696 and then 1,472 router markers
      - -75.6 (sign-off, SS, base); -6.9 after the ECO round
      - -2,741 (84 endpoints, base)
      - +4.6 (sign-off, FF, base)
@@ -158,11 +158,11 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - `bank-6 <bank_6.rst>`_
    * - top-7
      - ``tobol_sq``
-     - routed (8 detailed-routing iterations, 134 minutes)
-     - -28.9 after the tree (flow)
-     - -470.6 (flow, endpoints)
-     - 5,879 hold buffers
+     - routed (8 detailed-routing iterations, 134 minutes), GDS with the bank's base, a whole sign-off run that was still in DRC at the session's end (failures seen before it: slack, electrical, clocks, ir, routing, lvs, structure, macros)
+     - -159.6 (sign-off, SS)
+     - -2,136 (57 endpoints)
+     - -60.1 (sign-off, FF, 991 endpoints)
      - 0 (usage 11.8%)
-     - 49 router markers
+     - 49 router markers, 7 shorts in LVS
      - die 549.18 x 274.59 um
      - `top-7 <top_7.rst>`_

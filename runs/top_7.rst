@@ -101,3 +101,63 @@ Detailed routing ran 8 iterations on 8 threads in 134 minutes and ended with 49 
    eolKeepOut           0   5634      0    910      0   1225      0    385      0    365      0      6
 
 The placement padding did not shorten the route: the first pass met 26,163 markers against top-6's 25,464, with as many M2 end-of-line keep-outs, and took 42 minutes against 41. Its cause is therefore not the abutment of neighbouring cells' pins. The padding is still in the flow, untested against a run without it. The route converged one iteration later than top-6's, and its remainder sits on the stacks from the M2 rails to the M7 straps, which now have the 0.08 um cut pitch (top-6 ended with 4 M3 spacings to VSS there).
+
+Sign-off
+--------
+
+The bank's ECO stage did not converge (record bank-6), so the top was finished with the bank's routed base: its GDS merged into the top's, and its views for sign-off written from ``base/6_final.odb`` with sign-off's extraction of it. The whole run was started with ``--record`` and ``-D bank_variant=base`` on 10 cores. Its DRC check had read 140 of 308 windows when the session ended, with no V6.S.1-2-3 marker among them (51,759 in run top-6), so the run wrote no report and no figures to ``runs/signoff.csv``; the lines below are from its log.
+
+.. code-block:: text
+
+   PASS  equiv, gatesim, crossings (9 of 9), bench, coverage, mutants, rtl, power, placement, grid, parasitics,
+         corners, constrained, exceptions, sdc, design, size, lock
+   OPEN  ir           drop/VDD: 2.423 % (at most 2), 17 mV at place14211 (230.904, 200.61)
+                      drop/VSS: 2.5681 % (at most 2), 18 mV at place13622 (246.051, 96.66)
+   OPEN  clocks       slew/func/TT: 67.638 ps (at most 60), u_overflow.g_entry[5].stored_mask[2]$_DFF_P_/CLK; 9 of 7146 pins over
+   OPEN  slack        setup/func/SS: -0.1596 ns, u_overflow.g_search[1].u_search.query_mask[0] to ...candidate_q4[3]; 57 of 17356 endpoints miss
+                      output_setup/func/SS: -0.019159 ns, u_core_reset_sync.sync_stage2/QN to commit_ready
+                      hold/func/FF: -0.060144 ns, u_drain.g_slot[2].stored[103] to u_overflow.g_search[0].u_search.query_addr[44]/SI; 991 endpoints
+   OPEN  electrical   slew/func/SS: 676 pins over; worst place15582/A 0.5542 ns
+   OPEN  routing      43 M3 shorts and 6 M3 spacings to VDD and VSS
+   FAIL  lvs          7 shorts
+   FAIL  structure    undriven: port_buffer_scan_in_16_.A to _19_.A; drivers: scan_in[16] to scan_in[19]
+   FAIL  macros       lef/sq_bank: 9 differences from the LEF that the layout was made with
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - top-6
+     - top-7
+   * - static IR drop, VDD / VSS
+     - 18.1% / 7.55%
+     - 2.42% / 2.57%
+   * - port register skew
+     - 88 ps (fail)
+     - passes
+   * - clock pins over 60 ps of slew at TT
+     - 93, worst 118.8 ps
+     - 9, worst 67.6 ps
+   * - setup at SS
+     - -180 ps (drain slot gates, 1,190 endpoints)
+     - -159.6 ps (overflow search, 57 endpoints)
+   * - hold at FF
+     - -21.4 ps (276 endpoints)
+     - -60.1 ps (991 endpoints)
+   * - slew pins at SS
+     - 528
+     - 676
+   * - router markers
+     - 13
+     - 49
+
+What the changes fixed: the power grid now feeds every row (the worst drops sit under the densest logic, next to the north banks and in the channel, 0.4 to 0.6 points over the top's 2%), the drain's result register removed the drain class of setup misses, the port skew passes and the slow clock pins fell from 93 to 9.
+
+What is new or worse, and why:
+
+- The worst setup is now a skew between the overflow search's gated branch, whose registers are clocked at 584 ps, and the free tree at 445 ps. The tree's new passes (upsizing, late leaves moved, bank leaves balanced) run after the tree builder balanced the gated branches, and nothing balanced them again.
+- Hold misses at FF grew from 276 to 991, on scan links between units whose branches now differ by as much, and with the bank's final views in place of the views after its tree that the flow repaired against. The top's ECO stage, which repairs hold on sign-off's extraction and the final views, has not yet written a database (its detailed route on run top-6's database ran past 36 minutes at 60% of the first pass).
+- The scan enable's tree reaches the clock gates' SE pins with up to 534 ps of slew, most of the 676 slew pins. The flow times ``scan_en`` free with a 300 ps budget, and the repair left its long nets to the gates.
+- The structure, LVS and macros failures have causes in this pass's own changes: the input port buffers (the netlist leaves the port apart from its buffer), the M3 stacks of the grid (the router's 49 markers), and the bank LEF written after the tree. The first and last are fixed in the flow for the next run; the M3 markers are not.
+
+Own checks on run top-7 and bank-6's base (the IR split waits for the top's report): utilization 53.29% (pass), channels 11.88 um (pass), SLVT 0.17% and 2.20% (pass), clock slew limits (pass, none set). Scan shift passes the banks' 16 chains and reads the top's four as broken, and flat timing, the flat clock tree and idle power stop without a figure, all four because of the netlist's port buffer wiring above.

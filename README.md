@@ -5,41 +5,42 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 
 ![top after routing, run top-7](runs/tobol_sq_routed.png)
 
-The design is **not signed off**. No level ends its whole `signoff run` with SIGNOFF PASS at this commit.
+The design is **not signed off**. Neither level ends its whole `signoff run` with SIGNOFF PASS. The bank's whole run of this pass is recorded in `runs/signoff.csv`; the top's was still in its DRC check when the session ended, so its figures below come from its log and it has no row there. Every miss stands in `signoff/pending` with its figure and cause.
 
-- The bank now stands on the outline that the specification's 54% gives for its final area (90.72 um square, run bank-6). Its routed base misses setup at SS by 75.6 ps and the slew limit on 222 pins in sign-off's timing run. Its first ECO stage repaired that to -6.9 ps and 3 pins, but its detailed route stuck at 1,696 markers after two DRT-1231 stops, so that database is not usable (record bank-6). Run bank-5, on the earlier 89.37 um outline, had ended SIGNOFF PASS at 55.34% utilization.
-- The top (run top-7) is rebuilt on the 90.72 um bank with the fixes of the first pass: a power grid that feeds every row, repeater rows along the channel between the bank rows, the drain's result registered before the slot decision, port buffers on the chain ports and a rebuilt bank trunk. It routes globally with no overflow; its detailed route and sign-off run are described in record top-7.
-- Every open item stands in `signoff/pending` with its figure and cause.
+- The bank now stands on the outline that the specification's 54% gives for its final area (90.72 um square, 53.29%, run bank-6). Its first ECO stage repaired setup from -75.6 to -6.9 ps at SS and the slew misses from 222 to 3, but its detailed route stuck twice, at 1,696 and 1,472 markers, so the routed base is the bank's database for this pass. Its whole sign-off run ends SIGNOFF FAIL on slack and electrical only (26 passed). Run bank-5, on the earlier 89.37 um outline, had ended SIGNOFF PASS at 55.34% utilization.
+- The top (run top-7) is rebuilt on the 90.72 um bank with a power grid that feeds every row, repeater rows along the channel between the bank rows, the drain's result registered before the slot decision, port buffers on the chain ports and a reworked clock tree. Static drop fell from 18.1% to 2.4% on VDD, the port skew passes and the drain's setup misses are gone. Its whole sign-off run fails on setup (-159.6 ps, a gated branch of the overflow search clocked 139 ps late), hold at FF (-60.1 ps), 676 slew pins, 9 clock pins over the slew limit at TT, IR (2.42% and 2.57% against 2.0%), 49 router markers and the 7 shorts that LVS finds from them, and two faults of this pass's own making (the input port buffers' netlist and the bank LEF's obstruction), which are fixed in the flow for the next run. The details are in record top-7.
 
 RTL: the drain registers the banks' result before the slot decision since commit 2bdd559 (one cycle of drain latency), because the bank's result reached the slot clock gates 180 ps late in run top-6. The testbench, coverage (100% of lines and branches) and the mutant check (29 of 30 and 20 of 20) were run again on it.
 
 Targets and results
 -------------------
 
-Each figure names the run and the commit whose files made it. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Each figure names the run and the commit whose files made it: runs bank-6 and top-7 ran from the files of commits 73fe52a and 3a16ca1. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank: -75.6 ps at SS on the routed base (84 endpoints), +147.6 ps at TT; after the first ECO stage -6.9 ps (3 endpoints) on a database with routing markers; top: see record top-7 | bank-6 (sign-off `--only timing`), 73fe52a; top-7, 3a16ca1 |
-| hold, 8 ps uncertainty, at every corner | bank +4.6 ps at FF on the routed base | bank-6, 73fe52a |
-| AHB-Lite clock 250 MHz, asynchronous | crossings passed sign-off in run top-6 (9 of 9) | top-6, 2eba43a |
-| modes functional and scan shift at 100 MHz | shift setup +4.3 ns in the bank; all 20 chains of run top-6's final netlists shift in simulation | bank-6, 73fe52a; top-6, 2eba43a |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank -75.6 ps (84 endpoints), +147.6 ps at TT; top -159.6 ps (57 endpoints) and -19.2 ps at two ready outputs; flat across both levels not measured (last: -221.7 ps, top-6) | bank-6, 73fe52a; top-7, 3a16ca1 |
+| hold, 8 ps uncertainty, at every corner | bank +4.6 ps at FF; top -60.1 ps at FF (991 endpoints), -45.9 ps at SS | bank-6; top-7 |
+| AHB-Lite clock 250 MHz, asynchronous | crossings pass sign-off (9 of 9) | top-7, 3a16ca1 |
+| modes functional and scan shift at 100 MHz | shift setup +4.3 ns in the bank; the banks' 16 chains shift in simulation, the top's 4 read as broken in the netlist (port buffer wiring) | bank-6; top-7 |
 | load result within 8 cycles | 7 cycles | bench workload, 2bdd559 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload, 2bdd559 |
-| partition utilization 54% | 53.29% on bank-6's routed base (`make check-utilization`) | bank-6, 73fe52a |
+| partition utilization 54% | 53.29% | bank-6, `make check-utilization` |
 | die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-6, top-7 |
-| channels at most 12 um | 11.664 um across, 11.88 um between the rows | top-7, 3a16ca1 |
-| clock insertion at most 595 ps, skew at most 100 ps | flat at SS in run top-6: 616.7 ps and 135.3 ps; missed | top-6, 2eba43a |
-| idle power at most 15% of full load | 5.64% in run top-6 | top-6, 2eba43a |
-| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.40% (run bank-5); top 18.1% on VDD in run top-6, before the grid was changed | bank-5, top-6 |
+| channels at most 12 um | 11.664 um across, 11.88 um between the rows | top-7, `make check-channels` |
+| SLVT at most 28% of cells | bank 0.17%, top 2.20% | bank-6, top-7, `make check-slvt` |
+| clock insertion at most 595 ps, skew at most 100 ps | not measured flat on top-7 (the netlist's port buffer wiring stops the check); the flow's estimate puts the top's registers at a mean of 461 ps and a gated branch at 584 ps; top-6 read 616.7 and 135.3 ps | top-7; top-6, 2eba43a |
+| clock slew at most 60 ps (sign-off's clocks check) | 9 of 7,146 clock pins over at TT, worst 67.6 ps | top-7 |
+| idle power at most 15% of full load | not measured on top-7 (the netlist's port buffer wiring stops Verilator); 5.64% in run top-6 | top-6, 2eba43a |
+| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.31% on VDD and 0.33% on VSS; top 2.42% on VDD and 2.57% on VSS | bank-6, top-7 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
-| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,755 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-6, top-7 |
+| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-6, top-7 |
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
 Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14); the bank's draw was not run again. Survivors are listed with the reason why no output shows them in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` has not run end to end from a clean checkout. Its stages were timed on their own in runs bank-6 and top-7 on 15 cores (bank on 6 threads beside the top on 8): the bank to its tree in 14 minutes, its global and detailed route in 80, its first ECO stage in 67; the top's synthesis, floorplan, placement, tree and global route in 42 minutes and its detailed route in about 140; a whole sign-off run of the top took 74 minutes in run top-6. Release 1.0 is not made.
+`make signoff` has not run end to end from a clean checkout. Its stages were timed on their own in runs bank-6 and top-7 on 15 cores (bank on 6 threads beside the top on 8): the bank to its tree in 14 minutes, its global and detailed route in 80, its first ECO stage in 67; the top's synthesis, floorplan, placement, tree and global route in 42 minutes, its detailed route in 134 and its finish and GDS in 19; the bank's whole sign-off run took 23 minutes, and the top's ran for more than 60 minutes, most of it in DRC (74 minutes in all in run top-6). So the bank's ECO stages and the top's ECO stage and sign-off still follow the top's route in series, and the whole target does not yet fit in five hours. Release 1.0 is not made.
 
 Documents
 ---------
