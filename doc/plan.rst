@@ -361,5 +361,5 @@ Each bank has M1 and M2 rails, M5 and M6 straps 5.4 um apart and its supply pins
 
 The top's grid drops the via stacks from its rails to M7 within a halo round each bank, so that no stack lands on a bank's own M6. The halo must stay under the rows' own distance from a bank (1.08 um beside it, 0.81 um above and below it), or the first row beside a bank loses every stack over the bank's width. With a halo of 1 um, the first row above the north banks and the short rows at the channel crossings reached no M7 strap, and VDD dropped 18.1% and VSS 7.5% (run top-6). The halo is now 0.5 um. The stacks from M2 to M7 and from M6 to M7 use a cut pitch of 0.08 um, because pdngen's own arrays put the V6 cuts 34 nm apart where the deck wants 45 nm (51,759 markers in run top-6).
 
-The specification splits the static drop into 1.0% in a bank and 2.0% at the top, 3% for each rail in all.
+The specification splits the static drop into 1.0% in a bank and 2.0% at the top, 3% for each rail in all. With the 0.5 um halo, run top-7 dropped 2.42% on VDD and 2.57% on VSS at the top, the worst under the densest logic on the row above the north banks and in the channel between the rows, and run bank-6 0.31% and 0.33% in a bank, 2.73% and 2.90% in sum. If the top's drop grew with the square of the bump pitch, 45 um instead of 50 would bring 2.57% to 2.1% and 43 um to 1.9%. Part of it lies in the rails and via stacks between a cell and the nearest M7 strap, which the pitch does not change, so the pitch is changed only after a run measures that part.
 
