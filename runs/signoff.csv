@@ -18,3 +18,23 @@ sq_bank,setup_slack_ns,-0.07561
 sq_bank,synth_cells,22749
 sq_bank,timed_endpoints,16738
 sq_bank,wire_length_um,289824
+tobol_sq,bench_cycles,5516
+tobol_sq,bench_idle_end_ns,6133.24
+tobol_sq,bench_idle_start_ns,3686.84
+tobol_sq,bench_load_end_ns,3376.59
+tobol_sq,bench_load_latency_cycles,7
+tobol_sq,bench_load_start_ns,262.988
+tobol_sq,bench_sustained_ops_per_cycle,5
+tobol_sq,cell_area_um2,6523.91
+tobol_sq,core_area_um2,149911
+tobol_sq,die_area_um2,150799
+tobol_sq,excepted_endpoints,332
+tobol_sq,exceptions,15
+tobol_sq,hold_slack_ns,-0.060144
+tobol_sq,max_delays_ns,1.111
+tobol_sq,period_ns,1.111
+tobol_sq,power_mw,24.7633
+tobol_sq,setup_slack_ns,-0.159598
+tobol_sq,synth_cells,35634
+tobol_sq,timed_endpoints,35440
+tobol_sq,wire_length_um,1.00324e+06

@@ -105,7 +105,7 @@ The placement padding did not shorten the route: the first pass met 26,163 marke
 Sign-off
 --------
 
-The bank's ECO stage did not converge (record bank-6), so the top was finished with the bank's routed base: its GDS merged into the top's, and its views for sign-off written from ``base/6_final.odb`` with sign-off's extraction of it. The whole run was started with ``--record`` and ``-D bank_variant=base`` on 10 cores. Its DRC check had read 140 of 308 windows when the session ended, with no V6.S.1-2-3 marker among them (51,759 in run top-6), so the run wrote no report and no figures to ``runs/signoff.csv``; the lines below are from its log.
+The bank's ECO stage did not converge (record bank-6), so the top was finished with the bank's routed base: its GDS merged into the top's, and its views for sign-off written from ``base/6_final.odb`` with sign-off's extraction of it. The whole run was started with ``--record`` and ``-D bank_variant=base`` on 10 cores. It ran 80 minutes, most of it in DRC, and ended SIGNOFF FAIL with 19 checks passed; its figures are in ``runs/signoff.csv``.
 
 .. code-block:: text
 
@@ -122,6 +122,8 @@ The bank's ECO stage did not converge (record bank-6), so the top was finished w
    FAIL  lvs          7 shorts
    FAIL  structure    undriven: port_buffer_scan_in_16_.A to _19_.A; drivers: scan_in[16] to scan_in[19]
    FAIL  macros       lef/sq_bank: 9 differences from the LEF that the layout was made with
+   FAIL  levels       sq_bank: no run of its own has judged this GDS
+   OPEN  drc          rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (370.61, 197.20)
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +152,9 @@ The bank's ECO stage did not converge (record bank-6), so the top was finished w
    * - router markers
      - 13
      - 49
+   * - DRC markers beyond a stock block's
+     - 51,759 (V6 spacing)
+     - 1 (M3 corner spacing)
 
 What the changes fixed: the power grid now feeds every row (the worst drops sit under the densest logic, next to the north banks and in the channel, 0.4 to 0.6 points over the top's 2%), the drain's result register removed the drain class of setup misses, the port skew passes and the slow clock pins fell from 93 to 9.
 
@@ -160,4 +165,4 @@ What is new or worse, and why:
 - The scan enable's tree reaches the clock gates' SE pins with up to 534 ps of slew, most of the 676 slew pins. The flow times ``scan_en`` free with a 300 ps budget, and the repair left its long nets to the gates.
 - The structure, LVS and macros failures have causes in this pass's own changes: the input port buffers (the netlist leaves the port apart from its buffer), the M3 stacks of the grid (the router's 49 markers), and the bank LEF written after the tree. The first and last are fixed in the flow for the next run; the M3 markers are not.
 
-Own checks on run top-7 and bank-6's base (the IR split waits for the top's report): utilization 53.29% (pass), channels 11.88 um (pass), SLVT 0.17% and 2.20% (pass), clock slew limits (pass, none set). Scan shift passes the banks' 16 chains and reads the top's four as broken, and flat timing, the flat clock tree and idle power stop without a figure, all four because of the netlist's port buffer wiring above.
+Own checks on run top-7 and bank-6's base: IR split 2.73% and 2.90% (pass), utilization 53.29% (pass), channels 11.88 um (pass), SLVT 0.17% and 2.20% (pass), clock slew limits (pass, none set). Scan shift passes the banks' 16 chains and reads the top's four as broken, and flat timing, the flat clock tree and idle power stop without a figure, all four because of the netlist's port buffer wiring above.

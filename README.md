@@ -5,10 +5,10 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 
 ![top after routing, run top-7](runs/tobol_sq_routed.png)
 
-The design is **not signed off**. Neither level ends its whole `signoff run` with SIGNOFF PASS. The bank's whole run of this pass is recorded in `runs/signoff.csv`; the top's was still in its DRC check when the session ended, so its figures below come from its log and it has no row there. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Neither level ends its whole `signoff run` with SIGNOFF PASS. Both whole runs of this pass are recorded in `runs/signoff.csv`, and every miss stands in `signoff/pending` with its figure and cause.
 
 - The bank now stands on the outline that the specification's 54% gives for its final area (90.72 um square, 53.29%, run bank-6). Its first ECO stage repaired setup from -75.6 to -6.9 ps at SS and the slew misses from 222 to 3, but its detailed route stuck twice, at 1,696 and 1,472 markers, so the routed base is the bank's database for this pass. Its whole sign-off run ends SIGNOFF FAIL on slack and electrical only (26 passed). Run bank-5, on the earlier 89.37 um outline, had ended SIGNOFF PASS at 55.34% utilization.
-- The top (run top-7) is rebuilt on the 90.72 um bank with a power grid that feeds every row, repeater rows along the channel between the bank rows, the drain's result registered before the slot decision, port buffers on the chain ports and a reworked clock tree. Static drop fell from 18.1% to 2.4% on VDD, the port skew passes and the drain's setup misses are gone. Its whole sign-off run fails on setup (-159.6 ps, a gated branch of the overflow search clocked 139 ps late), hold at FF (-60.1 ps), 676 slew pins, 9 clock pins over the slew limit at TT, IR (2.42% and 2.57% against 2.0%), 49 router markers and the 7 shorts that LVS finds from them, and two faults of this pass's own making (the input port buffers' netlist and the bank LEF's obstruction), which are fixed in the flow for the next run. The details are in record top-7.
+- The top (run top-7) is rebuilt on the 90.72 um bank with a power grid that feeds every row, repeater rows along the channel between the bank rows, the drain's result registered before the slot decision, port buffers on the chain ports and a reworked clock tree. Static drop fell from 18.1% to 2.4% on VDD, the port skew passes and the drain's setup misses are gone. Its whole sign-off run fails on setup (-159.6 ps, a gated branch of the overflow search clocked 139 ps late), hold at FF (-60.1 ps), 676 slew pins, 9 clock pins over the slew limit at TT, IR (2.42% and 2.57% against 2.0%), 49 router markers and the 7 shorts that LVS finds from them, one M3 corner spacing in DRC (the 51,759 V6 markers of run top-6 are gone), sign-off's level check on the bank's GDS, and two faults of this pass's own making (the input port buffers' netlist and the bank LEF's obstruction), which are fixed in the flow for the next run. The details are in record top-7.
 
 RTL: the drain registers the banks' result before the slot decision since commit 2bdd559 (one cycle of drain latency), because the bank's result reached the slot clock gates 180 ps late in run top-6. The testbench, coverage (100% of lines and branches) and the mutant check (29 of 30 and 20 of 20) were run again on it.
 
@@ -32,7 +32,7 @@ Each figure names the run and the commit whose files made it: runs bank-6 and to
 | clock insertion at most 595 ps, skew at most 100 ps | not measured flat on top-7 (the netlist's port buffer wiring stops the check); the flow's estimate puts the top's registers at a mean of 461 ps and a gated branch at 584 ps; top-6 read 616.7 and 135.3 ps | top-7; top-6, 2eba43a |
 | clock slew at most 60 ps (sign-off's clocks check) | 9 of 7,146 clock pins over at TT, worst 67.6 ps | top-7 |
 | idle power at most 15% of full load | not measured on top-7 (the netlist's port buffer wiring stops Verilator); 5.64% in run top-6 | top-6, 2eba43a |
-| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.31% on VDD and 0.33% on VSS; top 2.42% on VDD and 2.57% on VSS | bank-6, top-7 |
+| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.31% on VDD and 0.33% on VSS; top 2.42% on VDD and 2.57% on VSS; 2.73% and 2.90% in sum (`make check-ir-split` passes) | bank-6, top-7 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
 | 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-6, top-7 |
 
@@ -40,7 +40,7 @@ WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would co
 
 Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14); the bank's draw was not run again. Survivors are listed with the reason why no output shows them in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` has not run end to end from a clean checkout. Its stages were timed on their own in runs bank-6 and top-7 on 15 cores (bank on 6 threads beside the top on 8): the bank to its tree in 14 minutes, its global and detailed route in 80, its first ECO stage in 67; the top's synthesis, floorplan, placement, tree and global route in 42 minutes, its detailed route in 134 and its finish and GDS in 19; the bank's whole sign-off run took 23 minutes, and the top's ran for more than 60 minutes, most of it in DRC (74 minutes in all in run top-6). So the bank's ECO stages and the top's ECO stage and sign-off still follow the top's route in series, and the whole target does not yet fit in five hours. Release 1.0 is not made.
+`make signoff` has not run end to end from a clean checkout. Its stages were timed on their own in runs bank-6 and top-7 on 15 cores (bank on 6 threads beside the top on 8): the bank to its tree in 14 minutes, its global and detailed route in 80, its first ECO stage in 67; the top's synthesis, floorplan, placement, tree and global route in 42 minutes, its detailed route in 134 and its finish and GDS in 19; the bank's whole sign-off run took 23 minutes, and the top's 80 minutes, most of it in DRC. So the bank's ECO stages and the top's ECO stage and sign-off still follow the top's route in series, and the whole target does not yet fit in five hours. Release 1.0 is not made.
 
 Documents
 ---------
