@@ -594,6 +594,22 @@ module tobol_sq_tb;
       return make_addr(bank, set, urand(32), urand(256));
     endfunction
 
+    // Address in a bank and set that aliases no address of used on the partial tag, then added to used. Directed
+    // checks that expect one exact answer take their addresses from here, because a younger alias gives RETRY or NODATA.
+    function automatic logic [48:0] addr_apart(int bank, int set, ref logic [48:0] used[$]);
+      logic [48:0] a;
+      bit clash;
+      do begin
+        a = addr_in(bank, set);
+        clash = 0;
+        foreach (used[k])
+          clash |= bank_of(used[k]) == bank_of(a) && set_of(used[k]) == set_of(a) &&
+                   model.hash_ptag(used[k]) == model.hash_ptag(a);
+      end while (clash);
+      used.push_back(a);
+      return a;
+    endfunction
+
     // Same bank, set, filter index and partial tag, another address
     function automatic logic [48:0] alias_of(logic [48:0] a, int which);
       logic [48:0] b;
@@ -1678,13 +1694,14 @@ module tobol_sq_tb;
         int bank;
         int set;
         logic [11:0] filler[$];
+        logic [48:0] used[$];
         bank = urand(8);
         set = urand(16);
 
         // Older fillers: the set for the overflow path, set and overflow buffer for FULL
         for (int k = 0; k < ((path == 0) ? 0 : (path == 1) ? 4 : 12); k++) begin
           logic [11:0] h;
-          must_store(addr_in(bank, set), 8'hFF, new_age(), (k < 4) ? 0 : 1, h);
+          must_store(addr_apart(bank, set, used), 8'hFF, new_age(), (k < 4) ? 0 : 1, h);
           write_data(h, random64());
           filler.push_back(h);
         end
@@ -1708,7 +1725,7 @@ module tobol_sq_tb;
               f = new_age();
               victim_age = new_age();
             end
-            a = (path == 0) ? addr_in(urand(8), urand(16)) : addr_in(bank, set);
+            a = (path == 0) ? addr_in(urand(8), urand(16)) : addr_apart(bank, set, used);
             t = cycle + 8;
             insert_id = insert_op(a, 8'hFF, victim_age, t + k);
             flush_id = flush_op(f, t);
@@ -1815,16 +1832,17 @@ module tobol_sq_tb;
       logic [63:0] d;
       int t;
       int ids[$];
+      logic [48:0] used[$];
       bank = urand(8);
       set = urand(16);
       other = (set + 1) % 16;
       for (int k = 0; k < 3; k++) begin
-        must_store(addr_in(bank, set), 8'hFF, new_age(), 0, filler);
+        must_store(addr_apart(bank, set, used), 8'hFF, new_age(), 0, filler);
         write_data(filler, random64());
       end
       for (int k = 0; k < 4; k++) early[k] = new_age();
       y = new_age();
-      a = addr_in(bank, set);
+      a = addr_apart(bank, set, used);
       must_store(a, 8'hFF, y, 0, h);
 
       t = cycle + 8;
@@ -1841,7 +1859,7 @@ module tobol_sq_tb;
       tick(FREE_CYCLES);
 
       // Re-allocation of the way with the other generation; stale writes around it
-      b = addr_in(bank, set);
+      b = addr_apart(bank, set, used);
       t = cycle + 6;
       ids.delete();
       ids.push_back(insert_op(b, 8'hFF, new_age(), t));
@@ -1935,14 +1953,15 @@ module tobol_sq_tb;
           logic [63:0] d;
           insert_result_t r;
           insert_result_t kept[2];
+          logic [48:0] used[$];
           set = urand(16);
           other = (set + 1 + urand(15)) % 16;
           for (int i = 0; i < 2; i++) begin
-            must_store(addr_in(bank, set), 8'hFF, new_age(), 0, h);
+            must_store(addr_apart(bank, set, used), 8'hFF, new_age(), 0, h);
             write_data(h, random64());
           end
           for (int i = 0; i < 3; i++) begin
-            must_store(addr_in(bank, other), 8'hFF, new_age(), 0, h);
+            must_store(addr_apart(bank, other, used), 8'hFF, new_age(), 0, h);
             write_data(h, random64());
           end
 
@@ -1950,21 +1969,22 @@ module tobol_sq_tb;
           keep_age[0] = new_age();
           keep_age[1] = new_age();
           f = new_age();
-          keep_addr[0] = addr_in(bank, set);
-          keep_addr[1] = addr_in(bank, other);
+          keep_addr[0] = addr_apart(bank, set, used);
+          keep_addr[1] = addr_apart(bank, other, used);
           cycles[0] = (k == -2) ? -1 : -2;
           cycles[1] = 0;
           t = cycle + 8;
           victim_id = -1;
           for (int c = -2; c <= 0; c++) begin
-            if (c == k) victim_id = insert_op(addr_in(bank, set), 8'hFF, new_age(), t + c);
+            if (c == k) victim_id = insert_op(addr_apart(bank, set, used), 8'hFF, new_age(), t + c);
             if (c == cycles[0]) keep_id[0] = insert_op(keep_addr[0], 8'hFF, keep_age[0], t + c);
             if (c == cycles[1]) keep_id[1] = insert_op(keep_addr[1], 8'hFF, keep_age[1], t + c);
           end
           flush_id = flush_op(f, t);
 
           // Inserts right after the flush take the victim's way, then the overflow buffer
-          for (int i = 0; i < 3; i++) fresh_id[i] = insert_op(addr_in(bank, (i == 2) ? other : set), 8'hFF, new_age(), t + 1 + i);
+          for (int i = 0; i < 3; i++)
+            fresh_id[i] = insert_op(addr_apart(bank, (i == 2) ? other : set, used), 8'hFF, new_age(), t + 1 + i);
           wait_insert(victim_id, r);
           for (int i = 0; i < 2; i++) wait_insert(keep_id[i], kept[i]);
           for (int i = 0; i < 3; i++) wait_insert(fresh_id[i], fresh[i]);
@@ -2014,6 +2034,7 @@ module tobol_sq_tb;
           logic [11:0] h[$];
           logic [63:0] d[$];
           logic [9:0] ages[$];
+          logic [48:0] used[$];
           set = urand(16);
           other = (set + 1 + urand(15)) % 16;
           chosen = (bank + variant) % 4;
@@ -2024,7 +2045,7 @@ module tobol_sq_tb;
           // Four stores in the set with the oldest at the chosen way, and the other set up to the same way
           for (int i = 0; i < 4 + chosen + 1; i++) begin
             logic [11:0] x;
-            a.push_back(addr_in(bank, (i < 4) ? set : other));
+            a.push_back(addr_apart(bank, (i < 4) ? set : other, used));
             ages.push_back((i < 4) ? base + 10'(2 * ((i + 4 - chosen) % 4)) : base + 10'(10 + i));
             d.push_back(random64());
             must_store(a[i], 8'hFF, ages[i], 0, x);
@@ -2246,7 +2267,8 @@ module tobol_sq_tb;
       logic [9:0] s;
       int distances[6] = '{300, 511, 512, 600, 660, 1000};
       int next;
-      a = addr_in(urand(8), urand(16));
+      logic [48:0] used[$];
+      a = addr_apart(urand(8), urand(16), used);
       d = random64();
       du = random64();
       drain_policy = 1;
@@ -2261,7 +2283,7 @@ module tobol_sq_tb;
         age_next = age + 10'd1;
         if (k % 70 == 0) begin
           logic [11:0] x;
-          must_store(addr_in(urand(8), urand(16)), random_mask(), age, 2, x);
+          must_store(addr_apart(urand(8), urand(16), used), random_mask(), age, 2, x);
           write_data(x, random64());
           commit_store(x);
         end
@@ -2651,10 +2673,11 @@ module tobol_sq_tb;
           logic [11:0] overflow_handle[4];
           logic [11:0] extra[2];
           int ids[$];
+          logic [48:0] used[$];
           set = urand(16);
           drain_policy = 1;
           for (int w = 0; w < 4; w++) begin
-            a[w] = addr_in(bank, set);
+            a[w] = addr_apart(bank, set, used);
             bank_data[w] = random64();
             must_store(a[w], 8'hFF, new_age(), 0, bank_handle[w]);
             write_data(bank_handle[w], bank_data[w]);
