@@ -9,6 +9,10 @@ NUM_CORES ?= 8
 WITHDRAWN_MACRO := fakeregfile_64x64
 RELEASE_DIR := $(BUILD_DIR)/release/asap7
 RELEASE_STAMP := $(RELEASE_DIR)/RELEASE
+# The flow's wire capacitance against sign-off's extraction of run bank-6's routed base: nets over 5 fF carried
+# 12.5% more capacitance in sign-off's SS extraction than in the flow's global-route estimate (1 net in 5 sampled),
+# and the worst path lost 87 ps between the two, so the flow repairs with capacitances 1.12 times the platform's
+WIRE_CAPACITANCE_SCALE := 1.12
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin, and RVT
 # is loaded only for the cells that the wrappers instantiate.
@@ -44,9 +48,9 @@ include $(PROJECT_DIR)/mk/eco.mk
 # Memory release
 release: $(RELEASE_STAMP)
 
-$(RELEASE_STAMP): $(PROJECT_DIR)/scripts/make_release.py $(FLOW_HOME)/platforms/asap7/config.mk
+$(RELEASE_STAMP): $(PROJECT_DIR)/scripts/make_release.py $(FLOW_HOME)/platforms/asap7/config.mk $(PROJECT_DIR)/Makefile
 	$(PYTHON) $(PROJECT_DIR)/scripts/make_release.py --source $(FLOW_HOME)/platforms/asap7 \
-		--output $(RELEASE_DIR) --withdraw $(WITHDRAWN_MACRO)
+		--output $(RELEASE_DIR) --withdraw $(WITHDRAWN_MACRO) --capacitance-scale $(WIRE_CAPACITANCE_SCALE)
 	touch $@
 
 check-withdrawn:

@@ -73,7 +73,12 @@ export SCAN_STRIP_WIDTH = 5
 export PLACED_CHECK_TCL = $(FLOW_LIB)/check_timing_setup.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/report_placed.tcl
-export SETUP_REPAIR_MARGIN_PS = 10
+# Run bank-6's routed base missed sign-off's setup by 75.6 ps where the flow's global-route estimate read +11.6 ps
+# on the same path, and its scan links by up to 62 ps of slew: with the calibrated wire capacitance (Makefile,
+# WIRE_CAPACITANCE_SCALE), placement and global route repair to 20 ps of setup margin and 10% of slew margin
+export SETUP_REPAIR_MARGIN_PS = 20
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 10
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_prepare.tcl

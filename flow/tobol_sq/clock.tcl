@@ -12,7 +12,7 @@ balance_bank_leaves
 balance_bank_trunk
 balance_early_groups
 balance_bank_trunk
-advance_late_leaves
+advance_late_groups {leaf gate}
 detailed_placement
 estimate_parasitics -placement
 

@@ -4,6 +4,12 @@
 
 source /opt/signoff/sdc.tcl
 
+# Parasitics that the passes below read: the placement's estimate after the tree, the global routes' after global
+# routing (route_clock.tcl)
+if {![info exists ::clock_parasitics]} {
+  set ::clock_parasitics -placement
+}
+
 # Bank registers after the bank's clock pin, slow corner: the mean of the clock tree path arcs in its view
 proc bank_insertion {view} {
   set stream [open $view]
@@ -166,7 +172,7 @@ proc build_bank_trunk {} {
 # Mean arrivals at the slow corner, ps
 proc trunk_arrivals {} {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_parasitics $::clock_parasitics
   set scale [expr {1e12}]
   set registers {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
@@ -218,7 +224,7 @@ proc balance_bank_trunk {{master BUFx4_ASAP7_75t_L}} {
 # Bank pins at the slow corner, ps
 proc bank_pin_arrivals {} {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_parasitics $::clock_parasitics
   sta::worst_slack_cmd max
   set found {}
   foreach entry $::bank_leaves {
@@ -318,7 +324,7 @@ proc upsize_clock_buffers {limit} {
   set split 0
   foreach pass {1 2 3 4 5 6} {
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    estimate_parasitics $::clock_parasitics
     set swapped 0
     foreach inst [[ord::get_db_block] getInsts] {
       set size [lsearch -exact $sizes [[$inst getMaster] getName]]
@@ -349,11 +355,39 @@ proc upsize_clock_buffers {limit} {
   utl::info FLW 969 "$total clock buffer sizes raised and $split nets split for a slew of $limit ps at the slow corner"
 }
 
-# Late leaf buffers of the free tree, moved onto an earlier tree net nearby, once the trunk is balanced
-# CTS left leaf buffers far from their H-tree tap (run top-6: leaf_147 in the east strip, 180 um from its tap at
-# the middle, behind a long-wire repeater), and their registers came 60 to 100 ps after the rest. The east and
-# west strips have no early net of the free tree nearby but the bank trunk's lines.
-proc advance_late_leaves {{margin 25} {reach 120} {rate 0.25}} {
+# Nets of a gate's own tree with their driver's arrival and place: a leaf below the gate may move only there
+proc gated_drivers {gate} {
+  set block [ord::get_db_block]
+  set drivers {}
+  set inst [$block findInst $gate]
+  set net [[$inst findITerm GCLK] getNet]
+  set sources [list [list $inst GCLK]]
+  foreach name [tree_buffers $net] {
+    lappend sources [list [$block findInst $name] Y]
+  }
+  foreach source $sources {
+    lassign $source driver pin_name
+    set output [[$driver findITerm $pin_name] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 13} continue
+    set pin [get_pins -quiet "[string map {\\ {}} [$driver getName]]/$pin_name"]
+    if {![llength $pin]} continue
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival core_clk slow]} continue
+    lassign [[$driver findITerm $pin_name] getAvgXY] found x y
+    lappend drivers [list $driver $output [expr {[dict get $arrival core_clk slow] * 1e12}] $x $y]
+  }
+  return $drivers
+}
+
+# Late groups, moved onto an earlier net of the free tree nearby, once the trunk is balanced
+# Leaf buffers: CTS left some far from their H-tree tap (run top-6: leaf_147 in the east strip, 180 um from its
+# tap at the middle, behind a long-wire repeater), and their registers came 60 to 100 ps after the rest. The east
+# and west strips have no early net of the free tree nearby but the bank trunk's lines.
+# Clock gates: the gated tree of a unit spread along the north strip is deep and its wires detour round the banks
+# (run top-7: the overflow search's query registers at 584 ps against the free tree's 445, setup -159.6 ps and hold
+# misses into the branch), so the gate's clock input moves to an earlier net of the free tree, and a late leaf below
+# a gate to an earlier net of the gate's own tree. Buffers left without a load are removed.
+proc advance_late_groups {{kinds leaf} {margin 25} {reach 120} {rate 0.25}} {
   set block [ord::get_db_block]
   set groups [balance_groups]
   lassign [trunk_arrivals] top banks
@@ -374,9 +408,12 @@ proc advance_late_leaves {{margin 25} {reach 120} {rate 0.25}} {
     lappend drivers [list $inst $output [expr {[dict get $arrival core_clk slow] * 1e12}] $x $y]
   }
   set moved 0
+  set removed 0
+  set destroyed {}
+  set late {}
   dict for {name entry} $groups {
-    lassign $entry group input pins
-    if {$group ne "leaf"} continue
+    lassign $entry group input pins gate
+    if {$group ni $kinds} continue
     set values {}
     foreach pin $pins {
       set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
@@ -387,17 +424,22 @@ proc advance_late_leaves {{margin 25} {reach 120} {rate 0.25}} {
     if {![llength $values]} continue
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     if {$mean < $top + $margin} continue
+    lappend late [format "%s %.0f" $name $mean]
     set inst [$block findInst $name]
-    set pin [$inst findITerm A]
+    set pin [$inst findITerm $input]
     set current [$pin getNet]
-    set arrival [::clock_arrival::at_vertex [lindex [[get_pins "[string map {\\ {}} $name]/A"] vertices] 0] rise]
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins "[string map {\\ {}} $name]/$input"] vertices] 0] rise]
     set wanted [expr {[dict get $arrival core_clk slow] * 1e12 - ($mean - $top)}]
     lassign [$pin getAvgXY] found x y
     set best ""
     set best_error 1e9
-    foreach driver $drivers {
+    set candidates $drivers
+    if {$group eq "gated_leaf"} {
+      set candidates [gated_drivers $gate]
+    }
+    foreach driver $candidates {
       lassign $driver candidate net time dx dy
-      if {$net eq $current || $candidate eq $inst} continue
+      if {$net eq $current || $candidate eq $inst || $net in $destroyed} continue
       set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
       if {$distance > $reach} continue
       set error [expr {abs($time + $rate * $distance - $wanted)}]
@@ -410,9 +452,27 @@ proc advance_late_leaves {{margin 25} {reach 120} {rate 0.25}} {
     $pin disconnect
     $pin connect $best
     incr moved
+    # Delay chain or tree buffer left without a load
+    while {$current ne "NULL" && [llength [$current getITerms]] == 1} {
+      set driver [[lindex [$current getITerms] 0] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} break
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      lappend destroyed $current
+      odb::dbNet_destroy $current
+      incr removed
+      set current $upstream
+    }
   }
-  estimate_parasitics -placement
-  utl::info FLW 970 "$moved late leaf buffers moved onto earlier tree nets"
+  estimate_parasitics $::clock_parasitics
+  utl::info FLW 970 "$moved of [llength $late] late groups ($kinds) moved onto earlier tree nets, $removed delay buffers removed"
+  foreach entry $late {
+    utl::info FLW 971 "late group [lindex $entry 0] at [lindex $entry 1] ps against $top"
+  }
+}
+
+proc advance_late_leaves {} {
+  advance_late_groups leaf
 }
 
 # Clock pins of registers below a net, through the tree's buffers
@@ -434,7 +494,8 @@ proc tree_sinks {net} {
   return $found
 }
 
-# Groups that move together: each clock gate with its subtree, each leaf buffer of the free tree
+# Groups that move together: each clock gate with its subtree, each leaf buffer of the free tree, and each leaf
+# buffer below a gate (gated_leaf, with its gate)
 proc balance_groups {} {
   set groups {}
   set below_gates {}
@@ -443,12 +504,18 @@ proc balance_groups {} {
     set net [[$inst findITerm GCLK] getNet]
     dict set groups [$inst getName] [list gate CLK [tree_sinks $net]]
     foreach name [tree_buffers $net] {
-      dict set below_gates $name 1
+      dict set below_gates $name [$inst getName]
     }
   }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![string match clkbuf* $name] || [dict exists $below_gates $name]} continue
+    if {![string match clkbuf* $name]} continue
+    set kind leaf
+    set gate ""
+    if {[dict exists $below_gates $name]} {
+      set kind gated_leaf
+      set gate [dict get $below_gates $name]
+    }
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     # Only buffers that drive registers alone: a chain above a branch would move the whole branch
@@ -464,7 +531,7 @@ proc balance_groups {} {
       }
     }
     if {[llength $pins] && !$branch} {
-      dict set groups $name [list leaf A $pins]
+      dict set groups $name [list $kind A $pins $gate]
     }
   }
   return $groups
@@ -531,7 +598,7 @@ proc balance_early_groups {{kinds {gate gate}} {offset 20} {step 27.0} {master B
       $pin connect $net
       incr added $count
     }
-    estimate_parasitics -placement
+    estimate_parasitics $::clock_parasitics
   }
   utl::info FLW 966 "$added delay buffers ahead of [dict size $groups] clock gates and leaf buffers"
 }

@@ -112,5 +112,14 @@ export HOLD_SLACK_MARGIN = 10
 export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+# The tree's late groups are moved once more on a first global route's parasitics ahead of the flow's own global
+# route (route_clock.tcl, from route.tcl), and the flow then repairs slew, setup and hold on the global routes. A
+# group of registers whose mean arrival lies CLOCK_LATE_MARGIN_PS after the top's mean moves to an earlier tree net
+# within CLOCK_LATE_REACH_UM.
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_report.tcl
+export CLOCK_LATE_MARGIN_PS = 25
+export CLOCK_LATE_REACH_UM = 150
+# The scan enable's nets reached 534 ps of slew in sign-off's extraction of run top-7
+export SLEW_MARGIN = 10
 export DETAILED_ROUTE_END_ITERATION = 8

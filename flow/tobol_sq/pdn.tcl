@@ -13,7 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+# M7 straps of each rail 5.4 um apart, and so a via stack on every rail each 5.4 um. With 10.8 um in run top-7, the
+# rails' own resistance between two stacks made the worst drops (2.42% on VDD at 230.9, 200.61 um, 2.57% on VSS at
+# 246.0, 96.66 um), each halfway between two stacks under a cluster of repair buffers, while the mean drop was
+# 0.13%; a rail's drop grows with the square of the stacks' distance.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 6.25
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 6.25
 add_pdn_connect -grid top -layers {M1 M2}

@@ -28,18 +28,9 @@ foreach net [$block getNets] {
 }
 utl::info FLW 942 "non-default rule taken off $plain clock nets"
 
-# The flow ends global routing with an incremental pass after power recovery, which stops on any overflow. In
-# this first pass the overflow is kept, so that pass keeps it too, and the estimate that follows falls back to
-# the placement when the router left no routes to read (EST-0005).
-if {[info commands ::global_route_stock] eq ""} {
-  rename ::global_route ::global_route_stock
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    return [uplevel 1 [list ::global_route_stock {*}$args]]
-  }
-}
+# The estimate falls back to the placement where the router left no routes to read (EST-0005). The incremental
+# passes keep the default and stop on overflow: with -allow_congestion there, the resizer's next repair stopped
+# with EST-0104 (inconsistent parasitics state).
 if {[info commands ::estimate_parasitics_stock] eq ""} {
   rename ::estimate_parasitics ::estimate_parasitics_stock
   proc ::estimate_parasitics {args} {
@@ -52,4 +43,8 @@ if {[info commands ::estimate_parasitics_stock] eq ""} {
     utl::warn FLW 943 "estimate from the placement: $message"
     return [uplevel 1 [list ::estimate_parasitics_stock -placement]]
   }
+}
+
+if {[env_var_exists_and_non_empty CLOCK_LATE_MARGIN_PS]} {
+  source $::env(BLOCK_DIR)/route_clock.tcl
 }
