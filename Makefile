@@ -19,12 +19,21 @@ WIRE_CAPACITANCE_SCALE := 1.12
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 # Synthesis maps to LVT only, so that SLVT cells come from timing repair alone
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+# The bank's hold repair may use the delay cells HB1xp67 to HB4xp67, which *xp* bars with the other small cells. In
+# run bank-7, 1,936 BUFx2 hold buffers (141 um2, mostly at the register files' inputs) took the bank to 54.30%.
+SMALL_CELLS := A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 AOI22xp33 AOI22xp5 \
+	AOI311xp33 AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33 HAxp5 \
+	INVxp33 INVxp67 MAJIxp5 NAND2xp33 NAND2xp5 NAND2xp67 NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 \
+	NOR3xp33 NOR4xp25 NOR4xp75 NOR5xp2 O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5 OAI221xp5 OAI222xp33 \
+	OAI22xp33 OAI22xp5 OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 \
+	OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
+BANK_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(addsuffix _ASAP7*,$(SMALL_CELLS))
 
 BANK_CONFIG := $(PROJECT_DIR)/flow/sq_bank/config.mk
 BANK_WORK ?= $(BUILD_DIR)/sq_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/sq_bank/base
-# The bank's final database is the second ECO stage's, on the first on the routed base (mk/eco.mk)
-BANK_FINAL := $(BANK_WORK)/results/asap7/sq_bank/eco2
+# The bank's final database is its routed base. The ECO stages (mk/eco.mk) repair a base that misses sign-off.
+BANK_FINAL := $(BANK_RESULTS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
 	FLOW_HOME=$(FLOW_HOME) SKIP_REPORT_METRICS=1
 
@@ -71,23 +80,23 @@ sq_bank-synth: $(RELEASE_STAMP)
 	$(BANK_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 
 sq_bank-floorplan: sq_bank-synth
-	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' floorplan
+	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' floorplan
 
 sq_bank-place: sq_bank-floorplan
-	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' place
+	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' place
 
 sq_bank-cts: sq_bank-place
-	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' cts
+	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' cts
 
 sq_bank-route: sq_bank-cts
-	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' route
+	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' route
 
 sq_bank-final: sq_bank-route
-	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' finish
+	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' finish
 
 # Through global placement, for CI
 sq_bank-ci: sq_bank-floorplan
-	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' $(BANK_RESULTS)/3_3_place_gp.odb
+	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' $(BANK_RESULTS)/3_3_place_gp.odb
 
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 BANK_PLACED ?= $(BANK_RESULTS)/3_place.odb

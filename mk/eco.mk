@@ -11,7 +11,7 @@ ECO_ROUNDS ?= 1
 
 # Sign-off names its extraction after the kit's corners
 BANK_ECO_SPEF ?= slow $(SIGNOFF_OUT)/sq_bank_base/parasitics/SS.spef fast $(SIGNOFF_OUT)/sq_bank_base/parasitics/FF.spef
-BANK_ECO_ORFS = $(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
+BANK_ECO_ORFS = $(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=eco
 
 .PHONY: sq_bank-eco
 
@@ -37,7 +37,7 @@ ECO2_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
 .PHONY: sq_bank-eco2
 
 sq_bank-eco2: $(BANK_WORK)/results/asap7/sq_bank/eco/6_final.odb $(RELEASE_STAMP)
-	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco2 ECO_SOURCE=$< ECO_SPEF='$(BANK_ECO2_SPEF)' \
+	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=eco2 ECO_SOURCE=$< ECO_SPEF='$(BANK_ECO2_SPEF)' \
 		ECO_ROUNDS=0 ECO_SLEW_LIMIT_PS=$(ECO2_SLEW_LIMIT_PS) ECO_SLEW_BUFFER=$(ECO2_SLEW_BUFFER) \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run
-	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco2 do-6_report do-gds
+	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=eco2 do-6_report do-gds

@@ -1,9 +1,8 @@
 # Full sign-off from a clean checkout: every level to GDS, the sign-off command on each, the bank views from the
 # routed bank, the hand-off views and the project's own checks. It takes hours and runs outside CI.
-# Once the bank's tree is built, the bank's routing, ECO stages and sign-off run beside the top's flow, which takes
-# the bank's views from its database after the tree (signoff-top-flow). The top's ECO stage and its sign-off then
-# read the views of the bank's final database, which also settles the 40 ps or so of clock latency by which the
-# views after the tree differ.
+# Once the bank's tree is built, the bank's routing and sign-off run beside the top's flow up to its tree, which
+# takes the bank's views from its database after the tree (signoff-top-flow). The top's routing, its repair and
+# its sign-off then read the views of the bank's final database.
 
 BANK_JOBS ?= 6
 TOP_JOBS ?= 8
@@ -37,45 +36,35 @@ signoff_run = signoff run signoff/$(1).toml --record -j $(2) --out $(SIGNOFF_OUT
 	tail -1 $(SIGNOFF_LOG)/$(1).log; \
 	tail -1 $(SIGNOFF_LOG)/$(1).log | grep -q '^SIGNOFF PASS' || touch $(SIGNOFF_LOG)/$(1).failed
 
-# The routed base is extracted and timed by sign-off, the first ECO stage repairs it on that extraction, sign-off
-# extracts that in turn, the second stage splits the nets still over the slew limit, and the whole sign-off run
-# judges the second stage's database (the variant in signoff/sq_bank.toml)
+# The whole sign-off run judges the routed base (the variant in signoff/sq_bank.toml). The ECO stages of
+# mk/eco.mk are for a base that misses it, and run only by hand.
 signoff-bank:
 	$(MAKE) sq_bank-final NUM_CORES=$(BANK_JOBS)
-	signoff run signoff/sq_bank.toml -D variant=base --only timing -j $(BANK_JOBS) \
-		--out $(SIGNOFF_OUT)/sq_bank_base > $(SIGNOFF_LOG)/sq_bank_base.log 2>&1; \
-		test -s $(SIGNOFF_OUT)/sq_bank_base/parasitics/SS.spef || touch $(SIGNOFF_LOG)/sq_bank_base.failed
-	$(MAKE) sq_bank-eco NUM_CORES=$(BANK_JOBS)
-	signoff run signoff/sq_bank.toml -D variant=eco --only timing -j $(BANK_JOBS) \
-		--out $(SIGNOFF_OUT)/sq_bank_eco > $(SIGNOFF_LOG)/sq_bank_eco.log 2>&1; \
-		test -s $(SIGNOFF_OUT)/sq_bank_eco/parasitics/SS.spef || touch $(SIGNOFF_LOG)/sq_bank_eco.failed
-	$(MAKE) sq_bank-eco2 NUM_CORES=$(BANK_JOBS)
 	$(call signoff_run,sq_bank,$(BANK_JOBS))
 
-# The top's flow up to detailed routing, on the bank's views after its tree
+# The top's flow up to its tree, on the bank's views after its tree
 signoff-top-flow:
 	rm -rf $(TOP_FLOW_VIEWS)
 	$(MAKE) sq_bank-abstract BANK_VIEWS=$(TOP_FLOW_VIEWS) BANK_VIEW_SOURCE=$(BANK_RESULTS)/4_cts.odb NUM_CORES=2
-	$(MAKE) tobol_sq-route BANK_VIEWS=$(TOP_FLOW_VIEWS) NUM_CORES=$(TOP_JOBS)
+	$(MAKE) tobol_sq-cts BANK_VIEWS=$(TOP_FLOW_VIEWS) NUM_CORES=$(TOP_JOBS)
 
-# The views of the bank's final database with sign-off's extraction at each corner, for the top's ECO stage,
-# its sign-off, flat timing and the hand-off
+# The views of the bank's final database with sign-off's extraction at each corner, for the top's routing, its
+# sign-off, flat timing and the hand-off
 signoff-views:
 	rm -rf $(BANK_VIEWS)
 	$(MAKE) sq_bank-abstract BANK_VIEW_SOURCE=$(BANK_FINAL)/6_final.odb \
 		BANK_VIEW_SPEF=$(SIGNOFF_OUT)/sq_bank/parasitics/CORNER.spef NUM_CORES=$(SIGNOFF_JOBS)
 
-# The routed base is finished with the bank's final GDS and extracted by sign-off, the ECO stage repairs it on
-# that extraction and the bank's final views, and the whole sign-off run judges the ECO stage's database (the
-# variant in signoff/tobol_sq.toml). The committed bump sites must be those of this floorplan.
+# Global routing, its repair, detailed routing and the GDS on the bank's final views. The views after the bank's
+# tree clock the bank about 40 ps later than its routed database, and a top repaired on them misses hold on the
+# final views. The stages run by their do- targets, which do not rebuild the top when the views are newer. The
+# committed bump sites must be those of this floorplan. The whole sign-off run judges the routed base; the ECO
+# stage (make tobol_sq-eco) is for a base that misses it, and runs only by hand.
 signoff-top:
-	$(MAKE) tobol_sq-final BANK_VIEWS=$(TOP_FLOW_VIEWS) NUM_CORES=$(TOP_JOBS)
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_JOBS) do-route
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_JOBS) do-finish do-gds
 	$(MAKE) bump-sites BUMP_OUTPUT=$(SIGNOFF_LOG)/tobol_sq_bumps.toml
 	cmp $(SIGNOFF_LOG)/tobol_sq_bumps.toml signoff/tobol_sq_bumps.toml || touch $(SIGNOFF_LOG)/bump-sites.failed
-	signoff run signoff/tobol_sq.toml -D variant=base --only timing -j $(TOP_JOBS) \
-		--out $(SIGNOFF_OUT)/tobol_sq_base > $(SIGNOFF_LOG)/tobol_sq_base.log 2>&1; \
-		test -s $(SIGNOFF_OUT)/tobol_sq_base/parasitics/SS.spef || touch $(SIGNOFF_LOG)/tobol_sq_base.failed
-	$(MAKE) tobol_sq-eco NUM_CORES=$(TOP_JOBS)
 	$(call signoff_run,tobol_sq,$(SIGNOFF_JOBS))
 
 BUMP_OUTPUT ?= signoff/tobol_sq_bumps.toml

@@ -1,10 +1,9 @@
 include = "signoff/sq_bank.limits.toml"
 design = "designs/sq_bank.json"
 
-# The final database is the second ECO stage's (slew splits) on the first (repair round) on the routed base. make
-# signoff also extracts the base and the first stage with -D variant=base and -D variant=eco
+# The final database is the routed base; -D variant=eco and eco2 judge the ECO stages (mk/eco.mk)
 [vars]
-variant = "eco2"
+variant = "base"
 
 [files]
 synth = "build/sq_bank/results/asap7/sq_bank/base/1_2_yosys.v"

@@ -67,7 +67,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_PORTS = clk
 export SCAN_CHAINS = clk:0 clk:1
 export SCAN_STRIP_WIDTH = 5
 export PLACED_CHECK_TCL = $(FLOW_LIB)/check_timing_setup.tcl
@@ -75,10 +77,11 @@ export POST_RESIZE_TCL = $(FLOW_LIB)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/report_placed.tcl
 # Run bank-6's routed base missed sign-off's setup by 75.6 ps where the flow's global-route estimate read +11.6 ps
 # on the same path, and its scan links by up to 62 ps of slew: with the calibrated wire capacitance (Makefile,
-# WIRE_CAPACITANCE_SCALE), placement and global route repair to 20 ps of setup margin and 10% of slew margin
+# WIRE_CAPACITANCE_SCALE), placement and global route repair to 20 ps of setup margin. At 10% of slew margin two
+# scan links still read 325 and 329 ps in run bank-7, so the margin is 15%.
 export SETUP_REPAIR_MARGIN_PS = 20
 export SETUP_SLACK_MARGIN = 20
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 15
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_prepare.tcl

@@ -1,0 +1,47 @@
+set block [ord::get_db_block]
+
+# Port buffers
+# The flow buffers the ports at the floorplan, while the RTL still leaves the chain inputs unread and ties the
+# chain outputs low, and the stitch then hangs those ports straight on flop pins. Each such port gets its own
+# buffer beside it. The clock ports have theirs from the tree.
+proc is_buffer {iterm} {
+  return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set core [$block getCoreArea]
+set added 0
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set net [$term getNet]
+  if {[$term getSigType] in {POWER GROUND} || $net eq "NULL" || $name in $::env(CLOCK_PORTS)} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0 || ([llength $iterms] == 1 && [is_buffer [lindex $iterms 0]])} continue
+  if {[$term getIoType] eq "OUTPUT" && ![llength [lsearch -all -inline -not [lmap iterm $iterms {$iterm isOutputSignal}] 0]]} continue
+
+  # An input keeps its port's net, which the netlist names after the port, and its loads move to the buffer's
+  # output. With the port on a net of another name, write_verilog left that net undriven (run top-7).
+  set suffix [regsub -all {[][]} $name _]
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$suffix]
+  set port_net [odb::dbNet_create $block port_net_$suffix]
+  if {[$term getIoType] eq "OUTPUT"} {
+    $term disconnect
+    $term connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [[lindex [$term getBPins] 0] getBBox]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+global_connect
+utl::info FLW 961 "$added ports given a buffer"
