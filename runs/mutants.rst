@@ -117,3 +117,10 @@ The top's survivor changes only the timing of some drains, which the interface s
      - ``sq_bank_read.sv:185``
      - ``rr_port`` inverted
      - The top routes load results by ``rk_port`` and leaves ``rr_port`` unused.
+
+Known weaknesses of the testbench
+---------------------------------
+
+- The directed ``order`` and ``flush`` tests drew their addresses at random within one set, and about one pair in 256 shared a partial tag, where a younger alias makes ``RETRY`` or ``NODATA`` the specified answer instead of the exact one that the test expected. A sweep of seeds 41 to 60 failed 15 of 40 runs so. These tests now take addresses that alias nothing in their set (``addr_apart``), and the sweep passes 40 of 40. The default runs were not affected.
+- The reference model does not model the filter, so where a store with the load's address lies under a younger alias it accepts that store's ``FORWARD`` as well as ``RETRY``. The random tests would therefore not catch a design that forwards past a younger alias. The bank's own search selects the youngest matching partial tag, which prevents it there; the overflow buffer's match was not examined for this case.
+

@@ -158,11 +158,21 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - `bank-6 <bank_6.rst>`_
    * - top-7
      - ``tobol_sq``
-     - routed (8 detailed-routing iterations, 134 minutes), GDS with the bank's base, a whole sign-off run that was still in DRC at the session's end (failures seen before it: slack, electrical, clocks, ir, routing, lvs, structure, macros)
+     - routed (8 detailed-routing iterations, 134 minutes), GDS with the bank's base, a whole sign-off run (SIGNOFF FAIL: 19 passed)
      - -159.6 (sign-off, SS)
      - -2,136 (57 endpoints)
      - -60.1 (sign-off, FF, 991 endpoints)
      - 0 (usage 11.8%)
-     - 49 router markers, 7 shorts in LVS
+     - 49 router markers, 7 shorts in LVS, 1 deck marker (M3 corner spacing)
      - die 549.18 x 274.59 um
      - `top-7 <top_7.rst>`_
+   * - bank-7
+     - ``sq_bank``
+     - routed (0 violations), whole sign-off run (SIGNOFF FAIL: 26 passed; every timing check passed, electrical and an unused pending row failed)
+     - +26.5 (sign-off, SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - 0
+     - die 90.72 um square; 54.30%
+     - `bank-7 <bank_7.rst>`_
