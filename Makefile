@@ -19,8 +19,9 @@ WIRE_CAPACITANCE_SCALE := 1.12
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 # Synthesis maps to LVT only, so that SLVT cells come from timing repair alone
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
-# The bank's hold repair may use the delay cells HB1xp67 to HB4xp67, which *xp* bars with the other small cells. In
-# run bank-7, 1,936 BUFx2 hold buffers (141 um2, mostly at the register files' inputs) took the bank to 54.30%.
+# From its tree on, the bank's hold repair may use the delay cells HB1xp67 to HB4xp67, which *xp* bars with the
+# other small cells. In run bank-7, 1,936 BUFx2 hold buffers (141 um2, mostly at the register files' inputs) took
+# the bank to 54.30%. Placement keeps them barred, or the port buffers are delay cells too.
 SMALL_CELLS := A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 AOI22xp33 AOI22xp5 \
 	AOI311xp33 AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33 HAxp5 \
 	INVxp33 INVxp67 MAJIxp5 NAND2xp33 NAND2xp5 NAND2xp67 NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 \
@@ -80,10 +81,10 @@ sq_bank-synth: $(RELEASE_STAMP)
 	$(BANK_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 
 sq_bank-floorplan: sq_bank-synth
-	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' floorplan
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' floorplan
 
 sq_bank-place: sq_bank-floorplan
-	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' place
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' place
 
 sq_bank-cts: sq_bank-place
 	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' cts
@@ -96,7 +97,7 @@ sq_bank-final: sq_bank-route
 
 # Through global placement, for CI
 sq_bank-ci: sq_bank-floorplan
-	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' $(BANK_RESULTS)/3_3_place_gp.odb
+	$(BANK_ORFS) DONT_USE_CELLS='$(DONT_USE)' $(BANK_RESULTS)/3_3_place_gp.odb
 
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 BANK_PLACED ?= $(BANK_RESULTS)/3_place.odb

@@ -362,9 +362,9 @@ In the functional mode ``scan_en`` is low, so the chains' last flops carry funct
 Power grid
 ~~~~~~~~~~
 
-Each bank has M1 and M2 rails, M5 and M6 straps 5.4 um apart and its supply pins on M6, with M5 straps 1.8 um apart over the register files' M4 supply bars. The top has M1 and M2 rails in its strips and in the channel between the bank rows, M7 straps 10.8 um apart for each rail that cross the banks' M6 pins, and M8 and M9 straps 25 um apart. The bumps are on M9, 50 um apart for each rail, so each lands on every second M9 strap of its rail, and the VSS array is moved 25 um north of the VDD array. A bump's 16 um pad touches its strap at three points 6 um apart, which sign-off takes as the supply's sources.
+Each bank has M1 and M2 rails, M5 and M6 straps 5.4 um apart and its supply pins on M6, with M5 straps 1.8 um apart over the register files' M4 supply bars. The top has M1 and M2 rails in its strips and in the channel between the bank rows, M7 straps 5.4 um apart for each rail that cross the banks' M6 pins, and M8 and M9 straps 25 um apart. The bumps are on M9, 50 um apart for each rail, so each lands on every second M9 strap of its rail, and the VSS array is moved 25 um north of the VDD array. A bump's 16 um pad touches its strap at three points 6 um apart, which sign-off takes as the supply's sources.
 
 The top's grid drops the via stacks from its rails to M7 within a halo round each bank, so that no stack lands on a bank's own M6. The halo must stay under the rows' own distance from a bank (1.08 um beside it, 0.81 um above and below it), or the first row beside a bank loses every stack over the bank's width. With a halo of 1 um, the first row above the north banks and the short rows at the channel crossings reached no M7 strap, and VDD dropped 18.1% and VSS 7.5% (run top-6). The halo is now 0.5 um. The stacks from M2 to M7 and from M6 to M7 use a cut pitch of 0.08 um, because pdngen's own arrays put the V6 cuts 34 nm apart where the deck wants 45 nm (51,759 markers in run top-6).
 
-The specification splits the static drop into 1.0% in a bank and 2.0% at the top, 3% for each rail in all. With the 0.5 um halo, run top-7 dropped 2.42% on VDD and 2.57% on VSS at the top, the worst under the densest logic on the row above the north banks and in the channel between the rows, and run bank-6 0.31% and 0.33% in a bank, 2.73% and 2.90% in sum. If the top's drop grew with the square of the bump pitch, 45 um instead of 50 would bring 2.57% to 2.1% and 43 um to 1.9%. Part of it lies in the rails and via stacks between a cell and the nearest M7 strap, which the pitch does not change, so the pitch is changed only after a run measures that part.
+The specification splits the static drop into 1.0% in a bank and 2.0% at the top, 3% for each rail in all. With the 0.5 um halo, run top-7 dropped 2.42% on VDD and 2.57% on VSS at the top, the worst under the densest logic on the row above the north banks and in the channel between the rows, and run bank-6 0.31% and 0.33% in a bank, 2.73% and 2.90% in sum. If the top's drop grew with the square of the bump pitch, 45 um instead of 50 would bring 2.57% to 2.1% and 43 um to 1.9%. The voltage map of run top-7 showed otherwise: the mean drop was 0.13%, and each worst point lay on a rail halfway between two stacks of its net, 5.4 um from each, under a cluster of repair buffers (VDD at x = 230.9 um between stacks at 224.64 and 235.44 um). The drop there is in the 18 nm rails, and it grows with the square of the stacks' distance, so the M7 straps, and with them the stacks, now stand 5.4 um apart for each rail, and the bump pitch stays at 50 um.
 

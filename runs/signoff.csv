@@ -6,18 +6,18 @@ sq_bank,bench_load_end_ns,3376.59
 sq_bank,bench_load_latency_cycles,7
 sq_bank,bench_load_start_ns,262.988
 sq_bank,bench_sustained_ops_per_cycle,5
-sq_bank,cell_area_um2,3635.19
+sq_bank,cell_area_um2,3715.95
 sq_bank,core_area_um2,8035.33
 sq_bank,die_area_um2,8230.12
 sq_bank,excepted_endpoints,0
 sq_bank,exceptions,2
-sq_bank,hold_slack_ns,0.004641
+sq_bank,hold_slack_ns,0.007996
 sq_bank,period_ns,1.111
-sq_bank,power_mw,20.596
-sq_bank,setup_slack_ns,-0.07561
+sq_bank,power_mw,20.905
+sq_bank,setup_slack_ns,0.026532
 sq_bank,synth_cells,22749
 sq_bank,timed_endpoints,16738
-sq_bank,wire_length_um,289824
+sq_bank,wire_length_um,292767
 tobol_sq,bench_cycles,5516
 tobol_sq,bench_idle_end_ns,6133.24
 tobol_sq,bench_idle_start_ns,3686.84

@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 # chain outputs low, and the stitch then hangs those ports straight on flop pins. Each such port gets its own
 # buffer beside it. The clock ports have theirs from the tree.
 proc is_buffer {iterm} {
-  return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
