@@ -33,8 +33,8 @@ BANK_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(addsuffix _ASAP7*,$(SMA
 BANK_CONFIG := $(PROJECT_DIR)/flow/sq_bank/config.mk
 BANK_WORK ?= $(BUILD_DIR)/sq_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/sq_bank/base
-# The bank's final database is its routed base. The ECO stages (mk/eco.mk) repair a base that misses sign-off.
-BANK_FINAL := $(BANK_RESULTS)
+# The bank's final database is the slew step's on the routed base (mk/eco.mk)
+BANK_FINAL := $(BANK_WORK)/results/asap7/sq_bank/eco2
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
 	FLOW_HOME=$(FLOW_HOME) SKIP_REPORT_METRICS=1
 

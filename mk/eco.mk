@@ -23,20 +23,21 @@ sq_bank-eco: $(BANK_RESULTS)/6_final.odb $(RELEASE_STAMP)
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(BANK_ECO_ORFS) do-6_report do-gds
 
-# A second ECO stage on the first one's database, with sign-off's extraction of that database; its result is the
-# bank's final database. The slew misses that remain after the first are nets that the router detoured across the bank, to
-# two to four times their pin-to-pin distance, which only an extraction shows. A repair round on them left 9 of 13
+# The slew step on the routed base, with sign-off's extraction of it; its result is the bank's final database, a
+# copy of the base when no net is over. The slew misses that remain after the flow's repair are nets that the router
+# detoured across the bank, to two to four times their pin-to-pin distance, which only an extraction shows (run
+# bank-8: one net of 29 loads, 14 pins at up to 349 ps, at every corner). A repair round on them left 9 of 13
 # (run bank-5, ECO section), because its buffers were placed from the estimate and then routed round again. Here
 # each net over the threshold gets one buffer for its far loads, beside the driver or halfway along when its route
 # is very long, and only those nets are routed again. The threshold lies 5 ps under the kit's 320 ps, because the
 # new wires change the coupling of nets next to them.
-BANK_ECO2_SPEF ?= slow $(SIGNOFF_OUT)/sq_bank_eco/parasitics/SS.spef fast $(SIGNOFF_OUT)/sq_bank_eco/parasitics/FF.spef
+BANK_ECO2_SPEF ?= slow $(SIGNOFF_OUT)/sq_bank_base/parasitics/SS.spef fast $(SIGNOFF_OUT)/sq_bank_base/parasitics/FF.spef
 ECO2_SLEW_LIMIT_PS ?= 315
 ECO2_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
 
 .PHONY: sq_bank-eco2
 
-sq_bank-eco2: $(BANK_WORK)/results/asap7/sq_bank/eco/6_final.odb $(RELEASE_STAMP)
+sq_bank-eco2: $(BANK_RESULTS)/6_final.odb $(RELEASE_STAMP)
 	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=eco2 ECO_SOURCE=$< ECO_SPEF='$(BANK_ECO2_SPEF)' \
 		ECO_ROUNDS=0 ECO_SLEW_LIMIT_PS=$(ECO2_SLEW_LIMIT_PS) ECO_SLEW_BUFFER=$(ECO2_SLEW_BUFFER) \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run

@@ -36,10 +36,15 @@ signoff_run = signoff run signoff/$(1).toml --record -j $(2) --out $(SIGNOFF_OUT
 	tail -1 $(SIGNOFF_LOG)/$(1).log; \
 	tail -1 $(SIGNOFF_LOG)/$(1).log | grep -q '^SIGNOFF PASS' || touch $(SIGNOFF_LOG)/$(1).failed
 
-# The whole sign-off run judges the routed base (the variant in signoff/sq_bank.toml). The ECO stages of
-# mk/eco.mk are for a base that misses it, and run only by hand.
+# Sign-off extracts and times the routed base, the slew step splits the nets that its extraction puts over the
+# limit, and the whole sign-off run judges the slew step's database (the variant in signoff/sq_bank.toml). The
+# repair round of mk/eco.mk (sq_bank-eco) is for a base that misses setup or hold, and runs only by hand.
 signoff-bank:
 	$(MAKE) sq_bank-final NUM_CORES=$(BANK_JOBS)
+	signoff run signoff/sq_bank.toml -D variant=base --only electrical,slack -j $(BANK_JOBS) \
+		--out $(SIGNOFF_OUT)/sq_bank_base > $(SIGNOFF_LOG)/sq_bank_base.log 2>&1; \
+		test -s $(SIGNOFF_OUT)/sq_bank_base/parasitics/SS.spef || touch $(SIGNOFF_LOG)/sq_bank_base.failed
+	$(MAKE) sq_bank-eco2 NUM_CORES=$(BANK_JOBS)
 	$(call signoff_run,sq_bank,$(BANK_JOBS))
 
 # The top's flow up to its tree, on the bank's views after its tree

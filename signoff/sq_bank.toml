@@ -1,9 +1,9 @@
 include = "signoff/sq_bank.limits.toml"
 design = "designs/sq_bank.json"
 
-# The final database is the routed base; -D variant=eco and eco2 judge the ECO stages (mk/eco.mk)
+# The final database is the slew step's on the routed base; -D variant=base judges the base (mk/eco.mk)
 [vars]
-variant = "base"
+variant = "eco2"
 
 [files]
 synth = "build/sq_bank/results/asap7/sq_bank/base/1_2_yosys.v"

@@ -6,7 +6,7 @@ patience = 3
 # The routed base; with -D variant=eco, the ECO round on it (make tobol_sq-eco)
 [vars]
 bank_views = "build/tobol_sq/abstract"
-bank_variant = "base"
+bank_variant = "eco2"
 variant = "base"
 
 [files]

@@ -465,16 +465,52 @@ proc eco_split_net {net buffer_cell index {near_um 20} {long_um 150}} {
 
 # Slew step: every net over threshold_ps is split once, and only the split nets are routed again. Returns the
 # changes, with the splits' records under splits.
+# Output ports that a port buffer drives from a tie cell
+# The placement hook of run bank-8 put a buffer behind the two constant outputs ia_way[2] and rr_way[2], and the
+# netlist then joined the tie cell's net, which keeps the port's name, to the buffer's output (sign-off's
+# structure and equiv checks failed). The tie cell drives its port again.
+proc eco_buffered_constants {} {
+  set found {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match port_buffer_* [$buffer getName]]} continue
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2} continue
+    foreach iterm [$input getITerms] {
+      if {[$iterm getInst] ne $buffer && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found [list $term $buffer $input]
+      }
+    }
+  }
+  return $found
+}
+
+proc eco_restore_constants {constants} {
+  foreach entry $constants {
+    lassign $entry term buffer input
+    set port_net [$term getNet]
+    $term disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $port_net
+    $term connect $input
+    utl::info FLW 993 "[$term getName] driven by its tie cell again, port buffer removed"
+  }
+}
+
 proc eco_slew_round {threshold_ps buffer_cell drc_report} {
   set nets [eco_slew_nets $threshold_ps]
   utl::info FLW 988 "[llength $nets] nets with a pin over $threshold_ps ps"
-  if {![llength $nets]} {
+  set constants [eco_buffered_constants]
+  if {![llength $nets] && ![llength $constants]} {
     return [dict create added 0 removed 0 resized 0 moved 0 nets {} splits {}]
   }
 
   log_cmd remove_fillers
   set snapshot [eco_snapshot]
   log_cmd global_route -start_incremental
+  eco_restore_constants $constants
   set splits {}
   foreach net $nets {
     set split [eco_split_net $net $buffer_cell [expr {[llength $splits] + 1}]]

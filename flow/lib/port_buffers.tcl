@@ -20,23 +20,25 @@ foreach term [$block getBTerms] {
   if {[llength $iterms] == 0 || ([llength $iterms] == 1 && [is_buffer [lindex $iterms 0]])} continue
   if {[$term getIoType] eq "OUTPUT" && ![llength [lsearch -all -inline -not [lmap iterm $iterms {$iterm isOutputSignal}] 0]]} continue
 
-  # An input keeps its port's net, which the netlist names after the port, and its loads move to the buffer's
-  # output. With the port on a net of another name, write_verilog left that net undriven (run top-7).
+  # Constant outputs keep their tie cell, as sign-off's structure check lists them
+  if {[$term getIoType] eq "OUTPUT" && [llength [lsearch -all -inline [lmap iterm $iterms {string match TIE* [[[$iterm getInst] getMaster] getName]}] 1]]} continue
+
+  # A port keeps its own net, which the netlist names after the port, and the cells on it move to a new net on
+  # the buffer's far side. With the port on a net of another name, write_verilog joined the two: an input's net
+  # was left undriven (run top-7), and a tie cell drove an output's buffer output (run bank-8).
   set suffix [regsub -all {[][]} $name _]
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$suffix]
-  set port_net [odb::dbNet_create $block port_net_$suffix]
+  set inner [odb::dbNet_create $block port_net_$suffix]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$term getIoType] eq "OUTPUT"} {
-    $term disconnect
-    $term connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   } else {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner
   }
   set box [[lindex [$term getBPins] 0] getBBox]
   $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
