@@ -9,6 +9,10 @@ source /opt/signoff/sdc.tcl
 if {![info exists ::clock_parasitics]} {
   set ::clock_parasitics -placement
 }
+# Tag in the names of delay buffers, so that a later pass does not reuse the tree stage's names
+if {![info exists ::clock_name_tag]} {
+  set ::clock_name_tag ""
+}
 
 # Bank registers after the bank's clock pin, slow corner: the mean of the clock tree path arcs in its view
 proc bank_insertion {view} {
@@ -252,8 +256,8 @@ proc balance_bank_leaves {{tolerance 8} {step 25.0} {master BUFx4_ASAP7_75t_L}} 
       set net [$pin getNet]
       lassign [$inst getLocation] x y
       for {set index 1} {$index <= $count} {incr index} {
-        set output [trunk_net ${name}_delay_${pass}_$index]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_delay_${pass}_$index]
+        set output [trunk_net ${name}_delay_${::clock_name_tag}${pass}_$index]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_delay_${::clock_name_tag}${pass}_$index]
         $buffer setLocation [expr {$x - 1350 * $index}] $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
@@ -586,8 +590,8 @@ proc balance_early_groups {{kinds {gate gate}} {offset 20} {step 27.0} {master B
       set net [$pin getNet]
       lassign [$inst getLocation] x y
       for {set index 1} {$index <= $count} {incr index} {
-        set output [trunk_net ${name}_delay_${pass}_$index]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_delay_${pass}_$index]
+        set output [trunk_net ${name}_delay_${::clock_name_tag}${pass}_$index]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_delay_${::clock_name_tag}${pass}_$index]
         $buffer setLocation $x [expr {$y + 270 * $index}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net

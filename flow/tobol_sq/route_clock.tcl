@@ -5,6 +5,7 @@
 # global route here, and the flow's own global route and repair follow.
 
 set ::clock_parasitics -global_routing
+set ::clock_name_tag route
 source $::env(BLOCK_DIR)/clock_trunk.tcl
 source $::env(BLOCK_DIR)/legalizer.tcl
 
@@ -13,6 +14,15 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 advance_late_groups {gate leaf gated_leaf} $::env(CLOCK_LATE_MARGIN_PS) $::env(CLOCK_LATE_REACH_UM)
+
+# Early gated branches get delay buffers ahead of their gate, as after the tree
+# On run top-8's global routes the register that the port budgets refer to came at 556 ps, while the drain slots'
+# gates stood at 361 ps and their registers at about 480 ps. Their enables and data from drain_ready then missed
+# setup by up to 210 ps.
+balance_early_groups {gate gate}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
 
 # The flow's global route follows on the placement's estimate, as after the tree: with the estimate still on these
 # routes, the router's rerouting left the resizer's parasitics inconsistent (EST-0026, then EST-0104)
