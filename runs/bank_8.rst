@@ -25,9 +25,9 @@ Run bank-7 met every timing check at sign-off but ended at 54.30% utilization, w
    * - utilization (``make check-utilization``)
      - 54.30%
      - 53.80%
-   * - sign-off setup at SS / hold at FF on the base
+   * - sign-off setup at SS / hold at FF
      - +26.5 / +8.0 ps
-     - passes (``--only electrical,slack``)
+     - +42.5 / +1.7 ps (slew step's database)
    * - slew pins over 320 ps on the base
      - 2
      - 14, all on one net
@@ -35,3 +35,15 @@ Run bank-7 met every timing check at sign-off but ended at 54.30% utilization, w
 The 14 slew pins are the loads of ``net3435``, which ``place3436`` (BUFx6f) drives to 29 loads. They read up to 349 ps at every corner, fast included, so the wire and not the driver sets the slew: the router took the net round the register files, longer than the global route that the repair saw. The slew step of ``mk/eco.mk``, which used to follow the repair round, now runs on the routed base with sign-off's extraction of it. It split that net with one BUFx6f for its far loads, and its own timing after the reroute read no slew violation, slow setup +42.5 ps and fast hold +1.7 ps.
 
 The first whole sign-off run on that database was stopped after its structure and equivalence checks failed: the new port buffer hook had also buffered the constant outputs ``ia_way[2]`` and ``rr_way[2]``. Their tie cells' nets carry the ports' names, the hook had moved each port to a new net, and write_verilog then joined the tie net to the buffer's output, a loop with two drivers. The hook now leaves every port on its own net, moves the cells to the new one, and skips outputs that a tie cell drives. For this database the slew step gives such a port its tie cell back (``eco_restore_constants``), and was run again from the base.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/sq_bank.toml --record`` on the slew step's database (variant ``eco2``, 5 cores, 22 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS sq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +42.5 ps at SS (+163.2 ps at TT), hold +1.7 ps at FF and +29.6 ps at SS, and the static drop 0.33% on VDD and 0.32% on VSS against the bank's 1.0%. Power on the workload is 20.5 mW. The hold margin at FF is under the 4 to 6 ps by which flat timing read a bank's hold worse than the bank alone in run top-6, so flat timing across both levels decides whether it holds (record top-8).
+

@@ -176,3 +176,14 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 0
      - die 90.72 um square; 54.30%
      - `bank-7 <bank_7.rst>`_
+   * - bank-8
+     - ``sq_bank``
+     - routed (0 violations), slew step on the base, whole sign-off run: SIGNOFF PASS (28 checks)
+     - +42.5 (sign-off, SS)
+     - 0
+     - +1.7 (sign-off, FF)
+     - 0
+     - 0
+     - die 90.72 um square; 53.80%
+     - `bank-8 <bank_8.rst>`_
+
