@@ -10,7 +10,7 @@ ECO_SLEW_MARGIN_PCT ?=
 ECO_ROUNDS ?= 1
 
 # Sign-off names its extraction after the kit's corners
-BANK_ECO_SPEF ?= slow $(SIGNOFF_OUT)/sq_bank_base/parasitics/SS.spef fast $(SIGNOFF_OUT)/sq_bank_base/parasitics/FF.spef
+BANK_ECO_SPEF ?= slow $(SIGNOFF_STEPS)/sq_bank_base/parasitics/SS.spef fast $(SIGNOFF_STEPS)/sq_bank_base/parasitics/FF.spef
 BANK_ECO_ORFS = $(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=eco
 
 .PHONY: sq_bank-eco
@@ -31,7 +31,7 @@ sq_bank-eco: $(BANK_RESULTS)/6_final.odb $(RELEASE_STAMP)
 # each net over the threshold gets one buffer for its far loads, beside the driver or halfway along when its route
 # is very long, and only those nets are routed again. The threshold lies 5 ps under the kit's 320 ps, because the
 # new wires change the coupling of nets next to them.
-BANK_ECO2_SPEF ?= slow $(SIGNOFF_OUT)/sq_bank_base/parasitics/SS.spef fast $(SIGNOFF_OUT)/sq_bank_base/parasitics/FF.spef
+BANK_ECO2_SPEF ?= slow $(SIGNOFF_STEPS)/sq_bank_base/parasitics/SS.spef fast $(SIGNOFF_STEPS)/sq_bank_base/parasitics/FF.spef
 ECO2_SLEW_LIMIT_PS ?= 315
 ECO2_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
 

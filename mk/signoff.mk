@@ -9,6 +9,9 @@ TOP_JOBS ?= 8
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOG := $(BUILD_DIR)/signoff_logs
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
+# Runs on intermediate databases stay out of build/signoff: the top's level check took another bank run found
+# there for the bank's own (run top-8, with the base's check and older runs beside the final one)
+SIGNOFF_STEPS := $(BUILD_DIR)/signoff_steps
 TOP_FLOW_VIEWS := $(TOP_WORK)/abstract_cts
 
 .PHONY: signoff signoff-levels signoff-bank signoff-top-flow signoff-top signoff-views signoff-checks bump-sites
@@ -42,8 +45,8 @@ signoff_run = signoff run signoff/$(1).toml --record -j $(2) --out $(SIGNOFF_OUT
 signoff-bank:
 	$(MAKE) sq_bank-final NUM_CORES=$(BANK_JOBS)
 	signoff run signoff/sq_bank.toml -D variant=base --only electrical,slack -j $(BANK_JOBS) \
-		--out $(SIGNOFF_OUT)/sq_bank_base > $(SIGNOFF_LOG)/sq_bank_base.log 2>&1; \
-		test -s $(SIGNOFF_OUT)/sq_bank_base/parasitics/SS.spef || touch $(SIGNOFF_LOG)/sq_bank_base.failed
+		--out $(SIGNOFF_STEPS)/sq_bank_base > $(SIGNOFF_LOG)/sq_bank_base.log 2>&1; \
+		test -s $(SIGNOFF_STEPS)/sq_bank_base/parasitics/SS.spef || touch $(SIGNOFF_LOG)/sq_bank_base.failed
 	$(MAKE) sq_bank-eco2 NUM_CORES=$(BANK_JOBS)
 	$(call signoff_run,sq_bank,$(BANK_JOBS))
 

@@ -63,7 +63,7 @@ $(BANK_VIEWS)/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_S
 	$(call bank_views,fast)
 
 # ECO round on the routed top with sign-off's extraction of it, written as the flow variant eco
-TOP_ECO_SPEF ?= slow $(SIGNOFF_OUT)/tobol_sq_base/parasitics/SS.spef fast $(SIGNOFF_OUT)/tobol_sq_base/parasitics/FF.spef
+TOP_ECO_SPEF ?= slow $(SIGNOFF_STEPS)/tobol_sq_base/parasitics/SS.spef fast $(SIGNOFF_STEPS)/tobol_sq_base/parasitics/FF.spef
 TOP_ECO_SETUP_MARGIN_PS ?= 25
 TOP_ECO_HOLD_MARGIN_PS ?= 10
 # A repair buffer that legalization moves farther than this from where repair put it is undone (eco.tcl)

@@ -186,4 +186,14 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 0
      - die 90.72 um square; 53.80%
      - `bank-8 <bank_8.rst>`_
+   * - top-8
+     - ``tobol_sq``
+     - routed (8 detailed-routing iterations, 129 minutes on 10 threads), GDS with bank-8's, a whole sign-off run (SIGNOFF FAIL: 20 passed)
+     - -130.9 (sign-off, SS, ``drain_ready``)
+     - -34,410 (988 endpoints)
+     - -25.0 (sign-off, FF, 370 endpoints)
+     - 0 (usage 13.2%)
+     - 80 router markers, 6 shorts in LVS; DRC passes
+     - die 549.18 x 274.59 um
+     - `top-8 <top_8.rst>`_
 

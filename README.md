@@ -3,44 +3,42 @@ Tobol-SQ
 
 Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query.
 
-![top after routing, run top-7](runs/tobol_sq_routed.png)
+![top after routing, run top-8](runs/tobol_sq_routed.png)
 
-The design is **not signed off**. Neither level ends its whole `signoff run` with SIGNOFF PASS. Both whole runs of this pass are recorded in `runs/signoff.csv`, and every miss stands in `signoff/pending` with its figure and cause.
+The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-8, 28 checks). The top is **not signed off**: its whole run of this pass (run top-8) ends SIGNOFF FAIL (20 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
 
-- The bank now stands on the outline that the specification's 54% gives for its final area (90.72 um square, 53.29%, run bank-6). Its first ECO stage repaired setup from -75.6 to -6.9 ps at SS and the slew misses from 222 to 3, but its detailed route stuck twice, at 1,696 and 1,472 markers, so the routed base is the bank's database for this pass. Its whole sign-off run ends SIGNOFF FAIL on slack and electrical only (26 passed). Run bank-5, on the earlier 89.37 um outline, had ended SIGNOFF PASS at 55.34% utilization.
-- The top (run top-7) is rebuilt on the 90.72 um bank with a power grid that feeds every row, repeater rows along the channel between the bank rows, the drain's result registered before the slot decision, port buffers on the chain ports and a reworked clock tree. Static drop fell from 18.1% to 2.4% on VDD, the port skew passes and the drain's setup misses are gone. Its whole sign-off run fails on setup (-159.6 ps, a gated branch of the overflow search clocked 139 ps late), hold at FF (-60.1 ps), 676 slew pins, 9 clock pins over the slew limit at TT, IR (2.42% and 2.57% against 2.0%), 49 router markers and the 7 shorts that LVS finds from them, one M3 corner spacing in DRC (the 51,759 V6 markers of run top-6 are gone), sign-off's level check on the bank's GDS, and two faults of this pass's own making (the input port buffers' netlist and the bank LEF's obstruction), which are fixed in the flow for the next run. The details are in record top-7.
-
-RTL: the drain registers the banks' result before the slot decision since commit 2bdd559 (one cycle of drain latency), because the bank's result reached the slot clock gates 180 ps late in run top-6. The testbench, coverage (100% of lines and branches) and the mutant check (29 of 30 and 20 of 20) were run again on it.
+- Bank (run bank-8, 90.72 um square, 53.80% utilization). The flow's wire capacitance is now calibrated to sign-off's extraction (1.12 times the platform's, from bank-6's routed base), and the bank repairs to 20 ps of setup margin and 15% of slew margin, so the routed base met setup (bank-6: -75.6 ps). Hold repair may use the delay cells from the tree on, which brought the hold buffers from 1,936 to 1,047 and the utilization from 54.30% to 53.80%. A slew step on the routed base split the one net that the router had detoured over the limit. The bank's ECO repair round, whose detailed route stuck in run bank-6, is no longer part of the flow.
+- Top (run top-8). Late gated branches and leaves of the clock tree move to earlier tree nets after the tree and again on a first global route, the flow repairs slew, setup and hold on the global routes, and the M7 straps of the grid are twice as dense. Against run top-7, the overflow search's setup class is gone, hold at FF went from -60.1 to -25.0 ps and the slew pins from 676 to 90. Setup still misses by 130.9 ps at SS, now on the drain: `drain_ready` comes from the south edge and decides the drain slots' clock gates in the same cycle, 240 um away in the north strip. That needs an RTL change (a skid register at the drain output), which is the next work. The router left 80 M3 markers at the grid's via stacks (6 shorts in LVS), 90 pins miss the slew limit, 24 clock pins the clock slew limit at TT, and sign-off's macro check fails because the run reused top-7's synthesis, whose database carries the bank LEF of that time. The static drop now passes (1.07% and 1.04% against the top's 2.0%), and so do DRC, structure, idle power and the scan shift of all 20 chains. The details are in record top-8.
 
 Targets and results
 -------------------
 
-Each figure names the run and the commit whose files made it: runs bank-6 and top-7 ran from the files of commits 73fe52a and 3a16ca1. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Each figure names the run and the commit whose files made it: run bank-8 ran from the files of commit 5d8878b (its slew step, from the files of 5d8878b; the flow from placement on, from 67858fa), and run top-8 from those of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank -75.6 ps (84 endpoints), +147.6 ps at TT; top -159.6 ps (57 endpoints) and -19.2 ps at two ready outputs; flat across both levels not measured (last: -221.7 ps, top-6) | bank-6, 73fe52a; top-7, 3a16ca1 |
-| hold, 8 ps uncertainty, at every corner | bank +4.6 ps at FF; top -60.1 ps at FF (991 endpoints), -45.9 ps at SS | bank-6; top-7 |
-| AHB-Lite clock 250 MHz, asynchronous | crossings pass sign-off (9 of 9) | top-7, 3a16ca1 |
-| modes functional and scan shift at 100 MHz | shift setup +4.3 ns in the bank; the banks' 16 chains shift in simulation, the top's 4 read as broken in the netlist (port buffer wiring) | bank-6; top-7 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +42.5 ps, +163.2 ps at TT; top -130.9 ps (988 endpoints, `drain_ready` to the drain slot gates); flat across both levels -272.3 ps at SS (`make flat-timing`: `scan_in[10]` into a bank's scan input in the functional mode, then the drain class), -64.1 ps at FF | bank-8; top-8 |
+| hold, 8 ps uncertainty, at every corner | bank +1.7 ps at FF; top -25.0 ps at FF (370 endpoints, inputs such as `commit_handle` into their first register), -3.9 ps at SS | bank-8; top-8 |
+| AHB-Lite clock 250 MHz, asynchronous | crossings pass sign-off (9 of 9) | top-8 |
+| modes functional and scan shift at 100 MHz | shift setup +4.39 ns in the bank; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,209 flops) | bank-8; top-8 |
 | load result within 8 cycles | 7 cycles | bench workload, 2bdd559 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload, 2bdd559 |
-| partition utilization 54% | 53.29% | bank-6, `make check-utilization` |
-| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-6, top-7 |
-| channels at most 12 um | 11.664 um across, 11.88 um between the rows | top-7, `make check-channels` |
-| SLVT at most 28% of cells | bank 0.17%, top 2.20% | bank-6, top-7, `make check-slvt` |
-| clock insertion at most 595 ps, skew at most 100 ps | not measured flat on top-7 (the netlist's port buffer wiring stops the check); the flow's estimate puts the top's registers at a mean of 461 ps and a gated branch at 584 ps; top-6 read 616.7 and 135.3 ps | top-7; top-6, 2eba43a |
-| clock slew at most 60 ps (sign-off's clocks check) | 9 of 7,146 clock pins over at TT, worst 67.6 ps | top-7 |
-| idle power at most 15% of full load | not measured on top-7 (the netlist's port buffer wiring stops Verilator); 5.64% in run top-6 | top-6, 2eba43a |
-| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.31% on VDD and 0.33% on VSS; top 2.42% on VDD and 2.57% on VSS; 2.73% and 2.90% in sum (`make check-ir-split` passes) | bank-6, top-7 |
+| partition utilization 54% | 53.80% | bank-8, `make check-utilization` |
+| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-8, top-8 |
+| channels at most 12 um | 11.664 um across, 11.88 um between the rows | top-8, `make check-channels` |
+| SLVT at most 28% of cells | bank 0.13%, top 3.04% | bank-8, top-8, `make check-slvt` |
+| clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: registers from 499.4 to 635.4 ps, 136.0 ps of skew (fails); the banks' register file clock pins from 515.4 to 617.5 ps | top-8, `make clock-tree-check` |
+| clock slew at most 60 ps (sign-off's clocks check) | 24 of 7,146 top clock pins over at TT, worst 144.2 ps (fails); the bank passes; port register skew at the top 73.5 ps against 55.6 ps (fails) | top-8 |
+| idle power at most 15% of full load | 6.39% of full load (passes; standard cells, final netlists with the flow's extraction) | top-8, `make check-idle-power` |
+| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.33% on VDD and 0.32% on VSS; top 1.07% and 1.04% (passes, was 2.42% and 2.57% in top-7); 1.40% and 1.36% in sum | bank-8, top-8 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
-| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-6, top-7 |
+| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-8, top-8 |
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
-Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14); the bank's draw was not run again. Survivors are listed with the reason why no output shows them in [runs/mutants.rst](runs/mutants.rst).
+Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-8's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` has not run end to end from a clean checkout. Its stages were timed on their own in runs bank-6 and top-7 on 15 cores (bank on 6 threads beside the top on 8): the bank to its tree in 14 minutes, its global and detailed route in 80, its first ECO stage in 67; the top's synthesis, floorplan, placement, tree and global route in 42 minutes, its detailed route in 134 and its finish and GDS in 19; the bank's whole sign-off run took 23 minutes, and the top's 80 minutes, most of it in DRC. So the bank's ECO stages and the top's ECO stage and sign-off still follow the top's route in series, and the whole target does not yet fit in five hours. Release 1.0 is not made.
+`make signoff` has not run end to end from a clean checkout. Its stages were timed on their own in runs bank-7, bank-8 and top-8 on 15 cores: the bank's placement and tree in 8 minutes, its global route in 8 and its detailed route in 76 on 6 threads, the slew step in 25, the bank's whole sign-off run in 22 minutes; the top's placement in 27 minutes and its tree in 20 on 8 threads, its global route with the late-group pass and repair in 36 (two global routes and the hold repair), its detailed route in 129 minutes on 10 threads, its finish and GDS in 17, and its whole sign-off run in 89 minutes on 11 cores, most of it in DRC. The bank (about 2 hours to its whole run) runs beside the top's flow up to its tree, so the whole target takes about 6 hours, more than the five aimed at. Release 1.0 is not made.
 
 Documents
 ---------
@@ -67,11 +65,12 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make xprop` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make sq_bank-place`, `sq_bank-cts`, `sq_bank-final` | the bank through placement, clock tree, or routing, fill and GDS, in `build/sq_bank` |
-| `make sq_bank-eco`, `make sq_bank-eco2` | the bank's two ECO stages on the routed bank, each on sign-off's extraction of the database before it: a repair round (variant `eco`), then a buffer on each net over the slew limit (variant `eco2`, the final database) |
-| `make tobol_sq-eco` | a repair round on the routed top with sign-off's extraction of it and the bank's final views (variant `eco`); on run top-6's database it reaches the end of incremental global routing, and its detailed route has not been run to the end |
+| `make sq_bank-eco2` | the slew step on the routed bank, on sign-off's extraction of it: a buffer on each net over the slew limit (variant `eco2`, the bank's final database) |
+| `make sq_bank-eco` | a repair round on the routed bank (variant `eco`), for a base that misses setup or hold; not part of `make signoff` |
+| `make tobol_sq-eco` | a repair round on the routed top with sign-off's extraction of it and the bank's final views (variant `eco`); on run top-6's database it reaches the end of incremental global routing, and its detailed route has not been run to the end; not part of `make signoff` |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
-| `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing, ECO stages and whole sign-off run beside the top's flow on the bank's views after the tree, then the bank's final views, the top's ECO stage and whole sign-off run (each whole run with `--record`), the hand-off views and every own check; fails on any miss (not yet run end to end) |
+| `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing, slew step and whole sign-off run beside the top's flow up to its tree on the bank's views after the tree, then the bank's final views, the top's routing, GDS and whole sign-off run (each whole run with `--record`), the hand-off views and every own check; fails on any miss (not yet run end to end) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff`, the pin table of doc/integration.rst, and a read-back of every view (`make check-handoff`) |
 | `make own-checks` | utilization, channels, SLVT share, IR split between the levels, clock slew limits and idle power |
 | `make flat-timing`, `make clock-tree-check` | sta on both levels' final netlists and SPEFs (banks by `-path`), in both modes at SS and FF; core clock insertion and skew across the hierarchy |
