@@ -67,6 +67,13 @@ set_output_delay {*}$core_outside -min 0 $drain_outputs
 # keep only their hold check here. Their setup budget applies in the shift mode, where the chains move.
 set_false_path -setup -to [get_ports scan_out*]
 
+# Scan inputs
+# With scan_en low every scan flop takes D, and scan_in reaches only scan inputs and scan_out (make
+# check-scan-isolation proves both on the final netlists), so no tester value is sampled here. In flat timing of
+# run top-8, scan_in[10] into u_bank5's scan flop took 272 ps more than the cycle through the top's wire and the
+# bank's hold buffer. The shift mode keeps the input budget.
+set_false_path -setup -from [get_ports scan_in*]
+
 # AHB-Lite on hclk
 set bus_outside [at_mean_arrival hclk]
 set_input_delay {*}$bus_outside -max 2000 $bus_inputs

@@ -60,7 +60,7 @@ The plan was reviewed twice before design work, each time against the requiremen
    * - 10
      - With ``drain_ready`` low, 40 committed stores can be live, and a drain-queue slot with a wrap bit (6 bits) orders only 32. A store committed 33 places later ranks as older.
      - high
-     - A 7-bit commit sequence number, compared modulo 128, orders up to 41 live committed stores.
+     - A 7-bit commit sequence number, compared modulo 128, orders up to 45 live committed stores (design plan, Entry state in flops).
      - ``order`` (forty committed); message model
    * - 11
      - With a full reorder buffer the youngest store is 512 ages past the flush age and counted as older, so an interrupt flush misses it.

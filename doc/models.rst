@@ -137,7 +137,7 @@ These are rules the models needed or found. Each belongs in the interface docume
 #. An insert whose transfer came three or more cycles before a flush that kills it still gets ``ACCEPTED``. The core must not use that handle for a data write or a commit. (Interface, Flush.)
 #. The core sends no data write for a store after the transfer of the flush that kills it. With one generation bit a stale data write is dropped only while its way has been freed at most once since the handle was given. A data write that transfers in or before the flush's cycle is applied within 5 cycles, before the way can be freed and taken twice. The models assume this rule and do not vary it. (Interface, Store data.)
 #. The flush kill distance is 1 to 512 inclusive. With 511, a flush at the age before the oldest instruction of a full reorder buffer leaves the youngest store alive. Counterexample at the model's size: a buffer of two instructions with a store at the younger position, and a flush at the age before the older one. (Interface, Terms, already stated.)
-#. The commit sequence must order every committed store that still holds an entry. That is the drain queue (32), the return slots (8), the output register (1) and the stores whose free has not yet reached Q3 (drain transfers in the 3 cycles before), 44 in all, within the 63 that a 7-bit sequence orders. The design plan (Entry state in flops) counts 41. Counterexample with too small a sequence: two committed stores to the same byte wait to drain and a younger load gets ``NOMATCH`` instead of the later store's bytes. (Design plan, Entry state in flops.)
+#. The commit sequence must order every committed store that still holds an entry. That is the drain queue (32), the return slots (8), the output register and its skid register (2) and the stores whose free has not yet reached Q3 (drain transfers in the 3 cycles before), 45 in all, within the 63 that a 7-bit sequence orders. The design plan (Entry state in flops) counts them the same way. Counterexample with too small a sequence: two committed stores to the same byte wait to drain and a younger load gets ``NOMATCH`` instead of the later store's bytes. (Design plan, Entry state in flops.)
 #. A commit takes its drain-queue place at its transfer, so ``commit_ready`` counts commits still in flight. A handle is issued to the drain no earlier than the cycle after its commit's transfer, so that the drain's Q3 follows the commit's Q3 and never finds the entry uncommitted. (Design plan, Drain.)
 #. The overflow write at t+5 and a free of the overflow entry in the same cycle do not meet: the write sees the entry as taken and the insert gets ``FULL``. Likewise a bank insert whose Q3 is the walk's or a free's cycle for its way sees the set as full. (Design plan, Pipeline.)
 #. A bank store is visible to loads that transfer one cycle or more after its insert, and an overflow store three cycles or more after it, both before the ``sth_valid`` cycle (t+6). This agrees with the interface rule. (Interface, Store insert.)

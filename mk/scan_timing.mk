@@ -3,7 +3,8 @@
 SCAN_TIMING_WORK ?= $(BUILD_DIR)/scan_timing
 SCAN_TIMING_TESTS := $(SCAN_TIMING_WORK)/tests
 
-.PHONY: scan-shift-bank scan-shift-top test-scan-shift flat-timing clock-tree-check test-flat-timing test-clock-tree
+.PHONY: scan-shift-bank scan-shift-top test-scan-shift flat-timing clock-tree-check test-flat-timing test-clock-tree \
+	check-scan-isolation test-check-scan-isolation
 
 # Scan shift
 # The flow's final netlists by default; sign-off's layout/final.v or an earlier stage's netlist can be given instead
@@ -106,3 +107,49 @@ test-clock-tree: $(RELEASE_STAMP)
 		grep -q "clock_tree slow small: skew [0-9.]* ps, registers from .* (limit 100 ps)" \
 			$(SCAN_TIMING_TESTS)/clock_tree.log && \
 		grep -q "clock_tree: FAIL, slow small: over the limits" $(SCAN_TIMING_TESTS)/clock_tree.log
+
+# Scan input isolation
+# The functional mode's false path from scan_in rests on this check. It links the scan shift's netlists and takes
+# pin directions and cell functions from the slow corner's Liberty.
+SCAN_ISOLATION = $(PYTHON) $(PROJECT_DIR)/scripts/check_scan_isolation.py --liberty $(call flat_libraries,WC)
+
+check-scan-isolation: $(RELEASE_STAMP)
+	$(SCAN_ISOLATION) --top tobol_sq --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_BANK_NETLIST)
+
+# The small pair passes. Its cut copies must fail: a buffered scan input also reaches a flop's D pin, and in each
+# block the SE pins hang on a NAND gate or on a single inverter.
+SCAN_ISOLATION_CASES := $(PROJECT_DIR)/tests/cases
+SCAN_ISOLATION_TEST = $(SCAN_ISOLATION) --top scan_iso_top
+
+test-check-scan-isolation: $(RELEASE_STAMP)
+	mkdir -p $(SCAN_TIMING_TESTS)
+	$(SCAN_ISOLATION_TEST) --netlist $(SCAN_ISOLATION_CASES)/scan_iso_top.v \
+		--netlist $(SCAN_ISOLATION_CASES)/scan_iso_block.v > $(SCAN_TIMING_TESTS)/scan_iso_good.log; \
+		test $$? -eq 0 && \
+		grep -q "check_scan_isolation: PASS, 4 scan inputs reach only SI pins (3) and scan outputs (1); 9 SE pins" \
+			$(SCAN_TIMING_TESTS)/scan_iso_good.log
+	sed -f $(SCAN_ISOLATION_CASES)/scan_iso_d_pin.sed $(SCAN_ISOLATION_CASES)/scan_iso_top.v \
+		> $(SCAN_TIMING_TESTS)/scan_iso_d_pin_top.v
+	$(SCAN_ISOLATION_TEST) --netlist $(SCAN_TIMING_TESTS)/scan_iso_d_pin_top.v \
+		--netlist $(SCAN_ISOLATION_CASES)/scan_iso_block.v > $(SCAN_TIMING_TESTS)/scan_iso_d_pin.log; \
+		test $$? -eq 1 && \
+		grep -q 'check_scan_isolation: scan_in\[2\] reaches \\u_regs.capture$$_DFF_P_/D (SDFHx1_ASAP7_75t_L)' \
+			$(SCAN_TIMING_TESTS)/scan_iso_d_pin.log && \
+		grep -q 'check_scan_isolation: FAIL, 1 finding$$' $(SCAN_TIMING_TESTS)/scan_iso_d_pin.log
+	sed -f $(SCAN_ISOLATION_CASES)/scan_iso_se_nand.sed $(SCAN_ISOLATION_CASES)/scan_iso_block.v \
+		> $(SCAN_TIMING_TESTS)/scan_iso_se_nand_block.v
+	$(SCAN_ISOLATION_TEST) --netlist $(SCAN_ISOLATION_CASES)/scan_iso_top.v \
+		--netlist $(SCAN_TIMING_TESTS)/scan_iso_se_nand_block.v > $(SCAN_TIMING_TESTS)/scan_iso_se_nand.log; \
+		test $$? -eq 1 && \
+		grep -q "and 2 more scan flops: driven by u_block0/u_se_local/Y (NAND2x1_ASAP7_75t_L)" \
+			$(SCAN_TIMING_TESTS)/scan_iso_se_nand.log && \
+		grep -q "and 2 more scan flops: driven by u_block1/u_se_local/Y (NAND2x1_ASAP7_75t_L)" \
+			$(SCAN_TIMING_TESTS)/scan_iso_se_nand.log && \
+		grep -q "and 1 more scan flop: scan_en through an odd number of inverters" \
+			$(SCAN_TIMING_TESTS)/scan_iso_se_nand.log && \
+		grep -q "check_scan_isolation: FAIL, 3 findings" $(SCAN_TIMING_TESTS)/scan_iso_se_nand.log
+	$(SCAN_ISOLATION_TEST) --netlist $(SCAN_ISOLATION_CASES)/scan_iso_top.v \
+		--netlist $(SCAN_TIMING_TESTS)/missing.v > $(SCAN_TIMING_TESTS)/scan_iso_missing.log; \
+		test $$? -eq 1 && \
+		grep -q "check_scan_isolation: cannot read .*/missing.v" $(SCAN_TIMING_TESTS)/scan_iso_missing.log && \
+		grep -q "check_scan_isolation: FAIL, 1 finding" $(SCAN_TIMING_TESTS)/scan_iso_missing.log

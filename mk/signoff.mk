@@ -82,7 +82,7 @@ bump-sites:
 		openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/bump_sites.tcl
 
 # Own checks of the targets that the command does not measure
-SIGNOFF_CHECKS := check-withdrawn own-checks flat-timing clock-tree-check scan-shift-bank scan-shift-top
+SIGNOFF_CHECKS := check-withdrawn own-checks flat-timing clock-tree-check scan-shift-bank scan-shift-top check-scan-isolation
 
 signoff-checks:
 	@for target in $(SIGNOFF_CHECKS); do \

@@ -3,7 +3,9 @@
 // and is read through its bank (or the overflow buffer); a slot answered with replay is read again ahead of
 // new ones, and a stale slot is dropped. A bank's result is registered before it updates or bypasses its slot.
 // Slots leave strictly in order through the drain output register, and each drain transfer sends the free
-// request for its entry.
+// request for its entry. A skid register behind the output register takes the next store while the output
+// waits, so the slot decision depends on the skid register's state and not on drain_ready: the ready input
+// arrives late from the block's edge and would otherwise reach the slots' clock gate enables in its own cycle.
 
 module sq_drain
   import sq_pkg::*;
@@ -128,6 +130,13 @@ module sq_drain
   logic                                 present_advance;
   logic [STORE_W-1:0]                   output_source;
   logic [HANDLE_W-1:0]                  drain_handle;
+  logic                                 head_free;
+  logic                                 head_from_skid;
+  logic                                 head_from_source;
+  logic                                 skid_load;
+  logic                                 skid_valid;
+  logic [STORE_W-1:0]                   skid_store;
+  logic [HANDLE_W-1:0]                  skid_handle;
 
   // drain queue
   assign queue_head_handle = queue_handle[queue_head];
@@ -282,7 +291,18 @@ module sq_drain
 
   assign drain_transfer = drain_valid && drain_ready;
 
-  assign output_free = !drain_valid || drain_ready;
+  // A store may leave its slot whenever the skid register is empty: it goes to the output register if that is
+  // empty or transfers in this cycle, else to the skid register. drain_ready only steers the output and skid
+  // registers.
+  assign output_free = !skid_valid;
+
+  assign head_free = !drain_valid || drain_ready;
+
+  assign head_from_skid = skid_valid && head_free;
+
+  assign head_from_source = output_load && head_free;
+
+  assign skid_load = output_load && !head_free;
 
   assign present_from_slot = output_free && (present_state == SLOT_READY);
 
@@ -380,19 +400,37 @@ module sq_drain
 
   end
 
-  // drain output register
+  // drain output register and its skid register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
-    end else if (output_load) begin
-      drain_valid <= 1'b1;
-    end else if (drain_transfer) begin
-      drain_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (head_from_skid || head_from_source) begin
+        drain_valid <= 1'b1;
+      end else if (drain_transfer) begin
+        drain_valid <= 1'b0;
+      end
+      if (skid_load) begin
+        skid_valid <= 1'b1;
+      end else if (head_from_skid) begin
+        skid_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_load) begin
+    if (skid_load) begin
+      skid_store <= output_source;
+      skid_handle <= slot_handle[present_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_skid) begin
+      {drain_addr, drain_mask, drain_data} <= skid_store[STORE_W-1:1];
+      drain_handle <= skid_handle;
+    end else if (head_from_source) begin
       {drain_addr, drain_mask, drain_data} <= output_source[STORE_W-1:1];
       drain_handle <= slot_handle[present_slot];
     end
@@ -401,7 +439,9 @@ module sq_drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_error <= 1'b0;
-    end else if (output_load) begin
+    end else if (head_from_skid) begin
+      drain_error <= skid_store[0];
+    end else if (head_from_source) begin
       drain_error <= output_source[0];
     end
   end

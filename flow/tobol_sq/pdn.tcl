@@ -22,8 +22,11 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 6.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 6.25
 add_pdn_connect -grid top -layers {M1 M2}
 # pdngen's V6 cuts in the stacks down to the rails stand 34 nm apart where the deck wants 45 (51,759 markers in
-# run top-6), so they are spread as in the bank grid
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
+# run top-6), so they are spread as in the bank grid. Each stack has at most two cuts across: with the M7 strap's
+# full width, its M3 and M5 pads were 0.5 um wide and closed 14 vertical tracks at every rail under a strap, and
+# the router left 80 M3 shorts and spacings against them in run top-8. Two cuts give 0.1 um pads (3 tracks); the
+# stack's single V5 cut limits its resistance either way.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 # pdngen's V8 arrays break the deck's cut spacing
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -20,6 +20,11 @@ advance_late_groups {gate leaf gated_leaf} $::env(CLOCK_LATE_MARGIN_PS) $::env(C
 # gates stood at 361 ps and their registers at about 480 ps. Their enables and data from drain_ready then missed
 # setup by up to 210 ps.
 balance_early_groups {gate gate}
+
+# Tree nets that took moved groups drive more load than the tree built them for: in run top-8, 24 register clock
+# pins saw up to 144 ps of slew at TT on such nets, against the specification's 60 ps. Their buffers are sized
+# again on the global routes, with the tree stage's target.
+upsize_clock_buffers $::env(CLOCK_SLEW_TARGET_PS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
