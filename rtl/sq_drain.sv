@@ -292,8 +292,8 @@ module sq_drain
   assign drain_transfer = drain_valid && drain_ready;
 
   // A store may leave its slot whenever the skid register is empty: it goes to the output register if that is
-  // empty or transfers in this cycle, else to the skid register. drain_ready only steers the output and skid
-  // registers.
+  // empty or transfers in this cycle, else it stays valid in the skid register. drain_ready only steers the output
+  // register and the two valids, which stand at the drain port.
   assign output_free = !skid_valid;
 
   assign head_free = !drain_valid || drain_ready;
@@ -419,8 +419,10 @@ module sq_drain
     end
   end
 
+  // The skid register takes every store that leaves its slot, and holds it as valid only when the output register
+  // is busy, so its enable does not wait for drain_ready.
   always_ff @(posedge clk) begin
-    if (skid_load) begin
+    if (output_load) begin
       skid_store <= output_source;
       skid_handle <= slot_handle[present_slot];
     end

@@ -81,6 +81,23 @@ We added a check to the testbench that runs at every ``core_clk`` edge in every 
 
 The default bench passes all eleven runs with the check, and the check of the top took 596 s with three jobs. The bank's configuration was not run again for this change.
 
+Drain skid register
+-------------------
+
+With the skid register behind the drain output register, the top's check caught 28 of 30 and 20 of 20 (three jobs, 721 s). The known drain mutant moved to ``sq_drain.sv:356``, and its reason below still holds. The other survivor was new to the draw:
+
+.. code-block:: text
+
+   survivor 2 (all): rtl/sq_bank_filter.sv:40: u_bank7.reset inverted as the condition of 'pending_valid <= '0;', in the logic of u_bank7.u_filter.pending_valid
+
+With it, ``u_bank7``'s filter never subtracts a removal, so each counter counts the inserts on its index modulo 128. The flush run's filter case wraps a counter only in bank 0. The visibility run now starts with a case that, in every bank, takes 127 stores on one filter index through insert and flush, then inserts a 128th with data and loads it. The correct design holds a count of 1 and forwards. On a copy of the RTL with the condition inverted in every bank, the run fails in all eight banks:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 1297: bank 7 filter index 10 after 127 freed stores: load 102c32c2f433c mask ff got NOMATCH mask 00 data 0000000000000000, expected FORWARD mask ff data dbe45630980a6031
+
+The visibility run grew from 2,903 to 4,198 cycles, and the eleven runs take 12.4 s together. With the case in, the top's check caught 29 of 30 and 20 of 20, both on the first form of the skid register and on the final one, whose data enable no longer waits for ``drain_ready`` (646 s with three jobs). The survivor left is the known drain mutant at ``sq_drain.sv:356``.
+
 Survivors
 ---------
 
@@ -94,7 +111,7 @@ The top's survivor changes only the timing of some drains, which the interface s
      - mutant
      - reason
    * - ``tobol_sq``
-     - ``sq_drain.sv:336``
+     - ``sq_drain.sv:356``
      - ``READY`` state of an overflow drain return becomes ``REPLAY``
      - A store that returns before its slot can go to the output register is read again from the overflow buffer until it goes there directly. Order, data and errors are unchanged, and no drain latency is specified.
    * - ``sq_bank``

@@ -2987,8 +2987,58 @@ module tobol_sq_tb;
       end
     endtask
 
+    // 127 stores on one filter index of every bank inserted and flushed since reset, then a live 128th. A counter
+    // that missed the removals would have wrapped to 0 and hidden the last store.
+    task automatic test_visibility_filter_wrap();
+      int fidx[8];
+      logic [48:0] a[8];
+      logic [63:0] d[8];
+      logic [11:0] h[8];
+      for (int bank = 0; bank < 8; bank++) fidx[bank] = urand(32);
+
+      // Batches of 32, 32, 32 and 31 stores a bank, two a set, each batch killed by one flush
+      for (int batch = 0; batch < 4; batch++) begin
+        logic [9:0] f;
+        int ids[$];
+        int per_bank;
+        int t;
+        per_bank = (batch < 3) ? 32 : 31;
+        f = age_next - 10'd1;
+        t = cycle + 4;
+        for (int k = 0; k < 8 * per_bank; k++) begin
+          int bank;
+          bank = k % 8;
+          ids.push_back(insert_op(make_addr(bank, (k / 8) % 16, fidx[bank], urand(256)), 8'hFF, new_age(), t + k));
+        end
+        foreach (ids[k]) begin
+          insert_result_t r;
+          wait_insert(ids[k], r);
+          if (r.status != ACCEPTED || r.handle[11])
+            fail($sformatf("filter wrap batch %0d: insert %0d answered %0d handle %h, expected a bank way", batch, k,
+                           r.status, r.handle));
+        end
+        flush_at(f);
+        age_next = f + 10'd1;
+        tick(FREE_CYCLES);
+      end
+
+      // 128th store of each index
+      for (int bank = 0; bank < 8; bank++) begin
+        a[bank] = make_addr(bank, urand(16), fidx[bank], urand(256));
+        d[bank] = random64();
+        must_store(a[bank], 8'hFF, new_age(), 0, h[bank]);
+        write_data(h[bank], d[bank]);
+      end
+      tick(3);
+      for (int bank = 0; bank < 8; bank++)
+        expect_load(bank % 2, a[bank], 8'hFF, new_age(), FORWARD, 8'hFF, d[bank],
+                    $sformatf("bank %0d filter index %0d after 127 freed stores", bank, fidx[bank]));
+      cleanup();
+    endtask
+
     task automatic test_visibility();
       readies_high();
+      test_visibility_filter_wrap();
       test_visibility_latency();
       test_visibility_full_set();
       test_visibility_full_recovery();

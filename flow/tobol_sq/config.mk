@@ -122,6 +122,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_report.tcl
 export CLOCK_LATE_MARGIN_PS = 25
 export CLOCK_LATE_REACH_UM = 150
-# The scan enable's nets reached 534 ps of slew in sign-off's extraction of run top-7
-export SLEW_MARGIN = 10
+# The scan enable's nets reached 534 ps of slew in sign-off's extraction of run top-7. With 10%, run top-8 left 8
+# slew misses after the repair on the global routes and 90 in sign-off's extraction of the detailed routes, on nets
+# that the router took longer, so the margin is 20% (the bank, with shorter nets, takes 15%).
+export SLEW_MARGIN = 20
 export DETAILED_ROUTE_END_ITERATION = 8
