@@ -130,10 +130,10 @@ module sq_drain
   logic                                 present_advance;
   logic [STORE_W-1:0]                   output_source;
   logic [HANDLE_W-1:0]                  drain_handle;
-  logic                                 head_free;
-  logic                                 head_from_skid;
-  logic                                 head_from_source;
-  logic                                 skid_load;
+  (* keep *) logic                      next_valid;
+  logic [STORE_W-1:0]                   next_store;
+  logic [HANDLE_W-1:0]                  next_handle;
+  (* keep *) logic                      head_load;
   logic                                 skid_valid;
   logic [STORE_W-1:0]                   skid_store;
   logic [HANDLE_W-1:0]                  skid_handle;
@@ -291,18 +291,9 @@ module sq_drain
 
   assign drain_transfer = drain_valid && drain_ready;
 
-  // A store may leave its slot whenever the skid register is empty: it goes to the output register if that is
-  // empty or transfers in this cycle, else it stays valid in the skid register. drain_ready only steers the output
-  // register and the two valids, which stand at the drain port.
+  // A store may leave its slot whenever the skid register is empty. It goes to the output register if that is
+  // empty or transfers in this cycle, else it stays valid in the skid register.
   assign output_free = !skid_valid;
-
-  assign head_free = !drain_valid || drain_ready;
-
-  assign head_from_skid = skid_valid && head_free;
-
-  assign head_from_source = output_load && head_free;
-
-  assign skid_load = output_load && !head_free;
 
   assign present_from_slot = output_free && (present_state == SLOT_READY);
 
@@ -401,21 +392,24 @@ module sq_drain
   end
 
   // drain output register and its skid register
+  // The next contents are formed without drain_ready, which selects last, so that the ready input meets only the
+  // output register's enable and the two valids next to the drain port. The kept nets stop synthesis from moving
+  // the ready deeper into the slot logic.
+  assign next_valid = skid_valid || output_load;
+
+  assign next_store = skid_valid ? skid_store : output_source;
+
+  assign next_handle = skid_valid ? skid_handle : slot_handle[present_slot];
+
+  assign head_load = drain_ready ? next_valid : (next_valid && !drain_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (head_from_skid || head_from_source) begin
-        drain_valid <= 1'b1;
-      end else if (drain_transfer) begin
-        drain_valid <= 1'b0;
-      end
-      if (skid_load) begin
-        skid_valid <= 1'b1;
-      end else if (head_from_skid) begin
-        skid_valid <= 1'b0;
-      end
+      drain_valid <= drain_ready ? next_valid : (drain_valid || next_valid);
+      skid_valid <= drain_ready ? 1'b0 : (drain_valid && next_valid);
     end
   end
 
@@ -429,22 +423,17 @@ module sq_drain
   end
 
   always_ff @(posedge clk) begin
-    if (head_from_skid) begin
-      {drain_addr, drain_mask, drain_data} <= skid_store[STORE_W-1:1];
-      drain_handle <= skid_handle;
-    end else if (head_from_source) begin
-      {drain_addr, drain_mask, drain_data} <= output_source[STORE_W-1:1];
-      drain_handle <= slot_handle[present_slot];
+    if (head_load) begin
+      {drain_addr, drain_mask, drain_data} <= next_store[STORE_W-1:1];
+      drain_handle <= next_handle;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_error <= 1'b0;
-    end else if (head_from_skid) begin
-      drain_error <= skid_store[0];
-    end else if (head_from_source) begin
-      drain_error <= output_source[0];
+    end else if (head_load) begin
+      drain_error <= next_store[0];
     end
   end
 

@@ -103,9 +103,9 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CLOCK_SLEW_TARGET_PS = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
-# Run top-8 ended the flow's repair at +7.6 ps of hold at FF and read -25.0 ps in sign-off on the routed database
-# (inputs such as commit_handle into their first register), so the margin covers that 32 ps
-export HOLD_SLACK_MARGIN = 35
+# A margin of 35 ps ran the tree stage's hold repair out of buffers (10,463, run top-9); the input ports' hold
+# margin is in the flow's SDC instead
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 # The first pass goes through to detailed routing however dirty, so that every class of violation shows. The
