@@ -300,7 +300,7 @@ proc split_clock_net {inst} {
     lassign [list $far $near] near far
   }
   incr ::clock_splits
-  set name [$inst getName]_split_$::clock_splits
+  set name [$inst getName]_split_${::clock_name_tag}$::clock_splits
   set net [trunk_net $name]
   set copy [odb::dbInst_create $block [$inst getMaster] $name]
   set count [llength $far]
@@ -391,6 +391,37 @@ proc gated_drivers {gate} {
 # (run top-7: the overflow search's query registers at 584 ps against the free tree's 445, setup -159.6 ps and hold
 # misses into the branch), so the gate's clock input moves to an earlier net of the free tree, and a late leaf below
 # a gate to an earlier net of the gate's own tree. Buffers left without a load are removed.
+# Bank leaves balanced again on later parasitics
+# The tree stage balances the bank pins on the placement's estimate. On run top-8's detailed routes the lower row's
+# banks came about 50 ps after the upper row's, though the tree stage had put a delay buffer ahead of each of them
+# as the earlier row, so the delays go and the leaves are balanced again.
+proc rebalance_bank_leaves {} {
+  set block [ord::get_db_block]
+  set ::bank_leaves {}
+  set removed 0
+  foreach bank [trunk_banks] {
+    set name bank_clk_leaf_[$bank getName]
+    set leaf [$block findInst $name]
+    if {$leaf eq "NULL"} {
+      utl::error FLW 973 "no leaf buffer $name ahead of [$bank getName]"
+    }
+    lappend ::bank_leaves [list $name $bank]
+    set pin [$leaf findITerm A]
+    set net [$pin getNet]
+    while {[set output [$net getFirstOutput]] ne "NULL" && [string match ${name}_delay_* [[$output getInst] getName]]} {
+      set driver [$output getInst]
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upstream
+      incr removed
+    }
+    $pin connect $net
+  }
+  utl::info FLW 974 "$removed delay buffers removed ahead of bank leaves"
+  balance_bank_leaves
+}
+
 proc advance_late_groups {{kinds leaf} {margin 25} {reach 120} {rate 0.25}} {
   set block [ord::get_db_block]
   set groups [balance_groups]
