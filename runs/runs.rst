@@ -197,3 +197,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - die 549.18 x 274.59 um
      - `top-8 <top_8.rst>`_
 
+   * - top-9
+     - ``tobol_sq``
+     - tree stage, stopped by its hold repair (RSZ-0060 at 10,463 buffers, hold margin 35 ps); two placements of the drain's skid register beside it
+     - -92.4 after placement (first skid form), -268.8 (second form)
+     - not read
+     - -102.0 (tree stage, scan input)
+     - not routed
+     - not routed
+     - die 549.18 x 274.59 um
+     - `top-9 <top_9.rst>`_
