@@ -14,6 +14,9 @@ foreach blockage [$block getBlockages] {
 }
 utl::info FLW 960 "$removed placement blockages removed from the channel between the rows"
 
+source $::env(BLOCK_DIR)/drain_place.tcl
+place_drain_ready_cone
+
 source $::env(FLOW_LIB)/stitch.tcl
 
 source $::env(FLOW_LIB)/port_buffers.tcl
