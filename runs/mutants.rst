@@ -98,6 +98,20 @@ With it, ``u_bank7``'s filter never subtracts a removal, so each counter counts 
 
 The visibility run grew from 2,903 to 4,198 cycles, and the eleven runs take 12.4 s together. With the case in, the top's check caught 29 of 30 and 20 of 20, both on the first form of the skid register and on the final one, whose data enable no longer waits for ``drain_ready`` (646 s with three jobs). The survivor left is the known drain mutant at ``sq_drain.sv:356``.
 
+On the third form of the skid register, where ``drain_ready`` selects last, the draw moved again: 29 of 30 and 19 of 20 (811 s). The known drain mutant is now at ``sq_drain.sv:347``, and a new control survivor appeared:
+
+.. code-block:: text
+
+   survivor 109 (control): rtl/sq_bank_entries.sv:220: u_bank4.u_entries.commit_take[60] stuck at 0 as the condition of 'entry_sequence[s][w] <= cm_sequence;', in the logic of u_bank4.u_entries.entry_sequence
+
+Entry 60 of bank 4 (set 15, way 0) then keeps a stale commit sequence, and two committed stores on the same bytes are ordered wrongly. No test committed stores in every set and way of a bank on the same bytes and loaded between the commits. The order run now does so in every bank: in each set, four stores to one address fill the four ways, and with ``drain_ready`` low they commit one a cycle, with a load after each commit that must forward the store just committed. The ways commit in the order 0, 1, 2, 3 and then 2, 3, 0, 1, 512 commits later, so every way lies between two others once, and a stale sequence fails one of its two loads whatever its value. On copies of the RTL that skip the sequence of entry 60 or entry 5 in every bank, the order run fails (90 and 32 errors), for example:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 6836: bank 0 set 1 way 1, commit 2 of 4 in round 0: load got FORWARD mask ff data 75fef45bc53f3a54, expected FORWARD data 78fb1bfe6e747d95
+
+The same order run, on a testbench build that takes the mutated bank and entry from a plusarg, failed for each of the 512 single-entry mutants. The order run grew from 8,733 to 11,269 cycles, and the eleven runs take 11.1 s together.
+
 Survivors
 ---------
 
@@ -111,7 +125,7 @@ The top's survivor changes only the timing of some drains, which the interface s
      - mutant
      - reason
    * - ``tobol_sq``
-     - ``sq_drain.sv:356``
+     - ``sq_drain.sv:347``
      - ``READY`` state of an overflow drain return becomes ``REPLAY``
      - A store that returns before its slot can go to the output register is read again from the overflow buffer until it goes there directly. Order, data and errors are unchanged, and no drain latency is specified.
    * - ``sq_bank``

@@ -2709,6 +2709,93 @@ module tobol_sq_tb;
       end
     endtask
 
+    // Four stores to one address fill a set in every bank and commit one a cycle, each followed by a load that
+    // must return it. A way committed between two others is checked against both, and any sequence other than
+    // its live one puts it before the first or after the second. The second round of a set commits the end ways
+    // of the first in the middle. The two rounds of a set start 512 commits apart, at the same sequence modulo
+    // 128, so a stale sequence that equals a way's live one in its middle round still fails at its end of the
+    // order in the other round.
+    task automatic test_order_sequence_ways();
+      int order[2][4] = '{'{0, 1, 2, 3}, '{2, 3, 0, 1}};
+      readies_high();
+      wait_quiet();
+      drains.delete();
+      for (int round = 0; round < 2; round++) begin
+        for (int set = 0; set < 16; set++) begin
+          logic [48:0] a[8];
+          logic [63:0] data[8][4];
+          logic [11:0] handle[8][4];
+          logic [9:0] base;
+          int position[4];
+          int inserts[8][4];
+          int writes[$];
+          int commits[8][4];
+          int loads[8][4];
+          int start;
+
+          // position p of a bank's commit order has age base + 8 * bank + 2p, and the load after it one more
+          for (int p = 0; p < 4; p++) position[order[round][p]] = p;
+          base = age_next;
+          age_next = base + 10'd64;
+          for (int bank = 0; bank < 8; bank++) begin
+            a[bank] = addr_in(bank, set);
+            for (int way = 0; way < 4; way++)
+              inserts[bank][way] = insert_op(a[bank], 8'hFF, base + 10'(8 * bank + 2 * position[way]));
+          end
+          for (int bank = 0; bank < 8; bank++) begin
+            for (int way = 0; way < 4; way++) begin
+              insert_result_t r;
+              wait_insert(inserts[bank][way], r);
+              if (r.status != ACCEPTED || r.handle[11:1] != {1'b0, 3'(bank), 4'(set), 3'(way)})
+                fail($sformatf("bank %0d set %0d: store for way %0d answered %s handle %h", bank, set, way,
+                               model.insert_name(r.status), r.handle));
+              handle[bank][way] = r.handle;
+              data[bank][way] = random64();
+              writes.push_back(data_op(r.handle, data[bank][way]));
+            end
+          end
+          foreach (writes[k]) wait_transfer(writes[k]);
+          wait_quiet();
+
+          // One commit a cycle, each followed by its load. A bank sees loads in three cycles in a row at most,
+          // so the drain reads that fill the return slots never take its read port from them.
+          drain_policy = 1;
+          start = cycle + 4;
+          for (int bank = 0; bank < 8; bank++) begin
+            for (int p = 0; p < 4; p++) begin
+              int t;
+              t = start + 4 * bank + p;
+              commits[bank][p] = commit_op(handle[bank][order[round][p]], t);
+              if (p > 0) loads[bank][p] = load_op(p % 2, a[bank], 8'hFF, base + 10'(8 * bank + 2 * p + 1), t + 1);
+            end
+          end
+          for (int bank = 0; bank < 8; bank++) begin
+            for (int p = 1; p < 4; p++) begin
+              load_result_t r;
+              int way;
+              way = order[round][p];
+              wait_load(loads[bank][p], r);
+              wait_transfer(commits[bank][p]);
+              if (p < 3) wait_transfer(commits[bank][p + 1]);
+              if (!(transfer_cycle[commits[bank][p]] < r.query &&
+                    (p == 3 || r.query <= transfer_cycle[commits[bank][p + 1]])))
+                fail($sformatf("bank %0d set %0d: load in cycle %0d not between commits %0d and %0d of 4 in round %0d",
+                               bank, set, r.query, p + 1, p + 2, round));
+              if (r.status != FORWARD || r.mask != 8'hFF || r.data != data[bank][way])
+                fail($sformatf("bank %0d set %0d way %0d, commit %0d of 4 in round %0d: load got %s mask %h data %h, expected FORWARD data %h",
+                               bank, set, way, p + 1, round, model.status_name(r.status), r.mask, r.data,
+                               data[bank][way]));
+            end
+          end
+          drain_policy = 0;
+        end
+      end
+      wait_quiet();
+      tick(FREE_CYCLES + 4);
+      if (drains.size() != 1024) fail($sformatf("%0d of 1024 stores drained after the commit order rounds", drains.size()));
+      drains.delete();
+    endtask
+
     task automatic test_order();
       readies_high();
       test_order_600_ages();
@@ -2723,6 +2810,7 @@ module tobol_sq_tb;
       test_order_commit_rank();
       test_order_overflow_mix();
       test_order_rank_pairs();
+      test_order_sequence_ways();
 
       // Random back-pressure on results and drain
       random_ready_setup(40, 40);

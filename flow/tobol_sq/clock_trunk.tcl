@@ -391,11 +391,13 @@ proc gated_drivers {gate} {
 # (run top-7: the overflow search's query registers at 584 ps against the free tree's 445, setup -159.6 ps and hold
 # misses into the branch), so the gate's clock input moves to an earlier net of the free tree, and a late leaf below
 # a gate to an earlier net of the gate's own tree. Buffers left without a load are removed.
-# Bank leaves balanced again on later parasitics
+# Bank leaves without the tree stage's delays
 # The tree stage balances the bank pins on the placement's estimate. On run top-8's detailed routes the lower row's
 # banks came about 50 ps after the upper row's, though the tree stage had put a delay buffer ahead of each of them
-# as the earlier row, so the delays go and the leaves are balanced again.
-proc rebalance_bank_leaves {} {
+# as the earlier row, so those delays go. Balancing again on the global routes delayed every other bank to the
+# latest one instead (21 buffers, bank pins at 359 to 391 ps against 241 to 244 ps after the tree, run top-10's
+# first global route), which puts the banks late against the top's registers, so nothing is added here.
+proc remove_bank_leaf_delays {} {
   set block [ord::get_db_block]
   set ::bank_leaves {}
   set removed 0
@@ -418,8 +420,9 @@ proc rebalance_bank_leaves {} {
     }
     $pin connect $net
   }
-  utl::info FLW 974 "$removed delay buffers removed ahead of bank leaves"
-  balance_bank_leaves
+  set arrivals [bank_pin_arrivals]
+  utl::info FLW 974 [format "%d delay buffers removed ahead of bank leaves; bank pins from %.0f to %.0f ps" $removed \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 }
 
 proc advance_late_groups {{kinds leaf} {margin 25} {reach 120} {rate 0.25}} {

@@ -25,7 +25,7 @@ balance_early_groups {gate gate}
 # pins saw up to 144 ps of slew at TT on such nets, against the specification's 60 ps. Their buffers are sized
 # again on the global routes, with the tree stage's target.
 upsize_clock_buffers $::env(CLOCK_SLEW_TARGET_PS)
-rebalance_bank_leaves
+remove_bank_leaf_delays
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
