@@ -111,6 +111,7 @@ Entry 60 of bank 4 (set 15, way 0) then keeps a stale commit sequence, and two c
    BENCH ERROR cycle 6836: bank 0 set 1 way 1, commit 2 of 4 in round 0: load got FORWARD mask ff data 75fef45bc53f3a54, expected FORWARD data 78fb1bfe6e747d95
 
 The same order run, on a testbench build that takes the mutated bank and entry from a plusarg, failed for each of the 512 single-entry mutants. The order run grew from 8,733 to 11,269 cycles, and the eleven runs take 11.1 s together.
+With the case in, the top's check caught 29 of 30 and 20 of 20 on the final RTL (609 s with three jobs), the drain mutant at ``sq_drain.sv:347`` being the survivor.
 
 Survivors
 ---------
