@@ -75,7 +75,8 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make own-checks` | utilization, channels, SLVT share, IR split between the levels, clock slew limits and idle power |
 | `make flat-timing`, `make clock-tree-check` | sta on both levels' final netlists and SPEFs (banks by `-path`), in both modes at SS and FF; core clock insertion and skew across the hierarchy |
 | `make scan-shift-bank`, `make scan-shift-top` | shifts a pattern through every chain of the final netlist in Icarus and checks each chain's length and data |
+| `make check-scan-isolation` | on the final netlists of both levels: every scan input reaches only scan flops' SI pins and scan outputs, and every scan enable follows `scan_en` through buffers, which is the proof behind the functional mode's false path from `scan_in` |
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design,bench,coverage` on the bank, the four-state check, the elaboration of the bank at 3 to 6 ways, the bank flow through global placement (with the scan chains stitched) and `signoff run --early` on it, the floorplan and scan check on the placed bank, top synthesis with `signoff run --early` on its netlist, the check for the withdrawn macro, and every own check against its bad input under `tests/cases`. It ends with a line `N passed, N failed`.
 
-The targets that the sign-off command does not measure are held by the project's own scripts under `scripts/`: scan shift, flat timing and the flat clock tree, partition utilization, channels, SLVT share, the IR split, clock slew limits, idle power, the withdrawn macro and the read-back of the hand-off views. Each is seen to fail on its bad input in `make ci`.
+The targets that the sign-off command does not measure are held by the project's own scripts under `scripts/`: scan shift, scan input isolation, flat timing and the flat clock tree, partition utilization, channels, SLVT share, the IR split, clock slew limits, idle power, the withdrawn macro and the read-back of the hand-off views. Each is seen to fail on its bad input in `make ci`.
