@@ -26,3 +26,42 @@ The last change was found on this run's own placement. With the ready selecting 
      - -36.2 ps (slot decision to ``head_load``, 135 loads)
 
 After the placement's own repair the run met setup at SS with ideal clocks (+1.6 ps, 0 endpoints; run top-8 -57.6 ps on 1,110 endpoints, top-9 -92.4 ps).
+
+Tree stage
+----------
+
+The tree stage took 12 minutes on 12 threads. It moved 141 of 163 late groups to earlier tree nets (some leaves had come 90 to 100 ps after the mean of 529 ps) and added 1,167 hold buffers, and its repair left setup at +7.8 ps (the ``drain_valid`` output) and hold at -101.8 ps on ``u_drain.drain_valid/D``: with the drain's ready logic under the drain ports, that flop is clocked by a late leaf of the south strip, while ``drain_ready`` arrives at the reference register's time less the flow's 30 ps.
+
+Global routing
+--------------
+
+The first global route, ahead of the flow's own, kept 8,871 overflows (8,692 in the flow's own), against none in run top-8:
+
+.. code-block:: text
+
+   M2   1,312 (1,283 in the flow's own)
+   M4     902 (951)
+   M6   6,623 (6,419)
+   all  8,871 (8,692), all but 19 of them horizontal
+
+They lie in the south strip under the drain ports (x = 275 to 400 um, 5,400 of them) and where the channel between the second and third bank columns meets the channel between the rows (x = 275 um, y = 75 to 125 um, 2,100). In top-8's placement the south strip held about 20 um2 of cells, because the drain's output register stood in the north strip and only its port nets went south. Here the south strip holds about 265 um2 between x = 250 and 475 um: the output register, which this synthesis placed there even before the move, and the 319 cells of the ready's cone. The strip is 4.3 um tall, so about 210 horizontal tracks on M2, M4 and M6 carry every net that enters it from the channel, the output register's 135 data inputs among them.
+
+Two placements from the same global placement database, each through the global route on 4 threads, separate the causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement of the ready's cone
+     - setup after the placement's repair
+     - overflow at the first global route
+   * - under the drain ports in the south strip (top-10)
+     - +1.6 ps
+     - 8,871
+   * - in the channel between the rows, above the drain ports (top-10m)
+     - +5.3 ps
+     - 8,010, now in that channel (x = 275 to 350 um, y = 50 to 125 um)
+   * - not moved (top-10n)
+     - -141.7 ps (134 endpoints, the output register)
+     - NOTE_N
+
+Bank pins on the first global route came at 286 to 356 ps once the tree stage's four delay buffers were gone, a spread of 70 ps between the rows. An earlier attempt that balanced the leaves again on those routes delayed every bank to the latest (21 buffers, pins at 359 to 391 ps) and was taken out.

@@ -8,7 +8,7 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-8, 28 checks). The top is **not signed off**: its whole run of this pass (run top-8) ends SIGNOFF FAIL (20 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
 
 - Bank (run bank-8, 90.72 um square, 53.80% utilization). The flow's wire capacitance is now calibrated to sign-off's extraction (1.12 times the platform's, from bank-6's routed base), and the bank repairs to 20 ps of setup margin and 15% of slew margin, so the routed base met setup (bank-6: -75.6 ps). Hold repair may use the delay cells from the tree on, which brought the hold buffers from 1,936 to 1,047 and the utilization from 54.30% to 53.80%. A slew step on the routed base split the one net that the router had detoured over the limit. The bank's ECO repair round, whose detailed route stuck in run bank-6, is no longer part of the flow.
-- Top (run top-8). Late gated branches and leaves of the clock tree move to earlier tree nets after the tree and again on a first global route, the flow repairs slew, setup and hold on the global routes, and the M7 straps of the grid are twice as dense. Against run top-7, the overflow search's setup class is gone, hold at FF went from -60.1 to -25.0 ps and the slew pins from 676 to 90. Setup still misses by 130.9 ps at SS, now on the drain: `drain_ready` comes from the south edge and decides the drain slots' clock gates in the same cycle, 240 um away in the north strip. That needs an RTL change (a skid register at the drain output), which is the next work. The router left 80 M3 markers at the grid's via stacks (6 shorts in LVS), 90 pins miss the slew limit, 24 clock pins the clock slew limit at TT, and sign-off's macro check fails because the run reused top-7's synthesis, whose database carries the bank LEF of that time. The static drop now passes (1.07% and 1.04% against the top's 2.0%), and so do DRC, structure, idle power and the scan shift of all 20 chains. The details are in record top-8.
+- Top (last whole sign-off run: top-8; runs top-9 and top-10 since, neither routed). Top-8's worst setup class, `drain_ready` from the south edge deciding the drain slots' clock gates 240 um away in the same cycle, is taken out of the slot logic in the RTL by a skid register behind the drain output register, and `drain_ready` now selects last between the output register's contents with and without a transfer (the plan, section Drain). The testbench and the mutant check were run again (29 of 30 and 20 of 20, with two new directed cases for survivors). Run top-10 (new synthesis, grid via stacks two cuts wide, clock buffers sized again after the late-group pass) met setup after placement (ideal clocks) once the cells from `drain_ready` to the first flops stood under the drain ports, but its global route kept 8,692 overflows in the 4.3 um south strip where they now stand, against none in top-8, so it was not routed and the drain's setup on routed wires is not measured yet. The whole sign-off figures below are still top-8's. Top-8's own record: the static drop passes (1.07% and 1.04% against the top's 2.0%), and so do DRC, structure, idle power and the scan shift of all 20 chains; setup missed by 130.9 ps (the drain class above), hold by 25.0 ps at FF, 90 pins the slew limit, 24 clock pins the clock slew limit at TT, the router left 80 M3 markers at the grid's via stacks (6 shorts in LVS), and the macro check failed on the reused synthesis. The details are in records top-8, top-9 and top-10.
 
 Targets and results
 -------------------
