@@ -207,3 +207,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 549.18 x 274.59 um
      - `top-9 <top_9.rst>`_
+   * - top-10
+     - ``tobol_sq``
+     - global route, stopped in its repair; two placements of the drain's ready logic beside it (top-10m, top-10n)
+     - +1.6 after placement (ideal clocks), +7.8 after the tree
+     - not read
+     - -101.8 after the tree (``u_drain.drain_valid``)
+     - 8,692 (south strip under the drain ports)
+     - not routed
+     - die 549.18 x 274.59 um
+     - `top-10 <top_10.rst>`_

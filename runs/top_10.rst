@@ -62,6 +62,25 @@ Two placements from the same global placement database, each through the global 
      - 8,010, now in that channel (x = 275 to 350 um, y = 50 to 125 um)
    * - not moved (top-10n)
      - -141.7 ps (134 endpoints, the output register)
-     - NOTE_N
+     - none: the tree stage's hold repair stopped at the resizer's buffer limit (10,498 buffers, -167.2 ps on a scan input of the drain queue), as in top-9
 
 Bank pins on the first global route came at 286 to 356 ps once the tree stage's four delay buffers were gone, a spread of 70 ps between the rows. An earlier attempt that balanced the leaves again on those routes delayed every bank to the latest (21 buffers, pins at 359 to 391 ps) and was taken out.
+
+Flat timing on top-8 with the new constraints
+---------------------------------------------
+
+``make flat-timing`` ran again on the final netlists of runs top-8 and bank-8, with the functional mode's false path from ``scan_in``:
+
+.. code-block:: text
+
+   flat_timing slow func: setup WNS -206.7 ps, TNS -66244.3 ps; hold WNS -0.6 ps, TNS -0.6 ps
+   flat_timing slow shift: setup WNS 549.4 ps, TNS 0.0 ps; hold WNS -0.6 ps, TNS -0.6 ps
+   flat_timing fast func: setup WNS 84.8 ps, TNS 0.0 ps; hold WNS -19.4 ps, TNS -1523.9 ps
+   flat_timing fast shift: setup WNS 801.1 ps, TNS 0.0 ps; hold WNS -19.4 ps, TNS -1523.9 ps
+
+The scan input class (-272.3 ps) is gone. The worst path is now the top's write data into a bank: ``u_steer.dw_data[42]`` reaches ``u_bank7``'s pin through a BUFx5 on 80.5 fF, whose wire takes 370 ps, and the slew of 1.1 ns at the bank's first cell, one of the bank's hold buffers (HB4xp67) ahead of its input buffer, costs that cell 301 ps. The bank's timing view cannot show this, because its setup arcs do not depend on the slew that the top delivers, so the top passes that pin on its own. ``cm_set`` into ``u_bank7`` follows at -182.8 ps, then ``drain_ready`` at -159.0 ps (top-8's RTL). Two causes follow: the bank's hold buffers stand between its input pins and its input buffers, and the top's repair does not see the bank's first cell. The bank's port buffer should come first at each input, and the top's long nets into the banks need repeaters. Neither is changed yet.
+
+What was not done
+-----------------
+
+Top-10 was not detailed-routed, and no sign-off run was made on it. Its global route's repair had not ended after 90 minutes in its incremental global route, whose overflow grew the rerouting; it and top-10m were stopped at the session's end. The flat clock tree was not measured again.

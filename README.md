@@ -17,7 +17,7 @@ Each figure names the run and the commit whose files made it: run bank-8 ran fro
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +42.5 ps, +163.2 ps at TT; top -130.9 ps (988 endpoints, `drain_ready` to the drain slot gates); flat across both levels -272.3 ps at SS (`make flat-timing`: `scan_in[10]` into a bank's scan input in the functional mode, then the drain class), -64.1 ps at FF | bank-8; top-8 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +42.5 ps, +163.2 ps at TT; top -130.9 ps (988 endpoints, `drain_ready` to the drain slot gates); flat across both levels -206.7 ps at SS (`make flat-timing`, with the functional mode's false path from `scan_in`: the top's write data into a bank's input through 80.5 fF and 1.1 ns of slew at the bank's first hold buffer), +84.8 ps at FF | bank-8; top-8 (flat timing at commit 353cdd0's constraints) |
 | hold, 8 ps uncertainty, at every corner | bank +1.7 ps at FF; top -25.0 ps at FF (370 endpoints, inputs such as `commit_handle` into their first register), -3.9 ps at SS | bank-8; top-8 |
 | AHB-Lite clock 250 MHz, asynchronous | crossings pass sign-off (9 of 9) | top-8 |
 | modes functional and scan shift at 100 MHz | shift setup +4.39 ns in the bank; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,209 flops) | bank-8; top-8 |
