@@ -83,4 +83,4 @@ The scan input class (-272.3 ps) is gone. The worst path is now the top's write 
 What was not done
 -----------------
 
-Top-10 was not detailed-routed, and no sign-off run was made on it. Its global route's repair had not ended after 90 minutes in its incremental global route, whose overflow grew the rerouting; it and top-10m were stopped at the session's end. The flat clock tree was not measured again.
+Top-10 was not detailed-routed, and no sign-off run was made on it. Its global route's repair had not ended after 90 minutes in its incremental global route, whose overflow grew the rerouting; it and top-10m were stopped there. The flat clock tree was not measured again.
