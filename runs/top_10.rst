@@ -1,10 +1,10 @@
-top-10: the ready selecting last, the drain's ready logic at its port, bank leaves balanced on the global routes
-==============================================================================================================
+top-10: the ready selecting last, the drain's ready logic at its port, bank leaf delays removed on the global routes
+=====================================================================================================================
 
 Run top-10 is the first top run on the final form of the drain's skid register (record top-9), from a new synthesis on run bank-8's final views, at 12 threads through the global route. Against run top-8 it carries every change listed in record top-9, with these corrections from top-9's stops:
 
 - The hold margin stays 10 ps. The core and commit inputs are repaired against an arrival 30 ps earlier than sign-off's (flow SDC), because top-8's sign-off miss lay there.
-- After the first global route, the tree stage's delay buffers ahead of the bank leaves go and the leaves are balanced again on the global routes (``rebalance_bank_leaves``).
+- After the first global route, the tree stage's delay buffers ahead of the bank leaves are removed (``remove_bank_leaf_delays``). A first form that also balanced the leaves again on those routes was taken out, and the global route started again (below).
 - After global placement, every cell from ``drain_ready`` up to the first flops moves under the drain ports (``flow/tobol_sq/drain_place.tcl``), the skid register's valid aside.
 
 The last change was found on this run's own placement. With the ready selecting last on kept nets, placement still missed by 168.6 ps on the 135 output register flops: the timing-driven placer had put the selecting gate (driver of ``u_drain.head_load``) and the drain's valid flops beside the slot logic, about 220 um from the port. The run was stopped in its placement's repair, the move was applied to its global placement database by the same procedure that the placement hook now calls, and the run went on from the repair. So its scan chains were stitched before the move, while a run from scratch stitches after it. Before committing the move, two trials on that database read:
@@ -46,7 +46,7 @@ The first global route, ahead of the flow's own, kept 8,871 overflows (8,692 in 
 
 They lie in the south strip under the drain ports (x = 275 to 400 um, 5,400 of them) and where the channel between the second and third bank columns meets the channel between the rows (x = 275 um, y = 75 to 125 um, 2,100). In top-8's placement the south strip held about 20 um2 of cells, because the drain's output register stood in the north strip and only its port nets went south. Here the south strip holds about 265 um2 between x = 250 and 475 um: the output register, which this synthesis placed there even before the move, and the 319 cells of the ready's cone. The strip is 4.3 um tall, so about 210 horizontal tracks on M2, M4 and M6 carry every net that enters it from the channel, the output register's 135 data inputs among them.
 
-Two placements from the same global placement database, each through the global route on 4 threads, separate the causes:
+Two more placements from the same global placement database, run on 4 threads each, separate the causes:
 
 .. list-table::
    :header-rows: 1
@@ -83,4 +83,4 @@ The scan input class (-272.3 ps) is gone. The worst path is now the top's write 
 What was not done
 -----------------
 
-Top-10 was not detailed-routed, and no sign-off run was made on it. Its global route's repair had not ended after 90 minutes in its incremental global route, whose overflow grew the rerouting; it and top-10m were stopped there. The flat clock tree was not measured again.
+Top-10 was not detailed-routed, and no sign-off run was made on it. Its global route's repair was still in its incremental global route after 90 minutes; it and top-10m were stopped there. The flat clock tree was not measured again.
