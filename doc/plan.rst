@@ -285,7 +285,9 @@ Drain
 
 The drain queue takes each committed handle in commit order. Its head is issued into the next return slot when one is free, and slots are presented on the drain port strictly in order. A bank read returns in Q6 and is registered at the top, and in Q7 a result for the oldest slot goes straight into the drain output register. A slot whose read comes back as replay is issued again, ahead of new ones. A stale slot is dropped and counted as a protocol error. The overflow buffer answers a drain read from its flops two cycles after issue. A slot is free again when its store moves into the output register, about 7 cycles after its issue, so 8 slots still sustain one drain a cycle (the workload gives 5.0 transfers a cycle).
 
-A skid register stands behind the drain output register. A slot's store leaves whenever the skid register is empty: into the output register when that is empty or transfers in the same cycle, else it stays in the skid register, which moves into the output register at the next transfer. The skid register takes every store that leaves its slot and marks it valid only when the output register is busy, so its data enable does not depend on ``drain_ready``. The output register's next contents and their valid are formed without the ready, which then selects between the cases with and without a transfer as the last gate before the output register's enable and the two valids. The slot decision therefore reads the skid register's state and never ``drain_ready``, and the port keeps its handshake, one transfer a cycle and its latency. This was changed after the RTL freeze, on the report of run top-8: ``drain_ready`` arrives from the south edge after its 500 ps budget, taken at the reference register (556 ps at the slow corner), and decided in the same cycle the slots' clock gate enables and registers 240 um away in the north strip, whose gates are clocked at 361 ps. Setup missed by 130.9 ps at the slow corner on 988 endpoints, and by 210 ps on the global routes before the early gated branches were delayed. With the skid register, ``drain_ready`` ends at the output register (135 flops with a data enable, next to the drain port), the two valids and the free request. Two earlier forms missed after placement. In run top-9 the skid register's enable still waited for ``drain_ready``, and the placer spread its 122 flops between the slots and the port (-92 ps). In the next form synthesis moved the ready into the slot logic, so it crossed the strip twice through four cells (-269 ps). The ready now selects last on kept nets (``next_valid``, ``head_load``). The bench runs and the mutants were run again on the changed RTL.
+A skid register stands behind the drain output register. A slot's store leaves whenever the skid register is empty: into the output register when that is empty or transfers in the same cycle, else it stays in the skid register, which moves into the output register at the next transfer. The skid register takes every store that leaves its slot and marks it valid only when the output register is busy, so its data enable does not depend on ``drain_ready``. The output register's next contents and their valid are formed without the ready, which then selects between the cases with and without a transfer as the last gate before the output register's enable and the two valids. The slot decision therefore reads the skid register's state and never ``drain_ready``, and the port keeps its handshake, one transfer a cycle and its latency. This was changed after the RTL freeze, on the report of run top-8: ``drain_ready`` arrives from the south edge after its 500 ps budget, taken at the reference register (556 ps at the slow corner), and decided in the same cycle the slots' clock gate enables and registers 240 um away in the north strip, whose gates are clocked at 361 ps. Setup missed by 130.9 ps at the slow corner on 988 endpoints, and by 210 ps on the global routes before the early gated branches were delayed. With the skid register, ``drain_ready`` ends at the output register (135 flops with a data enable), the two valids and the free request. Two earlier forms missed after placement. In run top-9 the skid register's enable still waited for ``drain_ready``, and the placer spread its 122 flops between the slots and the port (-92 ps). In the next form synthesis moved the ready into the slot logic, so it crossed the strip twice through four cells (-269 ps). The ready now selects last on kept nets (``next_valid``, ``head_load``). The bench runs and the mutants were run again on the changed RTL.
+
+The output register, the skid register and the ready's select logic stand together at the foot of the north strip above the drain ports, beside the slot logic, and the flow moves them there after global placement. ``drain_ready`` then crosses the bank rows once on M7 on its way in, and the output nets cross once on their way out, where the port budget of 445 ps leaves about 600 ps for the trip. Left to the placer, the output register and the skid register went south to the ports, 220 um from the slot logic that selects them, and placement missed by 168.6 ps (run top-10). Everything moved into the south strip met setup but left 8,692 global-route overflows in a strip 4.3 um tall (top-10). With the output register north but the skid register left in the south strip, the clock tree reached down to the strip for its leaves and came out about 30 ps later on average with a hundred late groups, and hold repair took twice top-8's buffers (run top-11).
 
 The bank's result is registered before the slot decision because it arrives too late for it. In run top-6 it went straight from the bank's pins into the slot decision and missed setup at the slow corner on 1,146 endpoints of the drain, by up to 180 ps at the enable of a slot clock gate. On that path ``u_bank4`` is clocked at 295 ps and drives ``rr_drain`` 515 ps later, the transport to the drain takes 188 ps and the slot decision another 558 ps in ten cells, so the enable arrives at 1,556 ps. The gate sits above its branch of the tree and is clocked at 340 ps, 116 ps ahead of its slot registers, so with its 42 ps setup and the 33 ps uncertainty the enable was due at 1,376 ps. Clocking the slot registers freely with a data enable would keep the cycle timing, but it gains only about 125 ps of required time, and the enable's fanout to 122 multiplexers a slot costs about as much, while the slot state and the drain output register, 106 and 108 ps short, would still wait for the result. From the delays of the same run we estimate about 170 ps in hand from the banks to the register and about 400 ps at the gates' enables. The register adds 128 flops, which load every cycle without a gate.
 
@@ -355,7 +357,7 @@ The north strip is sized from the wires that cross a column cut. In the placemen
 
 An earlier estimate, which counted only the western banks' outputs and the shared inputs (about 1,100 signals) and half of 62 tracks a micrometre, gave 34.29 um; the first trial with 22.4 um had already overflowed at the middle column.
 
-The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds the drain output, the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7. The bank's LEF leaves out its M6 obstruction, because the global router takes the layer above a macro's full obstruction as blocked too (M7 resource 0.52 M with it, 1.56 M without), and the top blocks M6 over each bank with a routing blockage instead. The top routes on M1 to M7, and M8 and M9 carry only power. No cell stands in the channels between the banks, because a cell there can reach anything only along the channel, across a bank: in run top-4 the placer had put 5,693 cells in the channels between the columns, and in run top-5, with placement blockages there, 4,833 in the channel between the rows, and the global route overflowed round them both times. The placement rows between the bank columns are therefore cut away.
+The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_merge``, next to the load and store ports. The south strip holds only port buffers and repeaters, since the drain output register stands with the slot logic (section Drain), the west strip the commit and flush registers and the drain queue, and the east strip ``sq_regs`` with the AHB-Lite and scan ports. All banks stand in R0 with their pins on their north edge. The south row's pins face the middle channel and are reached over the north row on M7. The bank's LEF leaves out its M6 obstruction, because the global router takes the layer above a macro's full obstruction as blocked too (M7 resource 0.52 M with it, 1.56 M without), and the top blocks M6 over each bank with a routing blockage instead. The top routes on M1 to M7, and M8 and M9 carry only power. No cell stands in the channels between the banks, because a cell there can reach anything only along the channel, across a bank: in run top-4 the placer had put 5,693 cells in the channels between the columns, and in run top-5, with placement blockages there, 4,833 in the channel between the rows, and the global route overflowed round them both times. The placement rows between the bank columns are therefore cut away.
 
 The channel between the rows keeps its rows from the array's west edge to its east edge, but only for repeaters. Every input of a south bank comes from the north strip, over a north bank on M7, and ends at a pin on the south bank's north edge, in that channel. With no row on the way, the repeaters of those wires stood in the north strip or at the crossings, about 200 um apart, and the inputs ``ld0_age`` and ``dw_data`` of the south row missed setup by up to 140 ps and ``scan_out[9]`` by 196 ps (run top-6). A placement blockage keeps global placement out of the channel, and the hook after it removes the blockage, so that the resizer's repeaters, the clock tree and the bank trunk (whose row and side buffers for the south row stand there) are the only cells legalized into it.
 

@@ -217,3 +217,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 549.18 x 274.59 um
      - `top-10 <top_10.rst>`_
+   * - top-11
+     - ``tobol_sq``
+     - first global route (a trial on top-10's placement and a run from global placement), stopped there
+     - +0.7 after placement (ideal clocks), +0.5 after the tree
+     - not read
+     - -125.4 after the tree (scan input, late leaves), about 12,800 hold buffers
+     - 2,875 in the trial (channel between the rows, x = 275 to 400 um)
+     - not routed
+     - die 549.18 x 274.59 um
+     - `top-11 <top_11.rst>`_

@@ -391,6 +391,10 @@ proc gated_drivers {gate} {
 # (run top-7: the overflow search's query registers at 584 ps against the free tree's 445, setup -159.6 ps and hold
 # misses into the branch), so the gate's clock input moves to an earlier net of the free tree, and a late leaf below
 # a gate to an earlier net of the gate's own tree. Buffers left without a load are removed.
+# A net takes moved groups only up to seven loads in all, within 60 um. Run top-11's tree stage hung 29 late
+# leaves on one early net over 110 um (70.5 fF), whose farthest leaf then took 371 ps, and the hold repair that
+# followed added about 12,800 buffers against 6,557 in run top-8. With 12 loads a net and 120 um of reach, leaves
+# 110 um from their new driver still took 190 ps, where the estimate of 0.25 ps/um had promised 28.
 # Bank leaves without the tree stage's delays
 # The tree stage balances the bank pins on the placement's estimate. On run top-8's detailed routes the lower row's
 # banks came about 50 ps after the upper row's, though the tree stage had put a delay buffer ahead of each of them
@@ -425,7 +429,7 @@ proc remove_bank_leaf_delays {} {
     [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 }
 
-proc advance_late_groups {{kinds leaf} {margin 25} {reach 120} {rate 0.25}} {
+proc advance_late_groups {{kinds leaf} {margin 25} {reach 60} {rate 0.25}} {
   set block [ord::get_db_block]
   set groups [balance_groups]
   lassign [trunk_arrivals] top banks
@@ -433,6 +437,7 @@ proc advance_late_groups {{kinds leaf} {margin 25} {reach 120} {rate 0.25}} {
   # Nets of the free tree with their driver's arrival and place, the bank trunk's lines among them. A net behind a
   # clock gate would gate the moved registers, and a bank's own leaf keeps its bank's balance.
   set drivers {}
+  set loads {}
   foreach name [tree_buffers [[$block findBTerm core_clk] getNet]] {
     if {[string match bank_clk_leaf_* $name]} continue
     set inst [$block findInst $name]
@@ -444,6 +449,7 @@ proc advance_late_groups {{kinds leaf} {margin 25} {reach 120} {rate 0.25}} {
     if {![dict exists $arrival core_clk slow]} continue
     lassign [[$inst findITerm Y] getAvgXY] found x y
     lappend drivers [list $inst $output [expr {[dict get $arrival core_clk slow] * 1e12}] $x $y]
+    dict set loads $output [llength [$output getITerms]]
   }
   set moved 0
   set removed 0
@@ -478,6 +484,7 @@ proc advance_late_groups {{kinds leaf} {margin 25} {reach 120} {rate 0.25}} {
     foreach driver $candidates {
       lassign $driver candidate net time dx dy
       if {$net eq $current || $candidate eq $inst || $net in $destroyed} continue
+      if {[dict exists $loads $net] && [dict get $loads $net] >= 8} continue
       set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
       if {$distance > $reach} continue
       set error [expr {abs($time + $rate * $distance - $wanted)}]
@@ -489,6 +496,9 @@ proc advance_late_groups {{kinds leaf} {margin 25} {reach 120} {rate 0.25}} {
     if {$best eq "" || $best_error > $margin} continue
     $pin disconnect
     $pin connect $best
+    if {[dict exists $loads $best]} {
+      dict incr loads $best
+    }
     incr moved
     # Delay chain or tree buffer left without a load
     while {$current ne "NULL" && [llength [$current getITerms]] == 1} {

@@ -121,7 +121,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_report.tcl
 export CLOCK_LATE_MARGIN_PS = 25
-export CLOCK_LATE_REACH_UM = 150
+export CLOCK_LATE_REACH_UM = 60
 # The scan enable's nets reached 534 ps of slew in sign-off's extraction of run top-7. With 10%, run top-8 left 8
 # slew misses after the repair on the global routes and 90 in sign-off's extraction of the detailed routes, on nets
 # that the router took longer, so the margin is 20% (the bank, with shorter nets, takes 15%).

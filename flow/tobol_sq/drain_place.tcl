@@ -1,10 +1,12 @@
-# Drain ready logic at the drain port
-# The timing-driven placer put the gate that drain_ready selects (u_drain.head_load) and the drain's valid flops
-# beside the slot logic in the north strip, about 220 um from the port, so the ready crossed the strip twice and
-# missed setup by 168.6 ps after placement (run top-10). Every cell from drain_ready up to the first flops moves
-# into the south strip under the drain ports, where the output register stands anyway. The skid register's valid
-# stays with the slot logic, which reads it to decide whether a store may leave its slot: moved south with the rest,
-# it crossed the strip twice on its way back to the output register's enable (-102.7 ps after slew repair).
+# Drain ready logic beside the slot logic
+# drain_ready selects last between the output register's contents with and without a transfer, so every cell from
+# drain_ready up to the first flops (the output and skid registers and the select's buffers) should stand in one
+# place. Left to the timing-driven placer, the output register went south under the ports while the select came from
+# the slot logic in the north strip, 220 um away, and placement missed by 168.6 ps (run top-10). Moved into the
+# south strip instead, the cone met setup but its 265 um2 in a strip 4.3 um tall left 8,692 global-route overflows
+# there (top-10). The cone now goes to the foot of the north strip above the drain ports, next to the slot logic,
+# so drain_ready crosses the bank rows once on its way in and the output nets once on their way out, both on M7
+# over the banks, as in run top-8, which routed.
 
 proc drain_ready_cone {} {
   set block [ord::get_db_block]
@@ -43,17 +45,40 @@ proc place_drain_ready_cone {} {
   }
   set x0 [tcl::mathfunc::min {*}$xs]
   set x1 [tcl::mathfunc::max {*}$xs]
-  set core [$block getCoreArea]
-  set y [expr {[$core yMin] + 2000}]
-  set reach [expr {[$core yMin] + 4320}]
+
+  # Foot of the north strip, clear of the banks' halo
+  set bank_top 0
+  set bank_bottom [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}]
+      set bank_bottom [expr {min($bank_bottom, [[$inst getBBox] yMin])}]
+    }
+  }
+  set y [expr {$bank_top + 3000}]
+
   set cone [drain_ready_cone]
   set moved 0
   foreach inst $cone {
     if {[$inst isFixed] || [string match u_drain.skid_valid* [$inst getName]]} continue
     lassign [$inst getLocation] x current_y
-    if {$current_y < $reach && $x >= $x0 && $x <= $x1} continue
+    if {$current_y > $bank_top && $x >= $x0 && $x <= $x1} continue
     $inst setLocation [expr {min(max($x, $x0), $x1)}] $y
     incr moved
   }
-  utl::info FLW 977 "$moved of [llength $cone] cells from drain_ready up to the first flops moved under the drain ports"
+  utl::info FLW 977 "$moved of [llength $cone] cells from drain_ready up to the first flops moved to the north strip above the drain ports"
+
+  # Rest of the drain in the south strip
+  # Global placement puts the skid register and its input mux under the drain ports, next to where the output
+  # register then stood. Left there, they sat 200 um from both their source and their load, and their leaf buffers
+  # in the strip came 180 ps after the top's other registers (run top-11).
+  set south 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![string match u_drain.* [$inst getName]]} continue
+    lassign [$inst getLocation] x current_y
+    if {$current_y >= $bank_bottom} continue
+    $inst setLocation [expr {min(max($x, $x0), $x1)}] $y
+    incr south
+  }
+  utl::info FLW 978 "$south more cells of the drain moved from the south strip to the north strip"
 }
