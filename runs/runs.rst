@@ -227,3 +227,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 549.18 x 274.59 um
      - `top-11 <top_11.rst>`_
+   * - top-12
+     - ``tobol_sq``
+     - first global route, stopped there
+     - +0.8 after placement (ideal clocks), +4.6 after the tree
+     - not read
+     - +10.0 after the tree (all repaired, 4,746 hold buffers)
+     - 5,818 (channel between the rows, the skid register's nets)
+     - not routed
+     - die 549.18 x 274.59 um
+     - `top-12 <top_12.rst>`_

@@ -34,6 +34,16 @@ proc drain_ready_cone {} {
   return $cone
 }
 
+proc on_port_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc place_drain_ready_cone {} {
   set block [ord::get_db_block]
   set xs {}
@@ -60,7 +70,7 @@ proc place_drain_ready_cone {} {
   set cone [drain_ready_cone]
   set moved 0
   foreach inst $cone {
-    if {[$inst isFixed] || [string match u_drain.skid_valid* [$inst getName]]} continue
+    if {[$inst isFixed] || [string match u_drain.skid_valid* [$inst getName]] || [on_port_net $inst]} continue
     lassign [$inst getLocation] x current_y
     if {$current_y > $bank_top && $x >= $x0 && $x <= $x1} continue
     $inst setLocation [expr {min(max($x, $x0), $x1)}] $y
@@ -69,16 +79,18 @@ proc place_drain_ready_cone {} {
   utl::info FLW 977 "$moved of [llength $cone] cells from drain_ready up to the first flops moved to the north strip above the drain ports"
 
   # Rest of the drain in the south strip
-  # Global placement puts the skid register and its input mux under the drain ports, next to where the output
-  # register then stood. Left there, they sat 200 um from both their source and their load, and their leaf buffers
-  # in the strip came 180 ps after the top's other registers (run top-11).
+  # Global placement puts the skid register and its input multiplexer under the drain ports, next to where the
+  # output register then stood. Left there, they sat 200 um from both their source and their load, the skid
+  # register's leaf buffers in the strip came 180 ps after the top's other registers (run top-11), and with the
+  # register moved but its multiplexer left, 1,500 repeaters of those nets filled the channel between the rows
+  # (run top-12). Global placement's buffers on those nets went with them. Only cells on a port's own net stay.
   set south 0
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || ![string match u_drain.* [$inst getName]]} continue
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [on_port_net $inst]} continue
     lassign [$inst getLocation] x current_y
     if {$current_y >= $bank_bottom} continue
     $inst setLocation [expr {min(max($x, $x0), $x1)}] $y
     incr south
   }
-  utl::info FLW 978 "$south more cells of the drain moved from the south strip to the north strip"
+  utl::info FLW 978 "$south more cells moved from the south strip to the north strip"
 }
