@@ -321,7 +321,7 @@ proc split_clock_net {inst} {
 # In run top-6, leaf buffers (BUFx8) of the overflow's gated trees drove 8 to 10 registers over 85 to 120 um, and
 # 93 register clock pins saw up to 119 ps at TT. The placement estimate reads lower than the routed net, so the
 # limit stands well below the specification's.
-proc upsize_clock_buffers {limit} {
+proc upsize_clock_buffers {limit {splitting 1}} {
   set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   set db [ord::get_db]
   set total 0
@@ -349,7 +349,7 @@ proc upsize_clock_buffers {limit} {
       if {$size < [llength $sizes] - 1} {
         $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
         incr swapped
-      } else {
+      } elseif {$splitting} {
         incr split [split_clock_net $inst]
       }
     }

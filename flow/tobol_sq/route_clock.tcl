@@ -23,8 +23,11 @@ balance_early_groups {gate gate}
 
 # Tree nets that took moved groups drive more load than the tree built them for: in run top-8, 24 register clock
 # pins saw up to 144 ps of slew at TT on such nets, against the specification's 60 ps. Their buffers are sized
-# again on the global routes, with the tree stage's target.
-upsize_clock_buffers $::env(CLOCK_SLEW_TARGET_PS)
+# again on the global routes, with the tree stage's target. They are not split here: a split hangs a copy of the
+# buffer at its far loads on the same input net, and after the moves that made the tree late where it was balanced.
+# In run top-13, 148 splits on the global routes were followed by hold misses of up to 289 ps (TNS -85 ns) at the
+# overflow buffer's gated registers, where top-8, without this pass, started its repair at -46 ps.
+upsize_clock_buffers $::env(CLOCK_SLEW_TARGET_PS) 0
 remove_bank_leaf_delays
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -1,0 +1,44 @@
+Top-13: the south strip emptied of logic, global route without overflow
+=======================================================================
+
+Run top-13 is top-12 with every cell of the south strip but those on a port's net moved north after global placement (673 cells: the skid register's multiplexers and global placement's buffers on their nets), and the drain's input buffer left at ``drain_ready``. Its global placement is top-12's, on which the new move was applied by the same procedure that the placement hook now calls, so chains, port buffers and the rest of the hook are top-12's. Placement to global routing ran on 12 threads.
+
+Placement and tree
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - buffers of the placement's slew repair
+     - setup after placement
+     - hold buffers at the tree
+     - setup after the tree
+     - first global route
+   * - top-8
+     - 755
+     - -57.6 ps
+     - 6,557
+     - -254.6 ps (the drain slots' gates, top-8's RTL)
+     - 0 overflows, 1.15 M um
+   * - top-12
+     - 3,911
+     - +0.8 ps
+     - 4,746
+     - +4.6 ps
+     - 5,818 overflows, 1.43 M um
+   * - top-13
+     - 1,200
+     - +3.3 ps
+     - 8,314
+     - -28.4 ps (60 endpoints, ``u_drain.drain_data``, with the flow's 10 ps margin)
+     - 12 overflows, 1.22 M um
+
+The tree was top-12's (mean arrival 479 ps, then 486 ps; 13 late groups, all moved). The flow's own global route then had no overflow.
+
+Global routing's clock passes
+-----------------------------
+
+On the global routes the late-group pass moved 36 of 69 groups, and the clock buffers were then sized again, with nets split where the largest buffer was not enough (137 sizes raised, 148 nets split). Hold repair after the global route then started at -289.2 ps (TNS -85.1 ns) on a scan input of the overflow buffer's gated registers (``u_overflow.g_entry[7].stored_addr[27]``), where top-8, which had neither the sizing nor the splits there, started at -46.5 ps. A split hangs a copy of the buffer at its far loads, driven from the same input net, so it delays every load of that net after the tree had been balanced. The run was stopped in that repair, the splits were taken out of the sizing on the global routes, and the global route stage was run again from the tree's database.
+
+With the sizing alone on the global routes (137 sizes raised, no splits), the flow's global route again had no overflow, setup repair ended at +0.3 ps (10 endpoints inside the 10 ps margin), and hold repair started at -77.3 ps (TNS -7.8 ns, ``u_bank3/ins_valid``), against -289.2 ps before.
