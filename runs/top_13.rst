@@ -42,3 +42,11 @@ Global routing's clock passes
 On the global routes the late-group pass moved 36 of 69 groups, and the clock buffers were then sized again, with nets split where the largest buffer was not enough (137 sizes raised, 148 nets split). Hold repair after the global route then started at -289.2 ps (TNS -85.1 ns) on a scan input of the overflow buffer's gated registers (``u_overflow.g_entry[7].stored_addr[27]``), where top-8, which had neither the sizing nor the splits there, started at -46.5 ps. A split hangs a copy of the buffer at its far loads, driven from the same input net, so it delays every load of that net after the tree had been balanced. The run was stopped in that repair, the splits were taken out of the sizing on the global routes, and the global route stage was run again from the tree's database.
 
 With the sizing alone on the global routes (137 sizes raised, no splits), the flow's global route again had no overflow, setup repair ended at +0.3 ps (10 endpoints inside the 10 ps margin), and hold repair started at -77.3 ps (TNS -7.8 ns, ``u_bank3/ins_valid``), against -289.2 ps before.
+
+The repair on the global routes ended with setup at +0.9 ps (TNS 0) and hold at -24.4 ps at SS, 33 slew violations and no overflow, as the flow's own report puts it:
+
+.. code-block:: text
+
+   [INFO FLW-0975] after global routing and repair: setup 0.9 ps (TNS 0.0), hold -24.4 ps, 33 slew and 0 capacitance violations
+
+The hold left is at ``u_bank3/ins_valid``, a bank request valid, which inside the bank also feeds the root clock gate's enable. The repair stayed at -60.8 ps there for most of its 2,180 iterations; why it stopped at -24.4 ps was not read. The global route stage took 73 minutes on 12 threads, 46 of them in the hold repair. Detailed routing started on 14 threads.
