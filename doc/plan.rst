@@ -301,7 +301,7 @@ Clocks, resets and scan
 
 ``core_clk`` reaches the banks through a top trunk and each bank's own tree. The bank's root gate stops the whole bank when it is idle. The top's pipeline registers are gated by stage, and every macro port's clock is gated by its enable inside the ``sq_regfile`` wrapper.
 
-Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the two with delay buffers. An ``ICGx1`` took 153 ps to drive a macro's clock pin (25 fF), which put three delay buffers ahead of every register and the registers at about 330 ps (run bank-3), so the flow upsizes the macros' port gates to ``ICGx4`` before the tree is built (59 ps). The registers are then clocked about 215 ps after the bank's clock pin and the macros at about 250 ps at the slow corner, with placement parasitics (run bank-5). The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. The banks hang on a trunk of their own, built after the tree builder has clocked the top's registers: a port buffer and the root in the north strip above the channel between the middle columns, one row buffer a row (the south row's at the middle crossing, reached down that channel) and one side buffer for each pair of banks (the south row's on the outer crossings). Delay buffers ahead of the root or of the main tree then bring the mean arrival at the banks' registers, through their views, within 12 ps of the top's. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above. The placement's estimate of a wire ignores the detours round the banks, so the tree is checked once more on a first global route, ahead of the flow's own. In run top-7 the overflow search's gated registers read 514 ps on the placement's estimate, 586 ps on the global routes and 584 ps in sign-off's extraction, against 445 ps for the free tree. A clock gate whose registers lie more than 25 ps after the top's mean moves to an earlier net of the free tree, and a late leaf below a gate to an earlier net of its gate's own tree.
+Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the two with delay buffers. An ``ICGx1`` took 153 ps to drive a macro's clock pin (25 fF), which put three delay buffers ahead of every register and the registers at about 330 ps (run bank-3), so the flow upsizes the macros' port gates to ``ICGx4`` before the tree is built (59 ps). The registers are then clocked about 215 ps after the bank's clock pin and the macros at about 250 ps at the slow corner, with placement parasitics (run bank-5). The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. The banks hang on a trunk of their own, built after the tree builder has clocked the top's registers: a port buffer and the root in the north strip above the channel between the middle columns, one row buffer a row (the south row's at the middle crossing, reached down that channel) and one side buffer for each pair of banks (the south row's on the outer crossings). Delay buffers ahead of the root or of the main tree then bring the mean arrival at the banks' registers, through their views, within 12 ps of the top's. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above. The placement's estimate of a wire ignores the detours round the banks, so the tree is checked once more on a first global route, ahead of the flow's own. In run top-7 the overflow search's gated registers read 514 ps on the placement's estimate, 586 ps on the global routes and 584 ps in sign-off's extraction, against 445 ps for the free tree. A clock gate whose registers lie more than 25 ps after the top's mean moves to an earlier net of the free tree, and a late leaf below a gate to an earlier net of its gate's own tree. A move reaches at most 60 um, and a net takes moved groups up to seven loads. The pass's estimate of 0.25 ps/um holds for a single short wire, but leaves hung 110 um away, twelve to a net, took 190 ps instead of 28 (run top-11). After the moves on the global routes the clock buffers are sized again but not split, since a split copy hangs on the same input net and delays every load there (hold -289 ps before repair in run top-13, -77 ps without the splits).
 
 Every flop except the reset synchronizers' is a scan flop (``SDFH``, whose output is inverted, so every link of a chain inverts). Chains are stitched by location after global placement and never mix clocks: two chains in each bank (1,942 flops each), and at the top three on ``core_clk`` and one on ``hclk``, on ``scan_in[19:16]`` and ``scan_out[19:16]``, while ``scan_in[15:0]`` and ``scan_out[15:0]`` go to the banks. A synchronizer's first stage always feeds its second stage on the chain, so that no chain ends on it. No lockup latch is needed, because every chain stays on one clock and its shift paths are repaired for hold. In both modes ``scan_en`` is held constant, so the flow times it free with a small budget only to build its buffer tree.
 
