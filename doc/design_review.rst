@@ -46,7 +46,7 @@ The plan was reviewed twice before design work, each time against the requiremen
      - Two bank rows and a 12 um channel use 180 of the 190 um of height, leaving no room for the 450 top signals that must cross horizontally north of the banks.
      - high
      - The die is sized from its strips. The north strip comes from the nets measured at a column cut (2,323 in run top-3, 76 um of strip), and the banks from the specification's 54% utilization (90.72 um square), which gives a die of 549.18 x 274.59 um, inside the specification's die-area goals of 8,231 um2 for the bank and 150,800 um2 for the top.
-     - die derived in the plan; floorplan check in CI; die-area goals in sign-off; global route without overflow with the 76 um north strip (run top-6)
+     - die derived in the plan; floorplan check in CI; die-area goals in sign-off; global route without overflow with the 76 um north strip (runs top-6, top-8 and top-13)
    * - 8
      - At 6 ways a 10-bit handle aliases ways 4 and 5 onto 0 and 1.
      - medium
