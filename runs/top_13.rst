@@ -49,7 +49,7 @@ The repair on the global routes ended with setup at +0.9 ps (TNS 0) and hold at 
 
    [INFO FLW-0975] after global routing and repair: setup 0.9 ps (TNS 0.0), hold -24.4 ps, 33 slew and 0 capacitance violations
 
-The hold left is at ``u_bank3/ins_valid``, a bank request valid, which inside the bank also feeds the root clock gate's enable. The repair stayed at -60.8 ps there for most of its 2,180 iterations; why it stopped at -24.4 ps was not read. The global route stage took 73 minutes on 12 threads, 46 of them in the hold repair. Detailed routing started on 14 threads, and its first iteration took 36 minutes and left 31,088 violations (top-8: 25,464).
+The hold left is at ``u_bank3/ins_valid``, a bank request valid, which inside the bank also feeds the root clock gate's enable. The repair stayed at -60.8 ps there for most of its 2,180 iterations; why it stopped at -24.4 ps was not read. The global route stage took 73 minutes on 12 threads, 46 of them in the hold repair. Detailed routing started on 14 threads. Its first iteration took 36 minutes and left 31,088 violations (top-8: 25,464), and its second 31 minutes and 9,538. It was still running at this revision, so the routed database, its GDS and the whole sign-off run are not here.
 
 Placement after the tree (standard cells blue, banks red): the south strip holds only the drain's port buffers, and the drain's registers stand at the foot of the north strip above the drain ports.
 

@@ -38,7 +38,7 @@ WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would co
 
 Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-8's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` has not run end to end from a clean checkout. Its stages were timed on their own in runs bank-7, bank-8 and top-8 on 15 cores: the bank's placement and tree in 8 minutes, its global route in 8 and its detailed route in 76 on 6 threads, the slew step in 25, the bank's whole sign-off run in 22 minutes; the top's placement in 27 minutes and its tree in 20 on 8 threads, its global route with the late-group pass and repair in 80 (two global routes, and a hold repair of about 40 minutes), its detailed route in 129 minutes on 10 threads, its finish and GDS in 13, and its whole sign-off run in 89 minutes on 11 cores, most of it in DRC. The bank (about 2 hours to its whole run) runs beside the top's flow up to its tree, so the top's path sets the time: about 6 hours for the top alone and 7 for the whole target, more than the five aimed at. In run top-13 the top's tree took 14 minutes on 12 threads and its global route stage 73 (46 of them in hold repair), and its detailed route's first iteration 36 minutes on 14 threads, with 31,088 violations left (top-8: 25,464). Release 1.0 is not made.
+`make signoff` has not run end to end from a clean checkout. Its stages were timed on their own in runs bank-7, bank-8 and top-8 on 15 cores: the bank's placement and tree in 8 minutes, its global route in 8 and its detailed route in 76 on 6 threads, the slew step in 25, the bank's whole sign-off run in 22 minutes; the top's placement in 27 minutes and its tree in 20 on 8 threads, its global route with the late-group pass and repair in 80 (two global routes, and a hold repair of about 40 minutes), its detailed route in 129 minutes on 10 threads, its finish and GDS in 13, and its whole sign-off run in 89 minutes on 11 cores, most of it in DRC. The bank (about 2 hours to its whole run) runs beside the top's flow up to its tree, so the top's path sets the time: about 6 hours for the top alone and 7 for the whole target, more than the five aimed at. In run top-13 the top's tree took 14 minutes on 12 threads and its global route stage 73 (46 of them in hold repair), and its detailed route's first iteration 36 minutes on 14 threads, with 31,088 violations left (top-8: 25,464), and its second 31 minutes, with 9,538. Release 1.0 is not made.
 
 Documents
 ---------
