@@ -242,7 +242,7 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - global route and its repair; detailed routing started
      - +3.3 after placement (ideal clocks), +0.9 after the global route's repair
      - 0.0 after the global route's repair
-     - -24.4 at SS after the global route's repair (``u_bank3/ins_valid``)
+     - -24.4 after the global route's repair, worst of the flow's two corners (``u_bank3/ins_valid``)
      - 0 (first global route 12)
      - not routed yet
      - die 549.18 x 274.59 um

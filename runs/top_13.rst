@@ -43,7 +43,7 @@ On the global routes the late-group pass moved 36 of 69 groups, and the clock bu
 
 With the sizing alone on the global routes (137 sizes raised, no splits), the flow's global route again had no overflow, setup repair ended at +0.3 ps (10 endpoints inside the 10 ps margin), and hold repair started at -77.3 ps (TNS -7.8 ns, ``u_bank3/ins_valid``), against -289.2 ps before.
 
-The repair on the global routes ended with setup at +0.9 ps (TNS 0) and hold at -24.4 ps at SS, 33 slew violations and no overflow, as the flow's own report puts it:
+The repair on the global routes ended with setup at +0.9 ps (TNS 0) and hold at -24.4 ps, the worst of the flow's slow and fast corners with its inputs 30 ps early, 33 slew violations and no overflow, as the flow's own report puts it:
 
 .. code-block:: text
 

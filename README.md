@@ -8,7 +8,7 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-8, 28 checks). The top is **not signed off**: its whole run of this pass (run top-8) ends SIGNOFF FAIL (20 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
 
 - Bank (run bank-8, 90.72 um square, 53.80% utilization). The flow's wire capacitance is now calibrated to sign-off's extraction (1.12 times the platform's, from bank-6's routed base), and the bank repairs to 20 ps of setup margin and 15% of slew margin, so the routed base met setup (bank-6: -75.6 ps). Hold repair may use the delay cells from the tree on, which brought the hold buffers from 1,936 to 1,047 and the utilization from 54.30% to 53.80%. A slew step on the routed base split the one net that the router had detoured over the limit. The bank's ECO repair round, whose detailed route stuck in run bank-6, is no longer part of the flow.
-- Top (last whole sign-off run: top-8; runs top-9 to top-13 since, none yet through detailed routing and sign-off). Top-8's worst setup class, `drain_ready` from the south edge deciding the drain slots' clock gates 240 um away in the same cycle, is taken out of the slot logic in the RTL by a skid register behind the drain output register, and `drain_ready` now selects last between the output register's contents with and without a transfer (the plan, section Drain). The testbench and the mutant check were run again (29 of 30 and 20 of 20, with two new directed cases for survivors). The output register, the skid register and the ready's select logic now stand together beside the slot logic at the foot of the north strip, and every other cell leaves the south strip, which holds only port buffers. Placed under the ports instead, they left 8,692 global-route overflows in the 4.3 um strip (top-10); with the skid register and its multiplexers left there, the tree reached down for them, hold repair needed about 12,800 buffers (top-11), and 1,500 repeaters filled the channel between the rows (top-12). The clock passes were also bounded: the late-group pass takes at most seven loads a net within 60 um, and the clock buffers on the global routes are sized but not split (splits there made the balanced tree late, hold -289 ps before repair). Run top-13 met setup after placement (+3.3 ps), its first global route kept 12 overflows and the flow's own none, after its repair on the global routes it read +0.9 ps of setup and -24.4 ps of hold at SS (`u_bank3/ins_valid`, from -77.3 ps), and its detailed route had not finished at this commit. The whole sign-off figures below are still top-8's. Top-8's own record: the static drop passes (1.07% and 1.04% against the top's 2.0%), and so do DRC, structure, idle power and the scan shift of all 20 chains; setup missed by 130.9 ps (the drain class above), hold by 25.0 ps at FF, 90 pins the slew limit, 24 clock pins the clock slew limit at TT, the router left 80 M3 markers at the grid's via stacks (6 shorts in LVS), and the macro check failed on the reused synthesis. The details are in records top-8 to top-13.
+- Top (last whole sign-off run: top-8; runs top-9 to top-13 since, none yet through detailed routing and sign-off). Top-8's worst setup class, `drain_ready` from the south edge deciding the drain slots' clock gates 240 um away in the same cycle, is taken out of the slot logic in the RTL by a skid register behind the drain output register, and `drain_ready` now selects last between the output register's contents with and without a transfer (the plan, section Drain). The testbench and the mutant check were run again (29 of 30 and 20 of 20, with two new directed cases for survivors). The output register, the skid register and the ready's select logic now stand together beside the slot logic at the foot of the north strip, and every other cell leaves the south strip, which holds only port buffers. Placed under the ports instead, they left 8,692 global-route overflows in the 4.3 um strip (top-10); with the skid register and its multiplexers left there, the tree reached down for them, hold repair needed about 12,800 buffers (top-11), and 1,500 repeaters filled the channel between the rows (top-12). The clock passes were also bounded: the late-group pass takes at most seven loads a net within 60 um, and the clock buffers on the global routes are sized but not split (splits there made the balanced tree late, hold -289 ps before repair). Run top-13 met setup after placement (+3.3 ps), its first global route kept 12 overflows and the flow's own none, after its repair on the global routes it read +0.9 ps of setup and -24.4 ps of hold, the worst of the flow's slow and fast corners (`u_bank3/ins_valid`, from -77.3 ps), and its detailed route had not finished at this commit. The whole sign-off figures below are still top-8's. Top-8's own record: the static drop passes (1.07% and 1.04% against the top's 2.0%), and so do DRC, structure, idle power and the scan shift of all 20 chains; setup missed by 130.9 ps (the drain class above), hold by 25.0 ps at FF, 90 pins the slew limit, 24 clock pins the clock slew limit at TT, the router left 80 M3 markers at the grid's via stacks (6 shorts in LVS), and the macro check failed on the reused synthesis. The details are in records top-8 to top-13.
 
 Targets and results
 -------------------
