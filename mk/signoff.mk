@@ -1,11 +1,15 @@
 # Full sign-off from a clean checkout: every level to GDS, the sign-off command on each, the bank views from the
 # routed bank, the hand-off views and the project's own checks. It takes hours and runs outside CI.
-# Once the bank's tree is built, the bank's routing and sign-off run beside the top's flow up to its tree, which
-# takes the bank's views from its database after the tree (signoff-top-flow). The top's routing, its repair and
-# its sign-off then read the views of the bank's final database.
+# Once the bank's tree is built, the bank's routing runs beside the top's flow up to its tree, which takes the
+# bank's views from its database after the tree (signoff-top-flow). The top's routing then reads the views of the
+# bank's routed base with sign-off's extraction of it, while the bank's slew step and whole sign-off run go on
+# beside it. The top's GDS and sign-off read the views of the bank's final database.
 
 BANK_JOBS ?= 6
 TOP_JOBS ?= 8
+# The top's global route runs beside the bank's slew step and whole run (about 50 minutes against its 75), and its
+# detailed route alone after them
+TOP_ROUTE_JOBS ?= 14
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOG := $(BUILD_DIR)/signoff_logs
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
@@ -14,7 +18,8 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_STEPS := $(BUILD_DIR)/signoff_steps
 TOP_FLOW_VIEWS := $(TOP_WORK)/abstract_cts
 
-.PHONY: signoff signoff-levels signoff-bank signoff-top-flow signoff-top signoff-views signoff-checks bump-sites
+.PHONY: signoff signoff-levels signoff-bank-base signoff-bank signoff-top-flow signoff-base-views signoff-top-route \
+	signoff-top signoff-views signoff-checks bump-sites
 
 # Every step runs even after a failure, and the target fails at the end if any did
 signoff: release
@@ -29,7 +34,9 @@ signoff: release
 
 signoff-levels:
 	$(MAKE) sq_bank-cts NUM_CORES=$(BANK_JOBS)
-	$(MAKE) -k -j 2 signoff-bank signoff-top-flow
+	$(MAKE) -k -j 2 signoff-bank-base signoff-top-flow
+	$(MAKE) signoff-base-views
+	$(MAKE) -k -j 2 signoff-bank signoff-top-route
 	$(MAKE) signoff-views
 	$(MAKE) signoff-top
 
@@ -42,11 +49,15 @@ signoff_run = signoff run signoff/$(1).toml --record -j $(2) --out $(SIGNOFF_OUT
 # Sign-off extracts and times the routed base, the slew step splits the nets that its extraction puts over the
 # limit, and the whole sign-off run judges the slew step's database (the variant in signoff/sq_bank.toml). The
 # repair round of mk/eco.mk (sq_bank-eco) is for a base that misses setup or hold, and runs only by hand.
-signoff-bank:
+signoff-bank-base:
 	$(MAKE) sq_bank-final NUM_CORES=$(BANK_JOBS)
 	signoff run signoff/sq_bank.toml -D variant=base --only electrical,slack -j $(BANK_JOBS) \
 		--out $(SIGNOFF_STEPS)/sq_bank_base > $(SIGNOFF_LOG)/sq_bank_base.log 2>&1; \
-		test -s $(SIGNOFF_STEPS)/sq_bank_base/parasitics/SS.spef || touch $(SIGNOFF_LOG)/sq_bank_base.failed
+		for corner in SS TT FF; do \
+		  test -s $(SIGNOFF_STEPS)/sq_bank_base/parasitics/$$corner.spef || touch $(SIGNOFF_LOG)/sq_bank_base.failed; \
+		done
+
+signoff-bank:
 	$(MAKE) sq_bank-eco2 NUM_CORES=$(BANK_JOBS)
 	$(call signoff_run,sq_bank,$(BANK_JOBS))
 
@@ -56,6 +67,13 @@ signoff-top-flow:
 	$(MAKE) sq_bank-abstract BANK_VIEWS=$(TOP_FLOW_VIEWS) BANK_VIEW_SOURCE=$(BANK_RESULTS)/4_cts.odb NUM_CORES=2
 	$(MAKE) tobol_sq-cts BANK_VIEWS=$(TOP_FLOW_VIEWS) NUM_CORES=$(TOP_JOBS)
 
+# The views of the bank's routed base with sign-off's extraction, for the top's global and detailed routing. The
+# slew step after it splits a few nets inside the bank (one in run bank-8) and keeps its outline and pins.
+signoff-base-views:
+	rm -rf $(BANK_VIEWS)
+	$(MAKE) sq_bank-abstract BANK_VIEW_SOURCE=$(BANK_RESULTS)/6_final.odb \
+		BANK_VIEW_SPEF=$(SIGNOFF_STEPS)/sq_bank_base/parasitics/CORNER.spef NUM_CORES=$(BANK_JOBS)
+
 # The views of the bank's final database with sign-off's extraction at each corner, for the top's routing, its
 # sign-off, flat timing and the hand-off
 signoff-views:
@@ -63,14 +81,19 @@ signoff-views:
 	$(MAKE) sq_bank-abstract BANK_VIEW_SOURCE=$(BANK_FINAL)/6_final.odb \
 		BANK_VIEW_SPEF=$(SIGNOFF_OUT)/sq_bank/parasitics/CORNER.spef NUM_CORES=$(SIGNOFF_JOBS)
 
-# Global routing, its repair, detailed routing and the GDS on the bank's final views. The views after the bank's
-# tree clock the bank about 40 ps later than its routed database, and a top repaired on them misses hold on the
-# final views. The stages run by their do- targets, which do not rebuild the top when the views are newer. The
-# committed bump sites must be those of this floorplan. The whole sign-off run judges the routed base; the ECO
-# stage (make tobol_sq-eco) is for a base that misses it, and runs only by hand.
+# Global routing, its repair and detailed routing on the views of the bank's routed base. The views after the
+# bank's tree clock the bank about 40 ps later than its routed database, and a top repaired on them misses hold on
+# the routed views. The stages run by their do- targets, which do not rebuild the top when the views are newer.
+signoff-top-route:
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_JOBS) do-5_1_grt
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_ROUTE_JOBS) do-5_2_route do-5_3_fillcell do-5_route \
+		do-5_route.sdc
+
+# The GDS with the bank's final GDS, and the whole sign-off run on the bank's final views. The committed bump
+# sites must be those of this floorplan. The whole sign-off run judges the routed base; the ECO stage (make
+# tobol_sq-eco) is for a base that misses it, and runs only by hand.
 signoff-top:
-	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_JOBS) do-route
-	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_JOBS) do-finish do-gds
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_ROUTE_JOBS) do-finish do-gds
 	$(MAKE) bump-sites BUMP_OUTPUT=$(SIGNOFF_LOG)/tobol_sq_bumps.toml
 	cmp $(SIGNOFF_LOG)/tobol_sq_bumps.toml signoff/tobol_sq_bumps.toml || touch $(SIGNOFF_LOG)/bump-sites.failed
 	$(call signoff_run,tobol_sq,$(SIGNOFF_JOBS))
