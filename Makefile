@@ -35,7 +35,9 @@ BANK_WORK ?= $(BUILD_DIR)/sq_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/sq_bank/base
 # The bank's final database is the slew step's on the routed base (mk/eco.mk)
 BANK_FINAL := $(BANK_WORK)/results/asap7/sq_bank/eco2
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+# The flow's own targets run one at a time, also under make signoff's -j 2: with two jobs it started a stage's
+# .sdc copy before the stage had written it ('No rule to make target 2_1_floorplan.sdc')
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
 	FLOW_HOME=$(FLOW_HOME) SKIP_REPORT_METRICS=1
 
 .PHONY: all release check-withdrawn test-check-withdrawn \

@@ -203,6 +203,8 @@ The bank's clock gate sits at the root of its tree. Its enable is the OR of ever
 
 Each bank port has a budget of 680 ps of the cycle outside the bank, counted from the mean clock arrival at the bank's registers, which leaves the bank 1111 - 680 - 33 = 398 ps on each side. The request valids (``rd_sel``, ``ins_valid``, ``dw_valid``, ``cm_valid``, ``fr_valid``, ``fl_valid``) and ``rst_n`` get 450 ps, because they also open the root gate, whose clock pin sits about 300 ps ahead of the registers (run bank-3). The top drives all of them straight from its steer and reset registers.
 
+Every bank input enters through a port buffer that global placement puts near its pin. Hold repair at the bank's tree used to place its delay cells between the pin and that buffer (281 of 379 inputs), so the top's wire into a bank ended on an ``HB4xp67`` up to 10 um inside. The flow now fixes the net from each input pin to its buffer before the tree's repair, and the delay cells stand behind the buffer (run bank-9: 582 hold buffers at the tree against 543, hold met at +10.0 ps as before).
+
 Top
 ---
 

@@ -70,7 +70,7 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make tobol_sq-eco` | a repair round on the routed top with sign-off's extraction of it and the bank's final views (variant `eco`); on run top-6's database it reaches the end of incremental global routing, and its detailed route has not been run to the end; not part of `make signoff` |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
-| `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing, slew step and whole sign-off run beside the top's flow up to its tree on the bank's views after the tree, then the bank's final views, the top's routing, GDS and whole sign-off run (each whole run with `--record`), the hand-off views and every own check; fails on any miss (not yet run end to end) |
+| `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing and sign-off's extraction of it beside the top's flow up to its tree on the bank's views after the tree, then the top's routing on the routed bank's views beside the bank's slew step and whole sign-off run, then the top's GDS and whole sign-off run on the bank's final views (each whole run with `--record`), the hand-off views and every own check; fails on any miss |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff`, the pin table of doc/integration.rst, and a read-back of every view (`make check-handoff`) |
 | `make own-checks` | utilization, channels, SLVT share, IR split between the levels, clock slew limits and idle power |
 | `make flat-timing`, `make clock-tree-check` | sta on both levels' final netlists and SPEFs (banks by `-path`), in both modes at SS and FF; core clock insertion and skew across the hierarchy |
