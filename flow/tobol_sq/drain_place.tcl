@@ -34,12 +34,15 @@ proc drain_ready_cone {} {
   return $cone
 }
 
+# A port's own net joins the port to its buffer or to a few cells. Until the tree and the repair, core_clk and
+# scan_en reach every flop straight from their ports, and with them counted no register of the drain moved
+# (run top-15's first placement: the output register stayed under the ports, -51.7 ps).
 proc on_port_net {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
-      return 1
-    }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![llength [$net getBTerms]]} continue
+    if {[[lindex [$net getBTerms] 0] getName] in $::env(CLOCK_PORTS) || [llength [$net getITerms]] > 8} continue
+    return 1
   }
   return 0
 }
@@ -93,4 +96,40 @@ proc place_drain_ready_cone {} {
     incr south
   }
   utl::info FLW 978 "$south more cells moved from the south strip to the north strip"
+
+  # Cells over the bank rows whose nets lie in the north strip
+  # Global placement leaves some of its buffers over the banks, and legalization takes each to the nearest row. In
+  # run top-14, 38 cells over the south row with their nets in the north strip went to the south strip, and one of
+  # them put 400 um of wire into the skid register's select (-51.8 ps after placement). Such a cell moves to the
+  # middle of the other pins on its nets, no lower than the foot of the north strip.
+  set core [$block getCoreArea]
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [on_port_net $inst]} continue
+    lassign [$inst getLocation] x current_y
+    if {$current_y < $bank_bottom || $current_y >= $bank_top} continue
+    set sum_x 0
+    set sum_y 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        lassign [$other getAvgXY] found other_x other_y
+        if {!$found} {
+          lassign [[$other getInst] getLocation] other_x other_y
+        }
+        incr sum_x $other_x
+        incr sum_y $other_y
+        incr pins
+      }
+    }
+    if {!$pins || $sum_y / $pins < $bank_top} continue
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {min(max($sum_x / $pins, [$core xMin]), [$core xMax] - $width)}] \
+      [expr {max($sum_y / $pins, $y)}]
+    incr lifted
+  }
+  utl::info FLW 979 "$lifted cells over the bank rows moved to their nets in the north strip"
 }
