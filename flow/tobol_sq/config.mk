@@ -99,6 +99,12 @@ export SETUP_SLACK_MARGIN = 10
 # Clock tree
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_prepare.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The registers on core_clk lie four to one west of the middle of the tree builder's region (2,013 of 2,494 west of
+# x = 345.7 um, and 423 of 481 in the west half of the east half), and the builder holds a branch to 60% of its
+# parent's sinks, so the eastern branches took sinks up to 200 um west of them. Long wires on those branches then
+# got repeaters, and 68 leaf groups came 27 to 68 ps late (run top-15). A branch may take up to 90% of its parent's
+# sinks here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -clustering_unbalance_ratio 0.9
 # Worst slew at a clock buffer's loads after the tree, slow corner, placement estimate (ps); see clock_trunk.tcl
 export CLOCK_SLEW_TARGET_PS = 45
 export SKIP_CTS_REPAIR_TIMING = 1
