@@ -289,7 +289,7 @@ The drain queue takes each committed handle in commit order. Its head is issued 
 
 A skid register stands behind the drain output register. A slot's store leaves whenever the skid register is empty: into the output register when that is empty or transfers in the same cycle, else it stays in the skid register, which moves into the output register at the next transfer. The skid register takes every store that leaves its slot and marks it valid only when the output register is busy, so its data enable does not depend on ``drain_ready``. The output register's next contents and their valid are formed without the ready, which then selects between the cases with and without a transfer as the last gate before the output register's enable and the two valids. The slot decision therefore reads the skid register's state and never ``drain_ready``, and the port keeps its handshake, one transfer a cycle and its latency. This was changed after the RTL freeze, on the report of run top-8: ``drain_ready`` arrives from the south edge after its 500 ps budget, taken at the reference register (556 ps at the slow corner), and decided in the same cycle the slots' clock gate enables and registers 240 um away in the north strip, whose gates are clocked at 361 ps. Setup missed by 130.9 ps at the slow corner on 988 endpoints, and by 210 ps on the global routes before the early gated branches were delayed. With the skid register, ``drain_ready`` ends at the output register (135 flops with a data enable), the two valids and the free request. Two earlier forms missed after placement. In run top-9 the skid register's enable still waited for ``drain_ready``, and the placer spread its 122 flops between the slots and the port (-92 ps). In the next form synthesis moved the ready into the slot logic, so it crossed the strip twice through four cells (-269 ps). The ready now selects last on kept nets (``next_valid``, ``head_load``). The bench runs and the mutants were run again on the changed RTL.
 
-The output register, the skid register and the ready's select logic stand together at the foot of the north strip above the drain ports, beside the slot logic, and the flow moves them there after global placement. ``drain_ready`` then crosses the bank rows once on M7 on its way in, and the output nets cross once on their way out, where the port budget of 445 ps leaves about 600 ps for the trip. Left to the placer, the output register and the skid register went south to the ports, 220 um from the slot logic that selects them, and placement missed by 168.6 ps (run top-10). Everything moved into the south strip met setup but left 8,692 global-route overflows in a strip 4.3 um tall (top-10). With the output register north but the skid register left in the south strip, the clock tree reached down to the strip for its leaves and came out about 30 ps later on average with a hundred late groups, and hold repair took twice top-8's buffers (run top-11).
+The output register, the skid register and the ready's select logic stand together at the foot of the north strip above the drain ports, beside the slot logic, and the flow moves them there after global placement. ``drain_ready`` then crosses the bank rows once on M7 on its way in, and the output nets cross once on their way out, where the port budget of 445 ps leaves about 600 ps for the trip. Left to the placer, the output register and the skid register went south to the ports, 220 um from the slot logic that selects them, and placement missed by 168.6 ps (run top-10). Everything moved into the south strip met setup but left 8,692 global-route overflows in a strip 4.3 um tall (top-10). With the output register north but the skid register left in the south strip, the clock tree reached down to the strip for its leaves and came out about 30 ps later on average with a hundred late groups, and hold repair took twice top-8's buffers (run top-11). The move counts a cell as a port's own when it shares a net with a port and at most seven other cells, since before the tree and the repair ``core_clk`` and ``scan_en`` reach every flop straight from their ports. Counted as port nets, they had kept every register of the drain under the ports (runs top-14 and top-15, setup -51.7 ps after placement). Global placement also leaves some of its buffers over the bank rows, where legalization takes each to the nearest row, so a buffer whose nets lie in the north strip can end in the south strip. Such cells move to the middle of their nets' other pins, at the foot of the north strip or above.
 
 The bank's result is registered before the slot decision because it arrives too late for it. In run top-6 it went straight from the bank's pins into the slot decision and missed setup at the slow corner on 1,146 endpoints of the drain, by up to 180 ps at the enable of a slot clock gate. On that path ``u_bank4`` is clocked at 295 ps and drives ``rr_drain`` 515 ps later, the transport to the drain takes 188 ps and the slot decision another 558 ps in ten cells, so the enable arrives at 1,556 ps. The gate sits above its branch of the tree and is clocked at 340 ps, 116 ps ahead of its slot registers, so with its 42 ps setup and the 33 ps uncertainty the enable was due at 1,376 ps. Clocking the slot registers freely with a data enable would keep the cycle timing, but it gains only about 125 ps of required time, and the enable's fanout to 122 multiplexers a slot costs about as much, while the slot state and the drain output register, 106 and 108 ps short, would still wait for the result. From the delays of the same run we estimate about 170 ps in hand from the banks to the register and about 400 ps at the gates' enables. The register adds 128 flops, which load every cycle without a gate.
 
@@ -303,7 +303,7 @@ Clocks, resets and scan
 
 ``core_clk`` reaches the banks through a top trunk and each bank's own tree. The bank's root gate stops the whole bank when it is idle. The top's pipeline registers are gated by stage, and every macro port's clock is gated by its enable inside the ``sq_regfile`` wrapper.
 
-Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the two with delay buffers. An ``ICGx1`` took 153 ps to drive a macro's clock pin (25 fF), which put three delay buffers ahead of every register and the registers at about 330 ps (run bank-3), so the flow upsizes the macros' port gates to ``ICGx4`` before the tree is built (59 ps). The registers are then clocked about 215 ps after the bank's clock pin and the macros at about 250 ps at the slow corner, with placement parasitics (run bank-5). The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. The banks hang on a trunk of their own, built after the tree builder has clocked the top's registers: a port buffer and the root in the north strip above the channel between the middle columns, one row buffer a row (the south row's at the middle crossing, reached down that channel) and one side buffer for each pair of banks (the south row's on the outer crossings). Delay buffers ahead of the root or of the main tree then bring the mean arrival at the banks' registers, through their views, within 12 ps of the top's. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above. The placement's estimate of a wire ignores the detours round the banks, so the tree is checked once more on a first global route, ahead of the flow's own. In run top-7 the overflow search's gated registers read 514 ps on the placement's estimate, 586 ps on the global routes and 584 ps in sign-off's extraction, against 445 ps for the free tree. A clock gate whose registers lie more than 25 ps after the top's mean moves to an earlier net of the free tree, and a late leaf below a gate to an earlier net of its gate's own tree. A move reaches at most 60 um, and a net takes moved groups up to seven loads. The pass's estimate of 0.25 ps/um holds for a single short wire, but leaves hung 110 um away, twelve to a net, took 190 ps instead of 28 (run top-11). After the moves on the global routes the clock buffers are sized again but not split, since a split copy hangs on the same input net and delays every load there (hold -289 ps before repair in run top-13, -77 ps without the splits).
+Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the two with delay buffers. An ``ICGx1`` took 153 ps to drive a macro's clock pin (25 fF), which put three delay buffers ahead of every register and the registers at about 330 ps (run bank-3), so the flow upsizes the macros' port gates to ``ICGx4`` before the tree is built (59 ps). The registers are then clocked about 215 ps after the bank's clock pin and the macros at about 250 ps at the slow corner, with placement parasitics (run bank-5). The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. The banks hang on a trunk of their own, built after the tree builder has clocked the top's registers: a port buffer and the root in the north strip above the channel between the middle columns, one row buffer a row (the south row's at the middle crossing, reached down that channel) and one side buffer for each pair of banks (the south row's on the outer crossings). Delay buffers ahead of the root or of the main tree then bring the mean arrival at the banks' registers, through their views, within 12 ps of the top's. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above. The placement's estimate of a wire ignores the detours round the banks, so the tree is checked once more on a first global route, ahead of the flow's own. In run top-7 the overflow search's gated registers read 514 ps on the placement's estimate, 586 ps on the global routes and 584 ps in sign-off's extraction, against 445 ps for the free tree. A clock gate whose registers lie more than 25 ps after the top's mean moves to an earlier net of the free tree, and a late leaf below a gate to an earlier net of its gate's own tree. A move reaches at most 60 um, and a net takes moved groups up to seven loads. The pass's estimate of 0.25 ps/um holds for a single short wire, but leaves hung 110 um away, twelve to a net, took 190 ps instead of 28 (run top-11). After the moves on the global routes the clock buffers are sized again but not split, since a split copy hangs on the same input net and delays every load there (hold -289 ps before repair in run top-13, -77 ps without the splits). The top's registers on ``core_clk`` lie four to one west of the middle of the tree builder's region (2,013 of 2,494 west of x = 345.7 um in run top-15), because the east strip holds only the core side of the registers. The builder holds each branch of its H-tree to 60% of its parent's sinks by default, so the eastern branches took sinks up to 200 um west of them, the long branch nets got repeaters, and 68 leaf groups came 27 to 68 ps late. We allow a branch 90% of its parent's sinks, which covers the worst split (423 of 481 in the west half of the east half). The tree then had 12 late groups, all moved, and a mean arrival of 460 ps instead of 484 ps.
 
 Every flop except the reset synchronizers' is a scan flop (``SDFH``, whose output is inverted, so every link of a chain inverts). Chains are stitched by location after global placement and never mix clocks: two chains in each bank (1,942 flops each), and at the top three on ``core_clk`` and one on ``hclk``, on ``scan_in[19:16]`` and ``scan_out[19:16]``, while ``scan_in[15:0]`` and ``scan_out[15:0]`` go to the banks. A synchronizer's first stage always feeds its second stage on the chain, so that no chain ends on it. No lockup latch is needed, because every chain stays on one clock and its shift paths are repaired for hold. In both modes ``scan_en`` is held constant, so the flow times it free with a small budget only to build its buffer tree.
 

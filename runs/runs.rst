@@ -247,3 +247,23 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed yet
      - die 549.18 x 274.59 um
      - `top-13 <top_13.rst>`_
+   * - bank-9
+     - ``sq_bank``
+     - routed from a clean checkout (0 violations), slew step (no net over), whole sign-off run: SIGNOFF PASS (28 checks)
+     - +35.4 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0
+     - die 90.72 um square; 53.92%
+     - `bank-9 <bank_9.rst>`_
+   * - top-14
+     - ``tobol_sq``
+     - placement from a clean checkout, stopped in the tree stage
+     - -51.7 after placement (ideal clocks, the drain's registers left in the south strip)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - die 549.18 x 274.59 um
+     - `top-14 <top_14.rst>`_

@@ -5,38 +5,38 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 
 ![top after routing, run top-8](runs/tobol_sq_routed.png)
 
-The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-8, 28 checks). The top is **not signed off**: its whole run of this pass (run top-8) ends SIGNOFF FAIL (20 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
+The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its whole run of this pass (run top-8) ends SIGNOFF FAIL (20 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
 
-- Bank (run bank-8, 90.72 um square, 53.80% utilization). The flow's wire capacitance is now calibrated to sign-off's extraction (1.12 times the platform's, from bank-6's routed base), and the bank repairs to 20 ps of setup margin and 15% of slew margin, so the routed base met setup (bank-6: -75.6 ps). Hold repair may use the delay cells from the tree on, which brought the hold buffers from 1,936 to 1,047 and the utilization from 54.30% to 53.80%. A slew step on the routed base split the one net that the router had detoured over the limit. The bank's ECO repair round, whose detailed route stuck in run bank-6, is no longer part of the flow.
+- Bank (run bank-9, 90.72 um square, 53.92% utilization). Every input now meets its port buffer first: hold repair at the tree had put a delay cell between the pin and the port buffer on 281 of 379 inputs, so the top's wire into a bank ended on an `HB4xp67` up to 10 um inside, and the flow now fixes the net from each input pin to its buffer before that repair (582 hold buffers at the tree against 543, the plan, section Bank interface). The flow's wire capacitance stays calibrated to sign-off's extraction (1.12 times the platform's), with 20 ps of setup margin and 15% of slew margin, and the routed base needed no split in the slew step.
 - Top (last whole sign-off run: top-8; runs top-9 to top-13 since, none yet through detailed routing and sign-off). Top-8's worst setup class, `drain_ready` from the south edge deciding the drain slots' clock gates 240 um away in the same cycle, is taken out of the slot logic in the RTL by a skid register behind the drain output register, and `drain_ready` now selects last between the output register's contents with and without a transfer (the plan, section Drain). The testbench and the mutant check were run again (29 of 30 and 20 of 20, with two new directed cases for survivors). The output register, the skid register and the ready's select logic now stand together beside the slot logic at the foot of the north strip, and every other cell leaves the south strip, which holds only port buffers. Placed under the ports instead, they left 8,692 global-route overflows in the 4.3 um strip (top-10); with the skid register and its multiplexers left there, the tree reached down for them, hold repair needed about 12,800 buffers (top-11), and 1,500 repeaters filled the channel between the rows (top-12). The clock passes were also bounded: the late-group pass takes at most seven loads a net within 60 um, and the clock buffers on the global routes are sized but not split (splits there made the balanced tree late, hold -289 ps before repair). Run top-13 met setup after placement (+3.3 ps), its first global route kept 12 overflows and the flow's own none, after its repair on the global routes it read +0.9 ps of setup and -24.4 ps of hold, the worst of the flow's slow and fast corners (`u_bank3/ins_valid`, from -77.3 ps), and its detailed route had not finished at this commit. The whole sign-off figures below are still top-8's. Top-8's own record: the static drop passes (1.07% and 1.04% against the top's 2.0%), and so do DRC, structure, idle power and the scan shift of all 20 chains; setup missed by 130.9 ps (the drain class above), hold by 25.0 ps at FF, 90 pins the slew limit, 24 clock pins the clock slew limit at TT, the router left 80 M3 markers at the grid's via stacks (6 shorts in LVS), and the macro check failed on the reused synthesis. The details are in records top-8 to top-13.
 
 Targets and results
 -------------------
 
-Each figure names the run and the commit whose files made it: run bank-8 ran from the files of commit 5d8878b (its slew step, from the files of 5d8878b; the flow from placement on, from 67858fa), and run top-8 from those of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Each figure names the run and the commit whose files made it: run bank-9 ran from a clean checkout of commit 49c4de1 (its slew step and whole sign-off run by their make targets, with the files of 49c4de1), and run top-8 from those of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +42.5 ps, +163.2 ps at TT; top -130.9 ps (988 endpoints, `drain_ready` to the drain slot gates); flat across both levels -206.7 ps at SS (`make flat-timing`, with the functional mode's false path from `scan_in`: the top's write data into a bank's input through 80.5 fF and 1.1 ns of slew at the bank's first hold buffer), +84.8 ps at FF | bank-8; top-8 (flat timing at commit 353cdd0's constraints) |
-| hold, 8 ps uncertainty, at every corner | bank +1.7 ps at FF; top -25.0 ps at FF (370 endpoints, inputs such as `commit_handle` into their first register), -3.9 ps at SS | bank-8; top-8 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top -130.9 ps (988 endpoints, `drain_ready` to the drain slot gates); flat across both levels -206.7 ps at SS (`make flat-timing`, with the functional mode's false path from `scan_in`: the top's write data into a bank's input through 80.5 fF and 1.1 ns of slew at the bank's first hold buffer), +84.8 ps at FF | bank-9; top-8 (flat timing at commit 353cdd0's constraints, with bank-8) |
+| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top -25.0 ps at FF (370 endpoints, inputs such as `commit_handle` into their first register), -3.9 ps at SS | bank-9; top-8 |
 | AHB-Lite clock 250 MHz, asynchronous | crossings pass sign-off (9 of 9) | top-8 |
-| modes functional and scan shift at 100 MHz | shift setup +4.39 ns in the bank; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,209 flops) | bank-8; top-8 |
+| modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,209 flops, with bank-8) | bank-9; top-8 |
 | load result within 8 cycles | 7 cycles | bench workload, 2bdd559 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload, 2bdd559 |
-| partition utilization 54% | 53.80% | bank-8, `make check-utilization` |
-| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-8, top-8 |
+| partition utilization 54% | 53.92% | bank-9, `make check-utilization` |
+| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-9, top-8 |
 | channels at most 12 um | 11.664 um across, 11.88 um between the rows | top-8, `make check-channels` |
-| SLVT at most 28% of cells | bank 0.13%, top 3.04% | bank-8, top-8, `make check-slvt` |
+| SLVT at most 28% of cells | bank 0.18%, top 3.04% | bank-9, top-8, `make check-slvt` |
 | clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: registers from 499.4 to 635.4 ps, 136.0 ps of skew (fails); the banks' register file clock pins from 515.4 to 617.5 ps | top-8, `make clock-tree-check` |
 | clock slew at most 60 ps (sign-off's clocks check) | 24 of 7,146 top clock pins over at TT, worst 144.2 ps (fails); the bank passes; port register skew at the top 73.5 ps against 55.6 ps (fails) | top-8 |
 | idle power at most 15% of full load | 6.39% of full load (passes; standard cells, final netlists with the flow's extraction) | top-8, `make check-idle-power` |
-| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.33% on VDD and 0.32% on VSS; top 1.07% and 1.04% (passes, was 2.42% and 2.57% in top-7); 1.40% and 1.36% in sum | bank-8, top-8 |
+| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.07% and 1.04% (passes, was 2.42% and 2.57% in top-7) | bank-9, top-8 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
-| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-8, top-8 |
+| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-9, top-8 |
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
-Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-8's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
+Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-9's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
 `make signoff` has not run end to end from a clean checkout. Its stages were timed on their own in runs bank-7, bank-8 and top-8 on 15 cores: the bank's placement and tree in 8 minutes, its global route in 8 and its detailed route in 76 on 6 threads, the slew step in 25, the bank's whole sign-off run in 22 minutes; the top's placement in 27 minutes and its tree in 20 on 8 threads, its global route with the late-group pass and repair in 80 (two global routes, and a hold repair of about 40 minutes), its detailed route in 129 minutes on 10 threads, its finish and GDS in 13, and its whole sign-off run in 89 minutes on 11 cores, most of it in DRC. The bank (about 2 hours to its whole run) runs beside the top's flow up to its tree, so the top's path sets the time: about 6 hours for the top alone and 7 for the whole target, more than the five aimed at. In run top-13 the top's tree took 14 minutes on 12 threads and its global route stage 73 (46 of them in hold repair), and its detailed route's first iteration 36 minutes on 14 threads, with 31,088 violations left (top-8: 25,464), and its second 31 minutes, with 9,538. Release 1.0 is not made.
 
