@@ -97,11 +97,14 @@ proc place_drain_ready_cone {} {
   }
   utl::info FLW 978 "$south more cells moved from the south strip to the north strip"
 
-  # Cells over the bank rows whose nets lie in the north strip
+  # Cells beside the bank rows that belong in the north strip
   # Global placement leaves some of its buffers over the banks, and legalization takes each to the nearest row. In
   # run top-14, 38 cells over the south row with their nets in the north strip went to the south strip, and one of
-  # them put 400 um of wire into the skid register's select (-51.8 ps after placement). Such a cell moves to the
-  # middle of the other pins on its nets, no lower than the foot of the north strip.
+  # them put 400 um of wire into the skid register's select (-51.8 ps after placement). Such a buffer moves to the
+  # middle of the other pins on its nets, no lower than the foot of the north strip. Logic has no business between
+  # the rows or in the side strips beside them either: in run top-15 an AO32 of the drain's bank return select
+  # stood in the east strip at y = 96 um, 230 um from its register, and the global route read -92 ps there. Every
+  # such cell but a port's moves the same way, whatever its nets.
   set core [$block getCoreArea]
   set lifted 0
   foreach inst [$block getInsts] {
@@ -113,7 +116,7 @@ proc place_drain_ready_cone {} {
     set pins 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 32} continue
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst} continue
         lassign [$other getAvgXY] found other_x other_y
@@ -125,11 +128,13 @@ proc place_drain_ready_cone {} {
         incr pins
       }
     }
-    if {!$pins || $sum_y / $pins < $bank_top} continue
+    set master [[$inst getMaster] getName]
+    set buffer [expr {[string match BUF* $master] || [string match HB* $master]}]
+    if {!$pins || ($buffer && $sum_y / $pins < $bank_top)} continue
     set width [[$inst getMaster] getWidth]
     $inst setLocation [expr {min(max($sum_x / $pins, [$core xMin]), [$core xMax] - $width)}] \
       [expr {max($sum_y / $pins, $y)}]
     incr lifted
   }
-  utl::info FLW 979 "$lifted cells over the bank rows moved to their nets in the north strip"
+  utl::info FLW 979 "$lifted cells beside the bank rows moved to their nets in the north strip"
 }

@@ -1,0 +1,82 @@
+Top-15: the drain's registers north, the tree's branches balanced to the sinks
+=============================================================================
+
+Run top-15 starts from top-14's synthesis and floorplan (commit 49c4de1, on the bank's views after bank-9's tree) and runs the placement, the tree and the routing of commits a34cd6c and 21112f1 in a build folder of its own. Placement and the tree ran on 8 threads, the global route stage on 8 and the detailed route on 14. Its global and detailed routes read the views of bank-9's routed base with sign-off's extraction.
+
+Placement
+---------
+
+A first placement with only the move of cells over the bank rows (99 cells) still missed by 51.7 ps on the drain's output register, since no flop of the drain moved (record top-14). With the port-net test fixed, the hook moved 469 of the ready cone's 471 cells and 781 more from the south strip:
+
+.. code-block:: text
+
+   [INFO FLW-0977] 469 of 471 cells from drain_ready up to the first flops moved to the north strip above the drain ports
+   [INFO FLW-0978] 781 more cells moved from the south strip to the north strip
+   [INFO FLW-0979] 99 cells over the bank rows moved to their nets in the north strip
+
+The repair after placement then met setup with the flow's margin and inserted far fewer slew buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slew buffers after placement
+     - setup after placement (ideal clocks)
+   * - top-13
+     - 1,200
+     - +3.3 ps
+   * - top-14
+     - 4,613
+     - -51.7 ps (``u_drain.drain_addr[19]``)
+   * - top-15
+     - 1,153
+     - +4.2 ps
+
+Tree
+----
+
+The first tree on this placement had 68 late groups, 27 to 68 ps after the mean of 484 ps, and the late-group pass moved 21 of them. Hold repair after the tree then stopped at -61.0 ps with 577 buffers (``RSZ-0064``) on the scan input of ``u_overflow.drain_return_data[57]``, whose clock came through a repeater that the tree builder's net repair had put on a level-5 branch:
+
+.. code-block:: text
+
+   clkbuf_5_30_0_core_clk_regs/Y (BUFx24)  441.2
+   wire19851/Y (BUFx16f_ASAP7_75t_SL)       499.2
+   clkbuf_leaf_90_core_clk_regs/Y (BUFx8)   580.2
+
+Five such repeaters stood on level-5 nets, all driven from buffers at x = 421 to 451 um while their leaves lay at x = 242 to 400 um. The register sinks of ``core_clk`` lie mostly west of the middle of the builder's region (x = 149.6 to 541.9 um, middle 345.7 um), because the east strip holds only 56 of them:
+
+.. code-block:: text
+
+   sinks 2494
+   level1 2013:481 (0.81)
+   level3 west 1399:614 (0.69) east 423:58 (0.88)
+
+The builder holds each branch of its H-tree to 60% of its parent's sinks (``clustering_unbalance_ratio``, default 0.6), so about one sink in five went to a branch on the far side of its split, up to 200 um away. With the ratio at 0.9, which covers the worst split of 0.88, the same placement gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - late groups (moved)
+     - mean arrival, top's registers
+     - clock buffer sizes raised, nets split
+     - hold buffers, hold after repair
+     - setup after the tree
+   * - ratio 0.6
+     - 68 (21)
+     - 484 ps
+     - 146, 42
+     - 577, -61.0 ps
+     - +0.7 ps
+   * - ratio 0.9
+     - 12 (12)
+     - 460 ps
+     - 92, 13
+     - 6,628, +10.0 ps
+     - -4.9 ps (``u_drain.drain_data[10]``, inside the flow's 10 ps margin)
+
+The tree stage took 4.5 minutes. On the first global route the late-group pass found 44 late groups, mostly the overflow entries' gated trees (519 to 551 ps against 491 ps), and moved 15. The first global route left 7 overflows and the flow's own 14.
+
+Placement after the tree (standard cells blue, clock cells green, banks red):
+
+.. image:: tobol_sq_top15_cts.png
