@@ -267,3 +267,23 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 549.18 x 274.59 um
      - `top-14 <top_14.rst>`_
+   * - top-15
+     - ``tobol_sq``
+     - global route and its repair; detailed routing started
+     - +4.2 after placement (ideal clocks), -55.1 after the global route's repair (``u_drain.bank_return_slot``)
+     - -780.4 after the global route's repair
+     - +7.8 after the global route's repair, worst of the flow's two corners
+     - 14 (first global route 7)
+     - not routed yet
+     - die 549.18 x 274.59 um
+     - `top-15 <top_15.rst>`_
+   * - top-16
+     - ``tobol_sq``
+     - global route, its repair not finished
+     - +1.8 after placement (ideal clocks), +0.1 after the tree, +2.7 after the global route's setup repair
+     - 0 after the global route's setup repair
+     - hold repair on the global routes not finished
+     - 0 (first global route 0)
+     - not routed
+     - die 549.18 x 274.59 um
+     - `top-16 <top_16.rst>`_

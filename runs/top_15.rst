@@ -80,3 +80,16 @@ The tree stage took 4.5 minutes. On the first global route the late-group pass f
 Placement after the tree (standard cells blue, clock cells green, banks red):
 
 .. image:: tobol_sq_top15_cts.png
+
+Global route
+------------
+
+The flow's own global route had 14 overflows. Its repair then read, in the flow's own report:
+
+.. code-block:: text
+
+   [INFO FLW-0975] after global routing and repair: setup -55.1 ps (TNS -780.4), hold 7.8 ps, 36 slew and 0 capacitance violations
+
+Setup repair had stopped at -92.0 ps (113 endpoints) on ``u_drain.bank_return_slot[2]``, the register that takes a bank's read return ahead of the slot decision, and hold repair took the worst setup to -55.1 ps. On the tree's database the path runs from ``u_bank6/rr_valid`` in the south row up the channel between the columns, then east to an ``AO32`` of the return select that global placement had put in the east strip at (494, 96) um, beside the end of the channel between the rows, and back west 220 um to the register at x = 273 um. The cell had stayed there because the placement hook moved only buffers and the south strip. The hook now moves every cell that is not a port's from between the bank rows and beside them (record top-16).
+
+Hold repair started at -66.4 ps and stayed at -49.5 ps on ``u_bank3/rd_sel[0]`` for about 3,000 of its 3,400 iterations, before it reached +7.8 ps with 4,255 buffers. The bank's view asks 108.2 ps of hold at that pin after the bank's clock pin at the fast corner, because the register that takes ``rd_sel`` inside the bank is clocked about that much after the pin, and the top's tree clocks the bank's pin early by the bank's mean insertion. With the placement's estimate the pin read +0.5 ps. Why the repair took so long there was not read. The repair took 63 of the stage's 85 minutes on 8 threads.

@@ -8,7 +8,7 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its whole run of this pass (run top-8) ends SIGNOFF FAIL (20 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
 
 - Bank (run bank-9, 90.72 um square, 53.92% utilization). Every input now meets its port buffer first: hold repair at the tree had put a delay cell between the pin and the port buffer on 281 of 379 inputs, so the top's wire into a bank ended on an `HB4xp67` up to 10 um inside, and the flow now fixes the net from each input pin to its buffer before that repair (582 hold buffers at the tree against 543, the plan, section Bank interface). The flow's wire capacitance stays calibrated to sign-off's extraction (1.12 times the platform's), with 20 ps of setup margin and 15% of slew margin, and the routed base needed no split in the slew step.
-- Top (last whole sign-off run: top-8; runs top-9 to top-13 since, none yet through detailed routing and sign-off). Top-8's worst setup class, `drain_ready` from the south edge deciding the drain slots' clock gates 240 um away in the same cycle, is taken out of the slot logic in the RTL by a skid register behind the drain output register, and `drain_ready` now selects last between the output register's contents with and without a transfer (the plan, section Drain). The testbench and the mutant check were run again (29 of 30 and 20 of 20, with two new directed cases for survivors). The output register, the skid register and the ready's select logic now stand together beside the slot logic at the foot of the north strip, and every other cell leaves the south strip, which holds only port buffers. Placed under the ports instead, they left 8,692 global-route overflows in the 4.3 um strip (top-10); with the skid register and its multiplexers left there, the tree reached down for them, hold repair needed about 12,800 buffers (top-11), and 1,500 repeaters filled the channel between the rows (top-12). The clock passes were also bounded: the late-group pass takes at most seven loads a net within 60 um, and the clock buffers on the global routes are sized but not split (splits there made the balanced tree late, hold -289 ps before repair). Run top-13 met setup after placement (+3.3 ps), its first global route kept 12 overflows and the flow's own none, after its repair on the global routes it read +0.9 ps of setup and -24.4 ps of hold, the worst of the flow's slow and fast corners (`u_bank3/ins_valid`, from -77.3 ps), and its detailed route had not finished at this commit. The whole sign-off figures below are still top-8's. Top-8's own record: the static drop passes (1.07% and 1.04% against the top's 2.0%), and so do DRC, structure, idle power and the scan shift of all 20 chains; setup missed by 130.9 ps (the drain class above), hold by 25.0 ps at FF, 90 pins the slew limit, 24 clock pins the clock slew limit at TT, the router left 80 M3 markers at the grid's via stacks (6 shorts in LVS), and the macro check failed on the reused synthesis. The details are in records top-8 to top-13.
+- Top (last whole sign-off run: top-8; runs top-9 to top-16 since, none through sign-off). Top-8's worst setup class, `drain_ready` from the south edge deciding the drain slots' clock gates 240 um away in the same cycle, is taken out of the slot logic in the RTL by a skid register behind the drain output register, with `drain_ready` selecting last (the plan, section Drain; bench and mutants run again). The drain's output and skid registers and the ready's select stand beside the slot logic at the foot of the north strip. The placement hook had kept every flop of them under the ports, because `core_clk` and `scan_en` counted as port nets (top-14, -51.7 ps after placement), and it now also moves the logic that global placement leaves between the bank rows or beside them (an `AO32` of the drain's bank return select in the east strip cost top-15 -92 ps on its global routes). The tree builder now lets a branch take 90% of its parent's sinks, because the registers lie four to one west of the middle of its region and at the default 60% the eastern branches took sinks up to 200 um away: 12 late groups instead of 68 and 460 ps of mean insertion instead of 484 (top-15). Run top-15 read -55.1 ps of setup and +7.8 ps of hold after its global route's repair, and its detailed route was running at this commit. Run top-16 (all the placement fixes) met setup after placement (+1.8 ps), its tree needed 4,010 hold buffers (top-15: 6,628), both its global routes had no overflow, and its repair on the global routes read +2.7 ps of setup before its hold repair, which had not finished at this commit. The whole sign-off figures below are still top-8's. Top-8's own record: the static drop passes (1.07% and 1.04% against the top's 2.0%), and so do DRC, structure, idle power and the scan shift of all 20 chains; setup missed by 130.9 ps (the drain class above), hold by 25.0 ps at FF, 90 pins the slew limit, 24 clock pins the clock slew limit at TT, the router left 80 M3 markers at the grid's via stacks (6 shorts in LVS), and the macro check failed on the reused synthesis. The details are in records top-8 to top-16.
 
 Targets and results
 -------------------
@@ -38,7 +38,7 @@ WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would co
 
 Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-9's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` has not run end to end from a clean checkout. Its stages were timed on their own in runs bank-7, bank-8 and top-8 on 15 cores: the bank's placement and tree in 8 minutes, its global route in 8 and its detailed route in 76 on 6 threads, the slew step in 25, the bank's whole sign-off run in 22 minutes; the top's placement in 27 minutes and its tree in 20 on 8 threads, its global route with the late-group pass and repair in 80 (two global routes, and a hold repair of about 40 minutes), its detailed route in 129 minutes on 10 threads, its finish and GDS in 13, and its whole sign-off run in 89 minutes on 11 cores, most of it in DRC. The bank (about 2 hours to its whole run) runs beside the top's flow up to its tree, so the top's path sets the time: about 6 hours for the top alone and 7 for the whole target, more than the five aimed at. In run top-13 the top's tree took 14 minutes on 12 threads and its global route stage 73 (46 of them in hold repair), and its detailed route's first iteration 36 minutes on 14 threads, with 31,088 violations left (top-8: 25,464), and its second 31 minutes, with 9,538. Release 1.0 is not made.
+`make signoff` has not run end to end. This pass started it from a clean checkout of commit 49c4de1 on 15 cores. The bank reached its tree in 7 minutes and its routed base with sign-off's check of it 33 minutes later (its detailed route in 24 minutes on 6 threads), while the top reached its tree stage on the bank's views in 16 minutes. There the run was stopped, because the top's placement had missed (run top-14). The rest ran by the same make targets in another build folder: the views of the routed bank in 2 minutes, the bank's slew step and whole sign-off run in 12 (bank-9), and for the top (run top-15, 8 threads) its placement in 6 minutes, its tree in 5 and its global route stage in 85, 63 of them in the repair, mostly hold repair at one bank pin. The top's detailed route, GDS and whole sign-off run were not run to the end this pass; in run top-8 they took 129 minutes on 10 threads, 13 and 89. By these times the whole target takes about six hours, the top's path setting it: the bank's path to its final views (about 1 hour) runs beside the top's flow. Release 1.0 is not made.
 
 Documents
 ---------
