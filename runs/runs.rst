@@ -279,10 +279,10 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - `top-15 <top_15.rst>`_
    * - top-16
      - ``tobol_sq``
-     - global route, its repair not finished
-     - +1.8 after placement (ideal clocks), +0.1 after the tree, +2.7 after the global route's setup repair
-     - 0 after the global route's setup repair
-     - hold repair on the global routes not finished
+     - global route and its repair
+     - +1.8 after placement (ideal clocks), +0.1 after the tree, +1.5 after the global route's repair
+     - 0 after the global route's repair
+     - -6.7 after the global route's repair, worst of the flow's two corners with its inputs 30 ps early
      - 0 (first global route 0)
      - not routed
      - die 549.18 x 274.59 um

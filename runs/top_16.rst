@@ -33,4 +33,10 @@ The ``AO32`` of top-15's worst path now stands at (475.8, 201.2) um, at the foot
      - 0, 0
      - +2.7 ps (1 endpoint inside the 10 ps margin)
 
-On the global routes the late-group pass found 38 late groups and moved 12, and after the passes the bank pins read 251 to 294 ps (top-15: 251 to 266 ps). Hold repair on the global routes started at -50.5 ps on 3,347 endpoints, mostly scan inputs, and stayed at -33.7 ps on ``u_overflow.g_search[1].u_search.query_addr[20]`` for several hundred iterations. It had not finished at this revision, so the stage's final figures, the detailed route and sign-off are not here.
+On the global routes the late-group pass found 38 late groups and moved 12, and after the passes the bank pins read 251 to 294 ps (top-15: 251 to 266 ps). Hold repair on the global routes started at -50.5 ps on 3,347 endpoints, mostly scan inputs, stayed at -33.7 ps on ``u_overflow.g_search[1].u_search.query_addr[20]`` for about 2,000 iterations, and ended at its 10 ps margin with 4,606 buffers. The flow's own report, whose hold check takes the inputs 30 ps early, then read:
+
+.. code-block:: text
+
+   [INFO FLW-0975] after global routing and repair: setup 1.5 ps (TNS 0.0), hold -6.7 ps, 43 slew and 0 capacitance violations
+
+This is the first global route of the top with setup met after its repair and no overflow since the skid register went in (top-13: +0.9 ps and -24.4 ps). The stage took 80 minutes on 8 threads, 66 of them in the repair. The detailed route, the GDS and sign-off were not run this session.
