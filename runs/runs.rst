@@ -269,12 +269,12 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - `top-14 <top_14.rst>`_
    * - top-15
      - ``tobol_sq``
-     - global route and its repair; detailed routing started
+     - detailed route (8 iterations, 63 minutes on 14 threads); no GDS or sign-off
      - +4.2 after placement (ideal clocks), -55.1 after the global route's repair (``u_drain.bank_return_slot``)
      - -780.4 after the global route's repair
      - +7.8 after the global route's repair, worst of the flow's two corners
      - 14 (first global route 7)
-     - not routed yet
+     - 1,161 router markers, all at the drain's moved cells at the foot of the north strip
      - die 549.18 x 274.59 um
      - `top-15 <top_15.rst>`_
    * - top-16

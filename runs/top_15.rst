@@ -93,3 +93,15 @@ The flow's own global route had 14 overflows. Its repair then read, in the flow'
 Setup repair had stopped at -92.0 ps (113 endpoints) on ``u_drain.bank_return_slot[2]``, the register that takes a bank's read return ahead of the slot decision, and hold repair took the worst setup to -55.1 ps. On the tree's database the path runs from ``u_bank6/rr_valid`` in the south row up the channel between the columns, then east to an ``AO32`` of the return select that global placement had put in the east strip at (494, 96) um, beside the end of the channel between the rows, and back west 220 um to the register at x = 273 um. The cell had stayed there because the placement hook moved only buffers and the south strip. The hook now moves every cell that is not a port's from between the bank rows and beside them (record top-16).
 
 Hold repair started at -66.4 ps and stayed at -49.5 ps on ``u_bank3/rd_sel[0]`` for about 3,000 of its 3,400 iterations, before it reached +7.8 ps with 4,255 buffers. The bank's view asks 108.2 ps of hold at that pin after the bank's clock pin at the fast corner, because the register that takes ``rd_sel`` inside the bank is clocked about that much after the pin, and the top's tree clocks the bank's pin early by the bank's mean insertion. With the placement's estimate the pin read +0.5 ps. Why the repair took so long there was not read. The repair took 63 of the stage's 85 minutes on 8 threads.
+
+Detailed route
+--------------
+
+The detailed route ran on 14 threads for 63 minutes: 30,277 violations after the first pass, 8,140 after the second optimization iteration, 1,374 after the fifth and 1,161 after the eighth and last. Every one of them lies at the foot of the north strip between x = 300 and 400 um and y = 200 and 225 um, above the drain ports, where the placement hook sets the drain's 1,250 moved cells on one line within the ports' span (x = 310 to 375 um) and legalization packs them to 80 to 90% in 10 um bins:
+
+.. code-block:: text
+
+   Lef58EolKeepOut 497, Short 331, Lef58SpacingEndOfLine 110, Metal Spacing 95, Lef58CutSpacingTable 91, Recheck 29, Cut Short 8
+   M4 356, M3 315, M2 308, M5 63, V3 55, V4 34, M6 20, V2 6
+
+Top-8, whose drain logic the placer had spread, ended at 80 markers. The moved cells need room of their own, for example a wider span and several rows for the cone or each cell at its nets. The finish, the GDS and sign-off were not run on this database.
