@@ -40,3 +40,8 @@ On the global routes the late-group pass found 38 late groups and moved 12, and 
    [INFO FLW-0975] after global routing and repair: setup 1.5 ps (TNS 0.0), hold -6.7 ps, 43 slew and 0 capacitance violations
 
 This is the first global route of the top with setup met after its repair and no overflow since the skid register went in (top-13: +0.9 ps and -24.4 ps). The stage took 80 minutes on 8 threads, 66 of them in the repair. The detailed route, the GDS and sign-off were not run this session.
+
+Moved cells in rows of their own (placement only)
+-------------------------------------------------
+
+Top-15's detailed route put all its 1,161 markers where the hook sets the drain's 1,250 moved cells on one line above the drain ports (record top-15). A placement of top-16's flow with those cells spread evenly over the ports' span, in order of x, and over rows of their own at 30% of the area (35 rows, 9.45 um) lowered the densest 10 um by 2.16 um bins at the foot of the north strip from 82 to 91% to at most 80%, most of them now at 37 to 71%, and read +0.2 ps of setup after placement (+1.8 ps before). It was judged at placement only: its tree, global and detailed routes were not run this session.

@@ -71,12 +71,14 @@ proc place_drain_ready_cone {} {
   set y [expr {$bank_top + 3000}]
 
   set cone [drain_ready_cone]
+  set band {}
   set moved 0
   foreach inst $cone {
     if {[$inst isFixed] || [string match u_drain.skid_valid* [$inst getName]] || [on_port_net $inst]} continue
     lassign [$inst getLocation] x current_y
     if {$current_y > $bank_top && $x >= $x0 && $x <= $x1} continue
     $inst setLocation [expr {min(max($x, $x0), $x1)}] $y
+    lappend band $inst
     incr moved
   }
   utl::info FLW 977 "$moved of [llength $cone] cells from drain_ready up to the first flops moved to the north strip above the drain ports"
@@ -93,9 +95,31 @@ proc place_drain_ready_cone {} {
     lassign [$inst getLocation] x current_y
     if {$current_y >= $bank_bottom} continue
     $inst setLocation [expr {min(max($x, $x0), $x1)}] $y
+    lappend band $inst
     incr south
   }
   utl::info FLW 978 "$south more cells moved from the south strip to the north strip"
+
+  # Rows for the moved cells
+  # Set on one line, the moved cells were packed by legalization to 80 to 90% in 10 um bins above the drain ports,
+  # and every one of the 1,161 markers of top-15's detailed route lay there. They now spread evenly over the
+  # span, in order of x, and over rows of their own in turn, at 30% of the area, since the slot logic already
+  # stands there at about 40%.
+  set area 0
+  foreach inst $band {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+  set row [[lindex [$block getRows] 0] getSite]
+  set row_height [$row getHeight]
+  set rows [expr {max(1, int(ceil($area / (0.3 * ($x1 - $x0)) / $row_height)))}]
+  set index 0
+  set count [llength $band]
+  foreach entry [lsort -integer -index 1 [lmap inst $band {list $inst [lindex [$inst getLocation] 0]}]] {
+    set inst [lindex $entry 0]
+    $inst setLocation [expr {$x0 + ($x1 - $x0) * $index / $count}] [expr {$y + ($index % $rows) * $row_height}]
+    incr index
+  }
+  utl::info FLW 976 [format "%d moved cells in %d rows above the drain ports" [llength $band] $rows]
 
   # Cells beside the bank rows that belong in the north strip
   # Global placement leaves some of its buffers over the banks, and legalization takes each to the nearest row. In
