@@ -289,7 +289,7 @@ The drain queue takes each committed handle in commit order. Its head is issued 
 
 A skid register stands behind the drain output register. A slot's store leaves whenever the skid register is empty: into the output register when that is empty or transfers in the same cycle, else it stays in the skid register, which moves into the output register at the next transfer. The skid register takes every store that leaves its slot and marks it valid only when the output register is busy, so its data enable does not depend on ``drain_ready``. The output register's next contents and their valid are formed without the ready, which then selects between the cases with and without a transfer as the last gate before the output register's enable and the two valids. The slot decision therefore reads the skid register's state and never ``drain_ready``, and the port keeps its handshake, one transfer a cycle and its latency. This was changed after the RTL freeze, on the report of run top-8: ``drain_ready`` arrives from the south edge after its 500 ps budget, taken at the reference register (556 ps at the slow corner), and decided in the same cycle the slots' clock gate enables and registers 240 um away in the north strip, whose gates are clocked at 361 ps. Setup missed by 130.9 ps at the slow corner on 988 endpoints, and by 210 ps on the global routes before the early gated branches were delayed. With the skid register, ``drain_ready`` ends at the output register (135 flops with a data enable), the two valids and the free request. Two earlier forms missed after placement. In run top-9 the skid register's enable still waited for ``drain_ready``, and the placer spread its 122 flops between the slots and the port (-92 ps). In the next form synthesis moved the ready into the slot logic, so it crossed the strip twice through four cells (-269 ps). The ready now selects last on kept nets (``next_valid``, ``head_load``). The bench runs and the mutants were run again on the changed RTL.
 
-The output register, the skid register and the ready's select logic stand together at the foot of the north strip above the drain ports, beside the slot logic, and the flow moves them there after global placement. ``drain_ready`` then crosses the bank rows once on M7 on its way in, and the output nets cross once on their way out, where the port budget of 445 ps leaves about 600 ps for the trip. Left to the placer, the output register and the skid register went south to the ports, 220 um from the slot logic that selects them, and placement missed by 168.6 ps (run top-10). Everything moved into the south strip met setup but left 8,692 global-route overflows in a strip 4.3 um tall (top-10). With the output register north but the skid register left in the south strip, the clock tree reached down to the strip for its leaves and came out about 30 ps later on average with a hundred late groups, and hold repair took twice top-8's buffers (run top-11). The move counts a cell as a port's own when it shares a net with a port and at most seven other cells, since before the tree and the repair ``core_clk`` and ``scan_en`` reach every flop straight from their ports. Counted as port nets, they had kept every register of the drain under the ports (runs top-14 and top-15, setup -51.7 ps after placement). Global placement also leaves some of its buffers over the bank rows, where legalization takes each to the nearest row, so a buffer whose nets lie in the north strip can end in the south strip. Such cells move to the middle of their nets' other pins, at the foot of the north strip or above.
+The output register, the skid register and the ready's select logic stand together at the foot of the north strip above the drain ports, beside the slot logic, and the flow moves them there after global placement. ``drain_ready`` then crosses the bank rows once on M7 on its way in, and the output nets cross once on their way out, where the port budget of 445 ps leaves about 600 ps for the trip. Left to the placer, the output register and the skid register went south to the ports, 220 um from the slot logic that selects them, and placement missed by 168.6 ps (run top-10). Everything moved into the south strip met setup but left 8,692 global-route overflows in a strip 4.3 um tall (top-10). With the output register north but the skid register left in the south strip, the clock tree reached down to the strip for its leaves and came out about 30 ps later on average with a hundred late groups, and hold repair took twice top-8's buffers (run top-11). The move counts a cell as a port's own when it shares a net with a port and at most seven other cells, since before the tree and the repair ``core_clk`` and ``scan_en`` reach every flop straight from their ports. Counted as port nets, they had kept every register of the drain under the ports (runs top-14 and top-15, setup -51.7 ps after placement). Global placement also leaves some of its buffers over the bank rows, where legalization takes each to the nearest row, so a buffer whose nets lie in the north strip can end in the south strip. Such cells move to the middle of their nets' other pins, at the foot of the north strip or above. Logic that global placement leaves between the bank rows or in the side strips beside them moves the same way, whatever its nets, because an ``AO32`` of the drain's bank return select left in the east strip cost run top-15 -92 ps on its global routes. The moved cells then spread evenly over the drain ports' span and over rows of their own at 30% of the area, since set on one line they were packed to 80 to 90% and held every one of the 1,161 markers of top-15's detailed route.
 
 The bank's result is registered before the slot decision because it arrives too late for it. In run top-6 it went straight from the bank's pins into the slot decision and missed setup at the slow corner on 1,146 endpoints of the drain, by up to 180 ps at the enable of a slot clock gate. On that path ``u_bank4`` is clocked at 295 ps and drives ``rr_drain`` 515 ps later, the transport to the drain takes 188 ps and the slot decision another 558 ps in ten cells, so the enable arrives at 1,556 ps. The gate sits above its branch of the tree and is clocked at 340 ps, 116 ps ahead of its slot registers, so with its 42 ps setup and the 33 ps uncertainty the enable was due at 1,376 ps. Clocking the slot registers freely with a data enable would keep the cycle timing, but it gains only about 125 ps of required time, and the enable's fanout to 122 multiplexers a slot costs about as much, while the slot state and the drain output register, 106 and 108 ps short, would still wait for the result. From the delays of the same run we estimate about 170 ps in hand from the banks to the register and about 400 ps at the gates' enables. The register adds 128 flops, which load every cycle without a gate.
 
