@@ -5,7 +5,7 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 
 ![top after routing, run top-8](runs/tobol_sq_routed.png)
 
-The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its whole run of this pass (run top-8) ends SIGNOFF FAIL (20 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
+The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its last whole run (run top-8) ends SIGNOFF FAIL (20 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
 
 - Bank (run bank-9, 90.72 um square, 53.92% utilization). Every input now meets its port buffer first: hold repair at the tree had put a delay cell between the pin and the port buffer on 281 of 379 inputs, so the top's wire into a bank ended on an `HB4xp67` up to 10 um inside, and the flow now fixes the net from each input pin to its buffer before that repair (582 hold buffers at the tree against 543, the plan, section Bank interface). The flow's wire capacitance stays calibrated to sign-off's extraction (1.12 times the platform's), with 20 ps of setup margin and 15% of slew margin, and the routed base needed no split in the slew step.
 - Top (last whole sign-off run: top-8; runs top-9 to top-16 since, none through sign-off). Top-8's worst setup class, `drain_ready` from the south edge deciding the drain slots' clock gates 240 um away in the same cycle, is taken out of the slot logic in the RTL by a skid register behind the drain output register, with `drain_ready` selecting last (the plan, section Drain; bench and mutants run again). The drain's output and skid registers and the ready's select stand beside the slot logic at the foot of the north strip. The placement hook had kept every flop of them under the ports, because `core_clk` and `scan_en` counted as port nets (top-14, -51.7 ps after placement), and it now also moves the logic that global placement leaves between the bank rows or beside them (an `AO32` of the drain's bank return select in the east strip cost top-15 -92 ps on its global routes). The tree builder now lets a branch take 90% of its parent's sinks, because the registers lie four to one west of the middle of its region and at the default 60% the eastern branches took sinks up to 200 um away: 12 late groups instead of 68 and 460 ps of mean insertion instead of 484 (top-15). Run top-15 read -55.1 ps of setup and +7.8 ps of hold after its global route's repair, and its detailed route ended with 1,161 markers, all where the hook packs the drain's 1,250 moved cells on one line above the drain ports (top-8: 80), so the hook now spreads them over rows of their own (densest bins there 80% instead of 91%, judged at placement only, record top-16). Run top-16 (all the placement fixes) met setup after placement (+1.8 ps), its tree needed 4,010 hold buffers (top-15: 6,628), both its global routes had no overflow, and after its repair on the global routes it read +1.5 ps of setup and -6.7 ps of hold (the flow's stricter check with the inputs 30 ps early); it is not yet detailed-routed. The whole sign-off figures below are still top-8's. Top-8's own record: the static drop passes (1.07% and 1.04% against the top's 2.0%), and so do DRC, structure, idle power and the scan shift of all 20 chains; setup missed by 130.9 ps (the drain class above), hold by 25.0 ps at FF, 90 pins the slew limit, 24 clock pins the clock slew limit at TT, the router left 80 M3 markers at the grid's via stacks (6 shorts in LVS), and the macro check failed on the reused synthesis. The details are in records top-8 to top-16.
