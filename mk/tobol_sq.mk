@@ -68,6 +68,9 @@ TOP_ECO_SETUP_MARGIN_PS ?= 25
 TOP_ECO_HOLD_MARGIN_PS ?= 10
 # A repair buffer that legalization moves farther than this from where repair put it is undone (eco.tcl)
 TOP_ECO_BUFFER_REACH_UM ?= 20
+# The slew step after the round splits each net still over the threshold, 5 ps under the kit's 320 ps, once
+TOP_ECO_SLEW_LIMIT_PS ?= 315
+TOP_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
 TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
 
 .PHONY: tobol_sq-eco
@@ -75,6 +78,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
 tobol_sq-eco: $(TOP_RESULTS)/6_final.odb $(RELEASE_STAMP)
 	$(TOP_ECO_ORFS) ECO_SOURCE=$< ECO_SPEF='$(TOP_ECO_SPEF)' ECO_ROUNDS=1 \
 		ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
-		ECO_BUFFER_REACH_UM=$(TOP_ECO_BUFFER_REACH_UM) RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco.tcl \
+		ECO_BUFFER_REACH_UM=$(TOP_ECO_BUFFER_REACH_UM) ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT_PS) \
+		ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco.tcl \
 		RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_ECO_ORFS) do-6_report do-gds

@@ -287,3 +287,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 549.18 x 274.59 um
      - `top-16 <top_16.rst>`_
+   * - top-17
+     - ``tobol_sq``
+     - whole sign-off run on the routed base (SIGNOFF FAIL, 21 passed)
+     - -33.3 at SS (sign-off, 3 endpoints)
+     - -55.3
+     - -11.5 at FF (sign-off, 186 endpoints)
+     - 0 (first global route 0)
+     - 10 router markers, 4 LVS shorts; DRC passes
+     - die 549.18 x 274.59 um, 7,122 um2 of top cells
+     - `top-17 <top_17.rst>`_

@@ -76,6 +76,12 @@ reason = "the core reset is asserted asynchronously and released through a two-s
 
 [[crossing]]
 scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+reason = "the functional mode holds scan_en low, so the banks' scan flops take D and nothing samples scan_in (make check-scan-isolation proves it on the final netlists), and its setup is false there; in the shift mode scan_in is timed against core_clk with its input budget"
+
+[[crossing]]
+scheme = "other"
 from = ["hresetn"]
 to = ["u_regs.u_bus.u_held.held_flop"]
 reason = "the held flop is cleared only by the raw bus reset, so that an address phase taken while the bus reset synchronizer still holds sq_regs is answered ERROR after release (the interface specification, section Reset); its data input is in hclk and it is read only after the synchronized release"

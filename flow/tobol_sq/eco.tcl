@@ -125,6 +125,49 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
   return $changes
 }
 
+# Slew step as eco_slew_round, with the far buffers undone as in a round
+proc top_slew_round {threshold_ps buffer_cell reach_um drc_report} {
+  set nets [eco_slew_nets $threshold_ps]
+  utl::info FLW 988 "[llength $nets] nets with a pin over $threshold_ps ps"
+  if {![llength $nets]} {
+    return [dict create added 0 removed 0 resized 0 moved 0 nets {} splits {} undone {}]
+  }
+
+  log_cmd remove_fillers
+  set snapshot [eco_snapshot]
+  set cells [dict get $snapshot cells]
+  log_cmd global_route -start_incremental
+  set splits {}
+  foreach net $nets {
+    set split [eco_split_net $net $buffer_cell [expr {[llength $splits] + 1}]]
+    if {[llength $split]} {
+      lappend splits $split
+    }
+  }
+
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+      dict set placed [$inst getName] [$inst getLocation]
+    }
+  }
+  eco_legalize $snapshot
+  set undone [top_undo_far_buffers $snapshot $placed $reach_um]
+  utl::info FLW 993 [top_undone_summary $undone $reach_um]
+  set kept {}
+  set index 0
+  foreach split $splits {
+    if {[[ord::get_db_block] findInst eco_slew_[incr index]] ne "NULL"} {
+      lappend kept $split
+    }
+  }
+
+  set changes [eco_route_changes $snapshot $drc_report]
+  dict set changes splits $kept
+  dict set changes undone $undone
+  return $changes
+}
+
 eco_read_design $::env(ECO_SOURCE)
 unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_L]
 
@@ -168,7 +211,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {inc
   # OpenRCX drops the router's patches, so the routed database is written ahead of the extraction
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  if {$round < $::env(ECO_ROUNDS)} {
+  if {$round < $::env(ECO_ROUNDS) || [env_var_exists_and_non_empty ECO_SLEW_LIMIT_PS]} {
     estimate_parasitics -global_routing
   } else {
     eco_extract $::env(OBJECTS_DIR)/6_eco.spef
@@ -178,6 +221,34 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {inc
   lappend notes [format "%s, %d nets rerouted, %d routing violations, %d s" $note \
     [llength [dict get $changes nets]] [eco_drc_count $drc_report] [expr {[clock seconds] - $round_start}]]
 }
+
+# Slew step
+# Nets that the router took longer than any estimate are split by a buffer where their routes show the need
+if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT_PS]} {
+  set step_start [clock seconds]
+  set drc_report $::env(REPORTS_DIR)/6_eco_drc_slew.rpt
+  set changes [top_slew_round $::env(ECO_SLEW_LIMIT_PS) $::env(ECO_SLEW_BUFFER) $::env(ECO_BUFFER_REACH_UM) \
+    $drc_report]
+  set note [format "slew step at %s ps: %d nets split by %s" $::env(ECO_SLEW_LIMIT_PS) \
+    [llength [dict get $changes splits]] $::env(ECO_SLEW_BUFFER)]
+  lappend notes [top_undone_summary [dict get $changes undone] $::env(ECO_BUFFER_REACH_UM)]
+  if {[eco_changed $changes]} {
+    incr routed
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    eco_extract $::env(OBJECTS_DIR)/6_eco.spef
+    set figures [eco_figures]
+    utl::info FLW 989 "after the slew step: [eco_summary $figures]"
+    lappend notes [format "%s, %d nets rerouted, %d routing violations, %d s" $note \
+      [llength [dict get $changes nets]] [eco_drc_count $drc_report] [expr {[clock seconds] - $step_start}]]
+    foreach split [dict get $changes splits] {
+      lappend notes "  [eco_split_summary $split]"
+    }
+  } else {
+    lappend notes "$note, so nothing was routed"
+  }
+}
+
 if {$routed} {
   lappend notes "parasitics after: OpenRCX extraction"
 }

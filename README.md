@@ -3,23 +3,23 @@ Tobol-SQ
 
 Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query.
 
-![top after routing, run top-8](runs/tobol_sq_routed.png)
+![top after routing, run top-17: banks red, standard cells blue](runs/tobol_sq_routed.png)
 
-The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its last whole run (run top-8) ends SIGNOFF FAIL (20 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
+The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its last whole run (run top-17) ends SIGNOFF FAIL (21 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
 
 - Bank (run bank-9, 90.72 um square, 53.92% utilization). Every input now meets its port buffer first: hold repair at the tree had put a delay cell between the pin and the port buffer on 281 of 379 inputs, so the top's wire into a bank ended on an `HB4xp67` up to 10 um inside, and the flow now fixes the net from each input pin to its buffer before that repair (582 hold buffers at the tree against 543, the plan, section Bank interface). The flow's wire capacitance stays calibrated to sign-off's extraction (1.12 times the platform's), with 20 ps of setup margin and 15% of slew margin, and the routed base needed no split in the slew step.
-- Top (last whole sign-off run: top-8; runs top-9 to top-16 since, none through sign-off). Top-8's worst setup class, `drain_ready` from the south edge deciding the drain slots' clock gates 240 um away in the same cycle, is taken out of the slot logic in the RTL by a skid register behind the drain output register, with `drain_ready` selecting last (the plan, section Drain; bench and mutants run again). The drain's output and skid registers and the ready's select stand beside the slot logic at the foot of the north strip. The placement hook had kept every flop of them under the ports, because `core_clk` and `scan_en` counted as port nets (top-14, -51.7 ps after placement), and it now also moves the logic that global placement leaves between the bank rows or beside them (an `AO32` of the drain's bank return select in the east strip cost top-15 -92 ps on its global routes). The tree builder now lets a branch take 90% of its parent's sinks, because the registers lie four to one west of the middle of its region and at the default 60% the eastern branches took sinks up to 200 um away: 12 late groups instead of 68 and 460 ps of mean insertion instead of 484 (top-15). Run top-15 read -55.1 ps of setup and +7.8 ps of hold after its global route's repair, and its detailed route ended with 1,161 markers, all where the hook packs the drain's 1,250 moved cells on one line above the drain ports (top-8: 80), so the hook now spreads them over rows of their own (densest bins there 80% instead of 91%, judged at placement only, record top-16). Run top-16 (all the placement fixes) met setup after placement (+1.8 ps), its tree needed 4,010 hold buffers (top-15: 6,628), both its global routes had no overflow, and after its repair on the global routes it read +1.5 ps of setup and -6.7 ps of hold (the flow's stricter check with the inputs 30 ps early); it is not yet detailed-routed. The whole sign-off figures below are still top-8's. Top-8's own record: the static drop passes (1.07% and 1.04% against the top's 2.0%), and so do DRC, structure, idle power and the scan shift of all 20 chains; setup missed by 130.9 ps (the drain class above), hold by 25.0 ps at FF, 90 pins the slew limit, 24 clock pins the clock slew limit at TT, the router left 80 M3 markers at the grid's via stacks (6 shorts in LVS), and the macro check failed on the reused synthesis. The details are in records top-8 to top-16.
+- Top (run top-17, the first whole sign-off run since top-8). Its placement spreads the drain's 1,250 moved cells over 35 rows of their own above the drain ports, and its detailed route ended with 10 markers (top-8: 80, top-15: 1,161) in 37 minutes on 14 threads. The whole run ends SIGNOFF FAIL with 21 passed, DRC, structure, equivalence, gate-level simulation, power, placement and the grid among them. Setup misses by 33.3 ps on 3 endpoints at SS (top-8: 130.9 ps on 988, since the skid register behind the drain output register no `drain_ready` reaches a slot gate), the worst the synchronized core reset into an overflow entry's clock gate through a chain of small placement buffers. Hold misses by 11.5 ps at FF (186 endpoints), 123 pins the slew limit, 16 clock pins the clock slew limit at TT (75.1 ps), and the 10 markers leave 4 shorts in LVS. Port register skew passes now. New misses are the static drop on VSS (2.75% against the top's 2.0%, in humps over each bank column since the power check counts the banks' current) and the crossing check, on `scan_in` into the banks since the functional mode's false path from it; those crossings are now listed with their reason. The top's ECO stage gained a slew step this pass, and its first run on top-17 is described in record top-17. The details are in records top-8 to top-17.
 
 Targets and results
 -------------------
 
-Each figure names the run and the commit whose files made it: run bank-9 ran from a clean checkout of commit 49c4de1 (its slew step and whole sign-off run by their make targets, with the files of 49c4de1), and run top-8 from those of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Each figure names the run and the commit whose files made it: run bank-9 ran from a clean checkout of commit 49c4de1 (its slew step and whole sign-off run by their make targets, with the files of 49c4de1), run top-8 from those of commit 37ffe3a up to its global route, and run top-17 from the synthesis and floorplan of commit 49c4de1 and the placement, tree, routing and sign-off configuration of commit 69adac0 (the crossing entry for `scan_in` came after the run). Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top -130.9 ps (988 endpoints, `drain_ready` to the drain slot gates); flat across both levels -206.7 ps at SS (`make flat-timing`, with the functional mode's false path from `scan_in`: the top's write data into a bank's input through 80.5 fF and 1.1 ns of slew at the bank's first hold buffer), +84.8 ps at FF | bank-9; top-8 (flat timing at commit 353cdd0's constraints, with bank-8) |
-| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top -25.0 ps at FF (370 endpoints, inputs such as `commit_handle` into their first register), -3.9 ps at SS | bank-9; top-8 |
-| AHB-Lite clock 250 MHz, asynchronous | crossings pass sign-off (9 of 9) | top-8 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top -33.3 ps (3 endpoints, the synchronized core reset into an overflow entry's clock gate); flat across both levels -39.9 ps at SS (`make flat-timing`: `u_steer.dw_way[1]` into `u_bank7`, 455 ps of wire and 1.36 ns of slew at the bank's port buffer), +181.5 ps at FF | bank-9; top-17 (flat timing with bank-9) |
+| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top -11.5 ps at FF (186 endpoints, scan links and short paths such as `u_steer.rd_sel[7]` into a scan input), -3.5 ps at SS; flat the same | bank-9; top-17 |
+| AHB-Lite clock 250 MHz, asynchronous | crossings: 8 of 9 items pass; the 16 paths from `scan_in` into the banks' scan inputs were unlisted and are now listed with their reason | top-17 |
 | modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,209 flops, with bank-8) | bank-9; top-8 |
 | load result within 8 cycles | 7 cycles | bench workload, 2bdd559 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload, 2bdd559 |
@@ -27,10 +27,10 @@ Each figure names the run and the commit whose files made it: run bank-9 ran fro
 | die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-9, top-8 |
 | channels at most 12 um | 11.664 um across, 11.88 um between the rows | top-8, `make check-channels` |
 | SLVT at most 28% of cells | bank 0.18%, top 3.04% | bank-9, top-8, `make check-slvt` |
-| clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: registers from 499.4 to 635.4 ps, 136.0 ps of skew (fails); the banks' register file clock pins from 515.4 to 617.5 ps | top-8, `make clock-tree-check` |
-| clock slew at most 60 ps (sign-off's clocks check) | 24 of 7,146 top clock pins over at TT, worst 144.2 ps (fails); the bank passes; port register skew at the top 73.5 ps against 55.6 ps (fails) | top-8 |
+| clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 569.3 ps (passes), registers from 414.2 ps (`u_steer.cm_valid[7]`) to 569.3 ps (`u_bank2/fl_q_age[3]`), 155.1 ps of skew (fails) | top-17 with bank-9, `make clock-tree-check` |
+| clock slew at most 60 ps (sign-off's clocks check) | 16 of 7,281 top clock pins over at TT, worst 75.1 ps (fails); the bank passes; port register skew at the top passes | top-17 |
 | idle power at most 15% of full load | 6.39% of full load (passes; standard cells, final netlists with the flow's extraction) | top-8, `make check-idle-power` |
-| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.07% and 1.04% (passes, was 2.42% and 2.57% in top-7) | bank-9, top-8 |
+| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top VDD passes, VSS 2.75% (fails, over the middle of each bank column, with the banks' current counted at the top) | bank-9, top-17 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
 | 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-9, top-8 |
 
@@ -67,7 +67,7 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make sq_bank-place`, `sq_bank-cts`, `sq_bank-final` | the bank through placement, clock tree, or routing, fill and GDS, in `build/sq_bank` |
 | `make sq_bank-eco2` | the slew step on the routed bank, on sign-off's extraction of it: a buffer on each net over the slew limit (variant `eco2`, the bank's final database) |
 | `make sq_bank-eco` | a repair round on the routed bank (variant `eco`), for a base that misses setup or hold; not part of `make signoff` |
-| `make tobol_sq-eco` | a repair round on the routed top with sign-off's extraction of it and the bank's final views (variant `eco`); on run top-6's database it reaches the end of incremental global routing, and its detailed route has not been run to the end; not part of `make signoff` |
+| `make tobol_sq-eco` | a repair round on the routed top with sign-off's extraction of it and the bank's final views, then a slew step that splits each net still over 315 ps once (variant `eco`); its first run, on run top-17's database, was stopped by the machine's memory limit in its detailed route (record top-17); not part of `make signoff` |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
 | `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing and sign-off's extraction of it beside the top's flow up to its tree on the bank's views after the tree, then the top's routing on the routed bank's views beside the bank's slew step and whole sign-off run, then the top's GDS and whole sign-off run on the bank's final views (each whole run with `--record`), the hand-off views and every own check; fails on any miss |
