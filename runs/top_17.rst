@@ -119,7 +119,7 @@ The worst points of ``VSS`` (19.3 mV, 2.75%) lie on the first channel row above 
    x (um)       120   170   230   275   320   375   425   470
    VSS (mV)    11.6   3.4  19.3   5.4  15.6   3.0  12.4   1.5
 
-The rows of the north strip 40 um above the banks read at most 6 mV. The power check of this run counts each bank with the 20.65 mW of its own run, and its figures give 193.3 mW for the top against 26.9 mW in top-8, so the banks' current now flows through the top's M7 straps over each bank, which also feed the channel rows. A hump as wide as a bank column points at that shared path from the M8 straps down to the banks' M6 pins, not at one cluster of cells. ``VDD`` passes, with 14 mV at the same place. Why ``VSS`` drops more was not worked out. The fix is open: a denser M8 and M9 mesh or more bump sites over the bank array, derived in the plan from the banks' current.
+The rows of the north strip 40 um above the banks read at most 6 mV. The power check of this run counts each bank with the 20.65 mW of its own run and records 193.3 mW for the top, while run top-8 recorded 26.9 mW, which suggests that its check had no bank figure and its drop left the banks' current out. Here that current flows through the top's M7 straps over each bank, which also feed the channel rows. A hump as wide as a bank column points at that shared path from the M8 straps down to the banks' M6 pins, not at one cluster of cells. ``VDD`` passes, with 14 mV at the same place. Why ``VSS`` drops more was not worked out. The fix is open: a denser M8 and M9 mesh or more bump sites over the bank array, derived in the plan from the banks' current.
 
 ECO stage
 ---------

@@ -8,7 +8,7 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its last whole run (run top-17) ends SIGNOFF FAIL (21 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
 
 - Bank (run bank-9, 90.72 um square, 53.92% utilization). Every input now meets its port buffer first: hold repair at the tree had put a delay cell between the pin and the port buffer on 281 of 379 inputs, so the top's wire into a bank ended on an `HB4xp67` up to 10 um inside, and the flow now fixes the net from each input pin to its buffer before that repair (582 hold buffers at the tree against 543, the plan, section Bank interface). The flow's wire capacitance stays calibrated to sign-off's extraction (1.12 times the platform's), with 20 ps of setup margin and 15% of slew margin, and the routed base needed no split in the slew step.
-- Top (run top-17, the first whole sign-off run since top-8). Its placement spreads the drain's 1,250 moved cells over 35 rows of their own above the drain ports, and its detailed route ended with 10 markers (top-8: 80, top-15: 1,161) in 37 minutes on 14 threads. The whole run ends SIGNOFF FAIL with 21 passed, DRC, structure, equivalence, gate-level simulation, power, placement and the grid among them. Setup misses by 33.3 ps on 3 endpoints at SS (top-8: 130.9 ps on 988, since the skid register behind the drain output register no `drain_ready` reaches a slot gate), the worst the synchronized core reset into an overflow entry's clock gate through a chain of small placement buffers. Hold misses by 11.5 ps at FF (186 endpoints), 123 pins the slew limit, 16 clock pins the clock slew limit at TT (75.1 ps), and the 10 markers leave 4 shorts in LVS. Port register skew passes now. New misses are the static drop on VSS (2.75% against the top's 2.0%, in humps over each bank column since the power check counts the banks' current) and the crossing check, on `scan_in` into the banks since the functional mode's false path from it; those crossings are now listed with their reason. The top's ECO stage gained a slew step this pass, and its first run on top-17 is described in record top-17. The details are in records top-8 to top-17.
+- Top (run top-17, the first whole sign-off run since top-8). Its placement spreads the drain's 1,250 moved cells over 35 rows of their own above the drain ports, and its detailed route ended with 10 markers (top-8: 80, top-15: 1,161) in 37 minutes on 14 threads. The whole run ends SIGNOFF FAIL with 21 passed, DRC, structure, equivalence, gate-level simulation, power, placement and the grid among them. Setup misses by 33.3 ps on 3 endpoints at SS (top-8: 130.9 ps on 988, since the skid register behind the drain output register no `drain_ready` reaches a slot gate), the worst the synchronized core reset into an overflow entry's clock gate through a chain of small placement buffers. Hold misses by 11.5 ps at FF (186 endpoints), 123 pins the slew limit, 16 clock pins the clock slew limit at TT (75.1 ps), and the 10 markers leave 4 shorts in LVS. Port register skew passes now. New misses are the static drop on VSS (2.75% against the top's 2.0%, in humps over each bank column, with the banks' current in the power check; top-8's power figure most likely left it out) and the crossing check, on `scan_in` into the banks since the functional mode's false path from it; those crossings are now listed with their reason. The top's ECO stage gained a slew step this pass, and its first run on top-17 is described in record top-17. The details are in records top-8 to top-17.
 
 Targets and results
 -------------------
@@ -25,12 +25,12 @@ Each figure names the run and the commit whose files made it: run bank-9 ran fro
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload, 2bdd559 |
 | partition utilization 54% | 53.92% | bank-9, `make check-utilization` |
 | die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-9, top-8 |
-| channels at most 12 um | 11.664 um across, 11.88 um between the rows | top-8, `make check-channels` |
-| SLVT at most 28% of cells | bank 0.18%, top 3.04% | bank-9, top-8, `make check-slvt` |
+| channels at most 12 um | 11.88 um at most | top-17, `make check-channels` |
+| SLVT at most 28% of cells | bank 0.18%, top 0.77% | bank-9, top-17, `make check-slvt` |
 | clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 569.3 ps (passes), registers from 414.2 ps (`u_steer.cm_valid[7]`) to 569.3 ps (`u_bank2/fl_q_age[3]`), 155.1 ps of skew (fails) | top-17 with bank-9, `make clock-tree-check` |
 | clock slew at most 60 ps (sign-off's clocks check) | 16 of 7,281 top clock pins over at TT, worst 75.1 ps (fails); the bank passes; port register skew at the top passes | top-17 |
 | idle power at most 15% of full load | 6.39% of full load (passes; standard cells, final netlists with the flow's extraction) | top-8, `make check-idle-power` |
-| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top VDD passes, VSS 2.75% (fails, over the middle of each bank column, with the banks' current counted at the top) | bank-9, top-17 |
+| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top VDD passes, VSS 2.75% (fails, over the middle of each bank column, with the banks' current counted at the top); VSS 3.08% in sum (`make check-ir-split` fails) | bank-9, top-17 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
 | 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-9, top-8 |
 
