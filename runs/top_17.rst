@@ -119,7 +119,26 @@ The worst points of ``VSS`` (19.3 mV, 2.75%) lie on the first channel row above 
    x (um)       120   170   230   275   320   375   425   470
    VSS (mV)    11.6   3.4  19.3   5.4  15.6   3.0  12.4   1.5
 
-The rows of the north strip 40 um above the banks read at most 6 mV. The power check of this run counts each bank with the 20.65 mW of its own run and records 193.3 mW for the top, while run top-8 recorded 26.9 mW, which suggests that its check had no bank figure and its drop left the banks' current out. Here that current flows through the top's M7 straps over each bank, which also feed the channel rows. A hump as wide as a bank column points at that shared path from the M8 straps down to the banks' M6 pins, not at one cluster of cells. ``VDD`` passes, with 14 mV at the same place. Why ``VSS`` drops more was not worked out. The fix is open: a denser M8 and M9 mesh or more bump sites over the bank array, derived in the plan from the banks' current.
+The rows of the north strip 40 um above the banks read at most 6 mV. The power check of this run counts each bank with the 20.65 mW of its own run and records 193.3 mW for the top, while run top-8 recorded 26.9 mW, which suggests that its check had no bank figure and its drop left the banks' current out. Here that current flows through the top's M7 straps over each bank, which also feed the channel rows. A hump as wide as a bank column points at that shared path from the M8 straps down to the banks' M6 pins, not at one cluster of cells. ``VDD`` passes, with 14 mV at the same place. ``VSS`` has 55 bump sites in five rows against 66 in six for ``VDD`` (``signoff/tobol_sq_bumps.toml``), because its array is moved 25 um north and a sixth row would fall off the die, and a row of ``VDD`` bumps touches its straps inside the channel (y = 106.3 to 118.3 um) while the channel lies between two rows of ``VSS`` bumps (touch points at 81.3 to 93.3 and 131.3 to 143.3 um). That may explain the difference between the rails; it was not tested. The fix is open: a denser M8 and M9 mesh or more bump sites over the bank array, derived in the plan from the banks' current.
+
+Own checks
+----------
+
+On top-17's database and sign-off's outputs of this run, with bank-9:
+
+.. code-block:: text
+
+   flat_timing slow func: setup WNS -39.9 ps, TNS -95.8 ps; hold WNS -3.5 ps, TNS -7.5 ps
+   flat_timing fast func: setup WNS 181.5 ps, TNS 0.0 ps; hold WNS -11.5 ps, TNS -475.0 ps
+   clock_tree slow func: insertion 569.3 ps at u_bank2/fl_q_age[3]$_DFF_P_/CLK (limit 595 ps)
+   clock_tree slow func: skew 155.1 ps, registers from 414.2 ps at u_steer.cm_valid[7]$_SDFF_PN0_/CLK to 569.3 ps at u_bank2/fl_q_age[3]$_DFF_P_/CLK (limit 100 ps)
+   check_scan_isolation: PASS, 20 scan inputs reach only SI pins (20) and scan outputs (0); 38,344 SE pins driven by scan_en through buffers
+   check_channels: PASS, 8 banks, 10 channels, 0 faults, widest 11.880 um, limit 12 um
+   check_slvt: PASS, tobol_sq has 392 SLVT of 51211 cells = 0.77%, limit 28% (L 50819, SL 392)
+   FAIL VSS: sq_bank 0.329% + tobol_sq 2.754% = 3.083%, over 3%
+   check_handoff: PASS, 22 files of sq_bank, tobol_sq read back
+
+The flat setup miss runs from ``u_steer.dw_way[1]`` through a ``BUFx6f`` and 91 fF to ``u_bank7``'s port buffer, with 455 ps of wire delay and 1.36 ns of slew at that buffer's input, then through two ``HB4xp67`` hold cells inside the bank. The top's own sign-off run does not list that pin among its 123 slew misses, so the flat session and the top's session disagree on this net; the cause was not worked out. The rest of the flat figures are the top's own classes. The scan shift simulation of the top (``make scan-shift-top``) was not run on this database.
 
 ECO stage
 ---------
@@ -144,4 +163,4 @@ That route ran beside the whole sign-off run, with its OOM score raised so that 
 What went unchecked
 -------------------
 
-The whole run judges the routed base, without an ECO stage. The own checks and the ECO stage on this database are in the sections below as far as they ran.
+The whole run judges the routed base, without an ECO stage. The scan shift simulation was not run on this database, and the idle power check ran after the record was first written (see below if present).
