@@ -29,7 +29,7 @@ Each figure names the run and the commit whose files made it: run bank-9 ran fro
 | SLVT at most 28% of cells | bank 0.18%, top 0.77% | bank-9, top-17, `make check-slvt` |
 | clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 569.3 ps (passes), registers from 414.2 ps (`u_steer.cm_valid[7]`) to 569.3 ps (`u_bank2/fl_q_age[3]`), 155.1 ps of skew (fails) | top-17 with bank-9, `make clock-tree-check` |
 | clock slew at most 60 ps (sign-off's clocks check) | 16 of 7,281 top clock pins over at TT, worst 75.1 ps (fails); the bank passes; port register skew at the top passes | top-17 |
-| idle power at most 15% of full load | 6.39% of full load (passes; standard cells, final netlists with the flow's extraction) | top-8, `make check-idle-power` |
+| idle power at most 15% of full load | 6.19% of full load (passes; standard cells, final netlists with the flow's extraction) | top-17 with bank-9, `make check-idle-power` |
 | static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top VDD passes, VSS 2.75% (fails, over the middle of each bank column, with the banks' current counted at the top); VSS 3.08% in sum (`make check-ir-split` fails) | bank-9, top-17 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
 | 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-9, top-8 |
