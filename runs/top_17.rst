@@ -159,7 +159,21 @@ Its detailed route of those nets went from 14,330 markers to 1,113 in two iterat
    [ERROR DRT-1231] Pin u_overflow.g_search\[0\].u_search.data_q5\[12\]$_DFF_P_/SI does not have access point
    [WARNING FLW-0982] DRT-1231 on 1 nets (_03948_), the wires of all 54373 signal nets destroyed, routing again
 
-That route ran beside the whole sign-off run, with its OOM score raised so that the sign-off run would be kept, and the kernel ended it at 27 GB during its first iteration. The stage was started again alone.
+That route ran beside the whole sign-off run, with its OOM score raised so that the sign-off run would be kept, and the kernel ended it at 27 GB during its first iteration. The stage was started again alone, went the same way up to the same ``DRT-1231``, and then routed every net again in about half an hour on 14 threads:
+
+.. code-block:: text
+
+   iteration      0      1      2     3     4     5     6     7     8
+   violations 30697   8581   6940  1465  1202  1148  1124  1116  1116
+
+   [INFO FLW-0992] after round 1: slow setup 35.9 ps (TNS 0.0), hold -58.9 ps (TNS -15014.6); fast setup 327.4 ps (TNS 0.0), hold -39.5 ps (TNS -17904.1); 42 slew and 1 capacitance violations
+   [INFO FLW-0988] 28 nets with a pin over 315 ps
+   [ERROR EST-0104] inconsistent parasitics state
+
+The round met setup and cut the slew misses from 123 to 42 on the global routes' estimate, but its hold figures on that estimate are far worse than the extraction it started from, and the complete reroute of a design with 1,944 more cells left 1,116 markers against the base's 10. The slew step then stopped at its first ``insert_buffer``: the round had left the parasitics on the global routes' estimate, while the step, like the bank's, expects an extraction with new nets estimated from the placement. The stage now extracts after its last round and sets that source again before the slew step, which has not been run yet.
+
+Two conclusions follow for the next run. A round that adds some 2,000 cells to the routed top cannot be routed incrementally here, because its fallback reroutes everything and loses the base's routing quality, so the round must stay small: hold repair at a smaller margin (the base misses by 11.5 ps with a 10 ps margin already in the flow) and setup repair on the three endpoints only. The slew misses need the slew step, or a slew repair before detailed routing that covers the scan enable's tree.
+
 
 What went unchecked
 -------------------

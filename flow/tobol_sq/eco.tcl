@@ -211,10 +211,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {inc
   # OpenRCX drops the router's patches, so the routed database is written ahead of the extraction
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  if {$round < $::env(ECO_ROUNDS) || [env_var_exists_and_non_empty ECO_SLEW_LIMIT_PS]} {
+  # The slew step works on an extraction, as the round does: on the global routes' estimate, its first
+  # insert_buffer stopped with EST-0104 (inconsistent parasitics state) in run top-17
+  if {$round < $::env(ECO_ROUNDS)} {
     estimate_parasitics -global_routing
   } else {
     eco_extract $::env(OBJECTS_DIR)/6_eco.spef
+    est::set_parasitics_src placement
   }
   set figures [eco_figures]
   utl::info FLW 992 "after round $round: [eco_summary $figures]"
