@@ -138,8 +138,10 @@ On top-17's database and sign-off's outputs of this run, with bank-9:
    FAIL VSS: sq_bank 0.329% + tobol_sq 2.754% = 3.083%, over 3%
    check_handoff: PASS, 22 files of sq_bank, tobol_sq read back
    check_idle_power: PASS, standard cells of 9 instances idle 6.8602 mW over load 110.9045 mW = 6.19%, limit 15%
+   scan flops on chains: 38344 of 38344
+   scan_shift: PASS
 
-The flat setup miss runs from ``u_steer.dw_way[1]`` through a ``BUFx6f`` and 91 fF to ``u_bank7``'s port buffer, with 455 ps of wire delay and 1.36 ns of slew at that buffer's input, then through two ``HB4xp67`` hold cells inside the bank. The top's own sign-off run does not list that pin among its 123 slew misses, so the flat session and the top's session disagree on this net; the cause was not worked out. The rest of the flat figures are the top's own classes. The scan shift simulation of the top (``make scan-shift-top``) was not run on this database.
+The flat setup miss runs from ``u_steer.dw_way[1]`` through a ``BUFx6f`` and 91 fF to ``u_bank7``'s port buffer, with 455 ps of wire delay and 1.36 ns of slew at that buffer's input, then through two ``HB4xp67`` hold cells inside the bank. The top's own sign-off run does not list that pin among its 123 slew misses, so the flat session and the top's session disagree on this net; the cause was not worked out. The rest of the flat figures are the top's own classes.
 
 ECO stage
 ---------
@@ -178,4 +180,4 @@ Two conclusions follow for the next run. A round that adds some 2,000 cells to t
 What went unchecked
 -------------------
 
-The whole run judges the routed base, without an ECO stage. The scan shift simulation was not run on this database.
+The whole run judges the routed base, without an ECO stage, which did not run to the end. The shift mode's timing at the fast corner and the hold misses by class were read only from the worst paths of sign-off's reports.

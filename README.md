@@ -20,7 +20,7 @@ Each figure names the run and the commit whose files made it: run bank-9 ran fro
 | core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top -33.3 ps (3 endpoints, the synchronized core reset into an overflow entry's clock gate); flat across both levels -39.9 ps at SS (`make flat-timing`: `u_steer.dw_way[1]` into `u_bank7`, 455 ps of wire and 1.36 ns of slew at the bank's port buffer), +181.5 ps at FF | bank-9; top-17 (flat timing with bank-9) |
 | hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top -11.5 ps at FF (186 endpoints, scan links and short paths such as `u_steer.rd_sel[7]` into a scan input), -3.5 ps at SS; flat the same | bank-9; top-17 |
 | AHB-Lite clock 250 MHz, asynchronous | crossings: 8 of 9 items pass; the 16 paths from `scan_in` into the banks' scan inputs were unlisted and are now listed with their reason | top-17 |
-| modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,209 flops, with bank-8) | bank-9; top-8 |
+| modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +581.2 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-9; top-17 with bank-9 |
 | load result within 8 cycles | 7 cycles | bench workload, 2bdd559 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload, 2bdd559 |
 | partition utilization 54% | 53.92% | bank-9, `make check-utilization` |
