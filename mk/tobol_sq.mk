@@ -82,3 +82,23 @@ tobol_sq-eco: $(TOP_RESULTS)/6_final.odb $(RELEASE_STAMP)
 		ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco.tcl \
 		RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_ECO_ORFS) do-6_report do-gds
+
+# Route repair on the routed base, written as the flow variant repair: the signal nets of the router's markers are
+# routed again with every other net and cell in place (flow/tobol_sq/route_repair.tcl), then the finish stage and
+# the GDS. The variant starts from copies of the base's results and flow files.
+TOP_REPAIR := $(TOP_WORK)/results/asap7/tobol_sq/repair
+TOP_REPAIR_ITERATIONS ?= 16
+
+.PHONY: tobol_sq-route-repair
+
+tobol_sq-route-repair: $(TOP_RESULTS)/5_route.odb $(RELEASE_STAMP)
+	rm -rf $(TOP_REPAIR) $(TOP_WORK)/objects/asap7/tobol_sq/repair
+	mkdir -p $(TOP_REPAIR) $(TOP_WORK)/objects/asap7/tobol_sq/repair
+	cp $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.sdc \
+		4_cts.sdc 5_1_grt.sdc 5_route.odb 5_route.sdc clock_period.txt mem.json) $(TOP_REPAIR)/
+	cp -r $(TOP_WORK)/objects/asap7/tobol_sq/base/. $(TOP_WORK)/objects/asap7/tobol_sq/repair/
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=repair REPAIR_SOURCE=5_route.odb REPAIR_SDC=5_route.sdc \
+		REPAIR_DRC_REPORT=$(TOP_WORK)/reports/asap7/tobol_sq/base/5_route_drc.rpt \
+		DETAILED_ROUTE_END_ITERATION=$(TOP_REPAIR_ITERATIONS) RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/route_repair.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_repair run
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=repair do-finish do-gds
