@@ -9,7 +9,7 @@ IDLE_POWER_LIMIT_PCT := 15
 
 # Final databases and reports by default; any stage's database can be given on the command line
 CHECK_BANK_DESIGN ?= $(BANK_FINAL)/6_final.odb
-CHECK_TOP_DESIGN ?= $(TOP_RESULTS)/6_final.odb
+CHECK_TOP_DESIGN ?= $(TOP_FINAL)/6_final.odb
 CHECK_BANK_SPEF ?= $(if $(filter %/6_final.odb,$(CHECK_BANK_DESIGN)),$(CHECK_BANK_DESIGN:.odb=.spef))
 CHECK_TOP_SPEF ?= $(if $(filter %/6_final.odb,$(CHECK_TOP_DESIGN)),$(CHECK_TOP_DESIGN:.odb=.spef))
 CHECK_BANK_REPORT ?= $(BUILD_DIR)/signoff/sq_bank/report.json

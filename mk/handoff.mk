@@ -4,8 +4,7 @@
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := slow typical fast
-# The top's final database is the routed base's until an ECO stage of it signs off
-HANDOFF_TOP_FINAL ?= $(TOP_RESULTS)
+HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
 
 # The pin table's title names the run of the top's final database. By default that is the last top run in the run
 # records, so give HANDOFF_RUN on the command line for a run not recorded yet.

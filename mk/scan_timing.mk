@@ -9,7 +9,7 @@ SCAN_TIMING_TESTS := $(SCAN_TIMING_WORK)/tests
 # Scan shift
 # The flow's final netlists by default; sign-off's layout/final.v or an earlier stage's netlist can be given instead
 SCAN_BANK_NETLIST ?= $(BANK_FINAL)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 SCAN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS := $(PROJECT_DIR)/sim/fakeregfile_32x46.v $(sort $(wildcard $(PROJECT_DIR)/sim/cells/*.v))
 SCAN_SIMULATOR ?= icarus

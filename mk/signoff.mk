@@ -89,11 +89,12 @@ signoff-top-route:
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_ROUTE_JOBS) do-5_2_route do-5_3_fillcell do-5_route \
 		do-5_route.sdc
 
-# The GDS with the bank's final GDS, and the whole sign-off run on the bank's final views. The committed bump
-# sites must be those of this floorplan. The whole sign-off run judges the routed base; the ECO stage (make
-# tobol_sq-eco) is for a base that misses it, and runs only by hand.
+# The route repair on the routed base with its finish stage and the GDS with the bank's final GDS, and the whole
+# sign-off run on the repaired database (the variant in signoff/tobol_sq.toml) with the bank's final views. The
+# committed bump sites must be those of this floorplan. The ECO stage (make tobol_sq-eco) runs only by hand: on
+# run top-17 its round forced a complete reroute (record top-17).
 signoff-top:
-	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_ROUTE_JOBS) do-finish do-gds
+	$(MAKE) tobol_sq-route-repair NUM_CORES=$(TOP_ROUTE_JOBS)
 	$(MAKE) bump-sites BUMP_OUTPUT=$(SIGNOFF_LOG)/tobol_sq_bumps.toml
 	cmp $(SIGNOFF_LOG)/tobol_sq_bumps.toml signoff/tobol_sq_bumps.toml || touch $(SIGNOFF_LOG)/bump-sites.failed
 	$(call signoff_run,tobol_sq,$(SIGNOFF_JOBS))

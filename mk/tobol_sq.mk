@@ -3,6 +3,8 @@
 TOP_CONFIG := $(PROJECT_DIR)/flow/tobol_sq/config.mk
 TOP_WORK ?= $(BUILD_DIR)/tobol_sq
 TOP_RESULTS := $(TOP_WORK)/results/asap7/tobol_sq/base
+# The top's final database is the route repair's on the routed base
+TOP_FINAL := $(TOP_WORK)/results/asap7/tobol_sq/repair
 BANK_VIEWS ?= $(TOP_WORK)/abstract
 BANK_VIEW_FILES := $(BANK_VIEWS)/sq_bank.lef $(BANK_VIEWS)/sq_bank_slow.lib $(BANK_VIEWS)/sq_bank_typical.lib \
 	$(BANK_VIEWS)/sq_bank_fast.lib
@@ -86,7 +88,7 @@ tobol_sq-eco: $(TOP_RESULTS)/6_final.odb $(RELEASE_STAMP)
 # Route repair on the routed base, written as the flow variant repair: the signal nets of the router's markers are
 # routed again with every other net and cell in place (flow/tobol_sq/route_repair.tcl), then the finish stage and
 # the GDS. The variant starts from copies of the base's results and flow files.
-TOP_REPAIR := $(TOP_WORK)/results/asap7/tobol_sq/repair
+TOP_REPAIR := $(TOP_FINAL)
 TOP_REPAIR_ITERATIONS ?= 16
 
 .PHONY: tobol_sq-route-repair

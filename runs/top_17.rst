@@ -177,6 +177,32 @@ The round met setup and cut the slew misses from 123 to 42 on the global routes'
 Two conclusions follow for the next run. A round that adds some 2,000 cells to the routed top cannot be routed incrementally here, because its fallback reroutes everything and loses the base's routing quality, so the round must stay small: hold repair at a smaller margin (the base misses by 11.5 ps with a 10 ps margin already in the flow) and setup repair on the three endpoints only. The slew misses need the slew step, or a slew repair before detailed routing that covers the scan enable's tree.
 
 
+Route repair
+------------
+
+The new route repair stage (``make tobol_sq-route-repair``, ``flow/tobol_sq/route_repair.tcl``) takes the routed base in a variant of its own, destroys the wires of the signal nets that the detailed route's report names, and routes them again with every other net and cell in place, for up to 16 iterations. On top-17 it ran on 14 threads in 21 minutes, most of it in the router's passes over the whole die:
+
+.. code-block:: text
+
+   [INFO FLW-0996] 11 signal nets of 10 markers routed again: net16799 _16140_ net16547 _02080_ _07676_ _16139_ _02083_ net18219 _29121_ _21652_ net19858
+
+   iteration      0     1     2     3     4     5
+   violations   116    28    39     2     2     0
+
+   [INFO FLW-0997] 0 markers after the route repair
+
+The finish stage and the GDS then ran on the repaired database in the same variant (``p17r``). Sign-off's routing, LVS, slack and electrical checks on it (``--only routing,lvs,slack,electrical``, 13 minutes) found nothing under the pending rows for routing and LVS, so both rows are removed, and read the same setup, hold and slew figures as the base:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 388 s
+           fail pending/*: nothing fails under the pending row tobol_sq:lvs: remove the row
+   FAIL  routing      6 of 7 items passed, 780 s
+           fail pending/*: nothing fails under the pending row tobol_sq:routing: remove the row
+
+DRC and the rest of the whole run were not run on the repaired database. The route repair is now the step before the top's GDS in ``make signoff``, and the whole sign-off run judges its database.
+
+
 What went unchecked
 -------------------
 

@@ -3,11 +3,12 @@ design = "designs/tobol_sq.json"
 # The top holds eight banks flat in its layout and netlist, so each tool gets three times its time-out
 patience = 3
 
-# The routed base; with -D variant=eco, the ECO round on it (make tobol_sq-eco)
+# The route repair on the routed base (make tobol_sq-route-repair); -D variant=base judges the base, and
+# -D variant=eco the ECO round on it (make tobol_sq-eco)
 [vars]
 bank_views = "build/tobol_sq/abstract"
 bank_variant = "eco2"
-variant = "base"
+variant = "repair"
 
 [files]
 synth = "build/tobol_sq/results/asap7/tobol_sq/base/1_2_yosys.v"

@@ -24,15 +24,21 @@ foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
     }
   }
 }
-if {![llength $nets]} {
-  utl::error FLW 995 "no signal net named in $::env(REPAIR_DRC_REPORT)"
+set markers [eco_drc_count $::env(REPAIR_DRC_REPORT)]
+if {$markers && ![llength $nets]} {
+  utl::error FLW 995 "$markers markers in $::env(REPAIR_DRC_REPORT), but no signal net named"
 }
-utl::info FLW 996 "[llength $nets] signal nets of [eco_drc_count $::env(REPAIR_DRC_REPORT)] markers routed again: [join [lmap net $nets {$net getName}]]"
 
-eco_unroute $nets
-set drc_report $::env(REPORTS_DIR)/5_route_repair_drc.rpt
-eco_detailed_route $drc_report
-utl::info FLW 997 "[eco_drc_count $drc_report] markers after the route repair"
+# A clean route is passed on unchanged
+if {[llength $nets]} {
+  utl::info FLW 996 "[llength $nets] signal nets of $markers markers routed again: [join [lmap net $nets {$net getName}]]"
+  eco_unroute $nets
+  set drc_report $::env(REPORTS_DIR)/5_route_repair_drc.rpt
+  eco_detailed_route $drc_report
+  utl::info FLW 997 "[eco_drc_count $drc_report] markers after the route repair"
+} else {
+  utl::info FLW 998 "no marker in $::env(REPAIR_DRC_REPORT), the route is passed on unchanged"
+}
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -8,7 +8,7 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its last whole run (run top-17) ends SIGNOFF FAIL (21 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
 
 - Bank (run bank-9, 90.72 um square, 53.92% utilization). Every input now meets its port buffer first: hold repair at the tree had put a delay cell between the pin and the port buffer on 281 of 379 inputs, so the top's wire into a bank ended on an `HB4xp67` up to 10 um inside, and the flow now fixes the net from each input pin to its buffer before that repair (582 hold buffers at the tree against 543, the plan, section Bank interface). The flow's wire capacitance stays calibrated to sign-off's extraction (1.12 times the platform's), with 20 ps of setup margin and 15% of slew margin, and the routed base needed no split in the slew step.
-- Top (run top-17, the first whole sign-off run since top-8). Its placement spreads the drain's 1,250 moved cells over 35 rows of their own above the drain ports, and its detailed route ended with 10 markers (top-8: 80, top-15: 1,161) in 37 minutes on 14 threads. The whole run ends SIGNOFF FAIL with 21 passed, DRC, structure, equivalence, gate-level simulation, power, placement and the grid among them. Setup misses by 33.3 ps on 3 endpoints at SS (top-8: 130.9 ps on 988, since the skid register behind the drain output register no `drain_ready` reaches a slot gate), the worst the synchronized core reset into an overflow entry's clock gate through a chain of small placement buffers. Hold misses by 11.5 ps at FF (186 endpoints), 123 pins the slew limit, 16 clock pins the clock slew limit at TT (75.1 ps), and the 10 markers leave 4 shorts in LVS. Port register skew passes now. New misses are the static drop on VSS (2.75% against the top's 2.0%, in humps over each bank column, with the banks' current in the power check; top-8's power figure most likely left it out) and the crossing check, on `scan_in` into the banks since the functional mode's false path from it; those crossings are now listed with their reason. A first ECO round on top-17 met setup, but its 1,944 added cells forced a complete reroute with 1,116 markers, and the slew step it gained this pass stopped on the parasitics that the round left (fixed in the script, not yet run). The details are in records top-8 to top-17.
+- Top (run top-17, the first whole sign-off run since top-8). Its placement spreads the drain's 1,250 moved cells over 35 rows of their own above the drain ports, and its detailed route ended with 10 markers (top-8: 80, top-15: 1,161) in 37 minutes on 14 threads. The whole run ends SIGNOFF FAIL with 21 passed, DRC, structure, equivalence, gate-level simulation, power, placement and the grid among them. Setup misses by 33.3 ps on 3 endpoints at SS (top-8: 130.9 ps on 988, since the skid register behind the drain output register no `drain_ready` reaches a slot gate), the worst the synchronized core reset into an overflow entry's clock gate through a chain of small placement buffers. Hold misses by 11.5 ps at FF (186 endpoints), 123 pins the slew limit, 16 clock pins the clock slew limit at TT (75.1 ps), and the 10 markers leave 4 shorts in LVS. Port register skew passes now. New misses are the static drop on VSS (2.75% against the top's 2.0%, in humps over each bank column, with the banks' current in the power check; top-8's power figure most likely left it out) and the crossing check, on `scan_in` into the banks since the functional mode's false path from it; those crossings are now listed with their reason. A new route repair stage, now part of `make signoff` ahead of the top's GDS, routed the 11 nets of those 10 markers again with every other net in place and left none, and sign-off's routing and LVS checks on the repaired database pass (DRC and the rest of the whole run not run on it; record top-17). A first ECO round on top-17 met setup, but its 1,944 added cells forced a complete reroute with 1,116 markers, and the slew step it gained this pass stopped on the parasitics that the round left (fixed in the script, not yet run). The details are in records top-8 to top-17.
 
 Targets and results
 -------------------
@@ -68,9 +68,10 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make sq_bank-eco2` | the slew step on the routed bank, on sign-off's extraction of it: a buffer on each net over the slew limit (variant `eco2`, the bank's final database) |
 | `make sq_bank-eco` | a repair round on the routed bank (variant `eco`), for a base that misses setup or hold; not part of `make signoff` |
 | `make tobol_sq-eco` | a repair round on the routed top with sign-off's extraction of it and the bank's final views, then a slew step that splits each net still over 315 ps once (variant `eco`); on run top-17 its round added 1,944 cells and forced a complete reroute (1,116 markers), and its slew step has not run to the end (record top-17); not part of `make signoff` |
+| `make tobol_sq-route-repair` | the signal nets that the top's detailed route left markers on, routed again with every other net and cell in place, then the finish stage and the GDS (variant `repair`, the top's final database); on run top-17, 10 markers to none |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
-| `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing and sign-off's extraction of it beside the top's flow up to its tree on the bank's views after the tree, then the top's routing on the routed bank's views beside the bank's slew step and whole sign-off run, then the top's GDS and whole sign-off run on the bank's final views (each whole run with `--record`), the hand-off views and every own check; fails on any miss |
+| `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing and sign-off's extraction of it beside the top's flow up to its tree on the bank's views after the tree, then the top's routing on the routed bank's views beside the bank's slew step and whole sign-off run, then the top's route repair, finish stage, GDS and whole sign-off run on the bank's final views (each whole run with `--record`), the hand-off views and every own check; fails on any miss |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff`, the pin table of doc/integration.rst, and a read-back of every view (`make check-handoff`) |
 | `make own-checks` | utilization, channels, SLVT share, IR split between the levels, clock slew limits and idle power |
 | `make flat-timing`, `make clock-tree-check` | sta on both levels' final netlists and SPEFs (banks by `-path`), in both modes at SS and FF; core clock insertion and skew across the hierarchy |
