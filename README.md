@@ -38,7 +38,7 @@ WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would co
 
 Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-9's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` has not run end to end. A start from a clean checkout of commit 49c4de1 (previous pass) reached the bank's tree in 7 minutes, its routed base with sign-off's check 33 minutes later, and the top's tree stage on the bank's views in 16 minutes, and was then stopped because the top's placement had missed (run top-14). Every later step has since run by the same make targets or their flow commands, in build folders of their own: the bank's views, slew step and whole run (bank-9, 14 minutes), and for the top in run top-17 its placement in 7.5 minutes on 8 threads, its tree in 4, its global route stage in 49 (39 of them in the repair), its detailed route in 37 on 14 threads, the finish and GDS in 6 and its whole sign-off run in 36 minutes on 9 jobs. With the bank's path to its final views (about 1 hour) beside the top's flow, the whole target should take about three and a half hours with the own checks, the top's scan shift simulation (about 30 minutes) the longest of them. Release 1.0 is not made.
+`make signoff` has not run end to end. A start from a clean checkout of commit 49c4de1 (previous pass) reached the bank's tree in 7 minutes, its routed base with sign-off's check 33 minutes later, and the top's tree stage on the bank's views in 16 minutes, and was then stopped because the top's placement had missed (run top-14). Every later step has since run by the same make targets or their flow commands, in build folders of their own: the bank's views, slew step and whole run (bank-9, 14 minutes), and for the top in run top-17 its placement in 7.5 minutes on 8 threads, its tree in 4, its global route stage in 49 (39 of them in the repair), its detailed route in 37 on 14 threads, the route repair in 22 and the finish and GDS in 8, and its whole sign-off run (on the base) in 36 minutes on 9 jobs. With the bank's path to its final views (about 1 hour) beside the top's flow, the whole target should take about four hours with the own checks, the top's scan shift simulation (about 30 minutes) the longest of them. Release 1.0 is not made.
 
 Documents
 ---------
