@@ -297,3 +297,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 10 router markers, 4 LVS shorts; DRC passes
      - die 549.18 x 274.59 um, 7,122 um2 of top cells
      - `top-17 <top_17.rst>`_
+   * - top-17 repaired
+     - ``tobol_sq``
+     - whole sign-off run on the route repair's database (SIGNOFF OPEN, 25 passed)
+     - -33.3 at SS (sign-off, 3 endpoints)
+     - -55.3
+     - -11.5 at FF (sign-off, 186 endpoints)
+     - 0 (first global route 0)
+     - 0 router markers, LVS passes
+     - die 549.18 x 274.59 um
+     - `top-17 <top_17.rst>`_

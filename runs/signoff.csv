@@ -34,7 +34,7 @@ tobol_sq,hold_slack_ns,-0.01148
 tobol_sq,max_delays_ns,1.111
 tobol_sq,period_ns,1.111
 tobol_sq,power_mw,193.305
-tobol_sq,setup_slack_ns,-0.033277
+tobol_sq,setup_slack_ns,-0.033275
 tobol_sq,synth_cells,36035
 tobol_sq,timed_endpoints,35960
 tobol_sq,wire_length_um,1.07279e+06

@@ -203,7 +203,20 @@ The finish stage and the GDS then ran on the repaired database in the same varia
 DRC and the rest of the whole run were not run on the repaired database. The route repair is now the step before the top's GDS in ``make signoff``, and the whole sign-off run judges its database.
 
 
+Whole sign-off run on the repaired database
+--------------------------------------------
+
+``signoff run signoff/tobol_sq.toml -D variant=p17r --record -j 14`` judged the route repair's database with the crossing entry for ``scan_in`` and the pending rows of this revision, and replaced top-17's row figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 287 s
+   OPEN  slack        29 of 36 items passed, 297 s
+   OPEN  clocks       14 of 16 items passed, 508 s
+   OPEN  ir           1 of 2 items passed, 671 s
+   SIGNOFF OPEN tobol_sq (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 What went unchecked
 -------------------
 
-The whole run judges the routed base, without an ECO stage, which did not run to the end. The shift mode's timing at the fast corner and the hold misses by class were read only from the worst paths of sign-off's reports.
+The first whole run judges the routed base, the second the route repair's database; neither has an ECO stage, which did not run to the end. The shift mode's timing at the fast corner and the hold misses by class were read only from the worst paths of sign-off's reports.

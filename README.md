@@ -5,10 +5,10 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 
 ![top after routing, run top-17: banks red, standard cells blue](runs/tobol_sq_routed.png)
 
-The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its last whole run (run top-17) ends SIGNOFF FAIL (21 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
+The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its last whole run (run top-17, on the route repair's database) ends SIGNOFF OPEN (25 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
 
 - Bank (run bank-9, 90.72 um square, 53.92% utilization). Every input now meets its port buffer first: hold repair at the tree had put a delay cell between the pin and the port buffer on 281 of 379 inputs, so the top's wire into a bank ended on an `HB4xp67` up to 10 um inside, and the flow now fixes the net from each input pin to its buffer before that repair (582 hold buffers at the tree against 543, the plan, section Bank interface). The flow's wire capacitance stays calibrated to sign-off's extraction (1.12 times the platform's), with 20 ps of setup margin and 15% of slew margin, and the routed base needed no split in the slew step.
-- Top (run top-17, the first whole sign-off run since top-8). Its placement spreads the drain's 1,250 moved cells over 35 rows of their own above the drain ports, and its detailed route ended with 10 markers (top-8: 80, top-15: 1,161) in 37 minutes on 14 threads. The whole run ends SIGNOFF FAIL with 21 passed, DRC, structure, equivalence, gate-level simulation, power, placement and the grid among them. Setup misses by 33.3 ps on 3 endpoints at SS (top-8: 130.9 ps on 988, since the skid register behind the drain output register no `drain_ready` reaches a slot gate), the worst the synchronized core reset into an overflow entry's clock gate through a chain of small placement buffers. Hold misses by 11.5 ps at FF (186 endpoints), 123 pins the slew limit, 16 clock pins the clock slew limit at TT (75.1 ps), and the 10 markers leave 4 shorts in LVS. Port register skew passes now. New misses are the static drop on VSS (2.75% against the top's 2.0%, in humps over each bank column, with the banks' current in the power check; top-8's power figure most likely left it out) and the crossing check, on `scan_in` into the banks since the functional mode's false path from it; those crossings are now listed with their reason. A new route repair stage, now part of `make signoff` ahead of the top's GDS, routed the 11 nets of those 10 markers again with every other net in place and left none, and sign-off's routing and LVS checks on the repaired database pass (DRC and the rest of the whole run not run on it; record top-17). A first ECO round on top-17 met setup, but its 1,944 added cells forced a complete reroute with 1,116 markers, and the slew step it gained this pass stopped on the parasitics that the round left (fixed in the script, not yet run). The details are in records top-8 to top-17.
+- Top (run top-17, the first whole sign-off run since top-8). Its placement spreads the drain's 1,250 moved cells over 35 rows of their own above the drain ports, and its detailed route ended with 10 markers (top-8: 80, top-15: 1,161) in 37 minutes on 14 threads. The whole run ends SIGNOFF FAIL with 21 passed, DRC, structure, equivalence, gate-level simulation, power, placement and the grid among them. Setup misses by 33.3 ps on 3 endpoints at SS (top-8: 130.9 ps on 988, since the skid register behind the drain output register no `drain_ready` reaches a slot gate), the worst the synchronized core reset into an overflow entry's clock gate through a chain of small placement buffers. Hold misses by 11.5 ps at FF (186 endpoints), 123 pins the slew limit, 16 clock pins the clock slew limit at TT (75.1 ps), and the 10 markers leave 4 shorts in LVS. Port register skew passes now. New misses are the static drop on VSS (2.75% against the top's 2.0%, in humps over each bank column, with the banks' current in the power check; top-8's power figure most likely left it out) and the crossing check, on `scan_in` into the banks since the functional mode's false path from it; those crossings are now listed with their reason. A new route repair stage, now part of `make signoff` ahead of the top's GDS, routed the 11 nets of those 10 markers again with every other net in place and left none, and the whole sign-off run on the repaired database ends SIGNOFF OPEN with 25 passed, routing and LVS among them (record top-17). A first ECO round on top-17 met setup, but its 1,944 added cells forced a complete reroute with 1,116 markers, and the slew step it gained this pass stopped on the parasitics that the round left (fixed in the script, not yet run). The details are in records top-8 to top-17.
 
 Targets and results
 -------------------
