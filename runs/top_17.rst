@@ -200,7 +200,7 @@ The finish stage and the GDS then ran on the repaired database in the same varia
    FAIL  routing      6 of 7 items passed, 780 s
            fail pending/*: nothing fails under the pending row tobol_sq:routing: remove the row
 
-DRC and the rest of the whole run were not run on the repaired database. The route repair is now the step before the top's GDS in ``make signoff``, and the whole sign-off run judges its database.
+DRC and the rest of the checks followed in the whole run below. The route repair is now the step before the top's GDS in ``make signoff``, and the whole sign-off run judges its database.
 
 
 Whole sign-off run on the repaired database
