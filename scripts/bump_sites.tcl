@@ -1,6 +1,6 @@
 # Bump sites of the top as sign-off's supply feed points, written as a TOML include
-# Each rail has a bump every 50 um in both directions on its M9 straps, which stand 25 um apart, so a rail's bumps
-# sit on every second strap. The VSS array is moved 25 um north of the VDD array. A bump's 16 um pad lands on
+# Each rail has a bump every 50 um in both directions on its M9 straps, so a rail's bumps sit on every strap that
+# lies a whole pitch from its first. The VSS array is moved 25 um north of the VDD array. A bump's 16 um pad lands on
 # its strap at three points, 6 um apart.
 # Environment: BUMP_DESIGN (the top's database after the power grid), BUMP_OUTPUT (the TOML to write).
 
@@ -41,8 +41,9 @@ foreach rail {VDD VSS} {
     puts "bump_sites: $rail has [llength $centers] M9 straps"
     exit 1
   }
+  set stride [expr {round($pitch / (([lindex $centers 1] - [lindex $centers 0]) / double($dbu)))}]
   set points {}
-  foreach center [lmap index [lsearch -all $centers *] {expr {$index % 2 ? "" : [lindex $centers $index]}}] {
+  foreach center [lmap index [lsearch -all $centers *] {expr {$index % $stride ? "" : [lindex $centers $index]}}] {
     if {$center eq ""} continue
     for {set row $offset} {$row < $rows} {incr row 2} {
       set y [expr {$first_row + $row * $pitch / 2}]

@@ -8,8 +8,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Top grid
-# The M9 straps of each rail are 25 um apart, so the bump sites of a rail, 50 um apart, lie on every second one.
-# M8 crosses them at the same pitch.
+# M8 and M9 carry no signals, so each rail has a strap every 12.5 um on both, 1.8 um wide (the layers allow 2 um,
+# and two cuts from 1.805 um). With 1.6 um every 25 um, all eight banks' current reached the channel rows over the
+# M7 straps and the drop on VSS was 2.75% in run top-17. A rail's bump sites, 50 um apart, lie on every fourth M9
+# strap.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -18,8 +20,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # 246.0, 96.66 um), each halfway between two stacks under a cluster of repair buffers, while the mean drop was
 # 0.13%; a rail's drop grows with the square of the stacks' distance.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 6.25
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 6.25
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 4.45 -pitch 12.5 -offset 6.25
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 4.45 -pitch 12.5 -offset 6.25
 add_pdn_connect -grid top -layers {M1 M2}
 # pdngen's V6 cuts in the stacks down to the rails stand 34 nm apart where the deck wants 45 (51,759 markers in
 # run top-6), so they are spread as in the bank grid. Each stack has at most two cuts across: with the M7 strap's
