@@ -368,7 +368,33 @@ In the functional mode ``scan_en`` is low, so the chains' last flops carry funct
 Power grid
 ~~~~~~~~~~
 
-Each bank has M1 and M2 rails, M5 and M6 straps 5.4 um apart and its supply pins on M6, with M5 straps 1.8 um apart over the register files' M4 supply bars. The top has M1 and M2 rails in its strips and in the channel between the bank rows, M7 straps 5.4 um apart for each rail that cross the banks' M6 pins, and M8 and M9 straps 1.8 um wide and 12.5 um apart for each rail. The bumps are on M9, 50 um apart for each rail, so each lands on every fourth M9 strap of its rail, and the VSS array is moved 25 um north of the VDD array. The mesh was 1.6 um every 25 um until run top-17, where all eight banks' current (165 mW of 193 mW) reached the rows between the banks over the M7 straps and the static drop on VSS was 2.75% against the top's 2.0%. An IR analysis of top-15's floorplan with the banks' current alone, in OpenROAD's solver with sign-off's layer resistances and bump sites, gives 2.46% for the old mesh and 1.60% for the new one on VSS (1.99% and 1.51% on VDD), and 0.84% with a bump on every VSS strap, so the 50 um bump pitch now sets most of what is left. A bump's 16 um pad touches its strap at three points 6 um apart, which sign-off takes as the supply's sources.
+Each bank has M1 and M2 rails, M5 and M6 straps 5.4 um apart and its supply pins on M6, with M5 straps 1.8 um apart over the register files' M4 supply bars. The top has M1 and M2 rails in its strips and in the channel between the bank rows, M7 straps 5.4 um apart for each rail that cross the banks' M6 pins, and M8 and M9 straps 1.8 um wide and 12.5 um apart for each rail. The bumps are on M9, 37.5 um apart for each rail, so each lands on every third M9 strap of its rail, and the VSS array is moved 18.75 um north of the VDD array. Until run top-17 the mesh was 1.6 um every 25 um with bumps 50 um apart, and all eight banks' current (165 mW of 193 mW) reached the rows between the banks over the M7 straps, so the static drop on VSS was 2.75% against the top's 2.0%. We derived the mesh and the pitch from an IR analysis of run top-17's routed top with its grid built again, in OpenROAD's solver with sign-off's layer resistances, power and sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 straps of a rail
+     - bump pitch
+     - drop on VDD
+     - drop on VSS
+   * - 1.6 um every 25 um
+     - 50 um
+     - 2.00% (sign-off)
+     - 2.75% (sign-off)
+   * - 1.8 um every 12.5 um
+     - 50 um
+     - 1.63%
+     - 1.99%
+   * - 1.8 um every 10 um
+     - 40 um
+     - 1.25%
+     - 1.88%
+   * - 1.8 um every 12.5 um
+     - 37.5 um
+     - 1.45%
+     - 1.77%
+
+The worst VSS drop stays on the first row of the channel above the south banks, among the repeaters at the pins of ``u_bank5``. Halving the resistance of the cuts from the rails up to M7 takes the 12.5 um mesh with 50 um bumps from 1.99% to 1.59%, halving that of M8, M9 and their cuts to 1.69%, and halving that of M7 only to 1.96%, so what is left sits in the rails' via stacks and in the spread from each bump. A bump's 16 um pad touches its strap at three points 6 um apart, which sign-off takes as the supply's sources.
 
 The top's grid drops the via stacks from its rails to M7 within a halo round each bank, so that no stack lands on a bank's own M6. The halo must stay under the rows' own distance from a bank (1.08 um beside it, 0.81 um above and below it), or the first row beside a bank loses every stack over the bank's width. With a halo of 1 um, the first row above the north banks and the short rows at the channel crossings reached no M7 strap, and VDD dropped 18.1% and VSS 7.5% (run top-6). The halo is now 0.5 um. The stacks from M2 to M7 and from M6 to M7 use a cut pitch of 0.08 um, because pdngen's own arrays put the V6 cuts 34 nm apart where the deck wants 45 nm (51,759 markers in run top-6).
 

@@ -1,10 +1,10 @@
 # Bump sites of the top as sign-off's supply feed points, written as a TOML include
-# Each rail has a bump every 50 um in both directions on its M9 straps, so a rail's bumps sit on every strap that
-# lies a whole pitch from its first. The VSS array is moved 25 um north of the VDD array. A bump's 16 um pad lands on
-# its strap at three points, 6 um apart.
+# Each rail has a bump every 37.5 um in both directions, on every third of its M9 straps, and the VSS array is
+# moved half a pitch north of the VDD array. A bump's 16 um pad lands on its strap at three points, 6 um apart. At
+# 50 um, the drop on VSS read 1.99% against the top's 2.0% (IR analysis of run top-17's routed top with this mesh).
 # Environment: BUMP_DESIGN (the top's database after the power grid), BUMP_OUTPUT (the TOML to write).
 
-set pitch 50.0
+set pitch 37.5
 set pad_points {-6.0 0.0 6.0}
 
 read_db $::env(BUMP_DESIGN)
