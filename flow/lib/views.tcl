@@ -86,6 +86,24 @@ if {!$clock_buffers} {
   puts -nonewline $stream $text
   close $stream
 }
+
+# Slew limit on the inputs
+# write_timing_model gives the inputs no max_transition, so neither the top's repair nor sign-off checked the slew
+# at a bank's pins: 985 of them were over 320 ps at SS in run top-17, up to 1.48 ns, and the worst flat setup path
+# ran through one (u_bank7/dw_way[1]). Each input gets the cells' own limit (default_max_transition, 320 ps).
+set pin_slew_limit 320
+set stream [open $model]
+set text [read $stream]
+close $stream
+set limited [regsub -all {\n([ \t]*)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : $pin_slew_limit;" text]
+if {!$limited} {
+  utl::error FLW 927 "no input pin found in $model"
+}
+set stream [open $model w]
+puts -nonewline $stream $text
+close $stream
+utl::info FLW 928 "max_transition $pin_slew_limit ps on $limited inputs of $model"
+
 # LEF
 # With the bank's M6 obstruction in its LEF, the global router also takes M7 above the bank as full, so the
 # top could not cross a bank on M7 at all (1.56 M of M7 resource without it, 0.52 M with it). The bank's LEF

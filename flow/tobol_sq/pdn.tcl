@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # M8 and M9 carry no signals, so each rail has a strap every 12.5 um on both, 1.8 um wide (the layers allow 2 um,
 # and two cuts from 1.805 um). With 1.6 um every 25 um, all eight banks' current reached the channel rows over the
-# M7 straps and the drop on VSS was 2.75% in run top-17. A rail's bump sites, 50 um apart, lie on every fourth M9
+# M7 straps and the drop on VSS was 2.75% in run top-17. A rail's bump sites, 37.5 um apart, lie on every third M9
 # strap.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
