@@ -205,6 +205,8 @@ Each bank port has a budget of 680 ps of the cycle outside the bank, counted fro
 
 Every bank input enters through a port buffer that global placement puts near its pin. Hold repair at the bank's tree used to place its delay cells between the pin and that buffer (281 of 379 inputs), so the top's wire into a bank ended on an ``HB4xp67`` up to 10 um inside. The flow now fixes the net from each input pin to its buffer before the tree's repair, and the delay cells stand behind the buffer (run bank-9: 582 hold buffers at the tree against 543, hold met at +10.0 ps as before).
 
+The bank's Liberty views give each input a slew limit of 320 ps, the cells' own. The model that ``write_timing_model`` writes has scalar setup and hold values and no limit on its inputs, so until run top-18 neither the top's repair nor sign-off looked at the slew at a bank's pins, and 985 of them were over 320 ps in run top-17, up to 1.48 ns. A bank input's setup and hold values assume a slew within that limit, and flat timing is the check that they hold.
+
 Top
 ---
 
