@@ -1,0 +1,54 @@
+Run top-18: release 1.0 from a clean checkout
+=============================================
+
+Run top-18 is the first ``make signoff`` from a clean checkout with an empty build folder, started on commit 4463d72 at 07:22 UTC. It rebuilt the bank (run bank-10) and the top from their RTL, ran ``signoff run --record`` on each, wrote the hand-off views and ran every project check. Two changes went in ahead of it, each judged on run top-17's databases.
+
+Power grid of the top
+---------------------
+
+Run top-17 dropped 2.75% on ``VSS`` against the top's 2.0%, on the first channel row above the south banks. We built the top's grid again on top-17's routed database in a probe session (``pdngen -ripup``, then the grid script) and ran OpenROAD's IR solver with the layer resistances, instance power and bump sites of sign-off's own IR script. With the old grid the probe gives sign-off's 2.75% exactly. Each row below changes one thing:
+
+.. code-block:: text
+
+   M8 and M9 of a rail     bumps     VDD      VSS
+   1.6 um every 25 um      50 um     2.00%    2.75%   (sign-off, run top-17)
+   1.8 um every 12.5 um    50 um     1.63%    1.99%
+   1.8 um every 10 um      40 um     1.25%    1.88%
+   1.8 um every 12.5 um    37.5 um   1.45%    1.77%
+
+On the 12.5 um mesh with 50 um bumps, halving the resistance of every cut from the rails up to M7 gives 1.59% on ``VSS``, halving that of M8, M9 and their cuts 1.69%, of M1 and M2 1.78% and of M7 alone 1.96%. A bump on every ``VSS`` strap gives 0.84% on the floorplan with the banks' current alone. The worst point stays among the repeaters of the channel row at the pins of ``u_bank5`` (232.7, 96.66 um). The grid now has 1.8 um straps every 12.5 um for each rail on M8 and M9, which carry no signals, and bumps every 37.5 um (commits 08e1c1d and e575aca).
+
+Slew limit on the bank's inputs
+-------------------------------
+
+Flat timing's worst path on top-17 entered ``u_bank7`` with 1.36 ns of slew, yet the top's own sign-off did not list that pin as a slew miss. The top's session reads the same: ``u_bank7/dw_way[1]`` gets 1,363 ps of slew from one ``BUFx6f`` in the north strip that drives ``dw_way[1]`` of all four south banks over 91 fF. The bank's Liberty view, written by ``write_timing_model``, gives its inputs no ``max_transition`` and scalar setup and hold values, so neither the flow's repair nor sign-off's slew check looked at the slew there, and the top's timing did not depend on it. With a limit of 320 ps on every input (the cells' own ``default_max_transition``), sta on top-17's routed database with sign-off's extraction lists 985 bank inputs over it, up to 1.48 ns on ``u_bank4/scan_in[0]``.
+
+The views script now writes that limit into each input of a Liberty model (``flow/lib/views.tcl``, commit 4463d72). On top-15's synthesis the top's placement with the new views (variant ``mt``) reads:
+
+.. code-block:: text
+
+                                      top-17      mt
+   slew violations in repair_design   872, 258    714, 0
+   buffers from repair_design         1,152       1,400
+   pins over the slew limit           964         11
+     of them bank inputs              963         6
+   setup WNS, placement estimate      -10.6 ps    0.0 ps
+   hold WNS before the tree           -15.9 ps    -17.4 ps
+   cells                              48,240      49,252
+
+The full table of the stages follows the run. Where the release's figures differ from the ``mt`` variant's, the cause is the synthesis: ``make signoff`` synthesized the top on the new views, which moved 1,178 cells of the drain instead of 1,253.
+
+The run
+-------
+
+``make signoff`` started at 07:22 UTC in a clean clone with an empty build folder. The bank's flow, its routed base and sign-off's extraction of it, its slew step and its whole sign-off run took 45 minutes (SIGNOFF PASS, 27 checks, the same figures as run bank-9), and the top's synthesis, placement and tree 18 minutes beside them. The top's global route stage stopped after 21 minutes:
+
+.. code-block:: text
+
+   first global route      29 overflows (M4 18, M6 10, M2 1), run top-17: 0
+   flow's global route     20 overflows (M4 10, M5 4, M6 5, M7 1), run top-17: 0
+   repair_design           313 slew violations, 498 buffers in 302 nets
+   global_route -end_incremental
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflows lie in the channel between the bank rows at x = 265 to 268 um, beside the middle crossing where the south banks' inputs come down from the north strip. ORFS passes ``-allow_congestion`` to the first global route only, and each incremental route after a repair stops the stage on any overflow. The stage's incremental routes now keep the first route's leave (``flow/tobol_sq/route.tcl``, commit ebad230), and detailed routing shows what remains. The rest of ``make signoff`` went on with the top missing and failed in the hand-off and the own checks that need it. The remaining targets were then run by hand in the same build folder at commit ebad230, whose only flow change is that one: ``signoff-top-route``, ``signoff-views``, ``signoff-top``, then ``handoff`` and the own checks side by side.

@@ -5,10 +5,11 @@ Tobol-SQ is the late-binding, address-banked store queue of one core of a server
 
 ![top after routing, run top-17: banks red, standard cells blue](runs/tobol_sq_routed.png)
 
-The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks, built from a clean checkout). The top is **not signed off**: its last whole run (run top-17, on the route repair's database) ends SIGNOFF OPEN (25 passed). Both whole runs are recorded in `runs/signoff.csv`, and every miss of the top stands in `signoff/pending` with its figure and cause.
+The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks), and run bank-10, its part of the first `make signoff` from a clean checkout, rebuilt it with the same figures and passed `signoff run --release` too. The top is **not signed off**: its last whole run (run top-17, on the route repair's database) ends SIGNOFF OPEN (25 passed), and every miss stands in `signoff/pending` with its figure and cause. Both whole runs are recorded in `runs/signoff.csv`.
 
-- Bank (run bank-9, 90.72 um square, 53.92% utilization). Every input now meets its port buffer first: hold repair at the tree had put a delay cell between the pin and the port buffer on 281 of 379 inputs, so the top's wire into a bank ended on an `HB4xp67` up to 10 um inside, and the flow now fixes the net from each input pin to its buffer before that repair (582 hold buffers at the tree against 543, the plan, section Bank interface). The flow's wire capacitance stays calibrated to sign-off's extraction (1.12 times the platform's), with 20 ps of setup margin and 15% of slew margin, and the routed base needed no split in the slew step.
-- Top (run top-17, the first whole sign-off run since top-8). Its placement spreads the drain's 1,250 moved cells over 35 rows of their own above the drain ports, and its detailed route ended with 10 markers (top-8: 80, top-15: 1,161) in 37 minutes on 14 threads. The whole run ends SIGNOFF FAIL with 21 passed, DRC, structure, equivalence, gate-level simulation, power, placement and the grid among them. Setup misses by 33.3 ps on 3 endpoints at SS (top-8: 130.9 ps on 988, since the skid register behind the drain output register no `drain_ready` reaches a slot gate), the worst the synchronized core reset into an overflow entry's clock gate through a chain of small placement buffers. Hold misses by 11.5 ps at FF (186 endpoints), 123 pins the slew limit, 16 clock pins the clock slew limit at TT (75.1 ps), and the 10 markers leave 4 shorts in LVS. Port register skew passes now. New misses are the static drop on VSS (2.75% against the top's 2.0%, in humps over each bank column, with the banks' current in the power check; top-8's power figure most likely left it out) and the crossing check, on `scan_in` into the banks since the functional mode's false path from it; those crossings are now listed with their reason. A new route repair stage, now part of `make signoff` ahead of the top's GDS, routed the 11 nets of those 10 markers again with every other net in place and left none, and the whole sign-off run on the repaired database ends SIGNOFF OPEN with 25 passed, routing and LVS among them (record top-17). A first ECO round on top-17 met setup, but its 1,944 added cells forced a complete reroute with 1,116 markers, and the slew step it gained this pass stopped on the parasitics that the round left (fixed in the script, not yet run). The details are in records top-8 to top-17.
+- Top power grid (record top-18). Run top-17 dropped 2.75% on VSS against the top's 2.0%, with all eight banks' current on the M7 straps that also feed the channel rows. The M8 and M9 straps are now 1.8 um wide every 12.5 um for each rail, and the bumps 37.5 um apart for each rail (was 1.6 um every 25 um and 50 um). An IR analysis of top-17's routed top with that grid, in OpenROAD's solver with sign-off's resistances, power and bump sites, gives 1.45% on VDD and 1.77% on VSS (50 um bumps: 1.99% on VSS); sign-off has not yet measured a routed top with it. The plan, section Power grid, derives the mesh and the pitch.
+- Slew at the banks' inputs (record top-18). The bank's Liberty views, written by `write_timing_model`, gave its inputs no slew limit, so neither the top's repair nor sign-off's slew check looked at them: 985 bank inputs were over 320 ps on top-17, up to 1.48 ns, and flat timing's worst path ran through one. The views now give every input the cells' 320 ps. On top-15's synthesis the top's placement then leaves 6 bank inputs over the limit (963 before) and meets setup on the placement estimate (-10.6 ps before).
+- Run top-18 is the first `make signoff` from a clean checkout (commit 4463d72). The bank's part passed in 45 minutes. The top's global route stage stopped on GRT-0116, because the repair left 20 overflows in the channel between the bank rows and ORFS lets only its first global route finish congested; the incremental routes now may too (commit ebad230), and the top's remaining targets run by hand in the same build folder. On the global routes the setup repair ended at +10.2 ps (run top-17: -31.9 ps), while the hold repair has been stuck at `u_bank3/rd_sel[0]` (-23.6 ps at the flow's fast corner) for over 1,500 iterations, as in run top-15.
 
 Targets and results
 -------------------
@@ -38,7 +39,7 @@ WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would co
 
 Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-9's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` has not run end to end. A start from a clean checkout of commit 49c4de1 (previous pass) reached the bank's tree in 7 minutes, its routed base with sign-off's check 33 minutes later, and the top's tree stage on the bank's views in 16 minutes, and was then stopped because the top's placement had missed (run top-14). Every later step has since run by the same make targets or their flow commands, in build folders of their own: the bank's views, slew step and whole run (bank-9, 14 minutes), and for the top in run top-17 its placement in 7.5 minutes on 8 threads, its tree in 4, its global route stage in 49 (39 of them in the repair), its detailed route in 37 on 14 threads, the route repair in 22 and the finish and GDS in 8, and its whole sign-off run (on the base) in 36 minutes on 9 jobs. With the bank's path to its final views (about 1 hour) beside the top's flow, the whole target should take about four hours with the own checks, the top's scan shift simulation (about 30 minutes) the longest of them. Release 1.0 is not made.
+`make signoff` ran from a clean checkout for the first time in run top-18 (commit 4463d72, 15 cores). It built the memory release, the bank to its tree in 4 minutes and the top's synthesis, placement and tree beside the bank's routing in 18 more, and the bank's routed base, sign-off's extraction of it, its slew step and whole sign-off run were done after 45 minutes. The top's global route stage stopped after 21 minutes on GRT-0116, fixed in commit ebad230, and the top's remaining targets were run by hand from there (record top-18). By the stage times of runs top-17 and top-18 the whole target takes about four hours when the top's hold repair on the global routes does not stall. Release 1.0 is not made.
 
 Documents
 ---------
