@@ -52,3 +52,27 @@ The run
    [ERROR GRT-0116] Global routing finished with congestion.
 
 The overflows lie in the channel between the bank rows at x = 265 to 268 um, beside the middle crossing where the south banks' inputs come down from the north strip. ORFS passes ``-allow_congestion`` to the first global route only, and each incremental route after a repair stops the stage on any overflow. The stage's incremental routes now keep the first route's leave (``flow/tobol_sq/route.tcl``, commit ebad230), and detailed routing shows what remains. The rest of ``make signoff`` went on with the top missing and failed in the hand-off and the own checks that need it. The remaining targets were then run by hand in the same build folder at commit ebad230, whose only flow change is that one: ``signoff-top-route``, ``signoff-views``, ``signoff-top``, then ``handoff`` and the own checks side by side.
+
+Global route stage
+------------------
+
+The resumed global route stage took 2 hours 11 minutes on 8 threads (run top-17: 49 minutes), nearly all of it in the repair on the global routes:
+
+.. code-block:: text
+
+   repair_design     313 slew violations, 498 buffers in 302 nets
+   setup repair      2,549 endpoints from -126.1 ps to +10.2 ps (run top-17: 1,457 from -129.2 ps to -31.9 ps)
+   hold repair       2,209 endpoints, 2,071 hold buffers, ended at +10.0 ps (run top-17: 1,799)
+   [INFO FLW-0975] after global routing and repair: setup -5.6 ps (TNS -5.6), hold -51.8 ps, 7 slew and 0 capacitance violations
+
+The hold repair spent about 1,500 of its 2,600 iterations, some 50 minutes, at ``u_bank3/rd_sel[0]`` (-23.6 ps at the flow's fast corner), inserting about 1,500 buffers elsewhere meanwhile for 10 ps of TNS, before it found a fix there. Run top-15 stalled at the same pin. The bank's fast view asks 102 to 108 ps of hold at ``rd_sel[0]`` after its clock pin, because the request valids open the bank's root gate and the bank's own hold repair stops at its pins, so the top has to delay ``rd_sel`` by that much. The flow's check after the stage ran on the placement's estimate (EST-0005 on the global routes' parasitics), so its hold figure is not comparable with the repair's.
+
+Detailed route
+--------------
+
+The detailed route took 39 minutes on 14 threads (29 GB) and ended with 4 markers (run top-17: 10):
+
+.. code-block:: text
+
+   iteration      0      1      2     3     4    5    6    7    8
+   violations 29096   7739   6736   493   109   16    6    4    4
