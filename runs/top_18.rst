@@ -76,3 +76,16 @@ The detailed route took 39 minutes on 14 threads (29 GB) and ended with 4 marker
 
    iteration      0      1      2     3     4    5    6    7    8
    violations 29096   7739   6736   493   109   16    6    4    4
+
+The route repair (``make tobol_sq-route-repair``) routed the 4 nets of those markers again with every other net in place, on 14 threads in about 20 minutes, and left none:
+
+.. code-block:: text
+
+   [INFO FLW-0996] 4 signal nets of 4 markers routed again: net14653 net20181 _03815_ net28524
+
+   iteration      0     1     2     3     4     5
+   violations   119    22    16     7     7     0
+
+   [INFO FLW-0997] 0 markers after the route repair
+
+The bump sites written from the top's floorplan matched the committed list (``signoff/tobol_sq_bumps.toml``).
