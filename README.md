@@ -3,35 +3,35 @@ Tobol-SQ
 
 Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query.
 
-![top after routing, run top-17: banks red, standard cells blue](runs/tobol_sq_routed.png)
+![top after routing, run top-18: banks red, standard cells blue](runs/tobol_sq_routed.png)
 
-The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks), and run bank-10, its part of the first `make signoff` from a clean checkout, rebuilt it with the same figures and passed `signoff run --release` too. The top is **not signed off**: its last whole run (run top-17, on the route repair's database) ends SIGNOFF OPEN (25 passed), and every miss stands in `signoff/pending` with its figure and cause. Both whole runs are recorded in `runs/signoff.csv`.
+The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks), and run bank-10, its part of the first `make signoff` from a clean checkout, rebuilt it with the same figures and passed `signoff run --release` too. The top is **not signed off**: its last whole run (run top-18, on the route repair's database) ends SIGNOFF FAIL with 24 passed, open on slack, clocks and electrical, and failed only on the IR check's pending row, under which nothing fails any more (the row is removed since). Static drop, routing, LVS, DRC, crossings and macros pass. Every miss stands in `signoff/pending` with its figure and cause, and both whole runs are recorded in `runs/signoff.csv`.
 
-- Top power grid (record top-18). Run top-17 dropped 2.75% on VSS against the top's 2.0%, with all eight banks' current on the M7 straps that also feed the channel rows. The M8 and M9 straps are now 1.8 um wide every 12.5 um for each rail, and the bumps 37.5 um apart for each rail (was 1.6 um every 25 um and 50 um). An IR analysis of top-17's routed top with that grid, in OpenROAD's solver with sign-off's resistances, power and bump sites, gives 1.45% on VDD and 1.77% on VSS (50 um bumps: 1.99% on VSS); sign-off has not yet measured a routed top with it. The plan, section Power grid, derives the mesh and the pitch.
-- Slew at the banks' inputs (record top-18). The bank's Liberty views, written by `write_timing_model`, gave its inputs no slew limit, so neither the top's repair nor sign-off's slew check looked at them: 985 bank inputs were over 320 ps on top-17, up to 1.48 ns, and flat timing's worst path ran through one. The views now give every input the cells' 320 ps. On top-15's synthesis the top's placement then leaves 6 bank inputs over the limit (963 before) and meets setup on the placement estimate (-10.6 ps before).
-- Run top-18 is the first `make signoff` from a clean checkout (commit 4463d72). The bank's part passed in 45 minutes. The top's global route stage stopped on GRT-0116, because the repair left 20 overflows in the channel between the bank rows and ORFS lets only its first global route finish congested; the incremental routes now may too (commit ebad230), and the top's remaining targets run by hand in the same build folder. On the global routes the setup repair ended at +10.2 ps (run top-17: -31.9 ps), while the hold repair has been stuck at `u_bank3/rd_sel[0]` (-23.6 ps at the flow's fast corner) for over 1,500 iterations, as in run top-15.
+- Top power grid (record top-18). Run top-17 dropped 2.75% on VSS against the top's 2.0%, with all eight banks' current on the M7 straps that also feed the channel rows. The M8 and M9 straps are now 1.8 um wide every 12.5 um for each rail, and the bumps 37.5 um apart for each rail (was 1.6 um every 25 um and 50 um), derived in the plan, section Power grid, from an IR analysis of top-17's routed top. Sign-off measures 1.44% on VDD and 1.48% on VSS on run top-18.
+- Slew at the banks' inputs (record top-18). The bank's Liberty views, written by `write_timing_model`, gave its inputs no slew limit, so neither the top's repair nor sign-off's slew check looked at them: 985 bank inputs were over 320 ps on top-17, up to 1.48 ns, and flat timing's worst path ran through one. The views now give every input the cells' 320 ps, and sign-off's slew check counts them.
+- Run top-18 is the first `make signoff` from a clean checkout (commit 4463d72). The bank's part passed in 45 minutes. The top's global route stage stopped on GRT-0116, because the repair left 20 overflows in the channel between the bank rows and ORFS lets only its first global route finish congested; the incremental routes now may too (commit ebad230), and the top's remaining targets ran by hand in the same build folder. The global route stage then took 2 hours 11 minutes, 50 of them in a hold repair stalled at `u_bank3/rd_sel[0]`, the detailed route left 4 markers and the route repair none. Setup misses by 25.1 ps on 15 endpoints at SS (the banks' read return into the drain's return register), hold by 15.8 ps at FF on 90, 77 pins the slew limit (worst 408 ps) and 7 clock pins the clock slew limit at TT (65.9 ps).
 
 Targets and results
 -------------------
 
-Each figure names the run and the commit whose files made it: run bank-9 ran from a clean checkout of commit 49c4de1 (its slew step and whole sign-off run by their make targets, with the files of 49c4de1), run top-8 from those of commit 37ffe3a up to its global route, and run top-17 from the synthesis and floorplan of commit 49c4de1 and the placement, tree, routing and sign-off configuration of commit 69adac0 (the crossing entry for `scan_in` came after the run). Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Each figure names the run and the commit whose files made it: runs bank-10 and top-18 are `make signoff` from a clean checkout of commit 4463d72, the top continued from its global route at commit ebad230 (record top-18); run bank-9 ran from a clean checkout of commit 49c4de1 (its slew step and whole sign-off run by their make targets, with the files of 49c4de1), run top-8 from those of commit 37ffe3a up to its global route, and run top-17 from the synthesis and floorplan of commit 49c4de1 and the placement, tree, routing and sign-off configuration of commit 69adac0 (the crossing entry for `scan_in` came after the run). Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top -33.3 ps (3 endpoints, the synchronized core reset into an overflow entry's clock gate); flat across both levels -39.9 ps at SS (`make flat-timing`: `u_steer.dw_way[1]` into `u_bank7`, 455 ps of wire and 1.36 ns of slew at the bank's port buffer), +181.5 ps at FF | bank-9; top-17 (flat timing with bank-9) |
-| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top -11.5 ps at FF (186 endpoints, scan links and short paths such as `u_steer.rd_sel[7]` into a scan input), -3.5 ps at SS; flat the same | bank-9; top-17 |
-| AHB-Lite clock 250 MHz, asynchronous | crossings: 8 of 9 items pass; the 16 paths from `scan_in` into the banks' scan inputs were unlisted and are now listed with their reason | top-17 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top -25.1 ps (15 endpoints, the banks' read return into the drain's return register); flat across both levels -26.9 ps at SS (`make flat-timing`, the same class), +164.7 ps at FF | bank-9 and bank-10; top-18 (flat timing with bank-10) |
+| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top -15.8 ps at FF (90 endpoints, scan links and short paths), -10.8 ps at SS (6), -1.0 ps at TT (1); flat -10.8 ps at SS, -17.2 ps at FF | bank-9 and bank-10; top-18 |
+| AHB-Lite clock 250 MHz, asynchronous | crossings: all 10 items pass, the paths from `scan_in` into the banks' scan inputs listed with their reason | top-18 |
 | modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +581.2 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-9; top-17 with bank-9 |
 | load result within 8 cycles | 7 cycles | bench workload, 2bdd559 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload, 2bdd559 |
 | partition utilization 54% | 53.92% | bank-9, `make check-utilization` |
-| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-9, top-8 |
-| channels at most 12 um | 11.88 um at most | top-17, `make check-channels` |
-| SLVT at most 28% of cells | bank 0.18%, top 0.77% | bank-9, top-17, `make check-slvt` |
+| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-10, top-18 |
+| channels at most 12 um | 11.88 um at most | top-18, `make check-channels` |
+| SLVT at most 28% of cells | bank 0.18%, top 0.80% | bank-10, top-18, `make check-slvt` |
 | clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 569.3 ps (passes), registers from 414.2 ps (`u_steer.cm_valid[7]`) to 569.3 ps (`u_bank2/fl_q_age[3]`), 155.1 ps of skew (fails) | top-17 with bank-9, `make clock-tree-check` |
-| clock slew at most 60 ps (sign-off's clocks check) | 16 of 7,281 top clock pins over at TT, worst 75.1 ps (fails); the bank passes; port register skew at the top passes | top-17 |
+| clock slew at most 60 ps (sign-off's clocks check) | 7 of 7,281 top clock pins over at TT, worst 65.9 ps (fails); the bank passes; port register skew at the top passes | top-18 |
 | idle power at most 15% of full load | 6.19% of full load (passes; standard cells, final netlists with the flow's extraction) | top-17 with bank-9, `make check-idle-power` |
-| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top VDD passes, VSS 2.75% (fails, over the middle of each bank column, with the banks' current counted at the top); VSS 3.08% in sum (`make check-ir-split` fails) | bank-9, top-17 |
+| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.44% on VDD and 1.48% on VSS (passes); 1.74% and 1.81% in sum (`make check-ir-split` passes) | bank-10, top-18 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
 | 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-9, top-8 |
 
