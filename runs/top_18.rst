@@ -89,3 +89,50 @@ The route repair (``make tobol_sq-route-repair``) routed the 4 nets of those mar
    [INFO FLW-0997] 0 markers after the route repair
 
 The bump sites written from the top's floorplan matched the committed list (``signoff/tobol_sq_bumps.toml``).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/tobol_sq.toml --record -j 8`` on the repaired database took 40 minutes (DRC 38 of them) and ended ``SIGNOFF FAIL tobol_sq (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical``. The IR check failed only because nothing failed under its pending row any more, and the row is removed since.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.025051 ns, u_bank0/rr_valid to u_drain.bank_return_addr[47]$_DFF_P_/D; 15 of 17606 endpoints miss, by 0.1577 ns in all
+   fail hold/func/SS: -0.010807 ns, u_steer.g_load[0].u_queue.second_data[35]$_DFFE_PP_/QN to u_steer.g_load_bus[1].bus_ptag[0]$_DFF_P_/SI; 6 of 17626 endpoints miss
+   fail hold/func/FF: -0.015823 ns, u_overflow.record5_addr[15]$_DFF_P_/QN to u_overflow.g_entry[4].stored_addr[15]$_DFF_P_/D; 90 of 17626 endpoints miss
+   fail slew/func/SS: 77 pins over; worst place17877/A 0.4076 ns (at most 0.32)
+   fail slew/func/TT: 65.931 ps (at most 60), u_overflow.g_entry[4].stored_addr[10]$_DFF_P_/CLK; 7 of 7281 pins over
+   fail pending/*: nothing fails under the pending row tobol_sq:ir: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - top-17 (repaired)
+     - top-18
+   * - setup at SS
+     - -33.3 ps, 3 endpoints
+     - -25.1 ps, 15 endpoints (TNS -157.7 ps)
+   * - hold at FF
+     - -11.5 ps, 186 endpoints
+     - -15.8 ps, 90 endpoints
+   * - slew at SS
+     - 123 pins, 560 ps (the banks' inputs not counted)
+     - 77 pins, 408 ps (the banks' inputs counted)
+   * - clock slew at TT
+     - 16 pins, 75.1 ps
+     - 7 pins, 65.9 ps
+   * - static drop, VDD and VSS
+     - 2.00%, 2.75%
+     - 1.44%, 1.48%
+   * - routing, LVS, DRC, crossings, macros
+     - pass
+     - pass
+   * - power
+     - 193.3 mW
+     - 195.7 mW
+   * - wire length
+     - 1.073 m
+     - 1.137 m
+
+The worst setup path now runs from ``u_bank0``'s read return, whose output buffer sits at the bank's north edge in the south row, through 16 cells of the drain's return select in the north strip into ``u_drain.bank_return_addr[47]``, 1,472 ps after the edge. Hold misses at FF are the classes of run top-17. What was not run: the top's ECO stage, since its round on top-17 forced a complete reroute.
