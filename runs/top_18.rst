@@ -135,4 +135,4 @@ Whole sign-off run
      - 1.073 m
      - 1.137 m
 
-The worst setup path now runs from ``u_bank0``'s read return, whose output buffer sits at the bank's north edge in the south row, through 16 cells of the drain's return select in the north strip into ``u_drain.bank_return_addr[47]``, 1,472 ps after the edge. Hold misses at FF are the classes of run top-17. What was not run: the top's ECO stage, since its round on top-17 forced a complete reroute.
+The worst setup path now runs from the read return of ``u_bank0``, the west bank of the north row, through 10 cells of the drain's return select in the north strip into ``u_drain.bank_return_addr[47]``, 1,472 ps after the edge. Hold misses at FF are the classes of run top-17. What was not run: the top's ECO stage, since its round on top-17 forced a complete reroute.
