@@ -307,3 +307,23 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 0 router markers, LVS passes
      - die 549.18 x 274.59 um
      - `top-17 <top_17.rst>`_
+   * - bank-10
+     - ``sq_bank``
+     - ``make signoff`` from a clean checkout (SIGNOFF PASS, 27 checks; ``--release`` PASS, 28)
+     - +35.4 at SS (sign-off)
+     - 0
+     - +1.9 at FF (sign-off)
+     - 0
+     - DRC and LVS pass
+     - 90.72 um square, 53.92%
+     - `top-18 <top_18.rst>`_
+   * - top-18
+     - ``tobol_sq``
+     - ``make signoff`` from a clean checkout, continued from the global route; whole sign-off run on the route repair's database (SIGNOFF FAIL, 24 passed, on the IR row only; open slack, clocks, electrical)
+     - -25.1 at SS (sign-off, 15 endpoints)
+     - -157.7
+     - -15.8 at FF (sign-off, 90 endpoints)
+     - 29 (first global route), 20 (flow's)
+     - 4 router markers, 0 after the route repair; DRC and LVS pass
+     - die 549.18 x 274.59 um, 7,414 um2 of top cells
+     - `top-18 <top_18.rst>`_
