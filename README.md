@@ -39,7 +39,7 @@ WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would co
 
 Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-9's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` ran from a clean checkout for the first time in run top-18 (commit 4463d72, 15 cores). It built the memory release, the bank to its tree in 4 minutes and the top's synthesis, placement and tree beside the bank's routing in 18 more, and the bank's routed base, sign-off's extraction of it, its slew step and whole sign-off run were done after 45 minutes. The top's global route stage stopped after 21 minutes on GRT-0116, fixed in commit ebad230, and the top's remaining targets were run by hand from there (record top-18). By the stage times of runs top-17 and top-18 the whole target takes about four hours when the top's hold repair on the global routes does not stall. Release 1.0 is not made.
+`make signoff` ran from a clean checkout for the first time in run top-18 (commit 4463d72, 15 cores). It built the memory release, the bank to its tree in 4 minutes and the top's synthesis, placement and tree beside the bank's routing in 18 more, and the bank's routed base, sign-off's extraction of it, its slew step and whole sign-off run were done after 45 minutes. The top's global route stage stopped after 21 minutes on GRT-0116, fixed in commit ebad230, and the top's remaining targets were then run by hand in the same build folder (record top-18): its global route stage in 2 hours 11 minutes on 8 threads (50 minutes of it in a stalled hold repair), its detailed route in 39 minutes on 14 threads, the route repair, finish stage and GDS in 29 minutes, its whole sign-off run in 40 minutes on 8 jobs, the hand-off views in 4 minutes, and the own checks beside one another in about 30 minutes. Uninterrupted, the whole target would take about 5 hours 20 minutes at these stage times. Release 1.0 is not made, because no single `make signoff` has yet run from a clean checkout to its end.
 
 Documents
 ---------
