@@ -24,13 +24,13 @@ Each figure names the run and the commit whose files made it: runs bank-10 and t
 | modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +581.2 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-9; top-17 with bank-9 |
 | load result within 8 cycles | 7 cycles | bench workload, 2bdd559 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload, 2bdd559 |
-| partition utilization 54% | 53.92% | bank-9, `make check-utilization` |
+| partition utilization 54% | 53.92% | bank-9 and bank-10, `make check-utilization` |
 | die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-10, top-18 |
 | channels at most 12 um | 11.88 um at most | top-18, `make check-channels` |
 | SLVT at most 28% of cells | bank 0.18%, top 0.80% | bank-10, top-18, `make check-slvt` |
-| clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 569.3 ps (passes), registers from 414.2 ps (`u_steer.cm_valid[7]`) to 569.3 ps (`u_bank2/fl_q_age[3]`), 155.1 ps of skew (fails) | top-17 with bank-9, `make clock-tree-check` |
+| clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 607.4 ps (fails; run top-17: 569.3 ps), registers from 413.4 ps (`g_merge[0].u_merge.error_handle[5]`) to 607.4 ps (`u_bank2/fl_q_age[3]`), 194.0 ps of skew (fails) | top-18 with bank-10, `make clock-tree-check` |
 | clock slew at most 60 ps (sign-off's clocks check) | 7 of 7,281 top clock pins over at TT, worst 65.9 ps (fails); the bank passes; port register skew at the top passes | top-18 |
-| idle power at most 15% of full load | 6.19% of full load (passes; standard cells, final netlists with the flow's extraction) | top-17 with bank-9, `make check-idle-power` |
+| idle power at most 15% of full load | 6.13% of full load (passes; standard cells, final netlists with the flow's extraction) | top-18 with bank-10, `make check-idle-power` |
 | static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.44% on VDD and 1.48% on VSS (passes); 1.74% and 1.81% in sum (`make check-ir-split` passes) | bank-10, top-18 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
 | 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-9, top-8 |
