@@ -136,3 +136,26 @@ Whole sign-off run
      - 1.137 m
 
 The worst setup path now runs from the read return of ``u_bank0``, the west bank of the north row, through 10 cells of the drain's return select in the north strip into ``u_drain.bank_return_addr[47]``, 1,472 ps after the edge. Hold misses at FF are the classes of run top-17. What was not run: the top's ECO stage, since its round on top-17 forced a complete reroute.
+
+Own checks and hand-off
+-----------------------
+
+On run top-18's databases and sign-off's outputs, with bank-10:
+
+.. code-block:: text
+
+   flat_timing slow func: setup WNS -26.9 ps, TNS -184.9 ps; hold WNS -10.8 ps, TNS -20.2 ps
+   flat_timing slow shift: setup WNS 608.6 ps, TNS 0.0 ps; hold WNS -10.8 ps, TNS -20.2 ps
+   flat_timing fast func: setup WNS 164.7 ps, TNS 0.0 ps; hold WNS -17.2 ps, TNS -359.7 ps
+   clock_tree slow func: insertion 607.4 ps at u_bank2/fl_q_age[3]$_DFF_P_/CLK (limit 595 ps)
+   clock_tree slow func: skew 194.0 ps, registers from 413.4 ps at g_merge[0].u_merge.error_handle[5]$_SDFF_PP0_/CLK to 607.4 ps at u_bank2/fl_q_age[3]$_DFF_P_/CLK (limit 100 ps)
+   clock_tree fast func: skew 156.2 ps, registers from 257.5 ps to 413.7 ps (limit 100 ps)
+   check_scan_isolation: PASS, 20 scan inputs reach only SI pins (20) and scan outputs (0); 38,344 SE pins driven by scan_en through buffers
+   check_channels: PASS, 8 banks, 10 channels, 0 faults, widest 11.880 um, limit 12 um
+   check_slvt: PASS, tobol_sq has 424 SLVT of 52831 cells = 0.80%, limit 28% (L 52407, SL 424)
+   pass VDD: sq_bank 0.302% + tobol_sq 1.440% = 1.742%
+   pass VSS: sq_bank 0.329% + tobol_sq 1.476% = 1.805%
+   check_idle_power: PASS, standard cells of 9 instances idle 6.9193 mW over load 112.9005 mW = 6.13%, limit 15%
+   check_handoff: PASS, 22 files of sq_bank, tobol_sq read back
+
+The flat setup miss is the top's own read return class; run top-17's 1.36 ns of slew into ``u_bank7`` is gone. The flat clock tree got worse than in run top-17: the top's registers keep a mean of 484 ps at SS, while the banks' registers now spread from 479 to 607 ps (top-17: up to 569 ps), the latest in ``u_bank2``. Its cause was not worked out in this pass. ``signoff run signoff/sq_bank.toml --release`` on bank-10's database ended ``SIGNOFF PASS sq_bank: 28 passed``. The top's ``--release`` run was not made, since its misses are known and listed.
