@@ -396,7 +396,7 @@ Each bank has M1 and M2 rails, M5 and M6 straps 5.4 um apart and its supply pins
      - 1.45%
      - 1.77%
 
-The worst VSS drop stays on the first row of the channel above the south banks, among the repeaters at the pins of ``u_bank5``. Halving the resistance of the cuts from the rails up to M7 takes the 12.5 um mesh with 50 um bumps from 1.99% to 1.59%, halving that of M8, M9 and their cuts to 1.69%, and halving that of M7 only to 1.96%, so what is left sits in the rails' via stacks and in the spread from each bump. A bump's 16 um pad touches its strap at three points 6 um apart, which sign-off takes as the supply's sources.
+The worst VSS drop stays on the first row of the channel above the south banks, among the repeaters at the pins of ``u_bank5``. Halving the resistance of the cuts from the rails up to M7 takes the 12.5 um mesh with 50 um bumps from 1.99% to 1.59%, halving that of M8, M9 and their cuts to 1.69%, and halving that of M7 only to 1.96%, so what is left sits in the rails' via stacks and in the spread from each bump. Sign-off measured 1.44% on VDD and 1.48% on VSS on run top-18, the first routed top with this grid. A bump's 16 um pad touches its strap at three points 6 um apart, which sign-off takes as the supply's sources.
 
 The top's grid drops the via stacks from its rails to M7 within a halo round each bank, so that no stack lands on a bank's own M6. The halo must stay under the rows' own distance from a bank (1.08 um beside it, 0.81 um above and below it), or the first row beside a bank loses every stack over the bank's width. With a halo of 1 um, the first row above the north banks and the short rows at the channel crossings reached no M7 strap, and VDD dropped 18.1% and VSS 7.5% (run top-6). The halo is now 0.5 um. The stacks from M2 to M7 and from M6 to M7 use a cut pitch of 0.08 um, because pdngen's own arrays put the V6 cuts 34 nm apart where the deck wants 45 nm (51,759 markers in run top-6).
 

@@ -16,7 +16,7 @@ Run top-17 dropped 2.75% on ``VSS`` against the top's 2.0%, on the first channel
    1.8 um every 10 um      40 um     1.25%    1.88%
    1.8 um every 12.5 um    37.5 um   1.45%    1.77%
 
-On the 12.5 um mesh with 50 um bumps, halving the resistance of every cut from the rails up to M7 gives 1.59% on ``VSS``, halving that of M8, M9 and their cuts 1.69%, of M1 and M2 1.78% and of M7 alone 1.96%. A bump on every ``VSS`` strap gives 0.84% on the floorplan with the banks' current alone. The worst point stays among the repeaters of the channel row at the pins of ``u_bank5`` (232.7, 96.66 um). The grid now has 1.8 um straps every 12.5 um for each rail on M8 and M9, which carry no signals, and bumps every 37.5 um (commits 08e1c1d and e575aca).
+On the 12.5 um mesh with 50 um bumps, halving the resistance of every cut from the rails up to M7 gives 1.59% on ``VSS``, halving that of M8, M9 and their cuts 1.69%, of M1 and M2 1.78% and of M7 alone 1.96%. A bump on every ``VSS`` strap gives 0.84% on the floorplan with the banks' current alone. The worst point stays among the repeaters of the channel row at the pins of ``u_bank5`` (232.7, 96.66 um). The grid now has 1.8 um straps every 12.5 um for each rail on M8 and M9, which carry no signals, and bumps every 37.5 um (commits 08e1c1d and e575aca). Sign-off's IR check on run top-18 reads 1.44% on ``VDD`` and 1.48% on ``VSS``, lower than the analysis on top-17, and passes.
 
 Slew limit on the bank's inputs
 -------------------------------
