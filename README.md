@@ -21,7 +21,7 @@ Each figure names the run and the commit whose files made it: runs bank-10 and t
 | core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top -25.1 ps (15 endpoints, the banks' read return into the drain's return register); flat across both levels -26.9 ps at SS (`make flat-timing`, the same class), +164.7 ps at FF | bank-9 and bank-10; top-18 (flat timing with bank-10) |
 | hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top -15.8 ps at FF (90 endpoints, scan links and short paths), -10.8 ps at SS (6), -1.0 ps at TT (1); flat -10.8 ps at SS, -17.2 ps at FF | bank-9 and bank-10; top-18 |
 | AHB-Lite clock 250 MHz, asynchronous | crossings: all 10 items pass, the paths from `scan_in` into the banks' scan inputs listed with their reason | top-18 |
-| modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +581.2 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-9; top-17 with bank-9 |
+| modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +608.6 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-9; top-18 with bank-10 |
 | load result within 8 cycles | 7 cycles | bench workload, 2bdd559 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload, 2bdd559 |
 | partition utilization 54% | 53.92% | bank-9 and bank-10, `make check-utilization` |
@@ -39,7 +39,7 @@ WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would co
 
 Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-9's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` ran from a clean checkout for the first time in run top-18 (commit 4463d72, 15 cores). It built the memory release, the bank to its tree in 4 minutes and the top's synthesis, placement and tree beside the bank's routing in 18 more, and the bank's routed base, sign-off's extraction of it, its slew step and whole sign-off run were done after 45 minutes. The top's global route stage stopped after 21 minutes on GRT-0116, fixed in commit ebad230, and the top's remaining targets were then run by hand in the same build folder (record top-18): its global route stage in 2 hours 11 minutes on 8 threads (50 minutes of it in a stalled hold repair), its detailed route in 39 minutes on 14 threads, the route repair, finish stage and GDS in 29 minutes, its whole sign-off run in 40 minutes on 8 jobs, the hand-off views in 4 minutes, and the own checks beside one another in about 30 minutes. Uninterrupted, the whole target would take about 5 hours 20 minutes at these stage times. Release 1.0 is not made, because no single `make signoff` has yet run from a clean checkout to its end.
+`make signoff` ran from a clean checkout for the first time in run top-18 (commit 4463d72, 15 cores). It built the memory release, the bank to its tree in 4 minutes and the top's synthesis, placement and tree beside the bank's routing in 18 more, and the bank's routed base, sign-off's extraction of it, its slew step and whole sign-off run were done after 45 minutes. The top's global route stage stopped after 21 minutes on GRT-0116, fixed in commit ebad230, and the top's remaining targets were then run by hand in the same build folder (record top-18): its global route stage in 2 hours 11 minutes on 8 threads (50 minutes of it in a stalled hold repair), its detailed route in 39 minutes on 14 threads, the route repair, finish stage and GDS in 29 minutes, its whole sign-off run in 40 minutes on 8 jobs, the hand-off views in 4 minutes, and the own checks beside one another in 20 minutes (the top's scan shift simulation the longest), so the resumed part took 4 hours 18 minutes. Uninterrupted, with the own checks one after another as the target runs them, the whole target would take about 5 hours 40 minutes at these stage times, two of them in the top's global route stage. Release 1.0 is not made, because no single `make signoff` has yet run from a clean checkout to its end.
 
 Documents
 ---------
