@@ -25,7 +25,8 @@ TOP_FLOW_VIEWS := $(TOP_WORK)/abstract_cts
 signoff: release
 	mkdir -p $(SIGNOFF_LOG)
 	rm -f $(SIGNOFF_LOG)/*.failed
-	$(MAKE) -k signoff-levels handoff signoff-checks || touch $(SIGNOFF_LOG)/make.failed
+	$(MAKE) -k signoff-levels || touch $(SIGNOFF_LOG)/make.failed
+	$(MAKE) -k -j 2 handoff signoff-checks || touch $(SIGNOFF_LOG)/make.failed
 	@if ls $(SIGNOFF_LOG)/*.failed > /dev/null 2>&1; then \
 	  echo "make signoff: FAIL in $$(ls $(SIGNOFF_LOG)/*.failed | xargs -n1 basename | sed 's/\.failed//' | tr '\n' ' ')"; \
 	  exit 1; \
@@ -108,12 +109,17 @@ bump-sites:
 # Own checks of the targets that the command does not measure
 SIGNOFF_CHECKS := check-withdrawn own-checks flat-timing clock-tree-check scan-shift-bank scan-shift-top check-scan-isolation
 
+# The checks run four at a time (about 20 minutes at run top-18, against about 50 one after another); each writes
+# its own log and a .failed mark on a miss
+SIGNOFF_CHECK_JOBS ?= 4
+
 signoff-checks:
-	@for target in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) $$target > $(SIGNOFF_LOG)/$$target.log 2>&1; then \
-	    echo "$$target: PASS"; \
-	  else \
-	    echo "$$target: FAIL, see $(SIGNOFF_LOG)/$$target.log"; \
-	    touch $(SIGNOFF_LOG)/$$target.failed; \
-	  fi; \
-	done
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_CHECKS:%=signoff-check-%)
+
+signoff-check-%:
+	@if $(MAKE) $* > $(SIGNOFF_LOG)/$*.log 2>&1; then \
+	  echo "$*: PASS"; \
+	else \
+	  echo "$*: FAIL, see $(SIGNOFF_LOG)/$*.log"; \
+	  touch $(SIGNOFF_LOG)/$*.failed; \
+	fi
