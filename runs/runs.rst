@@ -327,3 +327,23 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 4 router markers, 0 after the route repair; DRC and LVS pass
      - die 549.18 x 274.59 um, 7,414 um2 of top cells
      - `top-18 <top_18.rst>`_
+   * - bank-11
+     - ``sq_bank``
+     - release 1.0, ``make signoff`` from a clean checkout (SIGNOFF PASS, 28 checks; ``--release`` PASS, 29)
+     - +35.4 at SS (sign-off)
+     - 0
+     - +1.9 at FF (sign-off)
+     - 0
+     - DRC and LVS pass
+     - 90.72 um square, 53.92%
+     - `top-19 <top_19.rst>`_
+   * - top-19
+     - ``tobol_sq``
+     - release 1.0, ``make signoff`` from a clean checkout to its end; whole sign-off run on the route repair's database (SIGNOFF OPEN, 26 passed; open slack, clocks, electrical; ``--release`` FAIL, 27 passed)
+     - -25.1 at SS (sign-off, 15 endpoints)
+     - -157.7
+     - -15.8 at FF (sign-off, 90 endpoints)
+     - 29 (first global route), 20 (flow's)
+     - 4 router markers, 0 after the route repair; DRC and LVS pass
+     - die 549.18 x 274.59 um, the same database as top-18
+     - `top-19 <top_19.rst>`_

@@ -3,43 +3,44 @@ Tobol-SQ
 
 Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query.
 
-![top after routing, run top-18: banks red, standard cells blue](runs/tobol_sq_routed.png)
+![top after routing, runs top-18 and top-19: banks red, standard cells blue](runs/tobol_sq_routed.png)
 
-The bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (run bank-9, 28 checks), and run bank-10, its part of the first `make signoff` from a clean checkout, rebuilt it with the same figures and passed `signoff run --release` too. The top is **not signed off**: its last whole run (run top-18, on the route repair's database) ends SIGNOFF FAIL with 24 passed, open on slack, clocks and electrical, and failed only on the IR check's pending row, under which nothing fails any more (the row is removed since). Static drop, routing, LVS, DRC, crossings and macros pass. Every miss stands in `signoff/pending` with its figure and cause, and both whole runs are recorded in `runs/signoff.csv`.
+**Release 1.0** is the build of commit 4478936 by one `make signoff` from a clean checkout, run to its end in 4 hours 52 minutes (runs bank-11 and top-19; [doc/release.rst](doc/release.rst)). In it the bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (28 checks) and `signoff run --release` passes too (29). The top is **not signed off**: its whole run ends SIGNOFF OPEN with 26 passed, open on slack, clocks and electrical, and its `--release` run fails on those three. Static drop, routing, LVS, DRC, crossings, macros and the lock pass. Every miss stands in `signoff/pending` with its figure, cause and attempts, and both whole runs are recorded in `runs/signoff.csv`.
 
-- Top power grid (record top-18). Run top-17 dropped 2.75% on VSS against the top's 2.0%, with all eight banks' current on the M7 straps that also feed the channel rows. The M8 and M9 straps are now 1.8 um wide every 12.5 um for each rail, and the bumps 37.5 um apart for each rail (was 1.6 um every 25 um and 50 um), derived in the plan, section Power grid, from an IR analysis of top-17's routed top. Sign-off measures 1.44% on VDD and 1.48% on VSS on run top-18.
-- Slew at the banks' inputs (record top-18). The bank's Liberty views, written by `write_timing_model`, gave its inputs no slew limit, so neither the top's repair nor sign-off's slew check looked at them: 985 bank inputs were over 320 ps on top-17, up to 1.48 ns, and flat timing's worst path ran through one. The views now give every input the cells' 320 ps, and sign-off's slew check counts them.
-- Run top-18 is the first `make signoff` from a clean checkout (commit 4463d72). The bank's part passed in 45 minutes. The top's global route stage stopped on GRT-0116, because the repair left 20 overflows in the channel between the bank rows and ORFS lets only its first global route finish congested; the incremental routes now may too (commit ebad230), and the top's remaining targets ran by hand in the same build folder. The global route stage then took 2 hours 11 minutes, 50 of them in a hold repair stalled at `u_bank3/rd_sel[0]`, the detailed route left 4 markers and the route repair none. Setup misses by 25.1 ps on 15 endpoints at SS (the banks' read return into the drain's return register), hold by 15.8 ps at FF on 90, 77 pins the slew limit (worst 408 ps) and 7 clock pins the clock slew limit at TT (65.9 ps).
+- Release 1.0 repeats run top-18 exactly: the bank's sign-off figures, the top's figures after its global route stage, its detailed route's violations by iteration and its whole sign-off run's figures are the same, and the top's final DEF is byte for byte the same, so the flow repeats at its pinned thread counts (record top-19). Run top-18 had stopped in the top's global route stage on GRT-0116 and was finished by hand.
+- Flat clock tree (record top-19). The bank trunk's eight pins lie within 10 ps on the first global route, but from 241 to 329 ps on the detailed routes, where the north row's buffer drives both side lines over 330 um of wire; with the top's own registers spread from 413 to 559 ps, the flat tree misses its 100 ps of skew (194 ps) and its 595 ps of insertion (607 ps).
+- ECO round at small margins (record top-19). On top-18's routed top with sign-off's extraction, the top's ECO stage at 5 ps of setup and 3 ps of hold margin read sign-off's figures exactly and added 564 cells (half of them slew repair at the flow's margin), then its detailed route stopped on a pin that lost its access point (DRT-1231) and fell back to a complete reroute, as on top-17. It was stopped there.
+- Top power grid and bank input slew (record top-18): M8 and M9 straps 1.8 um every 12.5 um and bumps every 37.5 um for each rail give 1.44% and 1.48% of static drop, and the bank's views give every input the cells' 320 ps slew limit, which sign-off's slew check now counts.
 
 Targets and results
 -------------------
 
-Each figure names the run and the commit whose files made it: runs bank-10 and top-18 are `make signoff` from a clean checkout of commit 4463d72, the top continued from its global route at commit ebad230 (record top-18); run bank-9 ran from a clean checkout of commit 49c4de1 (its slew step and whole sign-off run by their make targets, with the files of 49c4de1), run top-8 from those of commit 37ffe3a up to its global route, and run top-17 from the synthesis and floorplan of commit 49c4de1 and the placement, tree, routing and sign-off configuration of commit 69adac0 (the crossing entry for `scan_in` came after the run). Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Each figure names the run and the commit whose files made it: runs bank-11 and top-19 are release 1.0, `make signoff` from a clean checkout of commit 4478936 run to its end, and their figures equal those of runs bank-10 and top-18 (commit 4463d72, the top continued from its global route at commit ebad230). Run top-8 ran from the files of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top -25.1 ps (15 endpoints, the banks' read return into the drain's return register); flat across both levels -26.9 ps at SS (`make flat-timing`, the same class), +164.7 ps at FF | bank-9 and bank-10; top-18 (flat timing with bank-10) |
-| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top -15.8 ps at FF (90 endpoints, scan links and short paths), -10.8 ps at SS (6), -1.0 ps at TT (1); flat -10.8 ps at SS, -17.2 ps at FF | bank-9 and bank-10; top-18 |
-| AHB-Lite clock 250 MHz, asynchronous | crossings: all 10 items pass, the paths from `scan_in` into the banks' scan inputs listed with their reason | top-18 |
-| modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +608.6 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-9; top-18 with bank-10 |
-| load result within 8 cycles | 7 cycles | bench workload, 2bdd559 |
-| sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload, 2bdd559 |
-| partition utilization 54% | 53.92% | bank-9 and bank-10, `make check-utilization` |
-| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-10, top-18 |
-| channels at most 12 um | 11.88 um at most | top-18, `make check-channels` |
-| SLVT at most 28% of cells | bank 0.18%, top 0.80% | bank-10, top-18, `make check-slvt` |
-| clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 607.4 ps (fails; run top-17: 569.3 ps), registers from 413.4 ps (`g_merge[0].u_merge.error_handle[5]`) to 607.4 ps (`u_bank2/fl_q_age[3]`), 194.0 ps of skew (fails) | top-18 with bank-10, `make clock-tree-check` |
-| clock slew at most 60 ps (sign-off's clocks check) | 7 of 7,281 top clock pins over at TT, worst 65.9 ps (fails); the bank passes; port register skew at the top passes | top-18 |
-| idle power at most 15% of full load | 6.13% of full load (passes; standard cells, final netlists with the flow's extraction) | top-18 with bank-10, `make check-idle-power` |
-| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.44% on VDD and 1.48% on VSS (passes); 1.74% and 1.81% in sum (`make check-ir-split` passes) | bank-10, top-18 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top -25.1 ps (15 endpoints, the banks' read return into the drain's return register); flat across both levels -26.9 ps at SS (`make flat-timing`, the same class), +164.7 ps at FF | bank-11; top-19 (flat timing with bank-11) |
+| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top -15.8 ps at FF (90 endpoints, scan links and short paths), -10.8 ps at SS (6), -1.0 ps at TT (1); flat -10.8 ps at SS, -17.2 ps at FF | bank-11; top-19 |
+| AHB-Lite clock 250 MHz, asynchronous | crossings: all 10 items pass, the paths from `scan_in` into the banks' scan inputs listed with their reason | top-19 |
+| modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +608.6 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-11; top-19 with bank-11 |
+| load result within 8 cycles | 7 cycles | bench workload in sign-off, top-19 |
+| sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload in sign-off, top-19 |
+| partition utilization 54% | 53.92% | bank-11, `make check-utilization` |
+| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-11, top-19 |
+| channels at most 12 um | 11.88 um at most | top-19, `make check-channels` |
+| SLVT at most 28% of cells | bank 0.18%, top 0.80% | bank-11, top-19, `make check-slvt` |
+| clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 607.4 ps (fails; run top-17: 569.3 ps), registers from 413.4 ps (`g_merge[0].u_merge.error_handle[5]`) to 607.4 ps (`u_bank2/fl_q_age[3]`), 194.0 ps of skew (fails) | top-19 with bank-11, `make clock-tree-check` |
+| clock slew at most 60 ps (sign-off's clocks check) | 7 of 7,281 top clock pins over at TT, worst 65.9 ps (fails); the bank passes; port register skew at the top passes | top-19 |
+| idle power at most 15% of full load | 6.13% of full load (passes; standard cells, final netlists with the flow's extraction) | top-19 with bank-11, `make check-idle-power` |
+| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.44% on VDD and 1.48% on VSS (passes); 1.74% and 1.81% in sum (`make check-ir-split` passes) | bank-11, top-19 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
-| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 35,642 cells (the plan, section Size) | bank-9, top-8 |
+| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 36,035 cells after synthesis (the plan, section Size, counts 35,642 in run top-8) | bank-11, top-19 |
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
-Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-9's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
+Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-11's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` ran from a clean checkout for the first time in run top-18 (commit 4463d72, 15 cores). It built the memory release, the bank to its tree in 4 minutes and the top's synthesis, placement and tree beside the bank's routing in 18 more, and the bank's routed base, sign-off's extraction of it, its slew step and whole sign-off run were done after 45 minutes. The top's global route stage stopped after 21 minutes on GRT-0116, fixed in commit ebad230, and the top's remaining targets were then run by hand in the same build folder (record top-18): its global route stage in 2 hours 11 minutes on 8 threads (50 minutes of it in a stalled hold repair), its detailed route in 39 minutes on 14 threads, the route repair, finish stage and GDS in 29 minutes, its whole sign-off run in 40 minutes on 8 jobs, the hand-off views in 4 minutes, and the own checks beside one another in 20 minutes (the top's scan shift simulation the longest), so the resumed part took 4 hours 18 minutes. Uninterrupted, with the own checks one after another as the target runs them, the whole target would take about 5 hours 40 minutes at these stage times, two of them in the top's global route stage. Release 1.0 is not made, because no single `make signoff` has yet run from a clean checkout to its end.
+`make signoff` ran from a clean checkout to its end for the first time in release 1.0 (runs bank-11 and top-19, commit 4478936, 15 cores), in 4 hours 52 minutes. It built the memory release and the bank to its tree in 4 minutes, then the top's synthesis, placement and tree (14 minutes) beside the bank's routing; the bank's part, with its slew step and whole sign-off run, was done after 43 minutes. The top's global route stage took 2 hours 2 minutes on 8 threads (most of it a hold repair stalled at `u_bank3/rd_sel[0]`), its detailed route 38 minutes on 14 threads (27.6 GB at its peak), the route repair, finish stage and GDS 29 minutes, its whole sign-off run 42 minutes on 8 jobs, and the hand-off views and the own checks beside one another 26 minutes. It ends `make signoff: FAIL in clock-tree-check flat-timing tobol_sq`, the top's open items. `signoff run --release` on each level then ran by hand (see [doc/release.rst](doc/release.rst)).
 
 Documents
 ---------
@@ -48,6 +49,7 @@ Documents
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | ports, handshakes, hash, status codes, visibility and flush rules, resets, registers |
 | [doc/plan.rst](doc/plan.rst) | pipeline, bank and top microarchitecture, floorplan, clocks, power |
+| [doc/release.rst](doc/release.rst) | release 1.0: build, contents, sign-off results, open items, rebuilding |
 | [doc/integration.rst](doc/integration.rst) | outline, pins, supply, clocks, resets, port budgets, scan, hand-off views and open items, for the chip |
 | [doc/design_review.rst](doc/design_review.rst) | cases found against the plan, their fixes and covering tests |
 | [doc/models.rst](doc/models.rst) | the two Murphi models of the ordering protocol |
