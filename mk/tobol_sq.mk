@@ -3,8 +3,9 @@
 TOP_CONFIG := $(PROJECT_DIR)/flow/tobol_sq/config.mk
 TOP_WORK ?= $(BUILD_DIR)/tobol_sq
 TOP_RESULTS := $(TOP_WORK)/results/asap7/tobol_sq/base
-# The top's final database is the route repair's on the routed base
-TOP_FINAL := $(TOP_WORK)/results/asap7/tobol_sq/repair
+# The route repair's database on the routed base; the top's final database is the route repair's
+TOP_REPAIR := $(TOP_WORK)/results/asap7/tobol_sq/repair
+TOP_FINAL := $(TOP_REPAIR)
 BANK_VIEWS ?= $(TOP_WORK)/abstract
 BANK_VIEW_FILES := $(BANK_VIEWS)/sq_bank.lef $(BANK_VIEWS)/sq_bank_slow.lib $(BANK_VIEWS)/sq_bank_typical.lib \
 	$(BANK_VIEWS)/sq_bank_fast.lib
@@ -64,22 +65,46 @@ $(BANK_VIEWS)/sq_bank_typical.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEAS
 $(BANK_VIEWS)/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
 	$(call bank_views,fast)
 
-# ECO round on the routed top with sign-off's extraction of it, written as the flow variant eco
-TOP_ECO_SPEF ?= slow $(SIGNOFF_STEPS)/tobol_sq_base/parasitics/SS.spef fast $(SIGNOFF_STEPS)/tobol_sq_base/parasitics/FF.spef
-TOP_ECO_SETUP_MARGIN_PS ?= 25
-TOP_ECO_HOLD_MARGIN_PS ?= 10
+# ECO round on the route repair's database with sign-off's extraction of it (signoff-top-repair in
+# mk/signoff.mk), written as the flow variant eco, which starts from copies of the repair's results and flow files.
+# Margins: the round reproduced sign-off's figures exactly on run top-18's database (record top-19); at 5 and 3 ps
+# it took 328 hold endpoints and 564 cells, so hold is repaired 2 ps above zero only. The typical corner is loaded
+# for sign-off's clock slew limit (60 ps there), which the round meets on 4 ps of margin by a second driver for
+# each clock net over it.
+TOP_ECO := $(TOP_WORK)/results/asap7/tobol_sq/eco
+TOP_ECO_SOURCE ?= $(TOP_REPAIR)
+TOP_ECO_PARASITICS ?= $(SIGNOFF_STEPS)/tobol_sq_repair/parasitics
+TOP_ECO_SPEF ?= slow $(TOP_ECO_PARASITICS)/SS.spef fast $(TOP_ECO_PARASITICS)/FF.spef \
+	typical $(TOP_ECO_PARASITICS)/TT.spef
+TOP_ECO_CORNERS ?= slow fast typical
+TOP_ECO_SETUP_MARGIN_PS ?= 5
+TOP_ECO_HOLD_MARGIN_PS ?= 2
+# repair_design in the round works to 5% under the kit's 320 ps (the flow places with 20%: 275 buffers in the
+# trial of record top-19, most of them on nets under the limit)
+TOP_ECO_SLEW_MARGIN ?= 5
+TOP_ECO_CLOCK_SLEW_PS ?= 56
+TOP_ECO_CLOCK_SLEW_CORNER ?= typical
+# DRT-1231 retries on the nets named before every wire is routed again
+TOP_ECO_ACCESS_RETRIES ?= 4
 # A repair buffer that legalization moves farther than this from where repair put it is undone (eco.tcl)
 TOP_ECO_BUFFER_REACH_UM ?= 20
 # The slew step after the round splits each net still over the threshold, 5 ps under the kit's 320 ps, once
 TOP_ECO_SLEW_LIMIT_PS ?= 315
 TOP_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
-TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
+TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco CORNERS='$(TOP_ECO_CORNERS)'
 
 .PHONY: tobol_sq-eco
 
-tobol_sq-eco: $(TOP_RESULTS)/6_final.odb $(RELEASE_STAMP)
+tobol_sq-eco: $(TOP_ECO_SOURCE)/6_final.odb $(RELEASE_STAMP)
+	rm -rf $(TOP_ECO) $(TOP_WORK)/objects/asap7/tobol_sq/eco
+	mkdir -p $(TOP_ECO) $(TOP_WORK)/objects/asap7/tobol_sq/eco
+	cp $(addprefix $(TOP_ECO_SOURCE)/,1_2_yosys.v 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.sdc \
+		4_cts.sdc 5_1_grt.sdc 5_route.sdc clock_period.txt mem.json) $(TOP_ECO)/
+	cp -r $(TOP_WORK)/objects/asap7/tobol_sq/repair/. $(TOP_WORK)/objects/asap7/tobol_sq/eco/
 	$(TOP_ECO_ORFS) ECO_SOURCE=$< ECO_SPEF='$(TOP_ECO_SPEF)' ECO_ROUNDS=1 \
 		ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
+		SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) \
+		ECO_CLOCK_SLEW_CORNER=$(TOP_ECO_CLOCK_SLEW_CORNER) ECO_ACCESS_RETRIES=$(TOP_ECO_ACCESS_RETRIES) \
 		ECO_BUFFER_REACH_UM=$(TOP_ECO_BUFFER_REACH_UM) ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT_PS) \
 		ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco.tcl \
 		RUN_LOG_NAME_STEM=6_eco run
@@ -88,7 +113,6 @@ tobol_sq-eco: $(TOP_RESULTS)/6_final.odb $(RELEASE_STAMP)
 # Route repair on the routed base, written as the flow variant repair: the signal nets of the router's markers are
 # routed again with every other net and cell in place (flow/tobol_sq/route_repair.tcl), then the finish stage and
 # the GDS. The variant starts from copies of the base's results and flow files.
-TOP_REPAIR := $(TOP_FINAL)
 TOP_REPAIR_ITERATIONS ?= 16
 
 .PHONY: tobol_sq-route-repair

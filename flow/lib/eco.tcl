@@ -258,10 +258,11 @@ proc eco_nets_without_access {log} {
 }
 
 # Detailed routing with the flow's arguments
-# It can stop with DRT-1231 (a pin without an access point) on nets that the round never touched. In run bank-6
-# each retry on the named nets alone met another such pin, so the wires of every signal net are destroyed instead
-# and all are routed again on their guides. That route stuck too in run bank-6 (1,472 markers), whose cause is
-# still open (record bank-6).
+# It can stop with DRT-1231 (a pin without an access point) on nets that the round never touched. The wires of the
+# nets that it names are destroyed and routing starts again, up to ECO_ACCESS_RETRIES times, each retry adding the
+# nets that the last one named. In run bank-6 each such retry met another pin, so after the last retry the wires of
+# every signal net are destroyed and all are routed again on their guides: on the routed top that is a complete
+# detailed route (record top-19).
 proc eco_detailed_route {drc_report} {
   set arguments [list -output_drc $drc_report -output_maze $::env(OBJECTS_DIR)/eco_maze.log -verbose 1]
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -272,7 +273,10 @@ proc eco_detailed_route {drc_report} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set retries [expr {[env_var_exists_and_non_empty ECO_ACCESS_RETRIES] ? $::env(ECO_ACCESS_RETRIES) : 0}]
 
+  set named {}
+  set everything 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {log_cmd detailed_route {*}$arguments} message]
@@ -280,12 +284,22 @@ proc eco_detailed_route {drc_report} {
     if {!$failed} {
       return
     }
-    if {$message ne "DRT-1231" || $attempt == 2} {
+    if {$message ne "DRT-1231" || $everything} {
       error $message
     }
-    set named [eco_nets_without_access $log]
-    if {![llength $named]} {
+    set new [eco_nets_without_access $log]
+    if {![llength $new]} {
       utl::error FLW 981 "DRT-1231 named no net or pin of the design"
+    }
+    foreach net $new {
+      if {[lsearch -exact $named $net] < 0} {
+        lappend named $net
+      }
+    }
+    if {$attempt <= $retries} {
+      utl::warn FLW 915 "DRT-1231 on [join [lmap net $new {$net getName}]], retry $attempt of $retries: the wires of the [llength $named] nets named so far destroyed, routing again"
+      eco_unroute $named
+      continue
     }
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -293,8 +307,9 @@ proc eco_detailed_route {drc_report} {
         lappend nets $net
       }
     }
-    utl::warn FLW 982 "DRT-1231 on [llength $named] nets ([join [lmap net [lrange $named 0 9] {$net getName}]]), the wires of all [llength $nets] signal nets destroyed, routing again"
+    utl::warn FLW 982 "DRT-1231 on [llength $named] nets ([join [lmap net [lrange $named 0 9] {$net getName}]]) after $retries retries, the wires of all [llength $nets] signal nets destroyed, routing again"
     eco_unroute $nets
+    set everything 1
   }
 }
 

@@ -25,6 +25,8 @@ export ADDITIONAL_LIBS = $(BANK_VIEWS)/$(BANK_NAME)_slow.lib $(PLATFORM_DIR)/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/$(BANK_NAME)_slow.lib $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/$(BANK_NAME)_fast.lib $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+# The typical corner, for the ECO round (CORNERS = slow fast typical there)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/$(BANK_NAME)_typical.lib $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
 export GDS_ALLOW_EMPTY = fake.*
 # The banks' layout, from their final database, goes into the top's GDS
 export BANK_GDS ?= $(PROJECT_DIR)/build/sq_bank/results/asap7/sq_bank/eco2/6_final.gds

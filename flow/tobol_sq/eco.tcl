@@ -63,7 +63,9 @@ proc top_undo_far_buffers {snapshot placed reach_um} {
   set undone {}
   dict for {name location} $placed {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![get_property [get_cells $name] is_buffer]} continue
+    # A clock net's second driver shares its input net with the first, so undoing it would join its sinks to the
+    # tree's net above
+    if {$inst eq "NULL" || [string match eco_clock_* $name] || ![get_property [get_cells $name] is_buffer]} continue
     lassign $location x0 y0
     lassign [$inst getLocation] x y
     set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
@@ -85,17 +87,187 @@ proc top_undone_summary {undone reach_um} {
     [llength $undone] $reach_um {*}$worst]
 }
 
-# One round as eco_round, with three changes for the top
+# Clock nets whose sinks see too much slew at one corner
+# Sign-off's clock slew limit is 60 ps at the typical corner, where the slow corner's figures of the tree are not
+# the ones that bind. The nets over it in runs top-18 and top-19 are leaf nets of the tree that a BUFx24 or BUFx12
+# drives at 20 to 26 ps, while its far sinks see up to 66 ps behind 60 to 130 um of wire, half of it on M2 and M3:
+# a larger driver does not help there. Such a net gets a second driver of the same cell beside its far sinks, on
+# the same input net, so that their latency stays about the same.
+proc top_pin_slew_ps {pin scene} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set text [$vertex slew_scenes_string $edge [list $scene] max 0 6]
+      if {![string is double -strict $text]} {
+        utl::error FLW 916 "no slew at [get_full_name $pin]: '$text'"
+      }
+      set worst [expr {max($worst, $text)}]
+    }
+  }
+  return $worst
+}
+
+# Clock nets with an input pin over threshold_ps at the corner, as a dict of net name and worst slew
+proc top_clock_slew_nets {threshold_ps corner} {
+  if {$corner ni $::env(CORNERS)} {
+    utl::error FLW 917 "clock slew corner $corner is not among the corners $::env(CORNERS)"
+  }
+  set scene [sta::find_scene $corner]
+  set nets {}
+  set pins 0
+  set worst_pin ""
+  set worst 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::db_pin_to_sta $iterm]
+      set slew [top_pin_slew_ps $pin $scene]
+      incr pins
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $threshold_ps} {
+        set name [$net getName]
+        if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+          dict set nets $name $slew
+        }
+      }
+    }
+  }
+  utl::info FLW 918 [format "%d clock pins at %s, worst %.1f ps at %s; %d nets over %s ps" $pins $corner $worst \
+    $worst_pin [dict size $nets] $threshold_ps]
+  return $nets
+}
+
+proc top_iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# A second driver for the far sinks of a clock net: the sinks fall into two groups around two centres (the driver
+# and the farthest sink to begin with), and the group away from the driver moves to a copy of the driver placed at
+# its centre. Returns a line for the log, or an empty string where the driver is no buffer.
+proc top_split_clock_net {name index} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    utl::warn FLW 919 "clock net $name has no driving cell or fewer than two sinks, so it is not split"
+    return ""
+  }
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  if {![get_property [get_cells [$buffer getName]] is_buffer]} {
+    utl::warn FLW 919 "clock net $name is driven by [$buffer getName] ([$master getName]), no buffer, so it is not split"
+    return ""
+  }
+  set input {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input $iterm
+    }
+  }
+
+  lassign [top_iterm_xy $driver] near_x near_y
+  set far_x $near_x
+  set far_y $near_y
+  set far_distance -1
+  foreach iterm $sinks {
+    lassign [top_iterm_xy $iterm] x y
+    set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
+    if {$distance > $far_distance} {
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set far {}
+    set sums {0 0 0 0}
+    foreach iterm $sinks {
+      lassign [top_iterm_xy $iterm] x y
+      set to_far [expr {abs($x - $far_x) + abs($y - $far_y)}]
+      set to_near [expr {abs($x - $near_x) + abs($y - $near_y)}]
+      if {$to_far < $to_near} {
+        lappend far $iterm
+        lset sums 0 [expr {[lindex $sums 0] + $x}]
+        lset sums 1 [expr {[lindex $sums 1] + $y}]
+      } else {
+        lset sums 2 [expr {[lindex $sums 2] + $x}]
+        lset sums 3 [expr {[lindex $sums 3] + $y}]
+      }
+    }
+    set near_count [expr {[llength $sinks] - [llength $far]}]
+    if {![llength $far] || !$near_count} break
+    set far_x [expr {[lindex $sums 0] / [llength $far]}]
+    set far_y [expr {[lindex $sums 1] / [llength $far]}]
+    set near_x [expr {[lindex $sums 2] / $near_count}]
+    set near_y [expr {[lindex $sums 3] / $near_count}]
+  }
+  if {![llength $far] || [llength $far] == [llength $sinks]} {
+    utl::warn FLW 919 "clock net $name has its sinks in one group, so it is not split"
+    return ""
+  }
+
+  set clone [odb::dbInst_create $block $master eco_clock_$index]
+  set clone_net [odb::dbNet_create $block eco_clock_net_$index]
+  $clone_net setSigType CLOCK
+  [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  $clone setLocation [expr {int($far_x)}] [expr {int($far_y)}]
+  $clone setPlacementStatus PLACED
+  return [format "%s (%s, %d sinks): %d far sinks to eco_clock_%d at %.1f %.1f um" $name [$master getName] \
+    [llength $sinks] [llength $far] $index [expr {$far_x / $dbu}] [expr {$far_y / $dbu}]]
+}
+
+proc top_split_clock_nets {threshold_ps corner} {
+  set lines {}
+  set index 0
+  dict for {name slew} [top_clock_slew_nets $threshold_ps $corner] {
+    set line [top_split_clock_net $name [expr {$index + 1}]]
+    if {$line ne ""} {
+      incr index
+      lappend lines [format "%s, worst %.1f ps before" $line $slew]
+      utl::info FLW 914 [lindex $lines end]
+    }
+  }
+  return $lines
+}
+
+# One round as eco_round, with four changes for the top
 # Setup repair does not remove buffers. With global_route -start_incremental active, a removal joins the two nets'
 # global routes at the buffer, and on the routed top of run top-6 that stopped setup repair with GRT-0703 (no segment
 # at the pin position) as it removed place16370, which drives u_bank5/scan_in[0] over 320 um of the channel.
-# Buffers that legalization takes far from their nets are undone before the changed nets are routed.
+# Buffers that legalization takes far from their nets are undone before the changed nets are routed. Clock nets
+# over the clock slew limit get a second driver ahead of the repair (top_split_clock_nets).
 proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
   log_cmd remove_fillers
   set snapshot [eco_snapshot]
   set cells [dict get $snapshot cells]
 
   log_cmd global_route -start_incremental
+  set clock_splits {}
+  if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS]} {
+    set clock_splits [top_split_clock_nets $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_SLEW_CORNER)]
+  }
   repair_design_helper
   log_cmd repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -hold_margin $hold_margin \
     -repair_tns 100 -verbose
@@ -122,6 +294,7 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
 
   set changes [eco_route_changes $snapshot $drc_report]
   dict set changes undone $undone
+  dict set changes clock_splits $clock_splits
   return $changes
 }
 
@@ -202,6 +375,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {inc
   set note [format "round %d: %d cells added, %d removed, %d resized" $round \
     [dict get $changes added] [dict get $changes removed] [dict get $changes resized]]
   lappend notes [top_undone_summary [dict get $changes undone] $::env(ECO_BUFFER_REACH_UM)]
+  foreach line [dict get $changes clock_splits] {
+    lappend notes "  clock net $line"
+  }
   if {![eco_changed $changes]} {
     lappend notes "$note, so nothing was routed"
     break
