@@ -142,6 +142,16 @@ proc eco_cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# A cell swapped for the same cell of another threshold voltage in place: the kit draws the flavours alike but for
+# their implant layer, so the swap needs no new placement or routing, only a new GDS
+proc eco_flavour_swap {old new} {
+  if {[lindex $old 0] eq [lindex $new 0] || [lrange $old 1 end] ne [lrange $new 1 end]} {
+    return 0
+  }
+  set pattern {_ASAP7_75t_(L|SL|R)$}
+  return [expr {[regsub $pattern [lindex $old 0] {}] eq [regsub $pattern [lindex $new 0] {}]}]
+}
+
 # Legalize with every unchanged cell locked, so that only new and resized cells move
 proc eco_legalize {snapshot} {
   set cells [dict get $snapshot cells]
@@ -149,7 +159,9 @@ proc eco_legalize {snapshot} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
-    if {[dict get $cells $name] eq [eco_cell_state $inst]} {
+    set old [dict get $cells $name]
+    set new [eco_cell_state $inst]
+    if {$old eq $new || [eco_flavour_swap $old $new]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -167,7 +179,7 @@ proc eco_legalize {snapshot} {
 proc eco_changes {snapshot} {
   set block [ord::get_db_block]
   set cells [dict get $snapshot cells]
-  set changes [dict create added 0 removed 0 resized 0 moved 0 nets {}]
+  set changes [dict create added 0 removed 0 resized 0 swapped 0 moved 0 nets {}]
   set changed {}
   set present {}
   foreach inst [$block getInsts] {
@@ -180,7 +192,9 @@ proc eco_changes {snapshot} {
     }
     set old [dict get $cells $name]
     set new [eco_cell_state $inst]
-    if {[lindex $old 0] ne [lindex $new 0]} {
+    if {[eco_flavour_swap $old $new]} {
+      dict incr changes swapped
+    } elseif {[lindex $old 0] ne [lindex $new 0]} {
       dict incr changes resized
       dict set changed $name 1
     } elseif {$old ne $new} {
@@ -301,16 +315,60 @@ proc eco_detailed_route {drc_report} {
       eco_unroute $named
       continue
     }
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
-    }
+    set nets [eco_signal_nets]
     utl::warn FLW 982 "DRT-1231 on [llength $named] nets ([join [lmap net [lrange $named 0 9] {$net getName}]]) after $retries retries, the wires of all [llength $nets] signal nets destroyed, routing again"
     eco_unroute $nets
     set everything 1
   }
+}
+
+proc eco_signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Signal nets that the router's report names
+proc eco_marker_nets {drc_report} {
+  set stream [open $drc_report]
+  set report [read $stream]
+  close $stream
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+    foreach word [regexp -all -inline {net:\S+} $names] {
+      set net [$block findNet [string range $word 4 end]]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Markers left by the router: their signal nets lose their wires and are routed again with everything else in
+# place, for the given number of iterations, as the route repair stage does (flow/tobol_sq/route_repair.tcl)
+proc eco_repair_markers {drc_report iterations} {
+  set markers [eco_drc_count $drc_report]
+  if {!$markers} {
+    return
+  }
+  set nets [eco_marker_nets $drc_report]
+  if {![llength $nets]} {
+    utl::error FLW 935 "$markers markers in $drc_report, but no signal net named"
+  }
+  utl::info FLW 936 "$markers markers: [llength $nets] signal nets routed again for $iterations iterations"
+  eco_unroute $nets
+  set saved $::env(DETAILED_ROUTE_END_ITERATION)
+  set ::env(DETAILED_ROUTE_END_ITERATION) $iterations
+  eco_detailed_route $drc_report
+  set ::env(DETAILED_ROUTE_END_ITERATION) $saved
+  utl::info FLW 937 "[eco_drc_count $drc_report] markers after the marker repair"
 }
 
 # Antennas of the rerouted nets, repaired as in the flow's routing step
@@ -354,14 +412,23 @@ proc eco_route_changes {snapshot drc_report} {
 
   set changes [eco_changes $snapshot]
   set unrouted [eco_unroute [dict get $changes nets]]
-  utl::info FLW 984 [format "%d cells added, %d removed, %d resized, %d moved; wires of %d nets destroyed" \
-    [dict get $changes added] [dict get $changes removed] [dict get $changes resized] [dict get $changes moved] $unrouted]
+  utl::info FLW 984 [format "%d cells added, %d removed, %d resized, %d swapped in flavour, %d moved; wires of %d nets destroyed" \
+    [dict get $changes added] [dict get $changes removed] [dict get $changes resized] [dict get $changes swapped] \
+    [dict get $changes moved] $unrouted]
   log_cmd global_route -end_incremental
 
-  if {[eco_changed $changes]} {
+  if {[eco_rerouted $changes]} {
+    if {[env_var_equals ECO_REROUTE_ALL 1]} {
+      set nets [eco_signal_nets]
+      utl::info FLW 934 "the wires of all [llength $nets] signal nets destroyed, routed again on their guides"
+      eco_unroute $nets
+    }
     eco_detailed_route $drc_report
     if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
       eco_repair_antennas $drc_report
+    }
+    if {[env_var_exists_and_non_empty ECO_MARKER_ITERATIONS]} {
+      eco_repair_markers $drc_report $::env(ECO_MARKER_ITERATIONS)
     }
   }
   log_cmd filler_placement $::env(FILL_CELLS)
@@ -371,6 +438,12 @@ proc eco_route_changes {snapshot drc_report} {
 }
 
 proc eco_changed {changes} {
+  set swapped [expr {[dict exists $changes swapped] ? [dict get $changes swapped] : 0}]
+  return [expr {[eco_rerouted $changes] || $swapped > 0}]
+}
+
+# Changes that need routing
+proc eco_rerouted {changes} {
   return [expr {[dict get $changes added] + [dict get $changes removed] + [dict get $changes resized] > 0}]
 }
 

@@ -120,8 +120,14 @@ proc top_clock_slew_nets {threshold_ps corner} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin [sta::db_pin_to_sta $iterm]
+      # Sign-off counts the clock pins of registers and clock gates (CLK on this kit), not the inputs of the tree's
+      # buffers, and the trunk's buffers drive the banks, whose latency the banks' timing rests on: the first trial
+      # of this step split the bank trunk's nets too, and hold repair then found 2,603 endpoints
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} {
+        utl::error FLW 916 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
       set slew [top_pin_slew_ps $pin $scene]
       incr pins
       if {$slew > $worst} {
@@ -252,6 +258,30 @@ proc top_split_clock_nets {threshold_ps corner} {
   return $lines
 }
 
+# Drivers of the nets still over the slew threshold once the far buffers are undone
+# Those nets cross the bank array, where repair's buffers find no row; a buffer that drives one gets the larger
+# size of its kind and flavour, in place, where the library has one. Returns one record a resized driver.
+proc top_upsize_slew_drivers {threshold_ps} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set block [ord::get_db_block]
+  set resized {}
+  foreach net [eco_slew_nets $threshold_ps] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|SL)$} $master -> size flavour]} continue
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index >= [llength $sizes] - 1} continue
+    set target [[ord::get_db] findMaster [lindex $sizes end-1]_ASAP7_75t_$flavour]
+    if {$target eq "NULL" || [$target getName] eq $master} continue
+    $inst swapMaster $target
+    lappend resized [list [$inst getName] $master [$target getName] [get_full_name $net]]
+  }
+  return $resized
+}
+
 # One round as eco_round, with four changes for the top
 # Setup repair does not remove buffers. With global_route -start_incremental active, a removal joins the two nets'
 # global routes at the buffer, and on the routed top of run top-6 that stopped setup repair with GRT-0703 (no segment
@@ -269,8 +299,12 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
     set clock_splits [top_split_clock_nets $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_SLEW_CORNER)]
   }
   repair_design_helper
-  log_cmd repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -hold_margin $hold_margin \
-    -repair_tns 100 -verbose
+  set sequence {}
+  if {[env_var_exists_and_non_empty ECO_SETUP_SEQUENCE]} {
+    set sequence [list -sequence $::env(ECO_SETUP_SEQUENCE) -skip_last_gasp]
+  }
+  log_cmd repair_timing -setup -skip_buffer_removal {*}$sequence -setup_margin $setup_margin \
+    -hold_margin $hold_margin -repair_tns 100 -verbose
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 
   set placed {}
@@ -291,9 +325,17 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
   foreach record $undone {
     utl::info FLW 994 [format "undone %s (%s), %.1f um from %.1f %.1f" {*}$record]
   }
+  set upsized {}
+  if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
+    set upsized [top_upsize_slew_drivers [expr {320.0 * (1 - $::env(SLEW_MARGIN) / 100.0)}]]
+    foreach record $upsized {
+      utl::info FLW 913 [format "%s from %s to %s, driving %s" {*}$record]
+    }
+  }
 
   set changes [eco_route_changes $snapshot $drc_report]
   dict set changes undone $undone
+  dict set changes upsized $upsized
   dict set changes clock_splits $clock_splits
   return $changes
 }
@@ -327,6 +369,8 @@ proc top_slew_round {threshold_ps buffer_cell reach_um drc_report} {
   eco_legalize $snapshot
   set undone [top_undo_far_buffers $snapshot $placed $reach_um]
   utl::info FLW 993 [top_undone_summary $undone $reach_um]
+  # The few split nets are routed with every other wire in place, the complete reroute being the round's
+  set ::env(ECO_REROUTE_ALL) 0
   set kept {}
   set index 0
   foreach split $splits {
@@ -374,9 +418,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {inc
     $drc_report]
   set note [format "round %d: %d cells added, %d removed, %d resized" $round \
     [dict get $changes added] [dict get $changes removed] [dict get $changes resized]]
+  append note [format ", %d swapped in flavour" [dict get $changes swapped]]
   lappend notes [top_undone_summary [dict get $changes undone] $::env(ECO_BUFFER_REACH_UM)]
   foreach line [dict get $changes clock_splits] {
     lappend notes "  clock net $line"
+  }
+  foreach record [dict get $changes upsized] {
+    lappend notes [format "  slew: %s from %s to %s, driving %s" {*}$record]
   }
   if {![eco_changed $changes]} {
     lappend notes "$note, so nothing was routed"
