@@ -90,18 +90,12 @@ signoff-top-route:
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_ROUTE_JOBS) do-5_2_route do-5_3_fillcell do-5_route \
 		do-5_route.sdc
 
-# The route repair on the routed base with its finish stage and the GDS with the bank's final GDS; sign-off's
-# extraction and timing of the repaired database (slack, clocks and electrical only); the ECO stage on it with that
-# extraction (make tobol_sq-eco), and the whole sign-off run on the ECO stage's database (the variant in
-# signoff/tobol_sq.toml) with the bank's final views. The committed bump sites must be those of this floorplan.
+# The route repair on the routed base with its finish stage and the GDS with the bank's final GDS, and the whole
+# sign-off run on the repaired database (the variant in signoff/tobol_sq.toml) with the bank's final views. The
+# committed bump sites must be those of this floorplan. The ECO stage (make tobol_sq-eco) runs only by hand: none
+# of its trials on the release's database has yet given a clean route with timing met (record top-20).
 signoff-top:
 	$(MAKE) tobol_sq-route-repair NUM_CORES=$(TOP_ROUTE_JOBS)
-	signoff run signoff/tobol_sq.toml -D variant=repair --only slack,clocks,electrical -j $(SIGNOFF_JOBS) \
-		--out $(SIGNOFF_STEPS)/tobol_sq_repair > $(SIGNOFF_LOG)/tobol_sq_repair.log 2>&1; \
-		for corner in SS TT FF; do \
-		  test -s $(SIGNOFF_STEPS)/tobol_sq_repair/parasitics/$$corner.spef || touch $(SIGNOFF_LOG)/tobol_sq_repair.failed; \
-		done
-	$(MAKE) tobol_sq-eco NUM_CORES=$(TOP_ROUTE_JOBS)
 	$(MAKE) bump-sites BUMP_OUTPUT=$(SIGNOFF_LOG)/tobol_sq_bumps.toml
 	cmp $(SIGNOFF_LOG)/tobol_sq_bumps.toml signoff/tobol_sq_bumps.toml || touch $(SIGNOFF_LOG)/bump-sites.failed
 	$(call signoff_run,tobol_sq,$(SIGNOFF_JOBS))

@@ -65,21 +65,22 @@ $(BANK_VIEWS)/sq_bank_typical.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEAS
 $(BANK_VIEWS)/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
 	$(call bank_views,fast)
 
-# ECO round on the route repair's database with sign-off's extraction of it (signoff-top-repair in
-# mk/signoff.mk), written as the flow variant eco, which starts from copies of the repair's results and flow files.
-# The round reproduced sign-off's figures exactly on runs top-18 and top-19 (records top-19 and top-20). Each
-# setting below answers a trial of record top-20:
-# - setup is repaired by threshold voltage swaps alone, which need no new placement or routing: a size-up in the
-#   third trial (NOR3x1 in SLVT to NOR3x2 in LVT) was judged on the placement estimate of its nets and cost
-#   145 ps once routed
+# ECO round on the route repair's database with sign-off's extraction of it, written as the flow variant eco,
+# which starts from copies of the repair's results and flow files. It runs by hand: give TOP_ECO_PARASITICS the
+# parasitics folder of a sign-off run on the repair's database (signoff run signoff/tobol_sq.toml -D variant=repair
+# --only slack,clocks,electrical --out build/signoff_steps/tobol_sq_repair, or the whole run's). The round read
+# sign-off's figures exactly on runs top-18 and top-19, and each setting below answers a trial of record top-20:
+# - setup is repaired by threshold voltage swaps alone, in passes that each read sign-off's extraction again: a
+#   swap keeps every wire, while repair judges its nets on the placement estimate (24 ps too good in trial 4), and
+#   a size-up (NOR3x1 in SLVT to NOR3x2 in LVT) judged so cost 145 ps once routed (trials 2 and 3)
 # - hold is repaired 1 ps above zero: at 2 ps the round added 467 hold buffers, most of them in the dense middle
 #   of the north strip
 # - clock nets are left as they are (TOP_ECO_CLOCK_SLEW_PS empty): a second driver for the four leaf nets over
-#   56 ps at the typical corner moved their sinks' latency by up to 16 ps once routed, against hold repaired on
-#   the estimate, and the trial that also split the bank trunk found 2,603 hold endpoints
-# - routing keeps every other wire (TOP_ECO_REROUTE_ALL 0) and routes the nets of any markers left again for as
-#   many iterations as the route repair: the complete reroute of the third trial ended clean, but it moved
-#   untouched paths by up to 15 ps
+#   56 ps at the typical corner moved their sinks' latency by up to 16 ps once routed (trial 3), and the trial that
+#   also split the bank trunk found 2,603 hold endpoints (trial 1)
+# - every signal net is routed again on its guides (TOP_ECO_REROUTE_ALL 1), which ended clean in trial 3, while
+#   routes with the other wires kept stopped at 348 and 146 markers (trials 2 and 4); the nets of any markers left
+#   are routed again for as many iterations as in the route repair
 TOP_ECO := $(TOP_WORK)/results/asap7/tobol_sq/eco
 TOP_ECO_SOURCE ?= $(TOP_REPAIR)
 TOP_ECO_PARASITICS ?= $(SIGNOFF_STEPS)/tobol_sq_repair/parasitics
@@ -89,6 +90,8 @@ TOP_ECO_SPEF ?= slow $(TOP_ECO_PARASITICS)/SS.spef fast $(TOP_ECO_PARASITICS)/FF
 TOP_ECO_CORNERS ?= slow fast typical
 TOP_ECO_SETUP_MARGIN_PS ?= 10
 TOP_ECO_SETUP_SEQUENCE ?= vt_swap
+# Passes of swaps, each judged on sign-off's extraction read again (eco.tcl, top_swap_passes)
+TOP_ECO_SETUP_PASSES ?= 4
 TOP_ECO_HOLD_MARGIN_PS ?= 1
 # repair_design in the round works to 5% under the kit's 320 ps (the flow places with 20%: 275 buffers in the
 # trial of record top-19, most of them on nets under the limit)
@@ -97,11 +100,13 @@ TOP_ECO_CLOCK_SLEW_PS ?=
 TOP_ECO_CLOCK_SLEW_CORNER ?= typical
 # DRT-1231 retries on the nets named before every wire is routed again
 TOP_ECO_ACCESS_RETRIES ?= 4
-TOP_ECO_REROUTE_ALL ?= 0
+TOP_ECO_REROUTE_ALL ?= 1
 # A repair buffer that legalization moves farther than this from where repair put it is undone (eco.tcl)
 TOP_ECO_BUFFER_REACH_UM ?= 20
-# The slew step after the round splits each net still over the threshold, 5 ps under the kit's 320 ps, once
-TOP_ECO_SLEW_LIMIT_PS ?= 315
+# The slew step after the round splits each net still over the threshold once (315 ps, 5 ps under the kit's
+# 320 ps, in trials 2 to 4 of record top-20). It is off here: its route keeps the other wires, which left markers
+# in trials 2 and 4, and trial 5 ran without it.
+TOP_ECO_SLEW_LIMIT_PS ?=
 TOP_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
 TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco CORNERS='$(TOP_ECO_CORNERS)'
 
@@ -116,10 +121,10 @@ tobol_sq-eco: $(TOP_ECO_SOURCE)/6_final.odb $(RELEASE_STAMP)
 	$(TOP_ECO_ORFS) ECO_SOURCE=$< ECO_SPEF='$(TOP_ECO_SPEF)' ECO_ROUNDS=1 \
 		ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
 		SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_PS='$(TOP_ECO_CLOCK_SLEW_PS)' \
-		ECO_SETUP_SEQUENCE='$(TOP_ECO_SETUP_SEQUENCE)' \
+		ECO_SETUP_SEQUENCE='$(TOP_ECO_SETUP_SEQUENCE)' ECO_SETUP_PASSES='$(TOP_ECO_SETUP_PASSES)' \
 		ECO_CLOCK_SLEW_CORNER=$(TOP_ECO_CLOCK_SLEW_CORNER) ECO_ACCESS_RETRIES=$(TOP_ECO_ACCESS_RETRIES) \
 		ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) ECO_MARKER_ITERATIONS=$(TOP_REPAIR_ITERATIONS) \
-		ECO_BUFFER_REACH_UM=$(TOP_ECO_BUFFER_REACH_UM) ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT_PS) \
+		ECO_BUFFER_REACH_UM=$(TOP_ECO_BUFFER_REACH_UM) ECO_SLEW_LIMIT_PS='$(TOP_ECO_SLEW_LIMIT_PS)' \
 		ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco.tcl \
 		RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_ECO_ORFS) do-6_report do-gds

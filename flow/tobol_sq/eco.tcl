@@ -282,6 +282,33 @@ proc top_upsize_slew_drivers {threshold_ps} {
   return $resized
 }
 
+# Setup by threshold voltage swaps alone, judged on sign-off's extraction
+# A swap keeps every wire, so the extraction stays exact for the swapped cells' nets; repair itself judges them on
+# the placement estimate, which read trial 4 of record top-20 24 ps too good. Each pass swaps, reads the
+# extraction again and stops once setup meets the margin at every corner. The passes run ahead of any other
+# change, while every net still matches the extraction.
+proc top_swap_passes {setup_margin hold_margin passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    log_cmd repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin \
+      -hold_margin $hold_margin -repair_tns 100 -verbose
+    dict for {corner file} $::env(ECO_SPEF) {
+      if {$corner in $::env(CORNERS)} {
+        eco_read_spef $corner $file
+      }
+    }
+    # Nets that later repair creates or changes are estimated from the placement, as after the first reading;
+    # without this, repair_design stopped with RSZ-0074 on a net's global route
+    est::set_parasitics_src placement
+    set worst [expr {1e9}]
+    foreach corner $::env(CORNERS) {
+      set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $corner max]])}]
+    }
+    utl::info FLW 938 [format "swap pass %d: setup %.1f ps on sign-off's extraction" $pass $worst]
+    if {$worst >= $setup_margin || ($pass > 1 && $worst <= $previous)} break
+    set previous $worst
+  }
+}
+
 # One round as eco_round, with four changes for the top
 # Setup repair does not remove buffers. With global_route -start_incremental active, a removal joins the two nets'
 # global routes at the buffer, and on the routed top of run top-6 that stopped setup repair with GRT-0703 (no segment
@@ -298,13 +325,18 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
   if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS]} {
     set clock_splits [top_split_clock_nets $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_SLEW_CORNER)]
   }
-  repair_design_helper
-  set sequence {}
-  if {[env_var_exists_and_non_empty ECO_SETUP_SEQUENCE]} {
-    set sequence [list -sequence $::env(ECO_SETUP_SEQUENCE) -skip_last_gasp]
+  if {[env_var_exists_and_non_empty ECO_SETUP_PASSES]} {
+    top_swap_passes $setup_margin $hold_margin $::env(ECO_SETUP_PASSES)
+    repair_design_helper
+  } else {
+    repair_design_helper
+    set sequence {}
+    if {[env_var_exists_and_non_empty ECO_SETUP_SEQUENCE]} {
+      set sequence [list -sequence $::env(ECO_SETUP_SEQUENCE) -skip_last_gasp]
+    }
+    log_cmd repair_timing -setup -skip_buffer_removal {*}$sequence -setup_margin $setup_margin \
+      -hold_margin $hold_margin -repair_tns 100 -verbose
   }
-  log_cmd repair_timing -setup -skip_buffer_removal {*}$sequence -setup_margin $setup_margin \
-    -hold_margin $hold_margin -repair_tns 100 -verbose
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 
   set placed {}
