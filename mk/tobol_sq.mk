@@ -78,9 +78,9 @@ $(BANK_VIEWS)/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_S
 # - clock nets are left as they are (TOP_ECO_CLOCK_SLEW_PS empty): a second driver for the four leaf nets over
 #   56 ps at the typical corner moved their sinks' latency by up to 16 ps once routed (trial 3), and the trial that
 #   also split the bank trunk found 2,603 hold endpoints (trial 1)
-# - every signal net is routed again on its guides (TOP_ECO_REROUTE_ALL 1), which ended clean in trial 3, while
-#   routes with the other wires kept stopped at 348 and 146 markers (trials 2 and 4); the nets of any markers left
-#   are routed again for as many iterations as in the route repair
+# - every signal net is routed again on its guides (TOP_ECO_REROUTE_ALL 1), which left no router marker in trials
+#   3 and 5, while routes with the other wires kept stopped at 348 and 146 markers (trials 2 and 4); the nets of
+#   any markers left are routed again for as many iterations as in the route repair
 TOP_ECO := $(TOP_WORK)/results/asap7/tobol_sq/eco
 TOP_ECO_SOURCE ?= $(TOP_REPAIR)
 TOP_ECO_PARASITICS ?= $(SIGNOFF_STEPS)/tobol_sq_repair/parasitics

@@ -347,3 +347,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 4 router markers, 0 after the route repair; DRC and LVS pass
      - die 549.18 x 274.59 um, the same database as top-18
      - `top-19 <top_19.rst>`_
+   * - top-20
+     - ``tobol_sq``
+     - five trials of the ECO stage on release 1.0's route repair database; the best (trial 5) judged by sign-off's slack, clocks, electrical and routing checks only (not signed off as a whole)
+     - -2.1 at SS (sign-off, 1 endpoint)
+     - -2.1
+     - -7.5 at FF (sign-off, 6 endpoints)
+     - not rerun (the release's guides)
+     - 0 router markers after the complete reroute, 1 M3 corner spacing in sign-off's routing check (trials 2 and 4, which kept the other wires: 348 and 146 router markers)
+     - die 549.18 x 274.59 um, 240 cells added to run top-19's database
+     - `top-20 <top_20.rst>`_

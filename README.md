@@ -36,7 +36,7 @@ Status
 
 - Release 1.0 repeats run top-18 exactly: the bank's sign-off figures, the top's figures after its global route stage, its detailed route's violations by iteration and its whole sign-off run's figures are the same, and the top's final DEF is byte for byte the same, so the flow repeats at its pinned thread counts (record top-19). Run top-18 had stopped in the top's global route stage on GRT-0116 and was finished by hand.
 - Flat clock tree (record top-19). The bank trunk's eight pins lie within 10 ps on the first global route, but from 241 to 329 ps on the detailed routes, where the north row's buffer drives both side lines over 330 um of wire; with the top's own registers spread from 413 to 559 ps, the flat tree misses its 100 ps of skew (194 ps) and its 595 ps of insertion (607 ps).
-- ECO round at small margins (record top-19). On top-18's routed top with sign-off's extraction, the top's ECO stage at 5 ps of setup and 3 ps of hold margin read sign-off's figures exactly and added 564 cells (half of them slew repair at the flow's margin), then its detailed route stopped on a pin that lost its access point (DRT-1231) and fell back to a complete reroute, as on top-17. It was stopped there.
+- ECO stage on the release's top (record top-20, run by hand, not signed off as a whole). Five trials on the route repair's database with sign-off's extraction: setup mended by threshold voltage swaps alone, judged in passes on sign-off's extraction read again; hold repaired 1 ps above zero; clock nets left alone; every signal net routed again on its guides, since routes that kept the other wires stopped at 146 to 348 markers. The best trial routes with no router marker and, in `signoff run --only slack,clocks,electrical,routing`, shows one M3 corner spacing, misses setup by 2.1 ps on one endpoint and hold by 7.5 ps at FF on six, has 9 slew pins over the limit (77 before) and meets the clock slew limit. `make signoff` still signs off the route repair's database.
 - Top power grid and bank input slew (record top-18): M8 and M9 straps 1.8 um every 12.5 um and bumps every 37.5 um for each rail give 1.44% and 1.48% of static drop, and the bank's views give every input the cells' 320 ps slew limit, which sign-off's slew check now counts.
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
@@ -73,7 +73,7 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make sq_bank-place`, `sq_bank-cts`, `sq_bank-final` | the bank through placement, clock tree, or routing, fill and GDS, in `build/sq_bank` |
 | `make sq_bank-eco2` | the slew step on the routed bank, on sign-off's extraction of it: a buffer on each net over the slew limit (variant `eco2`, the bank's final database) |
 | `make sq_bank-eco` | a repair round on the routed bank (variant `eco`), for a base that misses setup or hold; not part of `make signoff` |
-| `make tobol_sq-eco` | a repair round on the routed top with sign-off's extraction of it and the bank's final views, then a slew step that splits each net still over 315 ps once (variant `eco`); on run top-17 its round added 1,944 cells and forced a complete reroute (1,116 markers), and its slew step has not run to the end (record top-17); not part of `make signoff` |
+| `make tobol_sq-eco` | an ECO round on the route repair's database with sign-off's extraction of it (`TOP_ECO_PARASITICS`) and the bank's final views (variant `eco`): threshold voltage swaps for setup judged on that extraction, slew and hold repair, every signal net routed again, then the finish stage and GDS; best trial in record top-20; not part of `make signoff` |
 | `make tobol_sq-route-repair` | the signal nets that the top's detailed route left markers on, routed again with every other net and cell in place, then the finish stage and the GDS (variant `repair`, the top's final database); on run top-17, 10 markers to none |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
