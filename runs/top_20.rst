@@ -1,7 +1,7 @@
-Run top-20: four ECO trials on the release's routed top
+Run top-20: five ECO trials on the release's routed top
 =======================================================
 
-Run top-20 is the top's ECO stage (``make tobol_sq-eco``, ``flow/tobol_sq/eco.tcl`` with ``flow/lib/eco.tcl``) run four times on the route repair's database of release 1.0 (run top-19, commit 4478936), with sign-off's SS, TT and FF extraction of that database from the release's whole sign-off run and the bank's final views (run bank-11). Each trial ran on 14 threads in the release's build folder as the flow variant ``eco``, from commits cbf723e and 6feacb4 and the working changes between them; no trial was taken to a whole sign-off run, so the figures below are the round's own timing on the flow's OpenRCX extraction of its routed result. That extraction times the unchanged route repair's database exactly as sign-off does (a probe with the repair's ``6_final.spef``: setup -25.05 ps at SS, hold -10.81 ps at SS and -15.82 ps at FF, sign-off's figures), so the after-figures compare with sign-off's before-figures.
+Run top-20 is the top's ECO stage (``make tobol_sq-eco``, ``flow/tobol_sq/eco.tcl`` with ``flow/lib/eco.tcl``) run five times on the route repair's database of release 1.0 (run top-19, commit 4478936), with sign-off's SS, TT and FF extraction of that database from the release's whole sign-off run and the bank's final views (run bank-11). Each trial ran on 14 threads in the release's build folder as the flow variant ``eco``, from the flow files of commits cbf723e to e8fc82c (trials 1 to 3 from working changes between cbf723e and 6feacb4). No trial was taken to a whole sign-off run; the figures below are the round's own timing on the flow's OpenRCX extraction of its routed result, and for trial 5 also sign-off's slack, clocks, electrical and routing checks. That extraction times the unchanged route repair's database exactly as sign-off does (a probe with the repair's ``6_final.spef``: setup -25.05 ps at SS, hold -10.81 ps at SS and -15.82 ps at FF, sign-off's figures), so the after-figures compare with sign-off's before-figures.
 
 Before: sign-off's figures
 --------------------------
@@ -36,12 +36,12 @@ The trials
      - result
    * - 1
      - setup 5 ps, hold 2 ps, clock threshold 56 ps at TT on every clock input pin
-     - 24 clock nets split, the bank trunk's six among them (``bank_clk_upper_right_1/A`` at 228.9 ps at TT); hold repair then found 2,603 endpoints and added 1,934 buffers, 3,588 cells in all
+     - 24 clock nets split, the bank trunk's six among them (``bank_clk_upper_right_1/A`` at 228.9 ps at TT); hold repair then found 2,603 endpoints and added 1,934 buffers by its own count, 3,588 cells in all
      - stopped before routing: the trunk sets the banks' latency, on which the banks' interface timing rests; sign-off counts the clock pins of registers and clock gates only (7,281), not the tree's buffer inputs, so the step now takes CLK pins only
    * - 2
      - as 1, CLK pins only; the routes of untouched nets kept
-     - 4 leaf nets split (worst 65.9 ps at ``u_overflow.g_entry[4].stored_addr[10]``), 39 slew buffers of which 16 were undone over the banks, 6 drivers upsized, 17 setup endpoints mended by 9 resizes (+11.4 ps on the estimate), 467 hold buffers for 435 endpoints; 494 cells added
-     - detailed route 2,280 / 430 violations, DRT-1231 at ``g_merge[0].u_merge.g_tail[0].stored[19]/D`` in the second iteration (the same pin as in record top-19's trial, whose neighbours the round does not touch), retried on its net, then stuck at 348 markers from the fifth to the eighth iteration (212 shorts, most on M2 and M3 in the middle of the north strip, x 260 to 380 um); setup -164.4 ps at SS, hold -31.0 ps at FF; stopped in the slew step
+     - 4 leaf nets split (worst 65.9 ps at ``u_overflow.g_entry[4].stored_addr[10]``), 39 slew buffers of which 16 were undone over the banks, 6 drivers upsized, 17 setup endpoints mended by 9 resizes (+11.4 ps on the estimate), 467 hold buffers for 435 endpoints (61 by repair's own count); 494 cells added
+     - detailed route 4,559 / 430 violations, DRT-1231 at ``g_merge[0].u_merge.g_tail[0].stored[19]/D`` in the second iteration (the same pin as in record top-19's trial, whose neighbours the round does not touch), retried on its net, then stuck at 348 markers from the fifth to the eighth iteration (212 shorts, most on M2 and M3 in the middle of the north strip, x 260 to 380 um); setup -164.4 ps at SS, hold -31.0 ps at FF; stopped in the slew step
    * - 3
      - as 2, every signal net routed again on its guides
      - the same round (494 cells)
@@ -100,9 +100,9 @@ Each after-figure was read on the trial's routed database with its own extractio
 - Trial 4, setup: ``u_bank0/rr_valid`` into ``u_drain.bank_return_addr[47]`` through ``place18262`` and ``place18260`` (BUFx6f, now in SLVT) misses by 13.3 ps, and four more return register bits by 3.6 to 12.3 ps. The swaps kept every wire, but repair judged them on the placement estimate of the swapped cells' nets (+10.9 ps), 24 ps better than the extraction of the same wires reads.
 - Routing: with the other wires in place the router stops at 146 to 348 markers, in the middle of the north strip just above the north banks' top edge (y 200 to 207 um, x 260 to 380 um) and over the middle channel (y 95.7 um, on nets that the round created, such as ``net32568`` on M5 and M6), and routing their nets again for 16 iterations does not lower the count. Every signal net routed again on its guides ends with no router marker, as the base does (trials 3 and 5); sign-off read trial 5 only, and found one corner spacing.
 - Slew: 77 pins over the limit before, 8 after trial 4's round (8 nets over 315 ps for the slew step, which was stopped).
-- DRT-1231 at ``g_merge[0].u_merge.g_tail[0].stored[19]/D`` came in all four trials that routed, and in record top-19's, at a flop whose neighbours are the same as in the base; one retry with the wires of its net destroyed got past it each time.
+- DRT-1231 at ``g_merge[0].u_merge.g_tail[0].stored[19]/D`` came in trials 2 and 4, whose routes kept the other wires, and in record top-19's trial, at a flop whose neighbours are the same as in the base (read in trial 2's placement); one retry with the wires of its net destroyed got past it each time. The complete reroutes of trials 3 and 5 did not meet it.
 
 Decision and what stays open
 ----------------------------
 
-Trial 5 is the nearest the top has come: a route with no router marker and one corner spacing in sign-off's routing check, setup 2.1 ps short on one endpoint, hold 7.5 ps short at FF on six, nine slew pins, and the clock slew limit met. The complete reroute moves untouched paths by a few ps (hold repaired to +1 ps on the estimate ended at -7.5 ps at FF), so one round does not close on its own. ``make signoff`` keeps signing off the route repair's database, since no whole sign-off run (DRC, LVS) has yet judged an ECO database, and the ECO stage stays a stage run by hand, with trial 5's settings as its defaults in ``mk/tobol_sq.mk``, the slew step among them off (trial 5 ran with ``TOP_ECO_SLEW_LIMIT_PS`` empty). Not tried: a second, small round on trial 5's database (six hold endpoints, one setup endpoint, nine slew pins) with the other wires kept, which trials 2 and 4 suggest may leave markers in the dense middle of the north strip; the whole sign-off run on an ECO database; the ECO stage inside ``make signoff`` (about an hour more). The pending rows of slack, electrical and clocks keep run top-19's figures, with these trials among their attempts.
+Trial 5 is the nearest the top has come: a route with no router marker and one corner spacing in sign-off's routing check, setup 2.1 ps short on one endpoint, hold 7.5 ps short at FF on six, nine slew pins, and the clock slew limit met. Once every net is routed again, paths move by a few ps against the estimate on which the round repaired them (hold repaired to +1 ps ended at -7.5 ps at FF), so one round does not close on its own. ``make signoff`` keeps signing off the route repair's database, since no whole sign-off run (DRC, LVS) has yet judged an ECO database, and the ECO stage stays a stage run by hand, with trial 5's settings as its defaults in ``mk/tobol_sq.mk``, the slew step among them off (trial 5 ran with ``TOP_ECO_SLEW_LIMIT_PS`` empty). Not tried: a second, small round on trial 5's database (six hold endpoints, one setup endpoint, nine slew pins) with the other wires kept, which trials 2 and 4 suggest may leave markers in the dense middle of the north strip; the whole sign-off run on an ECO database; the ECO stage inside ``make signoff`` (about an hour more). The pending rows of slack, electrical and clocks keep run top-19's figures, with these trials among their attempts.
