@@ -66,10 +66,10 @@ $(BANK_VIEWS)/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_S
 	$(call bank_views,fast)
 
 # ECO round on the route repair's database with sign-off's extraction of it, written as the flow variant eco,
-# which starts from copies of the repair's results and flow files. It runs by hand: give TOP_ECO_PARASITICS the
-# parasitics folder of a sign-off run on the repair's database (signoff run signoff/tobol_sq.toml -D variant=repair
-# --only slack,clocks,electrical --out build/signoff_steps/tobol_sq_repair, or the whole run's). The round read
-# sign-off's figures exactly on runs top-18 and top-19, and each setting below answers a trial of record top-20:
+# which starts from copies of the repair's results and flow files. TOP_ECO_PARASITICS is the parasitics folder of a
+# sign-off run on the repair's database (make signoff runs signoff run signoff/tobol_sq.toml -D variant=repair
+# --only slack,electrical,routing --out build/signoff_steps/tobol_sq_repair for it). The round read sign-off's
+# figures exactly on runs top-18 and top-19, and each setting below answers a trial of record top-20:
 # - setup is repaired by threshold voltage swaps alone, in passes that each read sign-off's extraction again: a
 #   swap keeps every wire, while repair judges its nets on the placement estimate (24 ps too good in trial 4), and
 #   a size-up (NOR3x1 in SLVT to NOR3x2 in LVT) judged so cost 145 ps once routed (trials 2 and 3)
@@ -81,8 +81,11 @@ $(BANK_VIEWS)/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_S
 # - every signal net is routed again on its guides (TOP_ECO_REROUTE_ALL 1), which left no router marker in trials
 #   3 and 5, while routes with the other wires kept stopped at 348 and 146 markers (trials 2 and 4); the nets of
 #   any markers left are routed again for as many iterations as in the route repair
-TOP_ECO := $(TOP_WORK)/results/asap7/tobol_sq/eco
-TOP_ECO_SOURCE ?= $(TOP_REPAIR)
+# A second round takes the first's database as its source (TOP_ECO_SOURCE_VARIANT=eco) in a variant of its own.
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_SOURCE_VARIANT ?= repair
+TOP_ECO = $(TOP_WORK)/results/asap7/tobol_sq/$(TOP_ECO_VARIANT)
+TOP_ECO_SOURCE ?= $(TOP_WORK)/results/asap7/tobol_sq/$(TOP_ECO_SOURCE_VARIANT)
 TOP_ECO_PARASITICS ?= $(SIGNOFF_STEPS)/tobol_sq_repair/parasitics
 TOP_ECO_SPEF ?= slow $(TOP_ECO_PARASITICS)/SS.spef fast $(TOP_ECO_PARASITICS)/FF.spef \
 	typical $(TOP_ECO_PARASITICS)/TT.spef
@@ -108,26 +111,62 @@ TOP_ECO_BUFFER_REACH_UM ?= 20
 # in trials 2 and 4, and trial 5 ran without it.
 TOP_ECO_SLEW_LIMIT_PS ?=
 TOP_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
-TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco CORNERS='$(TOP_ECO_CORNERS)'
+# A net from a bank's output over this slew at any corner gets a buffer beside the bank's pin, in the middle
+# channel (eco.tcl, top_split_block_nets); empty for none
+TOP_ECO_BLOCK_SLEW_PS ?=
+TOP_ECO_BLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
+# Sign-off's list of routing violations (routing/violations.txt) whose signal nets are routed again; empty for none
+TOP_ECO_VIOLATIONS ?=
+# Buffers on the setup paths within the margin upsized in place, judged on sign-off's extraction in a session of
+# their own (eco_sizes.tcl) and applied ahead of the round; 0 for none
+TOP_ECO_SIZES ?= 0
+TOP_ECO_SIZES_FILE = $(TOP_WORK)/objects/asap7/tobol_sq/$(TOP_ECO_VARIANT)/eco_sizes.txt
+TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS='$(TOP_ECO_CORNERS)'
 
 .PHONY: tobol_sq-eco
 
 tobol_sq-eco: $(TOP_ECO_SOURCE)/6_final.odb $(RELEASE_STAMP)
-	rm -rf $(TOP_ECO) $(TOP_WORK)/objects/asap7/tobol_sq/eco
-	mkdir -p $(TOP_ECO) $(TOP_WORK)/objects/asap7/tobol_sq/eco
+	rm -rf $(TOP_ECO) $(TOP_WORK)/objects/asap7/tobol_sq/$(TOP_ECO_VARIANT)
+	mkdir -p $(TOP_ECO) $(TOP_WORK)/objects/asap7/tobol_sq/$(TOP_ECO_VARIANT)
 	cp $(addprefix $(TOP_ECO_SOURCE)/,1_2_yosys.v 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.sdc \
 		4_cts.sdc 5_1_grt.sdc 5_route.sdc clock_period.txt mem.json) $(TOP_ECO)/
-	cp -r $(TOP_WORK)/objects/asap7/tobol_sq/repair/. $(TOP_WORK)/objects/asap7/tobol_sq/eco/
+	cp -r $(TOP_WORK)/objects/asap7/tobol_sq/$(TOP_ECO_SOURCE_VARIANT)/. \
+		$(TOP_WORK)/objects/asap7/tobol_sq/$(TOP_ECO_VARIANT)/
+	$(if $(filter 1,$(TOP_ECO_SIZES)),$(TOP_ECO_ORFS) ECO_SOURCE=$< ECO_SPEF='$(TOP_ECO_SPEF)' \
+		ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) ECO_SIZES_FILE=$(TOP_ECO_SIZES_FILE) \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco_sizes.tcl RUN_LOG_NAME_STEM=6_eco_sizes run)
 	$(TOP_ECO_ORFS) ECO_SOURCE=$< ECO_SPEF='$(TOP_ECO_SPEF)' ECO_ROUNDS=1 \
+		ECO_SIZES='$(if $(filter 1,$(TOP_ECO_SIZES)),$(TOP_ECO_SIZES_FILE))' \
 		ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
 		SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_PS='$(TOP_ECO_CLOCK_SLEW_PS)' \
 		ECO_SETUP_SEQUENCE='$(TOP_ECO_SETUP_SEQUENCE)' ECO_SETUP_PASSES='$(TOP_ECO_SETUP_PASSES)' \
 		ECO_CLOCK_SLEW_CORNER=$(TOP_ECO_CLOCK_SLEW_CORNER) ECO_ACCESS_RETRIES=$(TOP_ECO_ACCESS_RETRIES) \
 		ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) ECO_MARKER_ITERATIONS=$(TOP_REPAIR_ITERATIONS) \
 		ECO_BUFFER_REACH_UM=$(TOP_ECO_BUFFER_REACH_UM) ECO_SLEW_LIMIT_PS='$(TOP_ECO_SLEW_LIMIT_PS)' \
-		ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco.tcl \
+		ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) ECO_BLOCK_SLEW_PS='$(TOP_ECO_BLOCK_SLEW_PS)' \
+		ECO_BLOCK_BUFFER=$(TOP_ECO_BLOCK_BUFFER) ECO_ROUTE_VIOLATIONS='$(TOP_ECO_VIOLATIONS)' RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/eco.tcl \
 		RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_ECO_ORFS) do-6_report do-gds
+
+# Later rounds, each on the database of the round before with sign-off's extraction of it, as the flow variants eco2
+# and eco3. The first round's complete reroute moves paths by a few ps against the estimate on which it repaired
+# them (trial 5 of record top-20: hold repaired to +1 ps ended at -7.5 ps at FF), so these rounds are small and keep
+# every other wire: hold at 3 ps (at 2 ps a trial ended at -0.6 ps at FF), the setup paths' buffers upsized on the
+# extraction, a buffer beside each bank output over 304 ps (5% under the kit's 320 ps), and the nets of sign-off's
+# routing violations routed again. The third round takes what the second leaves (two scan links 0.5 ps short of
+# hold at FF behind hold buffers that routed faster than their estimate, in a trial of the second round).
+top_later_round = $(MAKE) tobol_sq-eco TOP_ECO_VARIANT=$(1) TOP_ECO_SOURCE_VARIANT=$(2) \
+	TOP_ECO_PARASITICS=$(SIGNOFF_STEPS)/tobol_sq_$(2)/parasitics \
+	TOP_ECO_VIOLATIONS=$(SIGNOFF_STEPS)/tobol_sq_$(2)/routing/violations.txt TOP_ECO_REROUTE_ALL=0 \
+	TOP_ECO_HOLD_MARGIN_PS=3 TOP_ECO_BLOCK_SLEW_PS=304 TOP_ECO_SIZES=1
+
+.PHONY: tobol_sq-eco2 tobol_sq-eco3
+
+tobol_sq-eco2:
+	$(call top_later_round,eco2,eco)
+
+tobol_sq-eco3:
+	$(call top_later_round,eco3,eco2)
 
 # Route repair on the routed base, written as the flow variant repair: the signal nets of the router's markers are
 # routed again with every other net and cell in place (flow/tobol_sq/route_repair.tcl), then the finish stage and

@@ -406,11 +406,63 @@ proc eco_round {setup_margin hold_margin drc_report} {
   return [eco_route_changes $snapshot $drc_report]
 }
 
-# Legalization of the changed cells, and routing of the nets they touch, after global_route -start_incremental
+# A net by its name as sign-off or the log writes it: the database keeps the brackets of hierarchical names escaped
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+# Signal nets named in sign-off's list of routing violations (routing/violations.txt of a sign-off run), one line a
+# violation: '<rule>/<layer>: <net> and <net> at <x> <y> um', or one net. A line that does not parse, or a name that
+# is no net of the design, stops the stage.
+proc eco_violation_nets {file} {
+  if {![file exists $file]} {
+    utl::error FLW 929 "no list of routing violations $file"
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^[^:]+/[^:/]+: (.+) at -?[0-9.]+ -?[0-9.]+ um$} $line -> names]} {
+      utl::error FLW 929 "unparsed line in $file: $line"
+    }
+    foreach name [split [string map [list " and " \x01] $names] \x01] {
+      set net [eco_find_net $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 929 "$file names $name, which is no net of the design"
+      }
+      if {[$net getSigType] in {POWER GROUND} || [lsearch -exact $nets $net] >= 0} continue
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Legalization of the changed cells, and routing of the nets they touch, after global_route -start_incremental.
+# The signal nets of sign-off's routing violations (ECO_ROUTE_VIOLATIONS, a routing/violations.txt) are routed
+# again with them.
 proc eco_route_changes {snapshot drc_report} {
   eco_legalize $snapshot
 
   set changes [eco_changes $snapshot]
+  if {[env_var_exists_and_non_empty ECO_ROUTE_VIOLATIONS]} {
+    set nets [dict get $changes nets]
+    set violating [eco_violation_nets $::env(ECO_ROUTE_VIOLATIONS)]
+    utl::info FLW 939 "[llength $violating] signal nets of sign-off's routing violations routed again: [join [lmap net $violating {$net getName}]]"
+    foreach net $violating {
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+    dict set changes nets $nets
+    dict set changes violating [llength $violating]
+  }
   set unrouted [eco_unroute [dict get $changes nets]]
   utl::info FLW 984 [format "%d cells added, %d removed, %d resized, %d swapped in flavour, %d moved; wires of %d nets destroyed" \
     [dict get $changes added] [dict get $changes removed] [dict get $changes resized] [dict get $changes swapped] \
@@ -444,7 +496,8 @@ proc eco_changed {changes} {
 
 # Changes that need routing
 proc eco_rerouted {changes} {
-  return [expr {[dict get $changes added] + [dict get $changes removed] + [dict get $changes resized] > 0}]
+  set violating [expr {[dict exists $changes violating] ? [dict get $changes violating] : 0}]
+  return [expr {[dict get $changes added] + [dict get $changes removed] + [dict get $changes resized] + $violating > 0}]
 }
 
 # Signal nets with a pin over threshold_ps at any corner
@@ -508,7 +561,7 @@ proc eco_wire_length {net} {
 # long_um gets the buffer halfway to the far loads: a strong driver on the 190 to 210 um of the worst routes still
 # gave over 330 ps at the slow corner, while 100 to 120 um gave 115 to 140 ps. A shorter one gets it beside the
 # driver. Returns the split's record, or an empty list for a net without a far load.
-proc eco_split_net {net buffer_cell index {near_um 20} {long_um 150}} {
+proc eco_split_net {net buffer_cell index {near_um 20} {long_um 150} {prefix eco_slew}} {
   set name [get_full_name $net]
   set driver {}
   set loads {}
@@ -546,7 +599,7 @@ proc eco_split_net {net buffer_cell index {near_um 20} {long_um 150}} {
   set y [expr {$driver_y + $fraction * ($far_y / [llength $far] - $driver_y)}]
   set before [eco_worst_slew [concat $driver $loads]]
   log_cmd insert_buffer -buffer_cell $buffer_cell -load_pins $far -location [list $x $y] \
-    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
   return [dict create net $name driver [get_full_name $driver] cell [get_property [get_cells -of_objects $driver] ref_name] \
     far [lmap pin $far {get_full_name $pin}] length $length x $x y $y before $before]
 }

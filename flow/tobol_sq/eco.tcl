@@ -27,7 +27,7 @@ proc top_buffer_nets {inst} {
 proc top_undo_buffer {inst snapshot} {
   lassign [top_buffer_nets $inst] input output
   if {$input eq "" || $output eq "" || [$input isDoNotTouch] || [$output isDoNotTouch]} {
-    return 0
+    return ""
   }
   set nets [dict get $snapshot nets]
   if {[dict exists $nets [$output getName]] && ![dict exists $nets [$input getName]]} {
@@ -38,7 +38,7 @@ proc top_undo_buffer {inst snapshot} {
     set drop $output
   }
   if {[llength [$drop getBTerms]]} {
-    return 0
+    return ""
   }
 
   set name [$inst getName]
@@ -52,7 +52,7 @@ proc top_undo_buffer {inst snapshot} {
   }
   delete_instance $name
   delete_net $drop_name
-  return 1
+  return $keep_name
 }
 
 # Every buffer added since the snapshot that is now more than reach_um (Manhattan) from where repair placed it is
@@ -71,8 +71,9 @@ proc top_undo_far_buffers {snapshot placed reach_um} {
     set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
     if {$distance <= $reach_um} continue
     set cell [[$inst getMaster] getName]
-    if {[top_undo_buffer $inst $snapshot]} {
-      lappend undone [list $name $cell $distance [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+    set net [top_undo_buffer $inst $snapshot]
+    if {$net ne ""} {
+      lappend undone [list $name $cell $distance [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $net]
     }
   }
   return $undone
@@ -84,7 +85,7 @@ proc top_undone_summary {undone reach_um} {
   }
   set worst [lindex [lsort -real -decreasing -index 2 $undone] 0]
   return [format "%d repair buffers legalized more than %s um from their place were undone, the farthest %s (%s) at %.1f um from %.1f %.1f" \
-    [llength $undone] $reach_um {*}$worst]
+    [llength $undone] $reach_um {*}[lrange $worst 0 4]]
 }
 
 # Clock nets whose sinks see too much slew at one corner
@@ -258,14 +259,25 @@ proc top_split_clock_nets {threshold_ps corner} {
   return $lines
 }
 
-# Drivers of the nets still over the slew threshold once the far buffers are undone
+# Drivers of the nets still over the slew threshold once the far buffers are undone, and of the nets whose repair
+# buffers were undone (undone_nets, by name)
 # Those nets cross the bank array, where repair's buffers find no row; a buffer that drives one gets the larger
-# size of its kind and flavour, in place, where the library has one. Returns one record a resized driver.
-proc top_upsize_slew_drivers {threshold_ps} {
+# size of its kind and flavour, in place, where the library has one. A net that an undone buffer split is timed on
+# the placement estimate once it is joined again, which in the second round of record top-21 read under the
+# threshold a net that its extraction put at 320.7 ps, so repair's own finding stands for those. Returns one record
+# a resized driver.
+proc top_upsize_slew_drivers {threshold_ps {undone_nets {}}} {
   set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   set block [ord::get_db_block]
   set resized {}
-  foreach net [eco_slew_nets $threshold_ps] {
+  set nets [eco_slew_nets $threshold_ps]
+  foreach name $undone_nets {
+    set net [sta::find_net $name]
+    if {$net ne "NULL" && $net ne "" && [lsearch -exact [lmap other $nets {get_full_name $other}] [get_full_name $net]] < 0} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
@@ -280,6 +292,68 @@ proc top_upsize_slew_drivers {threshold_ps} {
     lappend resized [list [$inst getName] $master [$target getName] [get_full_name $net]]
   }
   return $resized
+}
+
+# Nets from a bank's output over the slew threshold: a buffer beside the bank's pin
+# The south row's read return (rr_data, rr_addr, rr_mask) leaves a bank at its north edge and runs across the north
+# bank above it into the north strip, 130 to 160 um of wire that the bank's port buffer drives to up to 364 ps at
+# SS (trial 5 of record top-20). Repair puts its buffer halfway, over the north bank, where there is no row, and
+# the buffer is undone once the legalizer has taken it away (top_undo_far_buffers); the driver is the bank's, so
+# there is nothing to upsize. The middle channel has rows above the pin, so the buffer goes there and drives the
+# whole wire. Returns one record a split.
+proc top_split_block_nets {threshold_ps buffer_cell} {
+  set block [ord::get_db_block]
+  set splits {}
+  set index 0
+  foreach net [eco_slew_nets $threshold_ps] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} continue
+    set master [[sta::sta_to_db_inst [$driver instance]] getMaster]
+    if {![$master isBlock]} continue
+    while {[$block findInst eco_block_[incr index]] ne "NULL"} {}
+    # Every load counts as far, so that the buffer takes them all
+    set split [eco_split_net $net $buffer_cell $index 0 1e9 eco_block]
+    if {[llength $split]} {
+      lappend splits $split
+      utl::info FLW 944 "[eco_split_summary $split]"
+    }
+  }
+  return $splits
+}
+
+# Buffer sizes chosen on sign-off's extraction by eco_sizes.tcl, applied ahead of the rest of the round. The
+# resized buffers' nets are read from the extraction again, since the swaps make them estimated.
+proc top_apply_sizes {file} {
+  if {![file exists $file]} {
+    utl::error FLW 952 "no list of buffer sizes $file"
+  }
+  set stream [open $file]
+  set applied 0
+  set block [ord::get_db_block]
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 3} {
+      utl::error FLW 952 "unparsed line in $file: $line"
+    }
+    lassign $line name old new
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $new]
+    if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      utl::error FLW 952 "$file: $name is not a $old, or $new is no cell"
+    }
+    $inst swapMaster $master
+    incr applied
+  }
+  close $stream
+  dict for {corner spef} $::env(ECO_SPEF) {
+    if {$corner in $::env(CORNERS)} {
+      eco_read_spef $corner $spef
+    }
+  }
+  est::set_parasitics_src placement
+  utl::info FLW 953 [format "%d buffers upsized from %s; setup %.1f ps at the slow corner on sign-off's extraction" \
+    $applied $file [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
+  return $applied
 }
 
 # Setup by threshold voltage swaps alone, judged on sign-off's extraction
@@ -325,8 +399,16 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
   if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS]} {
     set clock_splits [top_split_clock_nets $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_SLEW_CORNER)]
   }
+  set block_splits {}
+  if {[env_var_exists_and_non_empty ECO_SIZES]} {
+    top_apply_sizes $::env(ECO_SIZES)
+  }
   if {[env_var_exists_and_non_empty ECO_SETUP_PASSES]} {
     top_swap_passes $setup_margin $hold_margin $::env(ECO_SETUP_PASSES)
+    # After the swaps, which read the extraction again and would give a split net its old wire
+    if {[env_var_exists_and_non_empty ECO_BLOCK_SLEW_PS]} {
+      set block_splits [top_split_block_nets $::env(ECO_BLOCK_SLEW_PS) $::env(ECO_BLOCK_BUFFER)]
+    }
     repair_design_helper
   } else {
     repair_design_helper
@@ -355,11 +437,12 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
   set undone [top_undo_far_buffers $snapshot $placed $reach_um]
   utl::info FLW 993 [top_undone_summary $undone $reach_um]
   foreach record $undone {
-    utl::info FLW 994 [format "undone %s (%s), %.1f um from %.1f %.1f" {*}$record]
+    utl::info FLW 994 [format "undone %s (%s), %.1f um from %.1f %.1f, on %s" {*}$record]
   }
   set upsized {}
   if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
-    set upsized [top_upsize_slew_drivers [expr {320.0 * (1 - $::env(SLEW_MARGIN) / 100.0)}]]
+    set upsized [top_upsize_slew_drivers [expr {320.0 * (1 - $::env(SLEW_MARGIN) / 100.0)}] \
+      [lmap record $undone {lindex $record 5}]]
     foreach record $upsized {
       utl::info FLW 913 [format "%s from %s to %s, driving %s" {*}$record]
     }
@@ -369,6 +452,7 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
   dict set changes undone $undone
   dict set changes upsized $upsized
   dict set changes clock_splits $clock_splits
+  dict set changes block_splits $block_splits
   return $changes
 }
 
@@ -479,6 +563,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {inc
   utl::info FLW 992 "after round $round: [eco_summary $figures]"
   lappend notes [format "%s, %d nets rerouted, %d routing violations, %d s" $note \
     [llength [dict get $changes nets]] [eco_drc_count $drc_report] [expr {[clock seconds] - $round_start}]]
+  # On the round's parasitics: the extraction after the last round
+  foreach split [dict get $changes block_splits] {
+    lappend notes "  bank output: [eco_split_summary $split]"
+  }
 }
 
 # Slew step
