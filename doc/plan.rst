@@ -367,6 +367,8 @@ The north strip carries these buses and ``sq_steer``, ``sq_overflow`` and ``sq_m
 
 The channel between the rows keeps its rows from the array's west edge to its east edge, but only for repeaters. Every input of a south bank comes from the north strip, over a north bank on M7, and ends at a pin on the south bank's north edge, in that channel. With no row on the way, the repeaters of those wires stood in the north strip or at the crossings, about 200 um apart, and the inputs ``ld0_age`` and ``dw_data`` of the south row missed setup by up to 140 ps and ``scan_out[9]`` by 196 ps (run top-6). A placement blockage keeps global placement out of the channel, and the hook after it removes the blockage, so that the resizer's repeaters, the clock tree and the bank trunk (whose row and side buffers for the south row stand there) are the only cells legalized into it.
 
+The south row's outputs cross the channel the other way. A south bank's read return (``rr_data``, ``rr_addr``, ``rr_mask``) leaves its pin on the channel side and runs over the north bank on M7 to the merge in the north strip, 130 to 215 um of wire behind the bank's own port buffer, which reached up to 364 ps of slew at SS against the cells' 320 ps on the routed top (record top-20, trial 5). The resizer puts its buffer for such a net halfway, over the north bank, where no row is, and the legalizer then takes the buffer 20 to 45 um away into the north strip. The top's ECO rounds on the routed top therefore put a ``BUFx12f`` in the channel beside the bank's pin for each bank output over 304 ps, so that it drives the whole wire (16 nets in record top-21: 53 to 187 ps on the buffer's side once routed, on the flow's extraction).
+
 In the functional mode ``scan_en`` is low, so the chains' last flops carry functional state and no tester samples ``scan_out``. Its setup check is therefore taken out of the functional mode, with that reason in the SDC, and its hold check stays. The shift mode keeps the outputs' budget.
 
 Power grid

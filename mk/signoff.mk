@@ -90,14 +90,28 @@ signoff-top-route:
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(TOP_ROUTE_JOBS) do-5_2_route do-5_3_fillcell do-5_route \
 		do-5_route.sdc
 
-# The route repair on the routed base with its finish stage and the GDS with the bank's final GDS, and the whole
-# sign-off run on the repaired database (the variant in signoff/tobol_sq.toml) with the bank's final views. The
-# committed bump sites must be those of this floorplan. The ECO stage (make tobol_sq-eco) runs only by hand: none
-# of its trials on the release's database has yet given a clean route with timing met (record top-20).
+# The route repair on the routed base with its finish stage and the GDS with the bank's final GDS, then the three
+# ECO rounds of mk/tobol_sq.mk, each on sign-off's extraction of the database before it (its slack, electrical and
+# routing checks alone, for their parasitics and routing violations), and the whole sign-off run on the third
+# round's database (the variant in signoff/tobol_sq.toml) with the bank's final views. The committed bump sites
+# must be those of this floorplan.
+top_step = signoff run signoff/tobol_sq.toml -D variant=$(1) --only slack,electrical,routing -j $(SIGNOFF_JOBS) \
+	--out $(SIGNOFF_STEPS)/tobol_sq_$(1) > $(SIGNOFF_LOG)/tobol_sq_$(1).log 2>&1; \
+	for corner in SS TT FF; do \
+	  test -s $(SIGNOFF_STEPS)/tobol_sq_$(1)/parasitics/$$corner.spef || touch $(SIGNOFF_LOG)/tobol_sq_$(1).failed; \
+	done; \
+	test -f $(SIGNOFF_STEPS)/tobol_sq_$(1)/routing/violations.txt || touch $(SIGNOFF_LOG)/tobol_sq_$(1).failed
+
 signoff-top:
 	$(MAKE) tobol_sq-route-repair NUM_CORES=$(TOP_ROUTE_JOBS)
 	$(MAKE) bump-sites BUMP_OUTPUT=$(SIGNOFF_LOG)/tobol_sq_bumps.toml
 	cmp $(SIGNOFF_LOG)/tobol_sq_bumps.toml signoff/tobol_sq_bumps.toml || touch $(SIGNOFF_LOG)/bump-sites.failed
+	$(call top_step,repair)
+	$(MAKE) tobol_sq-eco NUM_CORES=$(TOP_ROUTE_JOBS)
+	$(call top_step,eco)
+	$(MAKE) tobol_sq-eco2 NUM_CORES=$(TOP_ROUTE_JOBS)
+	$(call top_step,eco2)
+	$(MAKE) tobol_sq-eco3 NUM_CORES=$(TOP_ROUTE_JOBS)
 	$(call signoff_run,tobol_sq,$(SIGNOFF_JOBS))
 
 BUMP_OUTPUT ?= signoff/tobol_sq_bumps.toml

@@ -3,9 +3,9 @@
 TOP_CONFIG := $(PROJECT_DIR)/flow/tobol_sq/config.mk
 TOP_WORK ?= $(BUILD_DIR)/tobol_sq
 TOP_RESULTS := $(TOP_WORK)/results/asap7/tobol_sq/base
-# The route repair's database on the routed base; the top's final database is the route repair's
+# The route repair's database on the routed base; the top's final database is the third ECO round's on it
 TOP_REPAIR := $(TOP_WORK)/results/asap7/tobol_sq/repair
-TOP_FINAL := $(TOP_REPAIR)
+TOP_FINAL := $(TOP_WORK)/results/asap7/tobol_sq/eco3
 BANK_VIEWS ?= $(TOP_WORK)/abstract
 BANK_VIEW_FILES := $(BANK_VIEWS)/sq_bank.lef $(BANK_VIEWS)/sq_bank_slow.lib $(BANK_VIEWS)/sq_bank_typical.lib \
 	$(BANK_VIEWS)/sq_bank_fast.lib
@@ -153,8 +153,8 @@ tobol_sq-eco: $(TOP_ECO_SOURCE)/6_final.odb $(RELEASE_STAMP)
 # them (trial 5 of record top-20: hold repaired to +1 ps ended at -7.5 ps at FF), so these rounds are small and keep
 # every other wire: hold at 3 ps (at 2 ps a trial ended at -0.6 ps at FF), the setup paths' buffers upsized on the
 # extraction, a buffer beside each bank output over 304 ps (5% under the kit's 320 ps), and the nets of sign-off's
-# routing violations routed again. The third round takes what the second leaves (two scan links 0.5 ps short of
-# hold at FF behind hold buffers that routed faster than their estimate, in a trial of the second round).
+# routing violations routed again. The third round takes what the second leaves (record top-21: two scan links
+# 0.5 ps short of hold at FF behind hold buffers that routed faster than their estimate, and one slew pin).
 top_later_round = $(MAKE) tobol_sq-eco TOP_ECO_VARIANT=$(1) TOP_ECO_SOURCE_VARIANT=$(2) \
 	TOP_ECO_PARASITICS=$(SIGNOFF_STEPS)/tobol_sq_$(2)/parasitics \
 	TOP_ECO_VIOLATIONS=$(SIGNOFF_STEPS)/tobol_sq_$(2)/routing/violations.txt TOP_ECO_REROUTE_ALL=0 \

@@ -357,3 +357,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 0 router markers after the complete reroute, 1 M3 corner spacing in sign-off's routing check (trials 2 and 4, which kept the other wires: 348 and 146 router markers)
      - die 549.18 x 274.59 um, 240 cells added to run top-19's database
      - `top-20 <top_20.rst>`_
+   * - top-21
+     - ``tobol_sq``
+     - three ECO rounds on release 1.0's route repair database (the first is trial 5 of record top-20), whole sign-off run on the third: SIGNOFF PASS, 29 checks
+     - +12.0 at SS (sign-off)
+     - 0
+     - +0.4 at SS, +3.0 at FF (sign-off)
+     - not rerun (the release's guides)
+     - no router marker; routing, LVS and DRC pass
+     - die 549.18 x 274.59 um, 419 cells added to run top-19's database in all
+     - `top-21 <top_21.rst>`_

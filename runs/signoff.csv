@@ -25,16 +25,16 @@ tobol_sq,bench_load_end_ns,3376.59
 tobol_sq,bench_load_latency_cycles,7
 tobol_sq,bench_load_start_ns,262.988
 tobol_sq,bench_sustained_ops_per_cycle,5
-tobol_sq,cell_area_um2,7414.22
+tobol_sq,cell_area_um2,7456.68
 tobol_sq,core_area_um2,149911
 tobol_sq,die_area_um2,150799
 tobol_sq,excepted_endpoints,352
 tobol_sq,exceptions,16
-tobol_sq,hold_slack_ns,-0.015823
+tobol_sq,hold_slack_ns,0.000439
 tobol_sq,max_delays_ns,1.111
 tobol_sq,period_ns,1.111
-tobol_sq,power_mw,195.68
-tobol_sq,setup_slack_ns,-0.025051
+tobol_sq,power_mw,195.748
+tobol_sq,setup_slack_ns,0.011996
 tobol_sq,synth_cells,36035
 tobol_sq,timed_endpoints,35960
-tobol_sq,wire_length_um,1.137e+06
+tobol_sq,wire_length_um,1.13594e+06

@@ -3,12 +3,12 @@ design = "designs/tobol_sq.json"
 # The top holds eight banks flat in its layout and netlist, so each tool gets three times its time-out
 patience = 3
 
-# The route repair on the routed base (make tobol_sq-route-repair); -D variant=base judges the base, and
-# -D variant=eco the ECO round on it (make tobol_sq-eco)
+# The third ECO round on the route repair's database (make tobol_sq-eco3); -D variant=base judges the routed base,
+# -D variant=repair the route repair (make tobol_sq-route-repair), and -D variant=eco or eco2 the rounds before
 [vars]
 bank_views = "build/tobol_sq/abstract"
 bank_variant = "eco2"
-variant = "repair"
+variant = "eco3"
 
 [files]
 synth = "build/tobol_sq/results/asap7/tobol_sq/base/1_2_yosys.v"

@@ -296,7 +296,7 @@ proc top_upsize_slew_drivers {threshold_ps {undone_nets {}}} {
 
 # Nets from a bank's output over the slew threshold: a buffer beside the bank's pin
 # The south row's read return (rr_data, rr_addr, rr_mask) leaves a bank at its north edge and runs across the north
-# bank above it into the north strip, 130 to 160 um of wire that the bank's port buffer drives to up to 364 ps at
+# bank above it into the north strip, 137 to 214 um of wire that the bank's port buffer drives to up to 364 ps at
 # SS (trial 5 of record top-20). Repair puts its buffer halfway, over the north bank, where there is no row, and
 # the buffer is undone once the legalizer has taken it away (top_undo_far_buffers); the driver is the bank's, so
 # there is nothing to upsize. The middle channel has rows above the pin, so the buffer goes there and drives the
@@ -322,7 +322,8 @@ proc top_split_block_nets {threshold_ps buffer_cell} {
 }
 
 # Buffer sizes chosen on sign-off's extraction by eco_sizes.tcl, applied ahead of the rest of the round. The
-# resized buffers' nets are read from the extraction again, since the swaps make them estimated.
+# extraction is read again after the swaps, so that the resized buffers' nets carry it whatever the estimator did
+# with them on the swap.
 proc top_apply_sizes {file} {
   if {![file exists $file]} {
     utl::error FLW 952 "no list of buffer sizes $file"

@@ -1,31 +1,31 @@
 Tobol-SQ
 ========
 
-Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query. In release 1.0 the bank is signed off and the top is not (see Status below).
+Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query. In release 1.0 the bank is signed off and the top is not; since run top-21 the top's whole sign-off run passes too, while the flat checks across both levels still miss (see Status below).
 
-![top after routing, runs top-18 and top-19: banks red, standard cells blue](runs/tobol_sq_routed.png)
+![top after its third ECO round, run top-21: banks red, standard cells blue](runs/tobol_sq_routed.png)
 
 Targets and results
 -------------------
 
-Each figure names the run and the commit whose files made it: runs bank-11 and top-19 are release 1.0, `make signoff` from a clean checkout of commit 4478936 run to its end, and their figures equal those of runs bank-10 and top-18 (commit 4463d72, the top continued from its global route at commit ebad230). Run top-8 ran from the files of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Each figure names the run and the commit whose files made it: run top-21 is three ECO rounds on release 1.0's top, made with the files of commit 7a7e56e and judged by a whole sign-off run (record top-21); runs bank-11 and top-19 are release 1.0, `make signoff` from a clean checkout of commit 4478936 run to its end, and their figures equal those of runs bank-10 and top-18 (commit 4463d72, the top continued from its global route at commit ebad230). Run top-8 ran from the files of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top -25.1 ps (15 endpoints, the banks' read return into the drain's return register); flat across both levels -26.9 ps at SS (`make flat-timing`, the same class), +164.7 ps at FF | bank-11; top-19 (flat timing with bank-11) |
-| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top -15.8 ps at FF (90 endpoints, scan links and short paths), -10.8 ps at SS (6), -1.0 ps at TT (1); flat -10.8 ps at SS, -17.2 ps at FF | bank-11; top-19 |
-| AHB-Lite clock 250 MHz, asynchronous | crossings: all 10 items pass, the paths from `scan_in` into the banks' scan inputs listed with their reason | top-19 |
-| modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +608.6 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-11; top-19 with bank-11 |
-| load result within 8 cycles | 7 cycles | bench workload in sign-off, top-19 |
-| sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload in sign-off, top-19 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top +12.0 ps (run top-19: -25.1 ps); flat across both levels -3.7 ps at SS on 1 endpoint (`make flat-timing`, the input `commit_valid`, whose budget counts from a mean arrival that flat takes in the banks' later registers), +177.4 ps at FF | bank-11; top-21 (flat timing with bank-11) |
+| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top +0.4 ps at SS, +3.5 ps at TT, +3.0 ps at FF (run top-19: -15.8 ps at FF); flat +0.4 ps at SS, -9.5 ps at FF at the outputs `sth_handle[10]`, `sth_handle[0]` and `scan_out[18]` (the same mean arrival) | bank-11; top-21 |
+| AHB-Lite clock 250 MHz, asynchronous | crossings: all 10 items pass, the paths from `scan_in` into the banks' scan inputs listed with their reason | top-21 |
+| modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +612.0 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-11; top-21 with bank-11 |
+| load result within 8 cycles | 7 cycles | bench workload in sign-off, top-21 |
+| sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload in sign-off, top-21 |
 | partition utilization 54% | 53.92% | bank-11, `make check-utilization` |
 | die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-11, top-19 |
-| channels at most 12 um | 11.88 um at most | top-19, `make check-channels` |
-| SLVT at most 28% of cells | bank 0.18%, top 0.80% | bank-11, top-19, `make check-slvt` |
-| clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 607.4 ps (fails; run top-17: 569.3 ps), registers from 413.4 ps (`g_merge[0].u_merge.error_handle[5]`) to 607.4 ps (`u_bank2/fl_q_age[3]`), 194.0 ps of skew (fails) | top-19 with bank-11, `make clock-tree-check` |
-| clock slew at most 60 ps (sign-off's clocks check) | 7 of 7,281 top clock pins over at TT, worst 65.9 ps (fails); the bank passes; port register skew at the top passes | top-19 |
-| idle power at most 15% of full load | 6.13% of full load (passes; standard cells, final netlists with the flow's extraction) | top-19 with bank-11, `make check-idle-power` |
-| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.44% on VDD and 1.48% on VSS (passes); 1.74% and 1.81% in sum (`make check-ir-split` passes) | bank-11, top-19 |
+| channels at most 12 um | 11.88 um at most | top-21, `make check-channels` |
+| SLVT at most 28% of cells | bank 0.18%, top 0.83% | bank-11, top-21, `make check-slvt` |
+| clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 604.5 ps (fails; run top-17: 569.3 ps), registers from 412.8 ps (`g_merge[0].u_merge.error_handle[5]`) to 604.5 ps (`u_bank2/fl_q_age[3]`), 191.7 ps of skew (fails) | top-21 with bank-11, `make clock-tree-check` |
+| clock slew at most 60 ps (sign-off's clocks check) | top 54.5 ps at TT at worst, none of 7,281 clock pins over (run top-19: 7 over, 65.9 ps); the bank passes; port register skew at the top 51.1 ps at SS against 55.5 ps | top-21 |
+| idle power at most 15% of full load | 6.12% of full load (passes; standard cells, final netlists with the flow's extraction) | top-21 with bank-11, `make check-idle-power` |
+| static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.44% on VDD and 1.48% on VSS (passes); 1.74% and 1.81% in sum (`make check-ir-split` passes) | bank-11, top-21 |
 | no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
 | 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 36,035 cells after synthesis (the plan, section Size, counts 35,642 in run top-8) | bank-11, top-19 |
 
@@ -34,9 +34,10 @@ Status
 
 **Release 1.0** is the build of commit 4478936 by one `make signoff` from a clean checkout, run to its end in 4 hours 52 minutes (runs bank-11 and top-19; [doc/release.rst](doc/release.rst)). In it the bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (28 checks) and `signoff run --release` passes too (29). The top is **not signed off**: its whole run ends SIGNOFF OPEN with 26 passed, open on slack, clocks and electrical, and its `--release` run fails on those three. Static drop, routing, LVS, DRC, crossings, macros and the lock pass. Every miss stands in `signoff/pending` with its figure, cause and attempts, and both whole runs are recorded in `runs/signoff.csv`.
 
+- **Run top-21: the top is signed off.** Three ECO rounds on release 1.0's route repair database, each on sign-off's extraction of the database before it (record top-21): the first (trial 5 of record top-20) routes every signal net again; the second and third keep every other wire, upsize the setup paths' buffers on the extraction, put a buffer in the middle channel beside each south bank's read return output over 304 ps, repair hold at 3 ps and route again the nets of sign-off's routing violations. The whole `signoff run` on the third round's database ends SIGNOFF PASS with 29 checks (setup +12.0 ps, hold +0.4 ps at SS, +3.0 ps at FF, no slew pin over, clock slew 54.5 ps at TT, routing, LVS and DRC clean), recorded in `runs/signoff.csv`, and the own checks, scan shift and hand-off pass on it. The flat checks across both levels still miss: the flat clock tree (insertion 604.5 ps, skew 191.7 ps) and, through it, flat timing on four port paths (setup -3.7 ps, hold -9.5 ps at FF), whose budgets count from a mean arrival that takes in the banks' later registers. `make signoff` now runs the three rounds after the route repair, but has not yet been run from a clean checkout with them (about 2 hours 20 minutes more by this run's stage times).
 - Release 1.0 repeats run top-18 exactly: the bank's sign-off figures, the top's figures after its global route stage, its detailed route's violations by iteration and its whole sign-off run's figures are the same, and the top's final DEF is byte for byte the same, so the flow repeats at its pinned thread counts (record top-19). Run top-18 had stopped in the top's global route stage on GRT-0116 and was finished by hand.
 - Flat clock tree (record top-19). The bank trunk's eight pins lie within 10 ps on the first global route, but from 241 to 329 ps on the detailed routes, where the north row's buffer drives both side lines over 330 um of wire; with the top's own registers spread from 413 to 559 ps, the flat tree misses its 100 ps of skew (194 ps) and its 595 ps of insertion (607 ps).
-- ECO stage on the release's top (record top-20, run by hand, not signed off as a whole). Five trials on the route repair's database with sign-off's extraction: setup mended by threshold voltage swaps alone, judged in passes on sign-off's extraction read again; hold repaired 1 ps above zero; clock nets left alone; every signal net routed again on its guides, since routes that kept the other wires stopped at 146 to 348 markers. The best trial routes with no router marker and, in `signoff run --only slack,clocks,electrical,routing`, shows one M3 corner spacing, misses setup by 2.1 ps on one endpoint and hold by 7.5 ps at FF on six, has 9 slew pins over the limit (77 before) and meets the clock slew limit. `make signoff` still signs off the route repair's database.
+- ECO stage on the release's top (record top-20): five trials of a first round on the route repair's database; the best, which routes every signal net again, is run top-21's first round.
 - Top power grid and bank input slew (record top-18): M8 and M9 straps 1.8 um every 12.5 um and bumps every 37.5 um for each rail give 1.44% and 1.48% of static drop, and the bank's views give every input the cells' 320 ps slew limit, which sign-off's slew check now counts.
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
@@ -73,11 +74,12 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make sq_bank-place`, `sq_bank-cts`, `sq_bank-final` | the bank through placement, clock tree, or routing, fill and GDS, in `build/sq_bank` |
 | `make sq_bank-eco2` | the slew step on the routed bank, on sign-off's extraction of it: a buffer on each net over the slew limit (variant `eco2`, the bank's final database) |
 | `make sq_bank-eco` | a repair round on the routed bank (variant `eco`), for a base that misses setup or hold; not part of `make signoff` |
-| `make tobol_sq-eco` | an ECO round on the route repair's database with sign-off's extraction of it (`TOP_ECO_PARASITICS`) and the bank's final views (variant `eco`): threshold voltage swaps for setup judged on that extraction, slew and hold repair, every signal net routed again, then the finish stage and GDS; best trial in record top-20; not part of `make signoff` |
-| `make tobol_sq-route-repair` | the signal nets that the top's detailed route left markers on, routed again with every other net and cell in place, then the finish stage and the GDS (variant `repair`, the top's final database); on run top-17, 10 markers to none |
+| `make tobol_sq-eco` | the first ECO round on the route repair's database with sign-off's extraction of it (`TOP_ECO_PARASITICS`) and the bank's final views (variant `eco`): threshold voltage swaps for setup judged on that extraction, slew and hold repair, every signal net routed again, then the finish stage and GDS (trial 5 of record top-20) |
+| `make tobol_sq-eco2`, `make tobol_sq-eco3` | the second and third rounds, each on the round before with sign-off's extraction and routing violations of it (variants `eco2` and `eco3`, the top's final database): setup buffers upsized on that extraction, a buffer beside each bank output over 304 ps, hold repair at 3 ps, the nets of sign-off's routing violations routed again, every other wire kept (record top-21) |
+| `make tobol_sq-route-repair` | the signal nets that the top's detailed route left markers on, routed again with every other net and cell in place, then the finish stage and the GDS (variant `repair`, the ECO rounds' source); on run top-17, 10 markers to none |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
-| `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing and sign-off's extraction of it beside the top's flow up to its tree on the bank's views after the tree, then the top's routing on the routed bank's views beside the bank's slew step and whole sign-off run, then the top's route repair, finish stage, GDS and whole sign-off run on the bank's final views (each whole run with `--record`), the hand-off views and every own check; fails on any miss |
+| `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing and sign-off's extraction of it beside the top's flow up to its tree on the bank's views after the tree, then the top's routing on the routed bank's views beside the bank's slew step and whole sign-off run, then the top's route repair, finish stage and GDS, its three ECO rounds each on sign-off's extraction of the round before (sign-off's slack, electrical and routing checks alone), and the top's whole sign-off run on the third round's database with the bank's final views (each whole run with `--record`), the hand-off views and every own check; fails on any miss |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff`, the pin table of doc/integration.rst, and a read-back of every view (`make check-handoff`) |
 | `make own-checks` | utilization, channels, SLVT share, IR split between the levels, clock slew limits and idle power |
 | `make flat-timing`, `make clock-tree-check` | sta on both levels' final netlists and SPEFs (banks by `-path`), in both modes at SS and FF; core clock insertion and skew across the hierarchy |
