@@ -145,7 +145,7 @@ Core-clock ports are timed against ``core_clk``. The AHB-Lite ports are timed ag
    * - ``hclk``, ``hresetn``
      - in
      - east
-     - AHB-Lite clock (250 MHz, asynchronous to ``core_clk``) and reset
+     - AHB-Lite clock (250 MHz, asynchronous to ``core_clk``) and reset. ``hclk`` may stop while ``core_clk`` runs. The core ports keep working, and register accesses and ``irq`` wait for ``hclk``.
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
      - in
      - east
@@ -242,7 +242,7 @@ A query searches the stores that are older than the load and whose masks overlap
 
 Codes 6 and 7 are never sent. The bank checks the full address only when it reads the store's data, so a partial-tag alias without data gives ``NODATA`` and not ``RETRY``. The core must not complete a ``PARTIAL`` result from the cache, because an older store can still hold the missing bytes. It repeats the query until it gets ``FORWARD`` or ``NOMATCH`` (for example, store A writes bytes 0 to 3 and a younger store B bytes 4 to 7, and a younger load of all eight bytes gets ``PARTIAL`` with B's bytes and mask ``0xF0`` until B drains). The core also repeats after ``NODATA`` and ``RETRY``. Each of them clears once the store in the way drains.
 
-``RETRY`` arises only from a bank entry, because the overflow buffer compares full addresses. When only partial-tag aliases overlap the load and no store with the load's full address does, the result may be ``NOMATCH``, ``NODATA`` or ``RETRY``. Each is correct, because none forwards data.
+``RETRY`` arises only from a bank entry, because the overflow buffer compares full addresses. When only partial-tag aliases overlap the load and no store with the load's full address does, the result may be ``NOMATCH``, ``NODATA`` or ``RETRY``. Each is correct, because none forwards data. When a partial-tag alias is younger than the store with the load's full address, the result is ``RETRY`` (``NODATA`` if the alias has no data) or the answer for that store.
 
 Without contention the result is valid exactly 7 cycles after the query's transfer (a query in cycle ``t`` gives ``ldr_valid`` in cycle ``t+7`` when the result port is free). The queue has 8 result places for each port and accepts a query only when its result has a place, so ``ldq_ready`` falls when 8 results of that port are in flight or waiting. A query also waits when it loses the bank's read port. Each bank has one read port, taken by one load or one drain a cycle. Between two loads the older wins, except that a load that lost in the previous cycle always wins. The drain wins over a load once it has waited 4 cycles.
 
@@ -289,7 +289,7 @@ A commit marks the entry committed and queues it for draining in commit order, i
 Drain
 ~~~~~
 
-Committed stores leave on the drain port in commit order, each once, whether they sit in a bank or in the overflow buffer. A store whose data has not been written waits at the head until the data write arrives. The drain transfer frees the entry. A load whose query transfer comes after the drain transfer no longer sees the store, and must find its bytes in the cache. For a load whose query transfer comes in or before that cycle the order is free. ``drain_error`` is set when the parity of a byte in the store's mask fails.
+Committed stores leave on the drain port in commit order, each once, whether they sit in a bank or in the overflow buffer. A store whose data has not been written waits at the head until the data write arrives. The drain transfer frees the entry. An insert whose transfer comes after the drain transfer finds the entry free. For an insert in that cycle or in the two cycles before it the order is free. A load whose query transfer comes after the drain transfer no longer sees the store, and must find its bytes in the cache. For a load whose query transfer comes in or before that cycle the order is free. ``drain_error`` is set when the parity of a byte in the store's mask fails.
 
 Flush
 ~~~~~
@@ -313,6 +313,8 @@ Requests that meet
      - the load sees the store if its transfer comes after the ``sth_valid`` cycle; an earlier load may or may not see it
    * - load and data write, same entry
      - the load sees the data if its transfer comes 3 or more cycles after the data write's transfer; an earlier load may get ``NODATA``
+   * - load and commit, same store
+     - a load whose transfer comes after the commit's transfer sees the store as committed, and for a load in the same cycle the order is free
    * - load and drain, same store
      - a load whose transfer comes after the drain transfer does not see the store; one in or before that cycle may or may not see it, and either answer is correct because the cache has accepted the store
    * - load and flush
@@ -323,6 +325,8 @@ Requests that meet
      - a data write to a killed entry is dropped; one to a surviving entry is kept
    * - commit and flush in one cycle
      - the commit wins: a committed store is never killed
+   * - commit and insert, same entry
+     - a commit that names the handle that an insert in flight will receive may count for that store, or be skipped as a protocol error
    * - insert and data write, one bank
      - the insert takes the write port; the data write waits and ``sti_ready`` falls for a cycle
    * - drain and load, one bank
@@ -334,7 +338,7 @@ Requests that meet
    * - two stores, same bytes, both committed
      - the one committed later is younger, whatever their ages
    * - AHB-Lite access during a core reset
-     - core-domain registers answer ``ERROR``; ``hclk``-domain registers work
+     - core-domain registers answer ``ERROR``, and ``hclk``-domain registers work. An access to a core-domain register already in progress when ``core_rst_n`` falls is answered ``OKAY`` or ``ERROR``, and a read may return any data.
 
 Reset
 -----
@@ -357,12 +361,12 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
 
 After ``core_rst_n`` rises, ``ldq*_ready``, ``sti_ready``, ``std_ready``, ``commit_ready`` and ``flush_ready`` rise no later than the 4th ``core_clk`` rising edge, and a transfer in the first cycle in which they are high is accepted. A core reset alone leaves the control register as written. An ``hresetn`` alone leaves the stores in the queue and clears the control register, which stops parity injection.
 
-The AHB-Lite fabric is itself reset by ``hresetn``, so no transfer is expected while the pin is low. ``sq_regs`` stays in reset for two more ``hclk`` edges after the pin rises. An address phase that the fabric presents in that interval (with ``hready`` high because another slave drives it) gets ``hreadyout`` low in its data phase and the two-cycle ``ERROR`` response once the reset ends, and has no effect. A core reset does not clear ``ERROR_PENDING``, and errors counted while ``hresetn`` is low do not set it.
+The AHB-Lite fabric is itself reset by ``hresetn``, so no transfer is expected while the pin is low. ``sq_regs`` stays in reset for two more ``hclk`` edges after the pin rises. An address phase that the fabric presents in that interval (with ``hready`` high because another slave drives it) gets ``hreadyout`` low in its data phase and the two-cycle ``ERROR`` response once the reset ends, and has no effect. A core reset does not clear ``ERROR_PENDING``, and errors counted while ``hresetn`` is low do not set it. Errors counted in the 3 ``core_clk`` cycles after ``hresetn`` rises may or may not set it.
 
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses on the AHB-Lite port. Byte and halfword accesses are answered ``OKAY`` and treated as word accesses. A read of an address not listed returns 0, and a write to it is ignored with ``OKAY``. A write to a read-only register is ignored, and is answered like a read of it (``OKAY``, or ``ERROR`` during a core reset for a core-domain register). ``ERROR_CLEAR`` reads as 0. Core-domain registers take a few ``hclk`` cycles (``hreadyout`` low) because each access crosses to ``core_clk`` and back.
+The registers are 32 bits wide at word addresses on the AHB-Lite port. Byte and halfword accesses are answered ``OKAY`` and treated as word accesses. A read of an address not listed returns 0, and a write to it is ignored with ``OKAY``. Bits that the table does not list read as 0 and ignore writes. A write to a read-only register is ignored, and is answered like a read of it (``OKAY``, or ``ERROR`` during a core reset for a core-domain register). ``ERROR_CLEAR`` reads as 0. Apart from the interval after ``hresetn`` described under Reset, ``hclk``-domain registers answer with no wait state, and core-domain registers with at most 8 wait states (``hreadyout`` low) because each access crosses to ``core_clk`` and back.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +379,7 @@ The registers are 32 bits wide at word addresses on the AHB-Lite port. Byte and 
    * - 0x000
      - ``CTRL``
      - hclk, RW
-     - bit 0 ``INJECT_PARITY``: while set, each data write stores byte 0 with inverted parity. Bit 1 ``IRQ_ENABLE``. Reset 0.
+     - bit 0 ``INJECT_PARITY``: while set, each data write stores byte 0 with inverted parity. A data write that transfers within 8 ``core_clk`` cycles of the end of the ``CTRL`` write's data phase may store either parity. Bit 1 ``IRQ_ENABLE``. Reset 0.
    * - 0x004
      - ``STATUS``
      - hclk, RO
@@ -419,6 +423,8 @@ The registers are 32 bits wide at word addresses on the AHB-Lite port. Byte and 
    * - 0x030
      - ``ERROR_LOG``
      - core, RO
-     - bit 31 valid, bits 11:0 the handle of the first store with a parity error since the last core reset
+     - bit 31 valid, bits 11:0 the handle of the first store with a parity error since the last core reset. A load finds the error when its result is formed, and a drain at its transfer. When several find an error in one cycle, load port 0 counts as first, then port 1, then the drain.
 
-The counters are 32 bits, wrap, and are cleared by ``core_rst_n``. ``ERROR_PENDING`` is set when a parity error or protocol error is counted, and ``irq`` is ``ERROR_PENDING`` and ``IRQ_ENABLE``.
+The counters are 32 bits, wrap, and are cleared by ``core_rst_n``. A counter counts its event within 2 ``core_clk`` cycles, and a read returns the counter as it stands at one ``core_clk`` edge during the access. ``PROTOCOL_ERRORS`` counts a bad commit when the drain skips it, in its place in commit order.
+
+``ERROR_PENDING`` is set within 10 ``hclk`` cycles of a parity error or protocol error being counted. An error counted in the 10 ``hclk`` cycles before an ``ERROR_CLEAR`` write may set it again after the clear. ``irq`` is ``ERROR_PENDING`` and ``IRQ_ENABLE``.
