@@ -100,7 +100,7 @@ The bank keeps 32 counters of 7 bits, indexed by the filter index, counting the 
 Flush and walk
 ~~~~~~~~~~~~~~
 
-The flush age is registered in every bank and compared with all 64 ages in Q3. Each live, uncommitted entry younger than the flush, which is not being committed in the same cycle, gets ``killed``. A killed entry matches no load and takes no data write or commit. In the flush's Q3 the insert in the bank's Q3 is not allocated, and the top marks the inserts in its return register (t+4) and at the overflow write (t+5) as flushed when they are younger. The inserts in the port register, Q1 and Q2 transferred after the flush and are not compared. A killed overflow entry is freed at once, because it has no filter count. From the next cycle a walk visits one set a cycle, from set 0 to set 15. For each killed way of the set it decrements that way's filter counter, clears ``valid`` and ``killed`` and toggles ``generation``. A new flush restarts the walk at set 0, which is safe because entries already walked are free. An insert that transferred one or two cycles before the flush has already taken its way when the flush reaches the bank, but is answered ``FLUSHED``, so no handle names it. The bank remembers the ways taken in its last two Q3 cycles and frees such a way at once, keeping its generation bit, instead of leaving it to the walk. A counter can therefore lose up to ``WAYS`` counts from the walk, two from these frees and one from a drain free, and gain one from an insert, in the same cycle. Removals are registered and subtracted one cycle after Q3, so a counter can read one high for a cycle but never low.
+The flush age is registered in every bank and compared with all 64 ages in Q3. Each live, uncommitted entry younger than the flush, which is not being committed in the same cycle, gets ``killed``. A killed entry matches no load and takes no data write or commit. In the flush's Q3 the insert in the bank's Q3 is not allocated, and the top marks the inserts in its return register (t+4) and at the overflow write (t+5) as flushed when they are younger. The inserts in the port register, Q1 and Q2 transferred after the flush and are not compared. A killed overflow entry is freed at once, because it has no filter count. From the next cycle a walk visits one set a cycle, from set 0 to set 15. For each killed way of the set it decrements that way's filter counter, clears ``valid`` and ``killed`` and toggles ``generation``. A new flush restarts the walk at set 0, which is safe because entries already walked are free. An insert that transferred one or two cycles before the flush has already taken its way when the flush reaches the bank, but is answered ``FLUSHED``, so no handle names it. The bank remembers the ways taken in its last two Q3 cycles, with their generation bits, and frees such a way at once, keeping its generation bit, instead of leaving it to the walk. Only a commit of the way's generation in the flush's cycle keeps the way, because such a commit wins over the flush, and a commit with a stale generation changes nothing. A counter can therefore lose up to ``WAYS`` counts from the walk, two from these frees and one from a drain free, and gain one from an insert, in the same cycle. Removals are registered and subtracted one cycle after Q3, so a counter can read one high for a cycle but never low.
 
 Set search
 ~~~~~~~~~~
@@ -191,7 +191,7 @@ The top drives every bank input from a register (the steer registers, end of Q1)
      - forwarded bytes and their mask; for a drain the store's data, mask and address
    * - ``rr_hit``, ``rr_committed``, ``rr_sequence[6:0]``, ``rr_age[9:0]``, ``rr_way[2:0]``, ``rr_generation``
      - out
-     - the selected entry and its order key, for the merge and the error log
+     - the selected entry and its order key, for the merge, the error log and the drain's commit check
    * - ``rk_valid``, ``rk_port``, ``rk_hit``, ``rk_committed``, ``rk_sequence[6:0]``, ``rk_age[9:0]``
      - out
      - a load's selected entry and its order key, end of Q4
@@ -287,7 +287,7 @@ Each bank has one read port and one write port. For the read port the older of t
 Drain
 ~~~~~
 
-The drain queue takes each committed handle in commit order. Its head is issued into the next return slot when one is free, and slots are presented on the drain port strictly in order. A bank read returns in Q6 and is registered at the top, and in Q7 a result for the oldest slot goes straight into the drain output register. A slot whose read comes back as replay is issued again, ahead of new ones. A stale slot is dropped and counted as a protocol error. The overflow buffer answers a drain read from its flops two cycles after issue. A slot is free again when its store moves into the output register, about 7 cycles after its issue, so 8 slots still sustain one drain a cycle (the workload gives 5.0 transfers a cycle).
+The drain queue takes each committed handle in commit order. Its head is issued into the next return slot when one is free, and slots are presented on the drain port strictly in order. A bank read returns in Q6 and is registered at the top, and in Q7 a result for the oldest slot goes straight into the drain output register. A slot whose read comes back as replay is issued again, ahead of new ones. A stale slot is dropped and counted as a protocol error. Each slot keeps the commit sequence number of its handle (the drain queue's head counts the commits, as the steer does), and a read that returns a live committed entry with another sequence number is stale too. This happens when a commit named a free entry that a later store took and committed before the read, and without the check that store would drain in the bad commit's place and again in its own. The overflow buffer answers a drain read from its flops two cycles after issue. A slot is free again when its store moves into the output register, about 7 cycles after its issue, so 8 slots still sustain one drain a cycle (the workload gives 5.0 transfers a cycle).
 
 A skid register stands behind the drain output register. A slot's store leaves whenever the skid register is empty: into the output register when that is empty or transfers in the same cycle, else it stays in the skid register, which moves into the output register at the next transfer. The skid register takes every store that leaves its slot and marks it valid only when the output register is busy, so its data enable does not depend on ``drain_ready``. The output register's next contents and their valid are formed without the ready, which then selects between the cases with and without a transfer as the last gate before the output register's enable and the two valids. The slot decision therefore reads the skid register's state and never ``drain_ready``, and the port keeps its handshake, one transfer a cycle and its latency. This was changed after the RTL freeze, on the report of run top-8: ``drain_ready`` arrives from the south edge after its 500 ps budget, taken at the reference register (556 ps at the slow corner), and decided in the same cycle the slots' clock gate enables and registers 240 um away in the north strip, whose gates are clocked at 361 ps. Setup missed by 130.9 ps at the slow corner on 988 endpoints, and by 210 ps on the global routes before the early gated branches were delayed. With the skid register, ``drain_ready`` ends at the output register (135 flops with a data enable), the two valids and the free request. Two earlier forms missed after placement. In run top-9 the skid register's enable still waited for ``drain_ready``, and the placer spread its 122 flops between the slots and the port (-92 ps). In the next form synthesis moved the ready into the slot logic, so it crossed the strip twice through four cells (-269 ps). The ready now selects last on kept nets (``next_valid``, ``head_load``). The bench runs and the mutants were run again on the changed RTL.
 

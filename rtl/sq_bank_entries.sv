@@ -106,6 +106,7 @@ module sq_bank_entries
   logic [1:0][2:0]            recent_way;
   logic [1:0][FIDX_W-1:0]     recent_fidx;
   logic [1:0][AGE_W-1:0]      recent_age;
+  logic [1:0]                 recent_generation;
 
   // insert way pick, lowest free way first
   assign free_ways = ~entry_valid[ins_set];
@@ -251,15 +252,18 @@ module sq_bank_entries
     recent_way <= {recent_way[0], pick_way};
     recent_fidx <= {recent_fidx[0], ins_fidx};
     recent_age <= {recent_age[0], ins_age};
+    recent_generation <= {recent_generation[0], |(entry_generation[ins_set] & pick)};
   end
 
   // The top answers an insert FLUSHED when the flush follows it by up to two cycles, so that store never
   // held the way. The kill frees the way at once and keeps its generation, and removes its count. A commit
-  // to the way blocks it, and the count removal repeats the kill from the recent registers, off the entry path.
+  // that takes the way blocks it, and the count removal repeats the kill from the recent registers, off the
+  // entry path. A stale commit to the way must not block it, so the commit's generation is compared too.
   for (genvar r = 0; r < 2; r++) begin : g_fresh
     assign recent_live[r] = |(entry_valid & ~entry_killed & ~entry_committed & recent_select[r]);
 
-    assign recent_commit[r] = cm_valid && (cm_set == recent_set[r]) && (cm_way == recent_way[r]);
+    assign recent_commit[r] = cm_valid && (cm_set == recent_set[r]) && (cm_way == recent_way[r]) &&
+                              (cm_generation == recent_generation[r]);
 
     assign fresh_kill[r] = fl_valid && recent_valid[r] && recent_live[r] && !recent_commit[r] &&
                            flush_kills(recent_age[r], fl_age);

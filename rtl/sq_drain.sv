@@ -1,7 +1,7 @@
 // Drain queue, return slots and drain output.
 // Committed handles wait in a 32-entry queue. The head takes the next of eight return slots in commit order
 // and is read through its bank (or the overflow buffer); a slot answered with replay is read again ahead of
-// new ones, and a stale slot is dropped. A bank's result is registered before it updates or bypasses its slot.
+// new ones, and a stale slot, or one whose entry holds another commit, is dropped. A bank's result is registered before it updates or bypasses its slot.
 // Slots leave strictly in order through the drain output register, and each drain transfer sends the free
 // request for its entry. A skid register behind the output register takes the next store while the output
 // waits, so the slot decision depends on the skid register's state and not on drain_ready: the ready input
@@ -35,6 +35,7 @@ module sq_drain
   input  logic [BANKS-1:0][ADDR_W-1:0] rr_addr,
   input  logic [BANKS-1:0][7:0]        rr_mask,
   input  logic [BANKS-1:0][63:0]       rr_data,
+  input  logic [BANKS-1:0][SEQ_W-1:0]  rr_sequence,
 
   // overflow read result
   input  logic                         overflow_return_valid,
@@ -43,6 +44,7 @@ module sq_drain
   input  logic [ADDR_W-1:0]            overflow_return_addr,
   input  logic [7:0]                   overflow_return_mask,
   input  logic [63:0]                  overflow_return_data,
+  input  logic [SEQ_W-1:0]             overflow_return_sequence,
 
   // drain port
   output logic                         drain_valid,
@@ -77,11 +79,13 @@ module sq_drain
   logic [4:0]                           queue_head;
   logic [4:0]                           queue_tail;
   logic [HANDLE_W-1:0]                  queue_head_handle;
+  logic [SEQ_W-1:0]                     queue_head_sequence;
 
   // slots
   logic [SLOTS-1:0][2:0]                slot_state;
   logic [SLOTS-1:0][2:0]                slot_state_next;
   logic [SLOTS-1:0][HANDLE_W-1:0]       slot_handle;
+  logic [SLOTS-1:0][SEQ_W-1:0]          slot_sequence;
   logic [SLOTS-1:0][STORE_W-1:0]        slot_store;
   logic [SLOTS-1:0]                     slot_store_bank;
   logic [SLOTS-1:0]                     slot_store_overflow;
@@ -107,6 +111,7 @@ module sq_drain
   logic [ADDR_W-1:0]                    bank_read_addr;
   logic [7:0]                           bank_read_mask;
   logic [63:0]                          bank_read_data;
+  logic [SEQ_W-1:0]                     bank_read_sequence;
   logic [63:0]                          bank_mask_bits;
   logic                                 bank_return_valid;
   logic [2:0]                           bank_return_slot;
@@ -114,6 +119,9 @@ module sq_drain
   logic [ADDR_W-1:0]                    bank_return_addr;
   logic [7:0]                           bank_return_mask;
   logic [63:0]                          bank_return_data;
+  logic [SEQ_W-1:0]                     bank_return_sequence;
+  logic                                 bank_return_stale;
+  logic                                 overflow_return_stale;
   logic                                 bank_return_good;
   logic                                 overflow_return_good;
   logic [STORE_W-1:0]                   bank_return_store;
@@ -162,6 +170,16 @@ module sq_drain
       if (commit_push_valid && (queue_tail == 5'(entry))) begin
         queue_handle[entry] <= commit_push_handle;
       end
+    end
+  end
+
+  // The steer numbers every commit from the core reset on, in the order of the pushes, so the head's commit
+  // sequence is the count of pops. An entry keeps the sequence of the commit that took it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head_sequence <= '0;
+    end else if (queue_pop) begin
+      queue_head_sequence <= queue_head_sequence + 1'b1;
     end
   end
 
@@ -228,6 +246,7 @@ module sq_drain
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (take_new && (alloc_slot == 3'(slot))) begin
         slot_handle[slot] <= queue_head_handle;
+        slot_sequence[slot] <= queue_head_sequence;
       end
     end
   end
@@ -240,6 +259,7 @@ module sq_drain
     bank_read_addr = '0;
     bank_read_mask = '0;
     bank_read_data = '0;
+    bank_read_sequence = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (rr_valid[bank] && rr_drain[bank]) begin
         bank_read_valid = 1'b1;
@@ -248,6 +268,7 @@ module sq_drain
         bank_read_addr = bank_read_addr | rr_addr[bank];
         bank_read_mask = bank_read_mask | rr_mask[bank];
         bank_read_data = bank_read_data | rr_data[bank];
+        bank_read_sequence = bank_read_sequence | rr_sequence[bank];
       end
     end
   end
@@ -276,11 +297,21 @@ module sq_drain
     bank_return_addr <= bank_read_addr;
     bank_return_mask <= bank_read_mask;
     bank_return_data <= bank_read_data & bank_mask_bits;
+    bank_return_sequence <= bank_read_sequence;
   end
 
-  assign bank_return_good = (bank_return_status == DR_OK) || (bank_return_status == DR_PARITY);
+  // A live committed entry of the right generation may have been taken by a later store after a bad commit
+  // named it, so a read counts only when the entry holds the slot's own commit.
+  assign bank_return_stale = (bank_return_status == DR_STALE) ||
+                             (bank_return_sequence != slot_sequence[bank_return_slot]);
 
-  assign overflow_return_good = (overflow_return_status == DR_OK) || (overflow_return_status == DR_PARITY);
+  assign overflow_return_stale = (overflow_return_status == DR_STALE) ||
+                                 (overflow_return_sequence != slot_sequence[overflow_return_slot]);
+
+  assign bank_return_good = !bank_return_stale && ((bank_return_status == DR_OK) || (bank_return_status == DR_PARITY));
+
+  assign overflow_return_good = !overflow_return_stale &&
+                                ((overflow_return_status == DR_OK) || (overflow_return_status == DR_PARITY));
 
   assign bank_return_store = {bank_return_addr, bank_return_mask, bank_return_data, (bank_return_status == DR_PARITY)};
 
@@ -330,20 +361,20 @@ module sq_drain
         slot_state_next[slot] = SLOT_PENDING;
       end
       if (bank_return_valid && (bank_return_slot == 3'(slot))) begin
-        if (bank_return_status == DR_REPLAY) begin
-          slot_state_next[slot] = SLOT_REPLAY;
-        end else if (bank_return_status == DR_STALE) begin
+        if (bank_return_stale) begin
           slot_state_next[slot] = SLOT_SKIP;
+        end else if (bank_return_status == DR_REPLAY) begin
+          slot_state_next[slot] = SLOT_REPLAY;
         end else if (!bypass_bank) begin
           slot_state_next[slot] = SLOT_READY;
           slot_store_bank[slot] = 1'b1;
         end
       end
       if (overflow_return_valid && (overflow_return_slot == 3'(slot))) begin
-        if (overflow_return_status == DR_REPLAY) begin
-          slot_state_next[slot] = SLOT_REPLAY;
-        end else if (overflow_return_status == DR_STALE) begin
+        if (overflow_return_stale) begin
           slot_state_next[slot] = SLOT_SKIP;
+        end else if (overflow_return_status == DR_REPLAY) begin
+          slot_state_next[slot] = SLOT_REPLAY;
         end else if (!bypass_overflow) begin
           slot_state_next[slot] = SLOT_READY;
           slot_store_overflow[slot] = 1'b1;

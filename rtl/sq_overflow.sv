@@ -55,6 +55,7 @@ module sq_overflow
   output logic [ADDR_W-1:0]         drain_return_addr,
   output logic [7:0]                drain_return_mask,
   output logic [63:0]               drain_return_data,
+  output logic [SEQ_W-1:0]          drain_return_sequence,
 
   // insert from the steer registers
   input  logic                      ins_record_valid,
@@ -128,6 +129,7 @@ module sq_overflow
   logic [7:0]                       read_mask;
   logic [63:0]                      read_data;
   logic [7:0]                       read_parity;
+  logic [SEQ_W-1:0]                 read_sequence;
   logic [7:0]                       read_byte_error;
   logic [63:0]                      read_mask_bits;
   logic [2:0]                       read_status;
@@ -382,6 +384,7 @@ module sq_overflow
     read_mask <= entry_mask[dr_way];
     read_data <= entry_data[dr_way];
     read_parity <= entry_parity[dr_way];
+    read_sequence <= entry_sequence[dr_way];
   end
 
   always_comb begin
@@ -418,6 +421,7 @@ module sq_overflow
       drain_return_addr <= read_addr;
       drain_return_mask <= read_mask;
       drain_return_data <= read_data & read_mask_bits;
+      drain_return_sequence <= read_sequence;
     end
   end
 

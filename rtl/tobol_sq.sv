@@ -201,6 +201,7 @@ module tobol_sq
   logic [ADDR_W-1:0]                overflow_return_addr;
   logic [7:0]                       overflow_return_mask;
   logic [63:0]                      overflow_return_data;
+  logic [SEQ_W-1:0]                 overflow_return_sequence;
   logic                             sth_valid_register;
 
   // drain unit
@@ -1002,6 +1003,7 @@ module tobol_sq
     .drain_return_addr(overflow_return_addr),
     .drain_return_mask(overflow_return_mask),
     .drain_return_data(overflow_return_data),
+    .drain_return_sequence(overflow_return_sequence),
     .ins_record_valid(ins_record_valid),
     .ins_flushed(ins_flushed),
     .ins_bank(ins_bank),
@@ -1113,12 +1115,14 @@ module tobol_sq
     .rr_addr(rr_addr),
     .rr_mask(rr_mask),
     .rr_data(rr_data),
+    .rr_sequence(rr_sequence),
     .overflow_return_valid(overflow_return_valid),
     .overflow_return_slot(overflow_return_slot),
     .overflow_return_status(overflow_return_status),
     .overflow_return_addr(overflow_return_addr),
     .overflow_return_mask(overflow_return_mask),
     .overflow_return_data(overflow_return_data),
+    .overflow_return_sequence(overflow_return_sequence),
     .drain_valid(drain_valid_register),
     .drain_ready(drain_ready),
     .drain_addr(drain_addr),
