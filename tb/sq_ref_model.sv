@@ -1,5 +1,7 @@
 // Reference model of the store queue, fed from the ports alone, checking every result
-module sq_ref_model (
+module sq_ref_model #(
+  parameter int WAYS = 4
+) (
   input logic        core_clk,
   input logic        core_rst_n,
 
@@ -88,7 +90,6 @@ module sq_ref_model (
   localparam int MAYBE = 1;
   localparam int SURE = 2;
 
-  localparam int WAYS = 4;
   localparam int SETS = 16;
   localparam int BANKS = 8;
   localparam int OVERFLOW = 8;

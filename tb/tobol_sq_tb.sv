@@ -1,5 +1,7 @@
 // Self-checking top-level testbench of the store queue
-module tobol_sq_tb;
+module tobol_sq_tb #(
+  parameter int WAYS = 4
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -29,6 +31,12 @@ module tobol_sq_tb;
   localparam int WAITING = 0;
   localparam int BUSY = 1;
   localparam int DONE = 2;
+
+  // Commit port in the cycle of a flush
+  localparam int STALE_SAME_WAY = 0;
+  localparam int NO_COMMIT = 1;
+  localparam int STALE_OTHER_WAY = 2;
+  localparam int LIVE_OTHER_WAY = 3;
 
   localparam int FREE_CYCLES = 20;
   localparam int IDLE_CYCLES = 2200;
@@ -119,7 +127,7 @@ module tobol_sq_tb;
   logic [19:0] scan_in;
   logic [19:0] scan_out;
 
-  tobol_sq dut (
+  tobol_sq #(.WAYS(WAYS)) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .ldq0_valid    (ldq0_valid),
@@ -188,7 +196,7 @@ module tobol_sq_tb;
     .scan_out      (scan_out)
   );
 
-  sq_ref_model model (.*);
+  sq_ref_model #(.WAYS(WAYS)) model (.*);
 
   // Inputs are driven from module-level processes, so that every change wakes the logic that reads it
   logic ldq0_valid_drive;
@@ -548,6 +556,10 @@ module tobol_sq_tb;
   int first_ready[PORTS];
 
   // Minimum-length resets from a random start, and in each cycle of a register read
+
+  // Stale commit in the cycle of a flush that kills an insert to the drained way
+
+  // Bad commit of a drained way that is taken again while the drain is held
 
   // Start-up
 
@@ -3136,6 +3148,289 @@ module tobol_sq_tb;
       check_counters("visibility");
     endtask
 
+    // Fills every way of a set but the last with stores that stay; a store then takes the last way, commits and
+    // drains, so the way is free with its generation bit toggled
+    task automatic drain_last_way(int bank, int set, ref logic [48:0] used[$], ref logic [48:0] held_addr[$],
+                                  ref logic [11:0] held_handle[$], ref logic [63:0] held_data[$],
+                                  output logic [11:0] drained);
+      held_addr.delete();
+      held_handle.delete();
+      held_data.delete();
+      for (int w = 0; w < WAYS - 1; w++) begin
+        logic [11:0] h;
+        held_addr.push_back(addr_apart(bank, set, used));
+        held_data.push_back(random64());
+        must_store(held_addr[w], 8'hFF, new_age(), 0, h);
+        held_handle.push_back(h);
+        write_data(h, held_data[w]);
+      end
+      must_store(addr_apart(bank, set, used), 8'hFF, new_age(), 0, drained);
+      foreach (held_handle[w]) begin
+        if (held_handle[w][11:1] == drained[11:1])
+          fail($sformatf("bank %0d set %0d: store to the last free way got handle %h, the entry of live store %h",
+                         bank, set, drained, held_handle[w]));
+      end
+      write_data(drained, random64());
+      commit_store(drained);
+      wait_quiet();
+      drains.delete();
+    endtask
+
+    // Drains since the last clear against the stores expected, in order
+    function automatic void check_drains(string where, logic [48:0] addr[$], logic [7:0] mask[$],
+                                         logic [63:0] data[$], string name[$]);
+      string seen;
+      string wanted;
+      string first;
+      seen = "";
+      wanted = "";
+      first = "";
+      foreach (drains[k]) begin
+        string label;
+        label = "unknown";
+        foreach (addr[i]) begin
+          if (drains[k].addr == addr[i]) label = name[i];
+        end
+        seen = {seen, " ", label};
+        if (first == "" && (k >= addr.size() || drains[k].addr != addr[k] || drains[k].mask != mask[k] ||
+                            drains[k].data != (data[k] & byte_bits(mask[k]))))
+          first = $sformatf("; drain %0d is addr %h mask %h data %h", k + 1, drains[k].addr, drains[k].mask,
+                            drains[k].data);
+      end
+      foreach (name[i]) wanted = {wanted, " ", name[i]};
+      if (first != "" || drains.size() != addr.size())
+        fail($sformatf("%s: %0d drains:%s, expected %0d:%s%s", where, drains.size(), seen, addr.size(), wanted,
+                       first));
+    endfunction
+
+    // A flush kills an insert to a drained way in its path, in the same cycle as the insert or one or two cycles
+    // after it, while the commit port carries the drained store's handle, a stale handle of another way of the set,
+    // a live commit of another way or nothing. The flushed insert never held the way, so the next store there gets
+    // the generation bit the drain left.
+    function automatic string commit_kind_name(int kind);
+      case (kind)
+        STALE_SAME_WAY:  return "stale commit of the drained way";
+        NO_COMMIT:       return "no commit";
+        STALE_OTHER_WAY: return "stale commit of another way";
+        default:         return "live commit of another way";
+      endcase
+    endfunction
+
+    task automatic stale_commit_case(int bank, int set, int gap, int kind, inout int protocol_errors);
+      logic [48:0] used[$];
+      logic [48:0] held_addr[$];
+      logic [11:0] held_handle[$];
+      logic [63:0] held_data[$];
+      logic [48:0] expected_addr[$];
+      logic [7:0] expected_mask[$];
+      logic [63:0] expected_data[$];
+      string expected_name[$];
+      logic [11:0] drained;
+      logic [11:0] next;
+      logic [48:0] next_addr;
+      logic [63:0] next_data;
+      logic [9:0] f;
+      logic [9:0] load_age;
+      insert_result_t r;
+      int insert_id;
+      int flush_id;
+      int commit_id;
+      int t;
+      string where;
+      where = $sformatf("bank %0d set %0d, flush at insert + %0d, %s", bank, set, gap, commit_kind_name(kind));
+      readies_high();
+      drain_last_way(bank, set, used, held_addr, held_handle, held_data, drained);
+
+      // Insert, flush and commit; a live commit stays in the queue until the way is taken again
+      f = new_age();
+      t = cycle + 6;
+      insert_id = insert_op(addr_apart(bank, set, used), 8'hFF, new_age(), t);
+      flush_id = flush_op(f, t + gap);
+      commit_id = -1;
+      case (kind)
+        STALE_SAME_WAY:  commit_id = commit_op(drained, t + gap);
+        STALE_OTHER_WAY: commit_id = commit_op(held_handle[0] ^ 12'h1, t + gap);
+        LIVE_OTHER_WAY:  commit_id = commit_op(held_handle[0], t + gap);
+        default:         ;
+      endcase
+      if (kind == LIVE_OTHER_WAY) drain_policy = 1;
+      wait_insert(insert_id, r);
+      wait_transfer(flush_id);
+      if (commit_id >= 0) wait_transfer(commit_id);
+      if (transfer_cycle[insert_id] != t || transfer_cycle[flush_id] != t + gap ||
+          (commit_id >= 0 && transfer_cycle[commit_id] != t + gap))
+        fail($sformatf("%s: insert in %0d, flush in %0d and commit in %0d, intended %0d, %0d and %0d", where,
+                       transfer_cycle[insert_id], transfer_cycle[flush_id],
+                       (commit_id >= 0) ? transfer_cycle[commit_id] : -1, t, t + gap, t + gap));
+      if (r.status != FLUSHED)
+        fail($sformatf("%s: insert answered %s handle %h, expected FLUSHED", where, model.insert_name(r.status),
+                       r.handle));
+      age_next = f + 10'd1;
+      tick(FREE_CYCLES + 2);
+
+      // The only free way again, with the generation bit of the drain
+      next_addr = addr_apart(bank, set, used);
+      next_data = random64();
+      must_store(next_addr, 8'hFF, new_age(), 0, next);
+      if (next != (drained ^ 12'h1))
+        fail($sformatf("%s: store after the flushed insert got handle %h, expected %h (drained store %h)", where,
+                       next, drained ^ 12'h1, drained));
+      write_data(next, next_data);
+      tick(3);
+      load_age = new_age();
+      foreach (held_addr[w])
+        expect_load(w % 2, held_addr[w], 8'hFF, load_age, FORWARD, 8'hFF, held_data[w],
+                    $sformatf("%s: store at handle %h", where, held_handle[w]));
+      expect_load(1, next_addr, 8'hFF, load_age, FORWARD, 8'hFF, next_data,
+                  $sformatf("%s: store at handle %h", where, next));
+
+      // Drains: the live commit first, then the new store, each once
+      if (kind == LIVE_OTHER_WAY) begin
+        expected_addr.push_back(held_addr[0]);
+        expected_mask.push_back(8'hFF);
+        expected_data.push_back(held_data[0]);
+        expected_name.push_back($sformatf("%h", held_handle[0]));
+      end
+      expected_addr.push_back(next_addr);
+      expected_mask.push_back(8'hFF);
+      expected_data.push_back(next_data);
+      expected_name.push_back($sformatf("%h", next));
+      commit_store(next);
+      drain_policy = 0;
+      wait_quiet();
+      tick(FREE_CYCLES);
+      check_drains(where, expected_addr, expected_mask, expected_data, expected_name);
+
+      // Only a stale commit counts, and it sets ERROR_PENDING
+      if (kind == STALE_SAME_WAY || kind == STALE_OTHER_WAY) protocol_errors++;
+      wait_hclk(12);
+      expect_read(PROTOCOL_ERRORS, 32'(protocol_errors), {where, ": PROTOCOL_ERRORS"});
+      if (kind == STALE_SAME_WAY || kind == STALE_OTHER_WAY) begin
+        expect_read(STATUS, 32'h2, {where, ": STATUS"});
+        expect_write(ERROR_CLEAR, 32'h1, "ERROR_CLEAR");
+      end
+      expect_read(STATUS, 32'h0, {where, ": STATUS after the case"});
+      cleanup();
+    endtask
+
+    // The first case is bank 3 set 0 with the flush at age 509 and the insert at 510
+    task automatic test_stale_commit_flush();
+      int protocol_errors;
+      int gaps[3] = '{1, 2, 0};
+      int n;
+      protocol_errors = 0;
+      n = 0;
+      age_next = 10'd510 - 10'(WAYS + 1);
+      foreach (gaps[g]) begin
+        for (int kind = STALE_SAME_WAY; kind <= LIVE_OTHER_WAY; kind++) begin
+          stale_commit_case((3 + n) % 8, (5 * n) % 16, gaps[g], kind, protocol_errors);
+          n++;
+        end
+      end
+      check_counters("stale commit flush");
+    endtask
+
+    // A commit names a drained way while the drain is held behind twelve stores. The way is then taken, killed
+    // and taken again, so its handle is the one of the bad commit. The bad commit must drain nothing, and the
+    // stores committed after it leave in commit order, each once.
+    task automatic bad_commit_round(int round, int bank, int set, inout int protocol_errors, inout int drain_count);
+      logic [48:0] used[$];
+      logic [48:0] held_addr[$];
+      logic [11:0] held_handle[$];
+      logic [63:0] held_data[$];
+      logic [48:0] expected_addr[$];
+      logic [7:0] expected_mask[$];
+      logic [63:0] expected_data[$];
+      string expected_name[$];
+      logic [11:0] drained;
+      logic [11:0] killed;
+      logic [11:0] other;
+      logic [11:0] reused;
+      logic [9:0] killed_age;
+      int inserts[12];
+      int ids[$];
+      string where;
+      where = $sformatf("round %0d, bank %0d set %0d", round, bank, set);
+      readies_high();
+      drain_last_way(bank, set, used, held_addr, held_handle, held_data, drained);
+      drain_count++;
+      expect_read(STATUS, 32'h0, {where, ": STATUS before the bad commit"});
+
+      // Twelve committed stores in other banks wait behind the held drain
+      drain_policy = 1;
+      for (int k = 0; k < 12; k++) begin
+        expected_addr.push_back(addr_apart((bank + 1 + k % 7) % 8, k, used));
+        expected_mask.push_back(random_mask());
+        expected_data.push_back(random64());
+        expected_name.push_back($sformatf("S%0d", k));
+        inserts[k] = insert_op(expected_addr[k], expected_mask[k], new_age());
+      end
+      for (int k = 0; k < 12; k++) begin
+        insert_result_t r;
+        wait_insert(inserts[k], r);
+        if (r.status != ACCEPTED) fail($sformatf("%s: store S%0d answered %s", where, k, model.insert_name(r.status)));
+        expected_name[k] = $sformatf("S%0d(%h)", k, r.handle);
+        ids.push_back(data_op(r.handle, expected_data[k]));
+        ids.push_back(commit_op(r.handle));
+      end
+      foreach (ids[k]) wait_transfer(ids[k]);
+
+      // Bad commit of the free way
+      commit_store(drained);
+
+      // The way is taken and killed as an entry, so its generation bit goes back to the bad commit's
+      killed_age = new_age();
+      must_store(addr_apart(bank, set, used), 8'hFF, killed_age, 0, killed);
+      if (killed != (drained ^ 12'h1))
+        fail($sformatf("%s: store to the drained way got handle %h, expected %h", where, killed, drained ^ 12'h1));
+      flush_at(killed_age - 10'd1);
+      age_next = killed_age;
+      tick(FREE_CYCLES + 2);
+
+      // A store in another bank, then the way a third time; both commit before their data
+      expected_addr.push_back(addr_apart((bank + 1) % 8, 0, used));
+      expected_mask.push_back(8'hFF);
+      expected_data.push_back(random64());
+      must_store(expected_addr[12], 8'hFF, new_age(), 0, other);
+      expected_addr.push_back(addr_apart(bank, set, used));
+      expected_mask.push_back(8'hFF);
+      expected_data.push_back(random64());
+      must_store(expected_addr[13], 8'hFF, new_age(), 0, reused);
+      if (reused != drained)
+        fail($sformatf("%s: store to the killed way got handle %h, expected %h", where, reused, drained));
+      expected_name.push_back($sformatf("other(%h)", other));
+      expected_name.push_back($sformatf("reused(%h)", reused));
+      commit_store(other);
+      commit_store(reused);
+      write_data(other, expected_data[12]);
+      write_data(reused, expected_data[13]);
+
+      // Drain released
+      drain_policy = 0;
+      wait_quiet();
+      tick(FREE_CYCLES);
+      check_drains(where, expected_addr, expected_mask, expected_data, expected_name);
+      drain_count += 14;
+      protocol_errors++;
+      wait_hclk(12);
+      expect_read(DRAINS, 32'(drain_count), {where, ": DRAINS"});
+      expect_read(PROTOCOL_ERRORS, 32'(protocol_errors), {where, ": PROTOCOL_ERRORS"});
+      expect_read(STATUS, 32'h2, {where, ": STATUS after the bad commit"});
+      expect_write(ERROR_CLEAR, 32'h1, "ERROR_CLEAR");
+      cleanup();
+    endtask
+
+    // The first round is bank 5 set 14
+    task automatic test_bad_commit_reuse();
+      int protocol_errors;
+      int drain_count;
+      protocol_errors = 0;
+      drain_count = 0;
+      for (int round = 0; round < 6; round++)
+        bad_commit_round(round, (5 + 3 * round) % 8, (14 + 5 * round) % 16, protocol_errors, drain_count);
+      check_counters("bad commit reuse");
+    endtask
+
     task automatic test_registers_basic();
       int result;
       expect_read(CTRL, 32'h0, "CTRL after reset");
@@ -3835,15 +4130,17 @@ module tobol_sq_tb;
       wait_core_out_of_reset();
 
       case (test_name)
-        "workload":      test_workload();
-        "random":        test_random();
-        "flush":         test_flush();
-        "order":         test_order();
-        "visibility":    test_visibility();
-        "parity":        test_parity();
-        "reset_traffic": test_reset_traffic();
-        "reset_min":     test_reset_min();
-        default:         fail($sformatf("unknown test %s", test_name));
+        "workload":           test_workload();
+        "random":             test_random();
+        "flush":              test_flush();
+        "order":              test_order();
+        "visibility":         test_visibility();
+        "parity":             test_parity();
+        "reset_traffic":      test_reset_traffic();
+        "reset_min":          test_reset_min();
+        "stale_commit_flush": test_stale_commit_flush();
+        "bad_commit_reuse":   test_bad_commit_reuse();
+        default:              fail($sformatf("unknown test %s", test_name));
       endcase
       tick(20);
       finish();
