@@ -4,8 +4,8 @@ BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 1.111
 # Ways a set. The banks take BANK_WAYS from the package, not the top's WAYS, so another value builds from a copy
-# of the package set to it. Only the stale_commit_flush and bad_commit_reuse runs suit another value; give such a
-# build a BENCH_BUILD of its own.
+# of the package set to it. Only the stale_commit_flush, bad_commit_reuse and bad_commit_overflow runs suit another
+# value; give such a build a BENCH_BUILD of its own.
 BENCH_WAYS ?= 4
 BENCH_PKG := $(if $(filter 4,$(BENCH_WAYS)),rtl/sq_pkg.sv,$(BENCH_BUILD)/sq_pkg.sv)
 BENCH_DESIGN ?= $(BENCH_PKG) $(filter-out rtl/sq_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -26,7 +26,8 @@ BENCH_RUNS ?= test=workload \
               test=reset_min,start=core,seed=9,verilator+rand+reset+2,verilator+seed+9 \
               test=reset_min,start=hclk,seed=10,verilator+rand+reset+2,verilator+seed+10 \
               test=stale_commit_flush,seed=11 \
-              test=bad_commit_reuse,seed=12
+              test=bad_commit_reuse,seed=12 \
+              test=bad_commit_overflow,seed=13
 
 .PHONY: bench xprop
 

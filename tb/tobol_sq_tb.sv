@@ -559,7 +559,7 @@ module tobol_sq_tb #(
 
   // Stale commit in the cycle of a flush that kills an insert to the drained way
 
-  // Bad commit of a drained way that is taken again while the drain is held
+  // Bad commit of a drained way or overflow entry that is taken again while the drain is held
 
   // Start-up
 
@@ -3330,10 +3330,33 @@ module tobol_sq_tb #(
       check_counters("stale commit flush");
     endtask
 
-    // A commit names a drained way while the drain is held behind twelve stores. The way is then taken, killed
-    // and taken again, so its handle is the one of the bad commit. The bad commit must drain nothing, and the
-    // stores committed after it leave in commit order, each once.
-    task automatic bad_commit_round(int round, int bank, int set, inout int protocol_errors, inout int drain_count);
+    // Fills every way of a set with stores that stay, and parks further stores of the set in the overflow buffer;
+    // the next store of the set then goes to the overflow buffer too, commits and drains, so its entry is free with
+    // its generation bit toggled
+    task automatic drain_overflow_entry(int bank, int set, int parked, ref logic [48:0] used[$],
+                                        output logic [11:0] drained);
+      for (int w = 0; w < WAYS; w++) begin
+        logic [11:0] h;
+        must_store(addr_apart(bank, set, used), 8'hFF, new_age(), 0, h);
+        write_data(h, random64());
+      end
+      for (int k = 0; k < parked; k++) begin
+        logic [11:0] h;
+        must_store(addr_apart(bank, set, used), 8'hFF, new_age(), 1, h);
+      end
+      must_store(addr_apart(bank, set, used), 8'hFF, new_age(), 1, drained);
+      write_data(drained, random64());
+      commit_store(drained);
+      wait_quiet();
+      drains.delete();
+    endtask
+
+    // A commit names a drained entry while the drain is held behind twelve stores. The entry is the last way of a
+    // set, or with overflow set an overflow entry taken while the set is full, after parked stores of the set that
+    // stay in the buffer. It is then taken, killed and taken again, so its handle is the one of the bad commit.
+    // The bad commit must drain nothing, and the stores committed after it leave in commit order, each once.
+    task automatic bad_commit_round(int round, int bank, int set, bit overflow, int parked, inout int protocol_errors,
+                                    inout int drain_count);
       logic [48:0] used[$];
       logic [48:0] held_addr[$];
       logic [11:0] held_handle[$];
@@ -3350,9 +3373,13 @@ module tobol_sq_tb #(
       int inserts[12];
       int ids[$];
       string where;
+      string entry;
       where = $sformatf("round %0d, bank %0d set %0d", round, bank, set);
+      if (overflow) where = $sformatf("%s, overflow entry after %0d parked", where, parked);
+      entry = overflow ? "overflow entry" : "way";
       readies_high();
-      drain_last_way(bank, set, used, held_addr, held_handle, held_data, drained);
+      if (overflow) drain_overflow_entry(bank, set, parked, used, drained);
+      else drain_last_way(bank, set, used, held_addr, held_handle, held_data, drained);
       drain_count++;
       expect_read(STATUS, 32'h0, {where, ": STATUS before the bad commit"});
 
@@ -3375,19 +3402,20 @@ module tobol_sq_tb #(
       end
       foreach (ids[k]) wait_transfer(ids[k]);
 
-      // Bad commit of the free way
+      // Bad commit of the free entry
       commit_store(drained);
 
-      // The way is taken and killed as an entry, so its generation bit goes back to the bad commit's
+      // The entry is taken and killed, so its generation bit goes back to the bad commit's
       killed_age = new_age();
-      must_store(addr_apart(bank, set, used), 8'hFF, killed_age, 0, killed);
+      must_store(addr_apart(bank, set, used), 8'hFF, killed_age, int'(overflow), killed);
       if (killed != (drained ^ 12'h1))
-        fail($sformatf("%s: store to the drained way got handle %h, expected %h", where, killed, drained ^ 12'h1));
+        fail($sformatf("%s: store to the drained %s got handle %h, expected %h; the case is not set up", where,
+                       entry, killed, drained ^ 12'h1));
       flush_at(killed_age - 10'd1);
       age_next = killed_age;
       tick(FREE_CYCLES + 2);
 
-      // A store in another bank, then the way a third time; both commit before their data
+      // A store in another bank, then the entry a third time; both commit before their data
       expected_addr.push_back(addr_apart((bank + 1) % 8, 0, used));
       expected_mask.push_back(8'hFF);
       expected_data.push_back(random64());
@@ -3395,9 +3423,10 @@ module tobol_sq_tb #(
       expected_addr.push_back(addr_apart(bank, set, used));
       expected_mask.push_back(8'hFF);
       expected_data.push_back(random64());
-      must_store(expected_addr[13], 8'hFF, new_age(), 0, reused);
+      must_store(expected_addr[13], 8'hFF, new_age(), int'(overflow), reused);
       if (reused != drained)
-        fail($sformatf("%s: store to the killed way got handle %h, expected %h", where, reused, drained));
+        fail($sformatf("%s: store to the killed %s got handle %h, the bad commit's is %h; the case is not set up",
+                       where, entry, reused, drained));
       expected_name.push_back($sformatf("other(%h)", other));
       expected_name.push_back($sformatf("reused(%h)", reused));
       commit_store(other);
@@ -3427,8 +3456,21 @@ module tobol_sq_tb #(
       protocol_errors = 0;
       drain_count = 0;
       for (int round = 0; round < 6; round++)
-        bad_commit_round(round, (5 + 3 * round) % 8, (14 + 5 * round) % 16, protocol_errors, drain_count);
+        bad_commit_round(round, (5 + 3 * round) % 8, (14 + 5 * round) % 16, 0, 0, protocol_errors, drain_count);
       check_counters("bad commit reuse");
+    endtask
+
+    // The first round is bank 2 set 9 with no store parked; the third is bank 0 and the fourth parks seven, so
+    // the entry is the last of the buffer
+    task automatic test_bad_commit_overflow();
+      int protocol_errors;
+      int drain_count;
+      protocol_errors = 0;
+      drain_count = 0;
+      for (int round = 0; round < 4; round++)
+        bad_commit_round(round, (2 + 3 * round) % 8, (9 + 7 * round) % 16, 1, (5 * round) % 8, protocol_errors,
+                         drain_count);
+      check_counters("bad commit overflow");
     endtask
 
     task automatic test_registers_basic();
@@ -4130,17 +4172,18 @@ module tobol_sq_tb #(
       wait_core_out_of_reset();
 
       case (test_name)
-        "workload":           test_workload();
-        "random":             test_random();
-        "flush":              test_flush();
-        "order":              test_order();
-        "visibility":         test_visibility();
-        "parity":             test_parity();
-        "reset_traffic":      test_reset_traffic();
-        "reset_min":          test_reset_min();
-        "stale_commit_flush": test_stale_commit_flush();
-        "bad_commit_reuse":   test_bad_commit_reuse();
-        default:              fail($sformatf("unknown test %s", test_name));
+        "workload":            test_workload();
+        "random":              test_random();
+        "flush":               test_flush();
+        "order":               test_order();
+        "visibility":          test_visibility();
+        "parity":              test_parity();
+        "reset_traffic":       test_reset_traffic();
+        "reset_min":           test_reset_min();
+        "stale_commit_flush":  test_stale_commit_flush();
+        "bad_commit_reuse":    test_bad_commit_reuse();
+        "bad_commit_overflow": test_bad_commit_overflow();
+        default:               fail($sformatf("unknown test %s", test_name));
       endcase
       tick(20);
       finish();
