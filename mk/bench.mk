@@ -4,8 +4,8 @@ BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 1.111
 # Ways a set. The banks take BANK_WAYS from the package, not the top's WAYS, so another value builds from a copy
-# of the package set to it. Only the stale_commit_flush, bad_commit_reuse and bad_commit_overflow runs suit another
-# value; give such a build a BENCH_BUILD of its own.
+# of the package set to it. Only the bad_commits run suits another value (BENCH_RUNS=test=bad_commits,seed=11), and
+# such a build needs a BENCH_BUILD of its own.
 BENCH_WAYS ?= 4
 BENCH_PKG := $(if $(filter 4,$(BENCH_WAYS)),rtl/sq_pkg.sv,$(BENCH_BUILD)/sq_pkg.sv)
 BENCH_DESIGN ?= $(BENCH_PKG) $(filter-out rtl/sq_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -25,9 +25,7 @@ BENCH_RUNS ?= test=workload \
               test=reset_min,start=both,seed=8,verilator+rand+reset+2,verilator+seed+8 \
               test=reset_min,start=core,seed=9,verilator+rand+reset+2,verilator+seed+9 \
               test=reset_min,start=hclk,seed=10,verilator+rand+reset+2,verilator+seed+10 \
-              test=stale_commit_flush,seed=11 \
-              test=bad_commit_reuse,seed=12 \
-              test=bad_commit_overflow,seed=13
+              test=bad_commits,seed=11
 
 .PHONY: bench xprop
 
@@ -39,7 +37,7 @@ $(BENCH_BUILD)/sq_pkg.sv: rtl/sq_pkg.sv
 $(BENCH_BIN): $(BENCH_DESIGN) $(BENCH_TB)
 	@mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  -j $(BENCH_JOBS) --top-module tobol_sq_tb -GWAYS=$(BENCH_WAYS) -Mdir $(BENCH_BUILD)/obj -o Vtobol_sq_tb \
+	  -j $(BENCH_JOBS) --top-module tobol_sq_tb -Mdir $(BENCH_BUILD)/obj -o Vtobol_sq_tb \
 	  $(BENCH_DESIGN) $(BENCH_TB) > $(BENCH_BUILD)/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/build.log; exit 1)
 
 # A run passes when its last own line is BENCH PASS and nothing failed; Verilator's trailer lines start with "- "

@@ -1,6 +1,6 @@
 // Self-checking top-level testbench of the store queue
 module tobol_sq_tb #(
-  parameter int WAYS = 4
+  parameter int WAYS = sq_pkg::BANK_WAYS
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -127,7 +127,7 @@ module tobol_sq_tb #(
   logic [19:0] scan_in;
   logic [19:0] scan_out;
 
-  tobol_sq #(.WAYS(WAYS)) dut (
+  tobol_sq dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .ldq0_valid    (ldq0_valid),
@@ -3316,9 +3316,10 @@ module tobol_sq_tb #(
     // The first case is bank 3 set 0 with the flush at age 509 and the insert at 510
     task automatic test_stale_commit_flush();
       int protocol_errors;
+      int drain_count;
       int gaps[3] = '{1, 2, 0};
       int n;
-      protocol_errors = 0;
+      counters_now(protocol_errors, drain_count);
       n = 0;
       age_next = 10'd510 - 10'(WAYS + 1);
       foreach (gaps[g]) begin
@@ -3449,12 +3450,21 @@ module tobol_sq_tb #(
       cleanup();
     endtask
 
+    // counters as they stand, so that the runs can follow one another
+    task automatic counters_now(output int protocol_errors, output int drain_count);
+      logic [31:0] data;
+      int result;
+      reg_read(PROTOCOL_ERRORS, data, result);
+      protocol_errors = int'(data);
+      reg_read(DRAINS, data, result);
+      drain_count = int'(data);
+    endtask
+
     // The first round is bank 5 set 14
     task automatic test_bad_commit_reuse();
       int protocol_errors;
       int drain_count;
-      protocol_errors = 0;
-      drain_count = 0;
+      counters_now(protocol_errors, drain_count);
       for (int round = 0; round < 6; round++)
         bad_commit_round(round, (5 + 3 * round) % 8, (14 + 5 * round) % 16, 0, 0, protocol_errors, drain_count);
       check_counters("bad commit reuse");
@@ -3465,8 +3475,7 @@ module tobol_sq_tb #(
     task automatic test_bad_commit_overflow();
       int protocol_errors;
       int drain_count;
-      protocol_errors = 0;
-      drain_count = 0;
+      counters_now(protocol_errors, drain_count);
       for (int round = 0; round < 4; round++)
         bad_commit_round(round, (2 + 3 * round) % 8, (9 + 7 * round) % 16, 1, (5 * round) % 8, protocol_errors,
                          drain_count);
@@ -4183,6 +4192,11 @@ module tobol_sq_tb #(
         "stale_commit_flush":  test_stale_commit_flush();
         "bad_commit_reuse":    test_bad_commit_reuse();
         "bad_commit_overflow": test_bad_commit_overflow();
+        "bad_commits": begin
+          test_stale_commit_flush();
+          test_bad_commit_reuse();
+          test_bad_commit_overflow();
+        end
         default:               fail($sformatf("unknown test %s", test_name));
       endcase
       tick(20);

@@ -68,7 +68,7 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 |---|---|
 | `make ci` | the test command: the checks that every landing passes (below) |
 | `make release` | derives the memory release under `build/release/asap7` from the installed platform, leaving out the withdrawn `fakeregfile_64x64` |
-| `make bench` | builds the testbench with Verilator and runs its 14 runs; with `BENCH_WAYS=6` and a `BENCH_BUILD` of its own, the banks take 6 ways for the runs `stale_commit_flush`, `bad_commit_reuse` and `bad_commit_overflow` |
+| `make bench` | builds the testbench with Verilator and runs its 12 runs; with `BENCH_WAYS=6`, `BENCH_RUNS=test=bad_commits,seed=11` and a `BENCH_BUILD` of its own, the banks take 6 ways |
 | `make xprop` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make sq_bank-place`, `sq_bank-cts`, `sq_bank-final` | the bank through placement, clock tree, or routing, fill and GDS, in `build/sq_bank` |
