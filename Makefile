@@ -13,6 +13,11 @@ RELEASE_STAMP := $(RELEASE_DIR)/RELEASE
 # 12.5% more capacitance in sign-off's SS extraction than in the flow's global-route estimate (1 net in 5 sampled),
 # and the worst path lost 87 ps between the two, so the flow repairs with capacitances 1.12 times the platform's
 WIRE_CAPACITANCE_SCALE := 1.12
+# The flow runs on a platform of its own: the release, with flow/lib/wire_model.tcl as its setRC.tcl. That file
+# reads the release's setRC.tcl and the scale from the environment.
+FLOW_PLATFORM_DIR := $(BUILD_DIR)/flow_platform/asap7
+FLOW_PLATFORM_STAMP := $(BUILD_DIR)/flow_platform/asap7.stamp
+export RELEASE_DIR WIRE_CAPACITANCE_SCALE
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin, and RVT
 # is loaded only for the cells that the wrappers instantiate.
@@ -40,7 +45,7 @@ BANK_FINAL := $(BANK_WORK)/results/asap7/sq_bank/eco2
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
 	FLOW_HOME=$(FLOW_HOME) SKIP_REPORT_METRICS=1
 
-.PHONY: all release check-withdrawn test-check-withdrawn \
+.PHONY: all release flow-platform check-release test-check-release check-withdrawn test-check-withdrawn \
 	sq_bank-synth sq_bank-floorplan sq_bank-place sq_bank-cts sq_bank-route sq_bank-final sq_bank-ci sq_bank-check-floorplan test-check-floorplan \
 	sq_bank-clean ci-flow test-flow-checks
 
@@ -62,8 +67,35 @@ release: $(RELEASE_STAMP)
 
 $(RELEASE_STAMP): $(PROJECT_DIR)/scripts/make_release.py $(FLOW_HOME)/platforms/asap7/config.mk $(PROJECT_DIR)/Makefile
 	$(PYTHON) $(PROJECT_DIR)/scripts/make_release.py --source $(FLOW_HOME)/platforms/asap7 \
-		--output $(RELEASE_DIR) --withdraw $(WITHDRAWN_MACRO) --capacitance-scale $(WIRE_CAPACITANCE_SCALE)
+		--output $(RELEASE_DIR) --withdraw $(WITHDRAWN_MACRO)
 	touch $@
+
+CHECK_RELEASE = $(PYTHON) $(PROJECT_DIR)/scripts/check_release.py --kit $(FLOW_HOME)/platforms/asap7 \
+	--withdraw $(WITHDRAWN_MACRO)
+
+check-release: $(RELEASE_STAMP)
+	$(CHECK_RELEASE) --release $(RELEASE_DIR)
+
+# Bad inputs: a copy of the release with the flow's capacitances in its setRC.tcl and the withdrawn macro's LEF put
+# back, and a release folder that does not exist
+RELEASE_TEST_DIR := $(BUILD_DIR)/tests/release_bad/asap7
+
+scale_capacitances = awk '{ for (i = 1; i < NF; i++) if ($$i == "-capacitance") \
+	$$(i + 1) = sprintf("%.5E", $$(i + 1) * $(WIRE_CAPACITANCE_SCALE)) } 1'
+
+test-check-release: $(RELEASE_STAMP)
+	rm -rf $(dir $(RELEASE_TEST_DIR))
+	mkdir -p $(dir $(RELEASE_TEST_DIR))
+	cp -a $(RELEASE_DIR) $(RELEASE_TEST_DIR)
+	$(scale_capacitances) $(RELEASE_DIR)/setRC.tcl > $(RELEASE_TEST_DIR)/setRC.tcl
+	cp $(FLOW_HOME)/platforms/asap7/lef/$(WITHDRAWN_MACRO).lef $(RELEASE_TEST_DIR)/lef/
+	$(CHECK_RELEASE) --release $(RELEASE_TEST_DIR) > $(BUILD_DIR)/tests/check_release.log; \
+		test $$? -eq 1 && grep -q "FAIL setRC.tcl differs from the kit" $(BUILD_DIR)/tests/check_release.log && \
+		grep -q "FAIL lef/$(WITHDRAWN_MACRO).lef is a view of $(WITHDRAWN_MACRO)" $(BUILD_DIR)/tests/check_release.log && \
+		grep -q "check_release: FAIL, 2 faults" $(BUILD_DIR)/tests/check_release.log
+	$(CHECK_RELEASE) --release $(BUILD_DIR)/tests/release_missing > $(BUILD_DIR)/tests/check_release_missing.log; \
+		test $$? -eq 1 && grep -q "check_release: FAIL, no folder .*/release_missing" \
+		$(BUILD_DIR)/tests/check_release_missing.log
 
 check-withdrawn:
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_withdrawn.py --macro $(WITHDRAWN_MACRO) \
@@ -76,10 +108,20 @@ test-check-withdrawn:
 		$(PROJECT_DIR)/tests/cases/withdrawn_macro.v > $(BUILD_DIR)/tests/check_withdrawn.log; \
 		test $$? -eq 1 && grep -q "instantiates $(WITHDRAWN_MACRO)" $(BUILD_DIR)/tests/check_withdrawn.log
 
+# Flow platform
+flow-platform: $(FLOW_PLATFORM_STAMP)
+
+$(FLOW_PLATFORM_STAMP): $(RELEASE_STAMP)
+	rm -rf $(FLOW_PLATFORM_DIR)
+	mkdir -p $(FLOW_PLATFORM_DIR)
+	for entry in $(RELEASE_DIR)/*; do ln -s $$entry $(FLOW_PLATFORM_DIR)/; done
+	ln -sfn $(PROJECT_DIR)/flow/lib/wire_model.tcl $(FLOW_PLATFORM_DIR)/setRC.tcl
+	touch $@
+
 # Bank partition
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK)
 
-sq_bank-synth: $(RELEASE_STAMP)
+sq_bank-synth: $(FLOW_PLATFORM_STAMP)
 	$(BANK_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 
 sq_bank-floorplan: sq_bank-synth
@@ -125,7 +167,7 @@ test-flow-checks: $(RELEASE_STAMP)
 	FLOW_LIB=$(PROJECT_DIR)/flow/lib CHECK_PLATFORM=$(RELEASE_DIR) REPORTS_DIR=$(BUILD_DIR)/tests \
 		openroad -no_init -no_splash -exit $(PROJECT_DIR)/tests/cases/flow_checks_bad.tcl > $(BUILD_DIR)/tests/flow_checks.log
 
-ci-flow: sq_bank-ci test-check-withdrawn test-check-floorplan test-flow-checks
+ci-flow: sq_bank-ci check-release test-check-release test-check-withdrawn test-check-floorplan test-flow-checks
 
 # Landing checks
 .PHONY: ci

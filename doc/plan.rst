@@ -318,7 +318,9 @@ The wrappers are ``sq_regfile`` (the macro and its two port clock gates), ``sq_c
 Wire model
 ----------
 
-The flow repairs timing on its own estimate of the wires, and sign-off judges the extracted layout. On run bank-6's routed base, nets over 5 fF carried 12.5% more capacitance in sign-off's slow-corner extraction than in the flow's global-route estimate (one net in five sampled), and the worst path, at +11.6 ps in the flow, missed by 75.6 ps at sign-off. The flow therefore takes the platform's wire capacitances times 1.12 (``WIRE_CAPACITANCE_SCALE`` in the Makefile), and the bank repairs to 20 ps of setup margin and 10% of slew margin.
+The flow repairs timing on its own estimate of the wires, and sign-off judges the extracted layout. On run bank-6's routed base, nets over 5 fF carried 12.5% more capacitance in sign-off's slow-corner extraction than in the flow's global-route estimate (one net in five sampled), and the worst path, at +11.6 ps in the flow, missed by 75.6 ps at sign-off. The flow therefore takes the platform's wire capacitances times 1.12 (``WIRE_CAPACITANCE_SCALE`` in the Makefile), and the bank repairs to 20 ps of setup margin and 15% of slew margin.
+
+The scale belongs to this block's flow. The memory release keeps the kit's wire model, so that other units that build on the release do not inherit the scale. The flow runs on a platform of its own under ``build/flow_platform/asap7``, which links to every entry of the release except ``setRC.tcl``. In its place stands ``flow/lib/wire_model.tcl``, which issues each command of the release's ``setRC.tcl`` with every capacitance times the scale, rounded to six significant digits. The flow's stages, the top's layer parasitics, the bank views, the ECO rounds and the idle power check all read it there.
 
 Floorplan
 ---------

@@ -49,8 +49,9 @@ check-clock-slew:
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_clock_slew.py $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 
 # A final database is read with its extracted parasitics; those of an earlier stage are estimated from the placement
-check-idle-power: $(RELEASE_STAMP)
+check-idle-power: $(FLOW_PLATFORM_STAMP)
 	cd $(PROJECT_DIR) && $(PYTHON) scripts/check_idle_power.py --limit $(IDLE_POWER_LIMIT_PCT) \
+		--layer-rc $(FLOW_PLATFORM_DIR)/setRC.tcl \
 		--bank-design $(CHECK_BANK_DESIGN) --top-design $(CHECK_TOP_DESIGN) \
 		--bank-spef "$(CHECK_BANK_SPEF)" --top-spef "$(CHECK_TOP_SPEF)" --work $(IDLE_POWER_WORK)
 

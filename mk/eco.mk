@@ -16,7 +16,7 @@ BANK_ECO_ORFS = $(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=eco
 .PHONY: sq_bank-eco
 
 # The base is not rebuilt from here, so that the round starts from the database that sign-off judged
-sq_bank-eco: $(BANK_RESULTS)/6_final.odb $(RELEASE_STAMP)
+sq_bank-eco: $(BANK_RESULTS)/6_final.odb $(FLOW_PLATFORM_STAMP)
 	$(BANK_ECO_ORFS) ECO_SOURCE=$< ECO_SPEF='$(BANK_ECO_SPEF)' ECO_ROUNDS=$(ECO_ROUNDS) \
 		ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 		$(if $(ECO_SLEW_MARGIN_PCT),SLEW_MARGIN=$(ECO_SLEW_MARGIN_PCT)) \
@@ -37,7 +37,7 @@ ECO2_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
 
 .PHONY: sq_bank-eco2
 
-sq_bank-eco2: $(BANK_RESULTS)/6_final.odb $(RELEASE_STAMP)
+sq_bank-eco2: $(BANK_RESULTS)/6_final.odb $(FLOW_PLATFORM_STAMP)
 	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=eco2 ECO_SOURCE=$< ECO_SPEF='$(BANK_ECO2_SPEF)' \
 		ECO_ROUNDS=0 ECO_SLEW_LIMIT_PS=$(ECO2_SLEW_LIMIT_PS) ECO_SLEW_BUFFER=$(ECO2_SLEW_BUFFER) \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run

@@ -21,7 +21,7 @@ handoff: handoff-bank handoff-top
 # of the blocks inside. Every layer that the level routes stays obstructed in its LEF.
 level_views = cd $(HANDOFF_DIR)/$(1) && VIEW_CORNER=$(2) VIEW_CELL=$(1) VIEW_DESIGN=$(3) \
 	VIEW_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/CORNER.spef VIEW_BLOCK_LIBS='$(4)' VIEW_OPEN_LAYER= \
-	FLOW_LIB=$(PROJECT_DIR)/flow/lib PLATFORM_DIR=$(RELEASE_DIR) VIEW_DIR=$(HANDOFF_DIR)/$(1) \
+	FLOW_LIB=$(PROJECT_DIR)/flow/lib PLATFORM_DIR=$(FLOW_PLATFORM_DIR) VIEW_DIR=$(HANDOFF_DIR)/$(1) \
 	VIEW_SDC=$(HANDOFF_LOGS)/$(1)_views.sdc openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	-log $(HANDOFF_LOGS)/$(1)_$(2).log $(PROJECT_DIR)/flow/lib/views.tcl
 

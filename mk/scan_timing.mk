@@ -55,11 +55,13 @@ FLAT_CORNERS ?= slow fast
 FLAT_MODES ?= func shift
 FLAT_STA = sta -no_init -no_splash -threads 4 -exit $(PROJECT_DIR)/scripts/flat_timing.tcl
 
-# The kit's Liberty of a corner as the platform lists it for the bank's threshold voltages, and the macro's
+# The kit's Liberty of a corner as the platform lists it for the bank's threshold voltages, and the macro's, all
+# from the release
 FLAT_LIBRARY_SET_slow := WC
 FLAT_LIBRARY_SET_fast := BC
-flat_libraries = $(shell $(ORFS) DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(SCAN_TIMING_WORK)/orfs \
-	print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p') $(RELEASE_DIR)/lib/NLDM/fakeregfile_32x46.lib
+flat_libraries = $(shell $(ORFS) DESIGN_CONFIG=$(BANK_CONFIG) PLATFORM_DIR=$(RELEASE_DIR) \
+	WORK_HOME=$(SCAN_TIMING_WORK)/orfs print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p') \
+	$(RELEASE_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
 # One session for each corner and mode; every session runs, and the target fails if any did
 flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_CHECKS=$(3) FLAT_TOP=tobol_sq \

@@ -22,7 +22,7 @@ TOP_FLOW_VIEWS := $(TOP_WORK)/abstract_cts
 	signoff-top signoff-views signoff-checks bump-sites
 
 # Every step runs even after a failure, and the target fails at the end if any did
-signoff: release
+signoff: release flow-platform
 	mkdir -p $(SIGNOFF_LOG)
 	rm -f $(SIGNOFF_LOG)/*.failed
 	$(MAKE) -k signoff-levels || touch $(SIGNOFF_LOG)/make.failed

@@ -14,7 +14,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BANK_VIEWS=
 
 .PHONY: tobol_sq-synth tobol_sq-floorplan tobol_sq-place tobol_sq-cts tobol_sq-route tobol_sq-final tobol_sq-clean sq_bank-abstract
 
-tobol_sq-synth: $(RELEASE_STAMP) $(BANK_VIEW_FILES)
+tobol_sq-synth: $(FLOW_PLATFORM_STAMP) $(BANK_VIEW_FILES)
 	$(TOP_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 
 tobol_sq-floorplan: tobol_sq-synth
@@ -43,7 +43,7 @@ BANK_VIEW_SPEF ?=
 BANK_VIEW_SDC := $(BANK_VIEWS)/sq_bank_views.sdc
 bank_views = mkdir -p $(BANK_VIEWS) && cd $(BANK_VIEWS) && VIEW_CORNER=$(1) VIEW_CELL=sq_bank \
 	VIEW_DESIGN=$(BANK_VIEW_SOURCE) VIEW_SPEF=$(BANK_VIEW_SPEF) VIEW_OPEN_LAYER=M6 FLOW_LIB=$(PROJECT_DIR)/flow/lib \
-	PLATFORM_DIR=$(RELEASE_DIR) VIEW_DIR=$(BANK_VIEWS) VIEW_SDC=$(BANK_VIEW_SDC) \
+	PLATFORM_DIR=$(FLOW_PLATFORM_DIR) VIEW_DIR=$(BANK_VIEWS) VIEW_SDC=$(BANK_VIEW_SDC) \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BANK_VIEWS)/$(1).log \
 	$(PROJECT_DIR)/flow/lib/views.tcl
 
@@ -56,13 +56,13 @@ $(BANK_VIEW_SDC): $(PROJECT_DIR)/constraints/sq_bank_func.sdc
 	! grep -q set_driving_cell $@.partial
 	mv $@.partial $@
 
-$(BANK_VIEWS)/sq_bank.lef $(BANK_VIEWS)/sq_bank_slow.lib &: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+$(BANK_VIEWS)/sq_bank.lef $(BANK_VIEWS)/sq_bank_slow.lib &: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(FLOW_PLATFORM_STAMP)
 	$(call bank_views,slow)
 
-$(BANK_VIEWS)/sq_bank_typical.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+$(BANK_VIEWS)/sq_bank_typical.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(FLOW_PLATFORM_STAMP)
 	$(call bank_views,typical)
 
-$(BANK_VIEWS)/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(RELEASE_STAMP)
+$(BANK_VIEWS)/sq_bank_fast.lib: $(BANK_VIEW_SOURCE) $(BANK_VIEW_SDC) $(FLOW_PLATFORM_STAMP)
 	$(call bank_views,fast)
 
 # ECO round on the route repair's database with sign-off's extraction of it, written as the flow variant eco,
@@ -125,7 +125,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=$(TOP_ECO_V
 
 .PHONY: tobol_sq-eco
 
-tobol_sq-eco: $(TOP_ECO_SOURCE)/6_final.odb $(RELEASE_STAMP)
+tobol_sq-eco: $(TOP_ECO_SOURCE)/6_final.odb $(FLOW_PLATFORM_STAMP)
 	rm -rf $(TOP_ECO) $(TOP_WORK)/objects/asap7/tobol_sq/$(TOP_ECO_VARIANT)
 	mkdir -p $(TOP_ECO) $(TOP_WORK)/objects/asap7/tobol_sq/$(TOP_ECO_VARIANT)
 	cp $(addprefix $(TOP_ECO_SOURCE)/,1_2_yosys.v 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.sdc \
@@ -175,7 +175,7 @@ TOP_REPAIR_ITERATIONS ?= 16
 
 .PHONY: tobol_sq-route-repair
 
-tobol_sq-route-repair: $(TOP_RESULTS)/5_route.odb $(RELEASE_STAMP)
+tobol_sq-route-repair: $(TOP_RESULTS)/5_route.odb $(FLOW_PLATFORM_STAMP)
 	rm -rf $(TOP_REPAIR) $(TOP_WORK)/objects/asap7/tobol_sq/repair
 	mkdir -p $(TOP_REPAIR) $(TOP_WORK)/objects/asap7/tobol_sq/repair
 	cp $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.sdc \

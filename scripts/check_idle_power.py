@@ -245,7 +245,7 @@ def main():
     parser.add_argument("--bank-sdc", default="constraints/sq_bank_func.sdc")
     parser.add_argument("--top-sdc", default="constraints/tobol_sq_func.sdc")
     parser.add_argument("--platform", default="build/release/asap7")
-    parser.add_argument("--layer-rc", default="build/release/asap7/setRC.tcl")
+    parser.add_argument("--layer-rc", default="build/flow_platform/asap7/setRC.tcl")
     parser.add_argument("--top-liberty", nargs="*", default=["build/tobol_sq/abstract/sq_bank_typical.lib"])
     parser.add_argument("--models", nargs="*", default=["sim/fakeregfile_32x46.v"])
     parser.add_argument("--design", default="designs/tobol_sq.json")

@@ -29,9 +29,10 @@ signoff_step() {
 }
 
 step release make release
+step release-check make check-release
 step xprop make xprop
 step elaborate make elaborate
-step own-checks-fail make test-check-withdrawn test-check-floorplan test-flow-checks test-own-checks test-scan-shift test-flat-timing test-clock-tree test-check-scan-isolation test-check-handoff
+step own-checks-fail make test-check-release test-check-withdrawn test-check-floorplan test-flow-checks test-own-checks test-scan-shift test-flat-timing test-clock-tree test-check-scan-isolation test-check-handoff
 
 # function checks on 6 cores beside the flow on 8
 (

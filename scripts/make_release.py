@@ -86,31 +86,6 @@ def derive(source, staging, macro):
     return removed, edited
 
 
-def calibrate(staging, scale):
-    # The flow's wire model (setRC.tcl) against sign-off's extraction: every capacitance per unit length is scaled,
-    # the resistances are kept
-    path = os.path.join(staging, "setRC.tcl")
-    if not os.path.isfile(path):
-        fail("the platform has no setRC.tcl to calibrate")
-    text = open(path).read()
-    count = 0
-
-    def scaled(match):
-        nonlocal count
-        count += 1
-        return f"{match.group(1)}{float(match.group(2)) * scale:.5E}"
-
-    text = re.sub(r"(-capacitance\s+)([0-9.Ee+-]+)", scaled, text)
-    if count == 0:
-        fail("setRC.tcl sets no capacitance")
-    header = (f"# Capacitances scaled by {scale} to sign-off's extraction (scripts/make_release.py "
-              f"--capacitance-scale)\n")
-    open(path, "w").write(header + text)
-    with open(os.path.join(staging, "RELEASE"), "a") as stream:
-        stream.write(f"calibrated setRC.tcl capacitance x{scale} ({count} values)\n")
-    return count
-
-
 def same_tree(left, right):
     if not os.path.isdir(right):
         return False
@@ -134,7 +109,6 @@ def main():
     parser.add_argument("--source", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--withdraw", required=True)
-    parser.add_argument("--capacitance-scale", type=float, default=1.0)
     arguments = parser.parse_args()
 
     source = os.path.realpath(arguments.source)
@@ -145,10 +119,6 @@ def main():
     shutil.rmtree(staging, ignore_errors=True)
 
     removed, edited = derive(source, staging, arguments.withdraw)
-    if arguments.capacitance_scale <= 0:
-        fail("the capacitance scale must be positive")
-    if arguments.capacitance_scale != 1.0:
-        calibrate(staging, arguments.capacitance_scale)
 
     # Keep an unchanged release untouched, so that make sees no new file
     if same_tree(staging, output):

@@ -4,8 +4,9 @@ BLOCK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(BLOCK_DIR)/../..)
 FLOW_LIB := $(PROJECT_DIR)/flow/lib
 
+# The memory release with the flow's wire model as its setRC.tcl (Makefile, FLOW_PLATFORM_DIR)
 export PLATFORM = asap7
-export PLATFORM_DIR = $(PROJECT_DIR)/build/release/asap7
+export PLATFORM_DIR = $(PROJECT_DIR)/build/flow_platform/asap7
 export DESIGN_NAME = tobol_sq
 export WORK_HOME ?= $(PROJECT_DIR)/build/tobol_sq
 export FLOW_VARIANT ?= base

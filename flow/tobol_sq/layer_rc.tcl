@@ -1,4 +1,4 @@
-# Wire parasitics of the platform, and resistance for the supply layers M8 and M9, which the platform leaves
+# The flow's wire model, and resistance for the supply layers M8 and M9, which the platform leaves
 # without any and so stops the power grid analysis (PSM-0021)
 
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -26,7 +26,7 @@ Each figure names the run and the commit whose files made it: run top-21 is thre
 | clock slew at most 60 ps (sign-off's clocks check) | top 54.5 ps at TT at worst, none of 7,281 clock pins over (run top-19: 7 over, 65.9 ps); the bank passes; port register skew at the top 51.1 ps at SS against 55.5 ps | top-21 |
 | idle power at most 15% of full load | 6.12% of full load (passes; standard cells, final netlists with the flow's extraction) | top-21 with bank-11, `make check-idle-power` |
 | static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.44% on VDD and 1.48% on VSS (passes); 1.74% and 1.81% in sum (`make check-ir-split` passes) | bank-11, top-21 |
-| no `fakeregfile_64x64` at any level | none in the release or any netlist | `make check-withdrawn` |
+| no `fakeregfile_64x64` at any level | none in any netlist; the release is the installed platform without the macro's three views | `make check-withdrawn`, `make check-release` |
 | 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 36,035 cells after synthesis (the plan, section Size, counts 35,642 in run top-8) | bank-11, top-19 |
 
 Status
@@ -67,7 +67,8 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the checks that every landing passes (below) |
-| `make release` | derives the memory release under `build/release/asap7` from the installed platform, leaving out the withdrawn `fakeregfile_64x64` |
+| `make release` | derives the memory release under `build/release/asap7` from the installed platform, leaving out the withdrawn `fakeregfile_64x64` and changing nothing else, which `make check-release` checks |
+| `make flow-platform` | the platform that the flow runs on, `build/flow_platform/asap7`, which links to the release and takes `flow/lib/wire_model.tcl` as its `setRC.tcl` for the flow's wire capacitance (the plan, section Wire model); the flow's targets make it |
 | `make bench` | builds the testbench with Verilator and runs its 12 runs; with `BENCH_WAYS=6`, `BENCH_RUNS=test=bad_commits,seed=11` and a `BENCH_BUILD` of its own, the banks take 6 ways |
 | `make xprop` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
@@ -86,6 +87,6 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make scan-shift-bank`, `make scan-shift-top` | shifts a pattern through every chain of the final netlist in Icarus and checks each chain's length and data |
 | `make check-scan-isolation` | on the final netlists of both levels: every scan input reaches only scan flops' SI pins and scan outputs, and every scan enable follows `scan_en` through buffers, which is the proof behind the functional mode's false path from `scan_in` |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design,bench,coverage` on the bank, the four-state check, the elaboration of the bank at 3 to 6 ways, the bank flow through global placement (with the scan chains stitched) and `signoff run --early` on it, the floorplan and scan check on the placed bank, top synthesis with `signoff run --early` on its netlist, the check for the withdrawn macro, and every own check against its bad input under `tests/cases`. It ends with a line `N passed, N failed`.
+`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design,bench,coverage` on the bank, the four-state check, the elaboration of the bank at 3 to 6 ways, the bank flow through global placement (with the scan chains stitched) and `signoff run --early` on it, the floorplan and scan check on the placed bank, top synthesis with `signoff run --early` on its netlist, the release against the installed platform, the check for the withdrawn macro, and every own check against its bad input under `tests/cases`. It ends with a line `N passed, N failed`.
 
-The targets that the sign-off command does not measure are held by the project's own scripts under `scripts/`: scan shift, scan input isolation, flat timing and the flat clock tree, partition utilization, channels, SLVT share, the IR split, clock slew limits, idle power, the withdrawn macro and the read-back of the hand-off views. Each is seen to fail on its bad input in `make ci`.
+The targets that the sign-off command does not measure are held by the project's own scripts under `scripts/`: scan shift, scan input isolation, flat timing and the flat clock tree, partition utilization, channels, SLVT share, the IR split, clock slew limits, idle power, the withdrawn macro in the release and the netlists, and the read-back of the hand-off views. Each is seen to fail on its bad input in `make ci`.
