@@ -42,31 +42,3 @@ sq_bank-eco2: $(BANK_RESULTS)/6_final.odb $(FLOW_PLATFORM_STAMP)
 		ECO_ROUNDS=0 ECO_SLEW_LIMIT_PS=$(ECO2_SLEW_LIMIT_PS) ECO_SLEW_BUFFER=$(ECO2_SLEW_BUFFER) \
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=eco2 do-6_report do-gds
-
-# Route repair after the slew step, as the flow variant repair, the bank's final database: the signal nets of the
-# slew step's router markers are routed again with every other net and cell in place (flow/lib/route_repair.tcl).
-# When DRT-1231 makes the slew step route every net again, the router can stop short of a clean route (run bank-12:
-# 140 markers); a step that routed cleanly or routed nothing is passed on unchanged.
-BANK_REPAIR := $(BANK_WORK)/results/asap7/sq_bank/repair
-BANK_REPAIR_ITERATIONS ?= 16
-
-.PHONY: sq_bank-route-repair
-
-sq_bank-route-repair: $(BANK_WORK)/results/asap7/sq_bank/eco2/6_1_fill.odb $(FLOW_PLATFORM_STAMP)
-	rm -rf $(BANK_REPAIR) $(BANK_WORK)/objects/asap7/sq_bank/repair
-	mkdir -p $(BANK_REPAIR) $(BANK_WORK)/objects/asap7/sq_bank/repair
-	cp $(addprefix $(BANK_WORK)/results/asap7/sq_bank/eco2/,6_1_fill.odb 6_1_fill.sdc) $(BANK_REPAIR)/
-	cp -r $(BANK_WORK)/objects/asap7/sq_bank/eco2/. $(BANK_WORK)/objects/asap7/sq_bank/repair/
-	report=$(BANK_WORK)/reports/asap7/sq_bank/eco2/6_eco_drc_slew.rpt; \
-	if [ ! -f $$report ]; then \
-	  grep -q "so nothing was routed" $(BANK_WORK)/reports/asap7/sq_bank/eco2/6_eco.rpt || \
-	    { echo "sq_bank-route-repair: the slew step routed but left no router report"; exit 1; }; \
-	  report=$(BANK_REPAIR)/6_eco_drc_none.rpt; \
-	  : > $$report; \
-	fi; \
-	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=repair REPAIR_SOURCE=6_1_fill.odb \
-		REPAIR_SDC=6_1_fill.sdc REPAIR_OUTPUT=6_1_fill REPAIR_DRC_REPORT=$$report \
-		DETAILED_ROUTE_END_ITERATION=$(BANK_REPAIR_ITERATIONS) RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/route_repair.tcl \
-		RUN_LOG_NAME_STEM=6_route_repair run
-	cp $(BANK_REPAIR)/6_1_fill.sdc $(BANK_REPAIR)/6_final.sdc
-	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=repair do-6_report do-gds

@@ -169,7 +169,7 @@ tobol_sq-eco3:
 	$(call top_later_round,eco3,eco2)
 
 # Route repair on the routed base, written as the flow variant repair: the signal nets of the router's markers are
-# routed again with every other net and cell in place (flow/lib/route_repair.tcl), then the finish stage and
+# routed again with every other net and cell in place (flow/tobol_sq/route_repair.tcl), then the finish stage and
 # the GDS. The variant starts from copies of the base's results and flow files.
 TOP_REPAIR_ITERATIONS ?= 16
 
@@ -183,6 +183,6 @@ tobol_sq-route-repair: $(TOP_RESULTS)/5_route.odb $(FLOW_PLATFORM_STAMP)
 	cp -r $(TOP_WORK)/objects/asap7/tobol_sq/base/. $(TOP_WORK)/objects/asap7/tobol_sq/repair/
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=repair REPAIR_SOURCE=5_route.odb REPAIR_SDC=5_route.sdc \
 		REPAIR_DRC_REPORT=$(TOP_WORK)/reports/asap7/tobol_sq/base/5_route_drc.rpt \
-		DETAILED_ROUTE_END_ITERATION=$(TOP_REPAIR_ITERATIONS) RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/route_repair.tcl \
+		DETAILED_ROUTE_END_ITERATION=$(TOP_REPAIR_ITERATIONS) RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/route_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_repair run
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=repair do-finish do-gds

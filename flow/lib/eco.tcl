@@ -352,7 +352,7 @@ proc eco_marker_nets {drc_report} {
 }
 
 # Markers left by the router: their signal nets lose their wires and are routed again with everything else in
-# place, for the given number of iterations, as the route repair stage does (flow/lib/route_repair.tcl)
+# place, for the given number of iterations, as the route repair stage does (flow/tobol_sq/route_repair.tcl)
 proc eco_repair_markers {drc_report iterations} {
   set markers [eco_drc_count $drc_report]
   if {!$markers} {

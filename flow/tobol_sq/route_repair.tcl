@@ -1,8 +1,7 @@
-# Route repair on a routed level, written as the flow variant's REPAIR_OUTPUT (5_route.odb by default)
+# Route repair on the routed tobol_sq, written as the flow variant's 5_route.odb
 # The detailed route of run top-17 stopped after its 8 iterations with 10 markers in one spot of the drain's rows,
-# six of them shorts, and the bank's slew step of run bank-12, routing every net again after DRT-1231, with 140.
-# The signal nets that the router's report names lose their wires and are routed again with every other net in
-# place, so no cell moves and the rest of the routing stays as it was.
+# six of them shorts. The signal nets that the router's report names lose their wires and are routed again with
+# every other net in place, so no cell moves and the rest of the routing stays as it was.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB)/eco.tcl
@@ -41,6 +40,5 @@ if {[llength $nets]} {
   utl::info FLW 998 "no marker in $::env(REPAIR_DRC_REPORT), the route is passed on unchanged"
 }
 
-set output [expr {[env_var_exists_and_non_empty REPAIR_OUTPUT] ? $::env(REPAIR_OUTPUT) : "5_route"}]
-write_db $::env(RESULTS_DIR)/$output.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
