@@ -113,7 +113,7 @@ Entry 60 of bank 4 (set 15, way 0) then keeps a stale commit sequence, and two c
 The same order run, on a testbench build that takes the mutated bank and entry from a plusarg, failed for each of the 512 single-entry mutants. The order run grew from 8,733 to 11,269 cycles, and the eleven runs take 11.1 s together.
 With the case in, the top's check caught 29 of 30 and 20 of 20 on the final RTL (609 s with three jobs), the drain mutant at ``sq_drain.sv:347`` being the survivor.
 
-The bad-commit mends (a stale commit in a flush's cycle, and a drain read checked against its slot's commit sequence) came with the bench run ``bad_commits``, which fails on the RTL before them with 72 errors. On the mended RTL the top's check caught 29 of 30 and 20 of 20 (348 s with six jobs), ``bad_commits`` catching the control mutant that ties the commit's generation bit to 0 in bank 7's commit match. The drain mutant moved to ``sq_drain.sv:378``, and its reason below still holds.
+The bad-commit mends (a stale commit in a flush's cycle, and a drain read checked against its slot's commit sequence) came with the bench run ``bad_commits``, which fails on the RTL before them with 72 errors. On the mended RTL the top's check caught 29 of 30 and 20 of 20 (348 s with six jobs), ``bad_commits`` catching the control mutant that ties the commit's generation bit to 0 in bank 7's commit match. The drain mutant moved to ``sq_drain.sv:378``, and its reason below still holds. In run bank-12's whole sign-off run on the same RTL the bank's check passed with the five survivors of the table below, two of them at new lines (``sq_bank_entries.sv:342`` and ``:141``).
 
 Survivors
 ---------
@@ -136,7 +136,7 @@ The top's survivor changes only the timing of some drains, which the interface s
      - write clock gate of the macro at depth 1, column 0, enable stuck at 1
      - The macro's own write enable pin still carries the write enable, so the extra clock edges write nothing. Only power changes.
    * - ``sq_bank``
-     - ``sq_bank_entries.sv:338``
+     - ``sq_bank_entries.sv:342``
      - entry 4 left out of ``empty``
      - The top does not use a bank's ``empty``. Inside the bank it can only close the root clock gate while nothing is in flight (no request, pipeline stage, walk, filter removal or result), when no register would change anyway.
    * - ``sq_bank``
@@ -144,7 +144,7 @@ The top's survivor changes only the timing of some drains, which the interface s
      - macro read enable without the data valid of the selected entry
      - The extra word read belongs to an entry without data. ``NODATA`` and the drain's replay status carry no data, and the drain keeps only good returns, so the word is never used.
    * - ``sq_bank``
-     - ``sq_bank_entries.sv:140``
+     - ``sq_bank_entries.sv:141``
      - an insert that meets a killing flush in the bank's Q3 is allocated
      - Both requests have the same latency, so they meet in Q3 only when their transfers share a cycle, and ``sq_steer`` drops such an insert before it reaches a bank.
    * - ``sq_bank``

@@ -367,3 +367,23 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - no router marker; routing, LVS and DRC pass
      - die 549.18 x 274.59 um, 419 cells added to run top-19's database in all
      - `top-21 <top_21.rst>`_
+   * - bank-12
+     - ``sq_bank``
+     - ``make signoff`` from a clean checkout of commit f47a2f5, the RTL with the bad-commit mends; the slew step met DRT-1231 and routed every net again; whole sign-off run SIGNOFF FAIL, 27 passed, failed on electrical (7 slew pins)
+     - +27.4 at SS (sign-off; routed base +25.0)
+     - 0
+     - +6.0 (sign-off; routed base +5.1)
+     - 0
+     - 140 router markers after the complete reroute, routing, DRC and LVS pass in sign-off
+     - 90.72 um square
+     - `top-22 <top_22.rst>`_
+   * - top-22
+     - ``tobol_sq``
+     - the same ``make signoff``: global route stage in 58 minutes, detailed route not finished in the session; no sign-off run
+     - +7.0 (flow's estimate after the global route stage)
+     - 0
+     - +8.2 (flow's estimate, 3,505 hold buffers)
+     - 0 (both global routes)
+     - 32,043 violations after the first detailed route pass
+     - die 549.18 x 274.59 um
+     - `top-22 <top_22.rst>`_

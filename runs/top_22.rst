@@ -1,0 +1,61 @@
+Run top-22: the bad-commit mends laid out, and DRT-1231 in the bank's slew step
+===============================================================================
+
+Run top-22, with run bank-12 as its bank part, is ``make signoff`` in a clean clone of commit f47a2f5 with an empty build folder, started at 17:03 UTC. It is the first layout of the RTL with the bad-commit mends (commit 12ee8bf: the generation of a recent way in the bank's flush kill, and the drain's check of each read against its slot's commit sequence), and the first on the flow platform that applies the wire capacitance scale in the flow instead of the release (commit f47a2f5). The bank's ports and pins are those of release 1.0, because the drain takes the commit sequence from the ``rr_sequence`` outputs that the banks already had.
+
+Checks of the mends
+-------------------
+
+The bench run ``bad_commits`` (seed 11) replays the two faults: a stale commit in a flush's cycle followed by the next handle of that way, in twelve cases of flush distance and commit kind, and a commit of a drained bank way or overflow entry that is taken, killed and taken again before the drain reads it, in ten rounds. On the RTL of commit 07c81f7 it fails with 72 errors, for example::
+
+   BENCH ERROR cycle 119: bank 3 set 0, flush at insert + 1, stale commit of the drained way: store after the flushed insert got handle 306, expected 307 (drained store 306)
+   BENCH ERROR cycle 264: round 0, bank 5 set 14: DRAINS reads 00000010, expected 0000000f
+   BENCH ERROR cycle 293: round 0, bank 5 set 14: PROTOCOL_ERRORS reads 00000000, expected 00000001
+
+On the mended RTL all twelve bench runs pass, ``bad_commits`` also with 6 ways a set (``BENCH_WAYS=6``). A copy of the mended RTL without the overflow buffer's sequence check fails the overflow rounds (30 errors), so each check is exercised. The top's sign-off function checks (``--only lock,design,bench,mutants,coverage``) pass, with 29 of 30 and 20 of 20 mutants caught; the bank's mutant check passed in run bank-12's whole run. Both Murphi models pass (``make model``: 13,013,760 and 8,589,957 states in 198 s and 107 s), and ``make ci`` passed from a clean clone at commit 72c92b0 (13 passed).
+
+Stage times
+-----------
+
+.. code-block:: text
+
+   17:03  start: memory release and flow platform, the bank's synthesis, floorplan, placement and tree (12 minutes)
+   17:15  the top's synthesis, placement and tree (31 minutes, beside the bank's routing)
+   17:21  the bank's detailed route (62 minutes on 6 threads, 3,132 violations after the first pass, 0 at the end;
+          release 1.0: 24 minutes), fill and GDS
+   18:26  sign-off's extraction and check of the bank's routed base
+   18:30  the top's global route stage (58 minutes, 8 threads; release 1.0: 2 hours 2 minutes), beside the bank's
+          slew step (67 minutes, see below) and the bank's whole sign-off run (28 minutes)
+   19:28  the top's detailed route (14 threads, 32,043 violations after the first pass)
+
+The top's global route stage took half the time of release 1.0's. Its hold repair held longest at a scan link into an overflow entry's data register (``u_overflow.g_entry[1].stored_data[56]``, from -128 ps), where release 1.0's stalled at ``u_bank3/rd_sel[0]``; that register's gated group was one of the 29 late groups that the stage moved onto earlier tree nets (548 ps against a mean of 503 ps). The stage ended after 3,505 hold buffers (release 1.0: 2,071), with no overflow on either global route:
+
+.. code-block:: text
+
+   [INFO FLW-0975] after global routing and repair: setup 7.0 ps (TNS 0.0), hold 8.2 ps, 115 slew and 0 capacitance violations
+
+Bank: routed base and slew step (run bank-12)
+---------------------------------------------
+
+Sign-off's check of the routed base (``--only electrical,slack``) gave setup +25.0 ps and hold +5.1 ps, with 6 pins over the slew limit at SS and 8 at FF on two nets (worst 333.7 ps at FF against 320 ps). The slew step split both nets with a ``BUFx6f`` and routed the four nets again, but the detailed route stopped at its start on a pin that the step had not touched, and the fallback routed every net again:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_entries.entry_sequence\[85\]$_DFFE_PP_/SE does not have access point
+   [WARNING FLW-0982] DRT-1231 on 1 nets (net4459) after 0 retries, the wires of all 25323 signal nets destroyed, routing again
+
+The complete route took 51 minutes and stopped at 140 markers, unchanged over its last 50 passes. The whole sign-off run on it ended ``SIGNOFF FAIL sq_bank (not signed off): 27 passed; failed: electrical``: setup +27.4 ps and hold +6.0 ps, routing and DRC passed despite the router's markers, but the new routes put 7 other pins over the slew limit (worst ``_27553_/B``, 328.7 ps at SS).
+
+The flagged flop lies 25 um from the nearer of the two new buffers, so the pin did not lose its access to a neighbour. Three attempts on the same routed base followed, each in a clean clone with the bank's build copied from this run:
+
+- The router keeps the pin access of its last run in the database, so a first attempt computed it again (``pin_access``) before the route, in a route repair of the 140 markers on the slew step's filled database (without it that repair had met DRT-1231 on ``entry_sequence[375]`` SE) and in the slew step itself. The repair passed the router's start, and was stopped to free the cores; the slew step met DRT-1231 on ``entry_sequence[85]`` SE again, at the end of the first pass (140 violations by then, where the base's own route had ended at none).
+- Retries that destroy the wires of the net that the error names and route again (``ECO_ACCESS_RETRIES``, which the top's ECO rounds use), three at most. The first, with the scan enable net ``net4459`` routed again, passed the point of the error and ended its first pass at 322 violations; it was still routing when this record was written.
+
+The pin access change did not go into the tree, since it gave no finished run.
+
+Not checked
+-----------
+
+- The top's detailed route, route repair, ECO rounds and whole sign-off run, the hand-off views and the project's own checks on the mended RTL: the session ended first. The top's figures above are the flow's estimates.
+- The bank's routed base was not judged by a whole sign-off run; its figures come from sign-off's electrical and slack checks alone.
+- The wire capacitance scale now applied by the flow platform gave byte-identical bank databases through placement, bank views and top floorplan against the previous release (commit f47a2f5); later stages were not compared, because the RTL changed with it.

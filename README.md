@@ -1,14 +1,14 @@
 Tobol-SQ
 ========
 
-Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query. In release 1.0 the bank is signed off and the top is not; since run top-21 the top's whole sign-off run passes too, while the flat checks across both levels still miss (see Status below).
+Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query. In release 1.0 the bank is signed off and the top is not; since run top-21 the top's whole sign-off run passes too, while the flat checks across both levels still miss. Those layouts are of the RTL before the bad-commit mends of commit 12ee8bf, and the mended RTL has no signed-off layout yet (runs bank-12 and top-22, see Status below).
 
 ![top after its third ECO round, run top-21: banks red, standard cells blue](runs/tobol_sq_routed.png)
 
 Targets and results
 -------------------
 
-Each figure names the run and the commit whose files made it: run top-21 is three ECO rounds on release 1.0's top, made with the files of commit 7a7e56e and judged by a whole sign-off run (record top-21); runs bank-11 and top-19 are release 1.0, `make signoff` from a clean checkout of commit 4478936 run to its end, and their figures equal those of runs bank-10 and top-18 (commit 4463d72, the top continued from its global route at commit ebad230). Run top-8 ran from the files of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Each figure names the run and the commit whose files made it. The layout figures are of the RTL before commit 12ee8bf, which mends two faults of bad commits (a stale commit in a flush's cycle, and a bad commit whose entry a later store takes and commits); the bench's figures are the same on the mended RTL. Run top-21 is three ECO rounds on release 1.0's top, made with the files of commit 7a7e56e and judged by a whole sign-off run (record top-21); runs bank-11 and top-19 are release 1.0, `make signoff` from a clean checkout of commit 4478936 run to its end, and their figures equal those of runs bank-10 and top-18 (commit 4463d72, the top continued from its global route at commit ebad230). Run top-8 ran from the files of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -34,7 +34,8 @@ Status
 
 **Release 1.0** is the build of commit 4478936 by one `make signoff` from a clean checkout, run to its end in 4 hours 52 minutes (runs bank-11 and top-19; [doc/release.rst](doc/release.rst)). In it the bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (28 checks) and `signoff run --release` passes too (29). The top is **not signed off**: its whole run ends SIGNOFF OPEN with 26 passed, open on slack, clocks and electrical, and its `--release` run fails on those three. Static drop, routing, LVS, DRC, crossings, macros and the lock pass. Every miss stands in `signoff/pending` with its figure, cause and attempts, and both whole runs are recorded in `runs/signoff.csv`.
 
-- **Run top-21: the top is signed off.** Three ECO rounds on release 1.0's route repair database, each on sign-off's extraction of the database before it (record top-21): the first (trial 5 of record top-20) routes every signal net again; the second and third keep every other wire, upsize the setup paths' buffers on the extraction, put a buffer in the middle channel beside each south bank's read return output over 304 ps, repair hold at 3 ps and route again the nets of sign-off's routing violations. The whole `signoff run` on the third round's database ends SIGNOFF PASS with 29 checks (setup +12.0 ps, hold +0.4 ps at SS, +3.0 ps at FF, no slew pin over, clock slew 54.5 ps at TT, routing, LVS and DRC clean), recorded in `runs/signoff.csv`, and the own checks, scan shift and hand-off pass on it. The flat checks across both levels still miss: the flat clock tree (insertion 604.5 ps, skew 191.7 ps) and, through it, flat timing on four port paths (setup -3.7 ps, hold -9.5 ps at FF), whose budgets count from a mean arrival that takes in the banks' later registers. `make signoff` now runs the three rounds after the route repair, but has not yet been run from a clean checkout with them (about 2 hours 20 minutes more by this run's stage times).
+- **The mended RTL is not signed off yet (record top-22).** `make signoff` from a clean checkout of commit f47a2f5 (runs bank-12 and top-22, started at 17:03) laid out the RTL with the bad-commit mends and the flow platform that applies the wire capacitance scale. The bank's routed base has setup +25.0 ps and hold +5.1 ps at sign-off, but its slew step met DRT-1231 on an SE pin that it had not touched, routed every net again and left 7 other pins over the slew limit: its whole run ends SIGNOFF FAIL with 27 passed, failed on electrical alone (worst 328.7 ps against 320 ps, `signoff/pending`). Computing the router's pin access again first, and retrying with the named net's wires destroyed, were tried on it (record top-22). The top's global route stage took 58 minutes (release 1.0: 2 hours 2 minutes) and ended at setup +7.0 ps and hold +8.2 ps on the flow's estimate; its detailed route, ECO rounds and whole sign-off run did not finish in this session, so the top has no sign-off result on the mended RTL. The ports and pins of both levels are those of release 1.0.
+- **Run top-21: the top is signed off on the RTL before the mends.** Three ECO rounds on release 1.0's route repair database, each on sign-off's extraction of the database before it (record top-21): the first (trial 5 of record top-20) routes every signal net again; the second and third keep every other wire, upsize the setup paths' buffers on the extraction, put a buffer in the middle channel beside each south bank's read return output over 304 ps, repair hold at 3 ps and route again the nets of sign-off's routing violations. The whole `signoff run` on the third round's database ends SIGNOFF PASS with 29 checks (setup +12.0 ps, hold +0.4 ps at SS, +3.0 ps at FF, no slew pin over, clock slew 54.5 ps at TT, routing, LVS and DRC clean), recorded in `runs/signoff.csv`, and the own checks, scan shift and hand-off pass on it. The flat checks across both levels still miss: the flat clock tree (insertion 604.5 ps, skew 191.7 ps) and, through it, flat timing on four port paths (setup -3.7 ps, hold -9.5 ps at FF), whose budgets count from a mean arrival that takes in the banks' later registers. `make signoff` now runs the three rounds after the route repair, but has not yet been run from a clean checkout with them (about 2 hours 20 minutes more by this run's stage times).
 - Release 1.0 repeats run top-18 exactly: the bank's sign-off figures, the top's figures after its global route stage, its detailed route's violations by iteration and its whole sign-off run's figures are the same, and the top's final DEF is byte for byte the same, so the flow repeats at its pinned thread counts (record top-19). Run top-18 had stopped in the top's global route stage on GRT-0116 and was finished by hand.
 - Flat clock tree (record top-19). The bank trunk's eight pins lie within 10 ps on the first global route, but from 241 to 329 ps on the detailed routes, where the north row's buffer drives both side lines over 330 um of wire; with the top's own registers spread from 413 to 559 ps, the flat tree misses its 100 ps of skew (194 ps) and its 595 ps of insertion (607 ps).
 - ECO stage on the release's top (record top-20): five trials of a first round on the route repair's database; the best, which routes every signal net again, is run top-21's first round.
@@ -42,7 +43,7 @@ Status
 
 WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
-Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14), and the bank's check passed in run bank-11's whole run. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
+Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14) on the mended RTL, and the bank's check passed in the whole runs of bank-11 and bank-12. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
 `make signoff` ran from a clean checkout to its end for the first time in release 1.0 (runs bank-11 and top-19, commit 4478936, 15 cores), in 4 hours 52 minutes. It built the memory release and the bank to its tree in 4 minutes, then the top's synthesis, placement and tree (14 minutes) beside the bank's routing; the bank's part, with its slew step and whole sign-off run, was done after 43 minutes. The top's global route stage took 2 hours 2 minutes on 8 threads (most of it a hold repair stalled at `u_bank3/rd_sel[0]`), its detailed route 38 minutes on 14 threads (27.6 GB at its peak), the route repair, finish stage and GDS 29 minutes, its whole sign-off run 42 minutes on 8 jobs, and the hand-off views and the own checks beside one another 26 minutes. It ends `make signoff: FAIL in clock-tree-check flat-timing tobol_sq`, the top's open items. `signoff run --release` on each level then ran by hand (see [doc/release.rst](doc/release.rst)).
 
