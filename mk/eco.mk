@@ -34,11 +34,15 @@ sq_bank-eco: $(BANK_RESULTS)/6_final.odb $(FLOW_PLATFORM_STAMP)
 BANK_ECO2_SPEF ?= slow $(SIGNOFF_STEPS)/sq_bank_base/parasitics/SS.spef fast $(SIGNOFF_STEPS)/sq_bank_base/parasitics/FF.spef
 ECO2_SLEW_LIMIT_PS ?= 315
 ECO2_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_L
+# The step's detailed route can stop on a pin that the step did not touch (DRT-1231). A retry destroys the wires
+# of the net that the router names and routes again, before the fallback routes every net (run bank-13: one retry
+# on the scan enable net; without it, run bank-12's complete route put 7 other pins over the limit).
+BANK_ECO_ACCESS_RETRIES ?= 3
 
 .PHONY: sq_bank-eco2
 
 sq_bank-eco2: $(BANK_RESULTS)/6_final.odb $(FLOW_PLATFORM_STAMP)
 	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=eco2 ECO_SOURCE=$< ECO_SPEF='$(BANK_ECO2_SPEF)' \
 		ECO_ROUNDS=0 ECO_SLEW_LIMIT_PS=$(ECO2_SLEW_LIMIT_PS) ECO_SLEW_BUFFER=$(ECO2_SLEW_BUFFER) \
-		RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+		ECO_ACCESS_RETRIES=$(BANK_ECO_ACCESS_RETRIES) RUN_SCRIPT=$(PROJECT_DIR)/flow/sq_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' FLOW_VARIANT=eco2 do-6_report do-gds

@@ -49,9 +49,9 @@ The complete route took 51 minutes and stopped at 140 markers, unchanged over it
 The flagged flop lies 25 um from the nearer of the two new buffers, so the pin did not lose its access to a neighbour. Three attempts on the same routed base followed, each in a clean clone with the bank's build copied from this run:
 
 - The router keeps the pin access of its last run in the database, so a first attempt computed it again (``pin_access``) before the route, in a route repair of the 140 markers on the slew step's filled database (without it that repair had met DRT-1231 on ``entry_sequence[375]`` SE) and in the slew step itself. The repair passed the router's start, and was stopped to free the cores; the slew step met DRT-1231 on ``entry_sequence[85]`` SE again, at the end of the first pass (140 violations by then, where the base's own route had ended at none).
-- Retries that destroy the wires of the net that the error names and route again (``ECO_ACCESS_RETRIES``, which the top's ECO rounds use), three at most. The first, with the scan enable net ``net4459`` routed again, passed the point of the error and ended its first pass at 322 violations; it was still routing when this record was written.
+- Retries that destroy the wires of the net that the error names and route again (``ECO_ACCESS_RETRIES``, which the top's ECO rounds use), three at most. The first, with the scan enable net ``net4459`` routed again, passed the point of the error, and the step ended after 64 passes at 140 router markers (322 after the first pass, 140 from the fourth on, the count that the complete route of run bank-12 also stopped at), in 43 minutes. On the flow's extraction afterwards no pin is over the slew limit and setup (+36.7 ps) and hold (+4.2 ps at the fast corner) are those of the base. This is run bank-13: run bank-12's routed base with the slew step at the settings of ``mk/eco.mk`` (``BANK_ECO_ACCESS_RETRIES``, 3 retries at most).
 
-The pin access change did not go into the tree, since it gave no finished run.
+The pin access change did not go into the tree, since it gave no finished run; the retries did.
 
 Not checked
 -----------
