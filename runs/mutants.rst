@@ -113,7 +113,7 @@ Entry 60 of bank 4 (set 15, way 0) then keeps a stale commit sequence, and two c
 The same order run, on a testbench build that takes the mutated bank and entry from a plusarg, failed for each of the 512 single-entry mutants. The order run grew from 8,733 to 11,269 cycles, and the eleven runs take 11.1 s together.
 With the case in, the top's check caught 29 of 30 and 20 of 20 on the final RTL (609 s with three jobs), the drain mutant at ``sq_drain.sv:347`` being the survivor.
 
-The bad-commit mends (a stale commit in a flush's cycle, and a drain read checked against its slot's commit sequence) came with the bench run ``bad_commits``, which fails on the RTL before them with 72 errors. On the mended RTL the top's check caught 29 of 30 and 20 of 20 (348 s with six jobs), ``bad_commits`` catching the control mutant that ties the commit's generation bit to 0 in bank 7's commit match. The drain mutant moved to ``sq_drain.sv:378``, and its reason below still holds. In run bank-12's whole sign-off run on the same RTL the bank's check passed with the five survivors of the table below, two of them at new lines (``sq_bank_entries.sv:342`` and ``:141``).
+The bad-commit mends (a stale commit in a flush's cycle, and a drain read checked against its slot's commit sequence) came with the bench run ``bad_commits``, which fails on the RTL before them with 72 errors. On the mended RTL the top's check caught 29 of 30 and 20 of 20 (348 s with six jobs), ``bad_commits`` catching the control mutant that ties the commit's generation bit to 0 in bank 7's commit match. The drain mutant moved to ``sq_drain.sv:378``, and its reason below still holds. In the whole sign-off runs of bank-12 and bank-13 on the same RTL the bank's check passed with the five survivors of the table below, two of them at new lines (``sq_bank_entries.sv:342`` and ``:141``).
 
 Survivors
 ---------

@@ -375,11 +375,21 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - +6.0 (sign-off; routed base +5.1)
      - 0
      - 140 router markers after the complete reroute, routing, DRC and LVS pass in sign-off
-     - 90.72 um square
+     - 90.45 um square
+     - `top-22 <top_22.rst>`_
+   * - bank-13
+     - ``sq_bank``
+     - run bank-12's routed base with the slew step retrying on DRT-1231 (commit ac3fc7e); whole sign-off run SIGNOFF PASS, 28 checks
+     - +24.9 at SS (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 140 router markers; routing, DRC and LVS pass in sign-off
+     - 90.45 um square, 53.73%
      - `top-22 <top_22.rst>`_
    * - top-22
      - ``tobol_sq``
-     - the same ``make signoff``: global route stage in 58 minutes, detailed route not finished in the session; no sign-off run
+     - the same ``make signoff``: global route stage in 58 minutes, detailed route under way when recorded; no sign-off run
      - +7.0 (flow's estimate after the global route stage)
      - 0
      - +8.2 (flow's estimate, 3,505 hold buffers)

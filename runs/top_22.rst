@@ -49,13 +49,53 @@ The complete route took 51 minutes and stopped at 140 markers, unchanged over it
 The flagged flop lies 25 um from the nearer of the two new buffers, so the pin did not lose its access to a neighbour. Three attempts on the same routed base followed, each in a clean clone with the bank's build copied from this run:
 
 - The router keeps the pin access of its last run in the database, so a first attempt computed it again (``pin_access``) before the route, in a route repair of the 140 markers on the slew step's filled database (without it that repair had met DRT-1231 on ``entry_sequence[375]`` SE) and in the slew step itself. The repair passed the router's start, and was stopped to free the cores; the slew step met DRT-1231 on ``entry_sequence[85]`` SE again, at the end of the first pass (140 violations by then, where the base's own route had ended at none).
-- Retries that destroy the wires of the net that the error names and route again (``ECO_ACCESS_RETRIES``, which the top's ECO rounds use), three at most. The first, with the scan enable net ``net4459`` routed again, passed the point of the error, and the step ended after 64 passes at 140 router markers (322 after the first pass, 140 from the fourth on, the count that the complete route of run bank-12 also stopped at), in 43 minutes. On the flow's extraction afterwards no pin is over the slew limit and setup (+36.7 ps) and hold (+4.2 ps at the fast corner) are those of the base. This is run bank-13: run bank-12's routed base with the slew step at the settings of ``mk/eco.mk`` (``BANK_ECO_ACCESS_RETRIES``, 3 retries at most).
+- Retries that destroy the wires of the net that the error names and route again (``ECO_ACCESS_RETRIES``, which the top's ECO rounds use), three at most. The first, with the scan enable net ``net4459`` routed again, passed the point of the error, and the step ended after 65 passes at 140 router markers (322 after the first pass, 140 from the fourth on, the count that the complete route of run bank-12 also stopped at), in 43 minutes. On the flow's extraction afterwards no pin is over the slew limit and setup (+36.7 ps) and hold (+4.2 ps at the fast corner) are those of the base. This is run bank-13: run bank-12's routed base with the slew step at the settings of ``mk/eco.mk`` (``BANK_ECO_ACCESS_RETRIES``, 3 retries at most).
 
 The pin access change did not go into the tree, since it gave no finished run; the retries did.
+
+Run bank-13: sign-off
+---------------------
+
+``signoff run signoff/sq_bank.toml --record -j 6`` on run bank-13's database (variant ``eco2``) ended in 21 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 185 s
+   PASS  slack        36 of 36 items passed, 186 s
+   PASS  mutants      2 of 2 items passed, 1223 s
+   figures: synth_cells=22629 die_area_um2=8181.2 core_area_um2=7987 cell_area_um2=3644.8 wire_length_um=2.7878e+05
+            power_mw=20.5 period_ns=1.111 setup_slack_ns=0.024927 hold_slack_ns=0.005074 timed_endpoints=16742
+   SIGNOFF PASS sq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bank's outline follows its synthesized area, so the mended RTL's 22,629 cells (release 1.0: 22,749) give a 90.45 um square instead of 90.72 um. ``make check-utilization`` gives 53.73% and ``make scan-shift-bank`` shifts both chains (65 and 64 bits). The router's 140 markers, which the base's own route did not have, are not seen by sign-off's routing, DRC and LVS checks; where they lie was not looked into.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - bank-11 (release 1.0)
+     - bank-12 (complete route)
+     - bank-13
+   * - setup at SS
+     - +35.4 ps
+     - +27.4 ps
+     - +24.9 ps
+   * - hold
+     - +1.9 ps
+     - +6.0 ps
+     - +5.1 ps
+   * - slew pins over
+     - 0
+     - 7 (328.7 ps)
+     - 0
+   * - result
+     - PASS, 28
+     - FAIL on electrical, 27 passed
+     - PASS, 28
 
 Not checked
 -----------
 
-- The top's detailed route, route repair, ECO rounds and whole sign-off run, the hand-off views and the project's own checks on the mended RTL: the session ended first. The top's figures above are the flow's estimates.
-- The bank's routed base was not judged by a whole sign-off run; its figures come from sign-off's electrical and slack checks alone.
+- The top's detailed route, route repair, ECO rounds and whole sign-off run, the hand-off views and the project's own checks on the mended RTL: they had not run when this record was written. The top's figures above are the flow's estimates.
+- The bank's routed base was not judged by a whole sign-off run; its figures come from sign-off's electrical and slack checks alone. Run bank-13's base is run bank-12's; ``make signoff`` with the retries was not run from a clean checkout, and the bank's hand-off views and flat checks with the top were not made from run bank-13.
 - The wire capacitance scale now applied by the flow platform gave byte-identical bank databases through placement, bank views and top floorplan against the previous release (commit f47a2f5); later stages were not compared, because the RTL changed with it.

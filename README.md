@@ -1,24 +1,24 @@
 Tobol-SQ
 ========
 
-Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query. In release 1.0 the bank is signed off and the top is not; since run top-21 the top's whole sign-off run passes too, while the flat checks across both levels still miss. Those layouts are of the RTL before the bad-commit mends of commit 12ee8bf, and the mended RTL has no signed-off layout yet (runs bank-12 and top-22, see Status below).
+Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query. In release 1.0 the bank is signed off and the top is not; since run top-21 the top's whole sign-off run passes too, while the flat checks across both levels still miss. Those layouts are of the RTL before the bad-commit mends of commit 12ee8bf. On the mended RTL the bank is signed off again (run bank-13) and the top is not yet (run top-22, see Status below).
 
 ![top after its third ECO round, run top-21: banks red, standard cells blue](runs/tobol_sq_routed.png)
 
 Targets and results
 -------------------
 
-Each figure names the run and the commit whose files made it. The layout figures are of the RTL before commit 12ee8bf, which mends two faults of bad commits (a stale commit in a flush's cycle, and a bad commit whose entry a later store takes and commits); the bench's figures are the same on the mended RTL. Run top-21 is three ECO rounds on release 1.0's top, made with the files of commit 7a7e56e and judged by a whole sign-off run (record top-21); runs bank-11 and top-19 are release 1.0, `make signoff` from a clean checkout of commit 4478936 run to its end, and their figures equal those of runs bank-10 and top-18 (commit 4463d72, the top continued from its global route at commit ebad230). Run top-8 ran from the files of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Each figure names the run and the commit whose files made it. The layout figures are of the RTL before commit 12ee8bf, which mends two faults of bad commits (a stale commit in a flush's cycle, and a bad commit whose entry a later store takes and commits), except where a row names run bank-13, the mended bank (record top-22); the bench's figures are the same on the mended RTL. Run top-21 is three ECO rounds on release 1.0's top, made with the files of commit 7a7e56e and judged by a whole sign-off run (record top-21); runs bank-11 and top-19 are release 1.0, `make signoff` from a clean checkout of commit 4478936 run to its end, and their figures equal those of runs bank-10 and top-18 (commit 4463d72, the top continued from its global route at commit ebad230). Run top-8 ran from the files of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps; top +12.0 ps (run top-19: -25.1 ps); flat across both levels -3.7 ps at SS on 1 endpoint (`make flat-timing`, the input `commit_valid`, whose budget counts from a mean arrival that flat takes in the banks' later registers), +177.4 ps at FF | bank-11; top-21 (flat timing with bank-11) |
-| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF; top +0.4 ps at SS, +3.5 ps at TT, +3.0 ps at FF (run top-19: -15.8 ps at FF); flat +0.4 ps at SS, -9.5 ps at FF at the outputs `sth_handle[10]`, `sth_handle[0]` and `scan_out[18]` (the same mean arrival) | bank-11; top-21 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps (run bank-13, mended RTL: +24.9 ps); top +12.0 ps (run top-19: -25.1 ps); flat across both levels -3.7 ps at SS on 1 endpoint (`make flat-timing`, the input `commit_valid`, whose budget counts from a mean arrival that flat takes in the banks' later registers), +177.4 ps at FF | bank-11; top-21 (flat timing with bank-11) |
+| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF (run bank-13: +5.1 ps); top +0.4 ps at SS, +3.5 ps at TT, +3.0 ps at FF (run top-19: -15.8 ps at FF); flat +0.4 ps at SS, -9.5 ps at FF at the outputs `sth_handle[10]`, `sth_handle[0]` and `scan_out[18]` (the same mean arrival) | bank-11; top-21 |
 | AHB-Lite clock 250 MHz, asynchronous | crossings: all 10 items pass, the paths from `scan_in` into the banks' scan inputs listed with their reason | top-21 |
 | modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +612.0 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-11; top-21 with bank-11 |
 | load result within 8 cycles | 7 cycles | bench workload in sign-off, top-21 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload in sign-off, top-21 |
-| partition utilization 54% | 53.92% | bank-11, `make check-utilization` |
+| partition utilization 54% | 53.92% (run bank-13: 53.73%, its outline 90.45 um square from the mended RTL's synthesis) | bank-11, bank-13, `make check-utilization` |
 | die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-11, top-19 |
 | channels at most 12 um | 11.88 um at most | top-21, `make check-channels` |
 | SLVT at most 28% of cells | bank 0.18%, top 0.83% | bank-11, top-21, `make check-slvt` |
@@ -34,7 +34,7 @@ Status
 
 **Release 1.0** is the build of commit 4478936 by one `make signoff` from a clean checkout, run to its end in 4 hours 52 minutes (runs bank-11 and top-19; [doc/release.rst](doc/release.rst)). In it the bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (28 checks) and `signoff run --release` passes too (29). The top is **not signed off**: its whole run ends SIGNOFF OPEN with 26 passed, open on slack, clocks and electrical, and its `--release` run fails on those three. Static drop, routing, LVS, DRC, crossings, macros and the lock pass. Every miss stands in `signoff/pending` with its figure, cause and attempts, and both whole runs are recorded in `runs/signoff.csv`.
 
-- **The mended RTL is not signed off yet (record top-22).** `make signoff` from a clean checkout of commit f47a2f5 (runs bank-12 and top-22, started at 17:03) laid out the RTL with the bad-commit mends and the flow platform that applies the wire capacitance scale. The bank's routed base has setup +25.0 ps and hold +5.1 ps at sign-off, but its slew step met DRT-1231 on an SE pin that it had not touched, routed every net again and left 7 other pins over the slew limit: its whole run ends SIGNOFF FAIL with 27 passed, failed on electrical alone (worst 328.7 ps against 320 ps, `signoff/pending`). Computing the router's pin access again first, and retrying with the named net's wires destroyed, were tried on it (record top-22). The top's global route stage took 58 minutes (release 1.0: 2 hours 2 minutes) and ended at setup +7.0 ps and hold +8.2 ps on the flow's estimate; its detailed route, ECO rounds and whole sign-off run did not finish in this session, so the top has no sign-off result on the mended RTL. The ports and pins of both levels are those of release 1.0.
+- **The mended RTL: bank signed off, top not yet (record top-22).** `make signoff` from a clean checkout of commit f47a2f5 (runs bank-12 and top-22, started at 17:03) laid out the RTL with the bad-commit mends and the flow platform that applies the wire capacitance scale. The bank's routed base has setup +25.0 ps and hold +5.1 ps at sign-off, but its slew step met DRT-1231 on an SE pin that it had not touched, routed every net again and left 7 other pins over the slew limit: its whole run ends SIGNOFF FAIL with 27 passed, failed on electrical alone (worst 328.7 ps against 320 ps). The slew step now retries up to three times with the wires of the named net destroyed before it routes every net (`BANK_ECO_ACCESS_RETRIES`, commit ac3fc7e). Run bank-13 is bank-12's routed base with that slew step: one retry on the scan enable net passed the error, and its whole `signoff run` ends SIGNOFF PASS with 28 checks (setup +24.9 ps, hold +5.1 ps, no slew pin over), recorded in `runs/signoff.csv`; `make check-utilization` (53.73%) and `make scan-shift-bank` pass on it. The top's global route stage took 58 minutes (release 1.0: 2 hours 2 minutes) and ended at setup +7.0 ps and hold +8.2 ps on the flow's estimate; its detailed route, ECO rounds and whole sign-off run have not run to their end, so the top has no sign-off result on the mended RTL. The port lists of both levels are those of release 1.0.
 - **Run top-21: the top is signed off on the RTL before the mends.** Three ECO rounds on release 1.0's route repair database, each on sign-off's extraction of the database before it (record top-21): the first (trial 5 of record top-20) routes every signal net again; the second and third keep every other wire, upsize the setup paths' buffers on the extraction, put a buffer in the middle channel beside each south bank's read return output over 304 ps, repair hold at 3 ps and route again the nets of sign-off's routing violations. The whole `signoff run` on the third round's database ends SIGNOFF PASS with 29 checks (setup +12.0 ps, hold +0.4 ps at SS, +3.0 ps at FF, no slew pin over, clock slew 54.5 ps at TT, routing, LVS and DRC clean), recorded in `runs/signoff.csv`, and the own checks, scan shift and hand-off pass on it. The flat checks across both levels still miss: the flat clock tree (insertion 604.5 ps, skew 191.7 ps) and, through it, flat timing on four port paths (setup -3.7 ps, hold -9.5 ps at FF), whose budgets count from a mean arrival that takes in the banks' later registers. `make signoff` now runs the three rounds after the route repair, but has not yet been run from a clean checkout with them (about 2 hours 20 minutes more by this run's stage times).
 - Release 1.0 repeats run top-18 exactly: the bank's sign-off figures, the top's figures after its global route stage, its detailed route's violations by iteration and its whole sign-off run's figures are the same, and the top's final DEF is byte for byte the same, so the flow repeats at its pinned thread counts (record top-19). Run top-18 had stopped in the top's global route stage on GRT-0116 and was finished by hand.
 - Flat clock tree (record top-19). The bank trunk's eight pins lie within 10 ps on the first global route, but from 241 to 329 ps on the detailed routes, where the north row's buffer drives both side lines over 330 um of wire; with the top's own registers spread from 413 to 559 ps, the flat tree misses its 100 ps of skew (194 ps) and its 595 ps of insertion (607 ps).
