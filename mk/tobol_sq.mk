@@ -172,6 +172,9 @@ tobol_sq-eco3:
 # routed again with every other net and cell in place (flow/tobol_sq/route_repair.tcl), then the finish stage and
 # the GDS. The variant starts from copies of the base's results and flow files.
 TOP_REPAIR_ITERATIONS ?= 16
+# The route can stop at its start on a pin of a net that the repair did not touch (DRT-1231), and without a retry
+# the fallback routes every signal net again (run top-22: a scan enable pin in the drain's slots, 55,657 nets)
+TOP_REPAIR_ACCESS_RETRIES ?= 3
 
 .PHONY: tobol_sq-route-repair
 
@@ -183,6 +186,6 @@ tobol_sq-route-repair: $(TOP_RESULTS)/5_route.odb $(FLOW_PLATFORM_STAMP)
 	cp -r $(TOP_WORK)/objects/asap7/tobol_sq/base/. $(TOP_WORK)/objects/asap7/tobol_sq/repair/
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=repair REPAIR_SOURCE=5_route.odb REPAIR_SDC=5_route.sdc \
 		REPAIR_DRC_REPORT=$(TOP_WORK)/reports/asap7/tobol_sq/base/5_route_drc.rpt \
-		DETAILED_ROUTE_END_ITERATION=$(TOP_REPAIR_ITERATIONS) RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/route_repair.tcl \
-		RUN_LOG_NAME_STEM=5_4_route_repair run
+		DETAILED_ROUTE_END_ITERATION=$(TOP_REPAIR_ITERATIONS) ECO_ACCESS_RETRIES=$(TOP_REPAIR_ACCESS_RETRIES) \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/tobol_sq/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair run
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=repair do-finish do-gds
