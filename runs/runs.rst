@@ -389,11 +389,11 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - `top-22 <top_22.rst>`_
    * - top-22
      - ``tobol_sq``
-     - the same ``make signoff``: global route stage in 58 minutes, detailed route under way when recorded; no sign-off run
-     - +7.0 (flow's estimate after the global route stage)
-     - 0
-     - +8.2 (flow's estimate, 3,505 hold buffers)
+     - the same ``make signoff``: global route stage in 58 minutes, detailed route to 3 markers; continued by hand with run bank-13's views at commit 60c67ec: route repair (retrying on DRT-1231) to 9 markers, sign-off's slack, electrical and routing checks on it, first ECO round under way; no whole sign-off run
+     - -56.2 at SS on 72 endpoints (sign-off, route repair's database; flow's estimate after the global route stage +7.0)
+     - -1,090.3 (sign-off, SS)
+     - -11.4 at FF on 151 endpoints (sign-off, route repair's database; flow's estimate +8.2, 3,505 hold buffers)
      - 0 (both global routes)
-     - 32,043 violations after the first detailed route pass
-     - die 549.18 x 274.59 um
+     - 3 markers after the detailed route, 9 after the route repair; sign-off's routing check passes; 143 slew pins over at SS
+     - die 548.10 x 274.05 um
      - `top-22 <top_22.rst>`_

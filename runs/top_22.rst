@@ -27,6 +27,12 @@ Stage times
    18:30  the top's global route stage (58 minutes, 8 threads; release 1.0: 2 hours 2 minutes), beside the bank's
           slew step (67 minutes, see below) and the bank's whole sign-off run (28 minutes)
    19:28  the top's detailed route (14 threads, 32,043 violations after the first pass)
+   21:41  detailed route ended at 3 markers (2 hours 13 minutes); route repair started, stopped with the session
+   22:27  the build taken on by hand: bank-13's final database and sign-off run put in, the bank's views made again
+   22:29  route repair: DRT-1231 and the fallback's complete route, stopped at 23:24
+   23:25  route repair with retries (50 minutes), finish stage and GDS (20 minutes)
+   00:51  sign-off's slack, electrical and routing checks on the repair's database (26 minutes)
+   01:17  first ECO round: sizing, then the complete reroute of every signal net
 
 The top's global route stage took half the time of release 1.0's. Its hold repair held longest at a scan link into an overflow entry's data register (``u_overflow.g_entry[1].stored_data[56]``, from -128 ps), where release 1.0's stalled at ``u_bank3/rd_sel[0]``; that register's gated group was one of the 29 late groups that the stage moved onto earlier tree nets (548 ps against a mean of 503 ps). The stage ended after 3,505 hold buffers (release 1.0: 2,071), with no overflow on either global route:
 
@@ -93,9 +99,54 @@ The bank's outline follows its synthesized area, so the mended RTL's 22,629 cell
      - FAIL on electrical, 27 passed
      - PASS, 28
 
+Top: detailed route and route repair
+------------------------------------
+
+The top's detailed route ended after its 8 passes at 3 markers, in 2 hours 13 minutes on 14 threads (it shared the machine with the bank's runs and a CI run). The session of this ``make signoff`` ended during the route repair after it. The same build folder was then taken on by hand with the targets of ``make signoff``: the bank's final database and whole sign-off run replaced by run bank-13's (the same routed base, so the top's views for routing are unchanged), the bank's views made again from it (``make signoff-views``), then ``make signoff-top``, at commit 60c67ec.
+
+The route repair routes again the one signal net of the 3 markers, but its route stopped at the end of the first pass on a pin that the repair had not touched, and the fallback destroyed the wires of every signal net:
+
+.. code-block:: text
+
+   [INFO FLW-0996] 1 signal nets of 3 markers routed again: net19422
+   [ERROR DRT-1231] Pin u_drain.g_slot\[4\].stored\[76\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0982] DRT-1231 on 1 nets (net19430) after 0 retries, the wires of all 55657 signal nets destroyed, routing again
+
+That is the fault of run bank-12's slew step, at the top. The complete route was stopped after its first pass (32,017 violations), and the route repair now takes the retries of the ECO rounds (``TOP_REPAIR_ACCESS_RETRIES``, 3, commit 60c67ec). With them one retry on the scan enable net ``net19430`` passed the error, and the route ended at 9 markers in one spot of the drain's rows near (353, 238) um (72 after the first pass, 9 from the fourth), in 50 minutes. The finish stage and GDS took 20 minutes more.
+
+The top's die is 548.10 x 274.05 um with the 90.45 um bank, so every bump site moved by 0.27 um and the committed bump sites no longer matched the floorplan (``make signoff`` compares them). ``make bump-sites`` wrote them again (commit fccac22).
+
+Sign-off's slack, electrical and routing checks on the route repair's database (26 minutes):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.056198 ns (at least 0), u_drain.bank_return_slot[0]$_DFF_P_/QN to u_drain.skid_store[46]$_DFFE_PP_/D; 72 of 17774 endpoints miss
+   fail hold/func/FF: -0.011386 ns (at least 0), g_merge[1].u_merge.g_tail[1].stored[21]$_DFF_P_/QN to u_drain.g_slot[0].stored[21]$_DFF_P_/SI; 151 of 17794 endpoints miss
+   fail slew/func/SS: 143 pins over; worst u_overflow.record3_addr[5]$_DFF_P_/SE 0.3745 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed, 1398 s
+
+The worst setup path is new with the mend. It runs from the drain's return slot register through the comparison of the bank's returned sequence with the slot's and the bypass decision after it (``bank_return_stale``, ``bypass_bank``, six gates, 279 ps), then through three placement buffers that fan the select out to 52 loads (288 ps), into the skid register's input mux. Its launch register's clock arrives 118.6 ps after the capture register's (519.7 ps against 401.1 ps), the spread of the top's own tree that the flat clock tree row of the pending list describes. The flow's estimate after the global route stage had it met (setup +7.0 ps).
+
+Top: first ECO round
+--------------------
+
+The first round (``make tobol_sq-eco``, started at 01:17 UTC) read sign-off's figures at the slow corner exactly, but saw hold at the fast and typical corners worse than sign-off did. The cause was not worked out; the round loads the three corners in one session, and sign-off times each in a session of its own.
+
+.. code-block:: text
+
+   [INFO FLW-0991] before: slow setup -56.2 ps (TNS -1090.3), hold -6.5 ps (TNS -15.5); fast setup 180.3 ps (TNS 0.0), hold -22.0 ps (TNS -797.7); typical setup 116.4 ps (TNS 0.0), hold -10.4 ps (TNS -35.5); 143 slew and 0 capacitance violations
+   [INFO FLW-0938] swap pass 1: setup 10.7 ps on sign-off's extraction
+   [INFO FLW-0984] 338 cells added, 0 removed, 14 resized, 101 swapped in flavour, 0 moved; wires of 364 nets destroyed
+
+One pass of threshold voltage swaps (101 cells) met setup with its 10 ps margin on sign-off's extraction. Slew repair added 61 buffers on 74 nets and hold repair 209 buffers, and 8 repair buffers that legalization moved more than 20 um were undone. The complete reroute of the 55,995 signal nets went from 32,395 violations after its first pass to 32 after its eighth (1 hour 45 minutes on 14 threads), and the 24 nets of those markers were then routed again.
+
+.. code-block:: text
+
+   [INFO FLW-0936] 32 markers: 24 signal nets routed again for 16 iterations
+
 Not checked
 -----------
 
-- The top's detailed route, route repair, ECO rounds and whole sign-off run, the hand-off views and the project's own checks on the mended RTL: they had not run when this record was written. The top's figures above are the flow's estimates.
+- The end of the first ECO round, the second and third rounds, the top's whole sign-off run, the hand-off views and the project's own checks on the mended RTL: they had not ended when this record was written. The top's figures above are sign-off's slack, electrical and routing checks on the route repair's database and the round's own figures.
 - The bank's routed base was not judged by a whole sign-off run; its figures come from sign-off's electrical and slack checks alone. Run bank-13's base is run bank-12's; ``make signoff`` with the retries was not run from a clean checkout, and the bank's hand-off views and flat checks with the top were not made from run bank-13.
 - The wire capacitance scale now applied by the flow platform gave byte-identical bank databases through placement, bank views and top floorplan against the previous release (commit f47a2f5); later stages were not compared, because the RTL changed with it.

@@ -12,14 +12,14 @@ Each figure names the run and the commit whose files made it. The layout figures
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps (run bank-13, mended RTL: +24.9 ps); top +12.0 ps (run top-19: -25.1 ps); flat across both levels -3.7 ps at SS on 1 endpoint (`make flat-timing`, the input `commit_valid`, whose budget counts from a mean arrival that flat takes in the banks' later registers), +177.4 ps at FF | bank-11; top-21 (flat timing with bank-11) |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps (run bank-13, mended RTL: +24.9 ps); top +12.0 ps (run top-19: -25.1 ps; run top-22, mended RTL, before its ECO rounds: -56.2 ps at commit 60c67ec); flat across both levels -3.7 ps at SS on 1 endpoint (`make flat-timing`, the input `commit_valid`, whose budget counts from a mean arrival that flat takes in the banks' later registers), +177.4 ps at FF | bank-11; top-21 (flat timing with bank-11) |
 | hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF (run bank-13: +5.1 ps); top +0.4 ps at SS, +3.5 ps at TT, +3.0 ps at FF (run top-19: -15.8 ps at FF); flat +0.4 ps at SS, -9.5 ps at FF at the outputs `sth_handle[10]`, `sth_handle[0]` and `scan_out[18]` (the same mean arrival) | bank-11; top-21 |
 | AHB-Lite clock 250 MHz, asynchronous | crossings: all 10 items pass, the paths from `scan_in` into the banks' scan inputs listed with their reason | top-21 |
 | modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +612.0 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-11; top-21 with bank-11 |
 | load result within 8 cycles | 7 cycles | bench workload in sign-off, top-21 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload in sign-off, top-21 |
 | partition utilization 54% | 53.92% (run bank-13: 53.73%, its outline 90.45 um square from the mended RTL's synthesis) | bank-11, bank-13, `make check-utilization` |
-| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800) | bank-11, top-19 |
+| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800); mended RTL: bank 90.45 um square, 8,181.2 um2 (run bank-13), top 548.10 x 274.05 um, 150,206.8 um2 (run top-22's floorplan) | bank-11, top-19; bank-13, top-22 |
 | channels at most 12 um | 11.88 um at most | top-21, `make check-channels` |
 | SLVT at most 28% of cells | bank 0.18%, top 0.83% | bank-11, top-21, `make check-slvt` |
 | clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 604.5 ps (fails; run top-17: 569.3 ps), registers from 412.8 ps (`g_merge[0].u_merge.error_handle[5]`) to 604.5 ps (`u_bank2/fl_q_age[3]`), 191.7 ps of skew (fails) | top-21 with bank-11, `make clock-tree-check` |
@@ -27,21 +27,21 @@ Each figure names the run and the commit whose files made it. The layout figures
 | idle power at most 15% of full load | 6.12% of full load (passes; standard cells, final netlists with the flow's extraction) | top-21 with bank-11, `make check-idle-power` |
 | static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.44% on VDD and 1.48% on VSS (passes); 1.74% and 1.81% in sum (`make check-ir-split` passes) | bank-11, top-21 |
 | no `fakeregfile_64x64` at any level | none in any netlist; the release is the installed platform without the macro's three views | `make check-withdrawn`, `make check-release` |
-| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis, six macros; top 36,035 cells after synthesis (the plan, section Size, counts 35,642 in run top-8) | bank-11, top-19 |
+| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis (run bank-13, mended RTL: 22,629), six macros; top 36,035 cells after synthesis (the plan, section Size, counts 35,642 in run top-8) | bank-11, top-19; bank-13 |
 
 Status
 ------
 
 **Release 1.0** is the build of commit 4478936 by one `make signoff` from a clean checkout, run to its end in 4 hours 52 minutes (runs bank-11 and top-19; [doc/release.rst](doc/release.rst)). In it the bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (28 checks) and `signoff run --release` passes too (29). The top is **not signed off**: its whole run ends SIGNOFF OPEN with 26 passed, open on slack, clocks and electrical, and its `--release` run fails on those three. Static drop, routing, LVS, DRC, crossings, macros and the lock pass. Every miss stands in `signoff/pending` with its figure, cause and attempts, and both whole runs are recorded in `runs/signoff.csv`.
 
-- **The mended RTL: bank signed off, top not yet (record top-22).** `make signoff` from a clean checkout of commit f47a2f5 (runs bank-12 and top-22, started at 17:03) laid out the RTL with the bad-commit mends and the flow platform that applies the wire capacitance scale. The bank's routed base has setup +25.0 ps and hold +5.1 ps at sign-off, but its slew step met DRT-1231 on an SE pin that it had not touched, routed every net again and left 7 other pins over the slew limit: its whole run ends SIGNOFF FAIL with 27 passed, failed on electrical alone (worst 328.7 ps against 320 ps). The slew step now retries up to three times with the wires of the named net destroyed before it routes every net (`BANK_ECO_ACCESS_RETRIES`, commit ac3fc7e). Run bank-13 is bank-12's routed base with that slew step: one retry on the scan enable net passed the error, and its whole `signoff run` ends SIGNOFF PASS with 28 checks (setup +24.9 ps, hold +5.1 ps, no slew pin over), recorded in `runs/signoff.csv`; `make check-utilization` (53.73%) and `make scan-shift-bank` pass on it. The top's global route stage took 58 minutes (release 1.0: 2 hours 2 minutes) and ended at setup +7.0 ps and hold +8.2 ps on the flow's estimate; its detailed route, ECO rounds and whole sign-off run have not run to their end, so the top has no sign-off result on the mended RTL. The port lists of both levels are those of release 1.0.
+- **The mended RTL: bank signed off, top not yet (record top-22).** `make signoff` from a clean checkout of commit f47a2f5 (runs bank-12 and top-22, started at 17:03) laid out the RTL with the bad-commit mends and the flow platform that applies the wire capacitance scale. The bank's routed base has setup +25.0 ps and hold +5.1 ps at sign-off, but its slew step met DRT-1231 on an SE pin that it had not touched, routed every net again and left 7 other pins over the slew limit: its whole run ends SIGNOFF FAIL with 27 passed, failed on electrical alone (worst 328.7 ps against 320 ps). The slew step now retries up to three times with the wires of the named net destroyed before it routes every net (`BANK_ECO_ACCESS_RETRIES`, commit ac3fc7e). Run bank-13 is bank-12's routed base with that slew step: one retry on the scan enable net passed the error, and its whole `signoff run` ends SIGNOFF PASS with 28 checks (setup +24.9 ps, hold +5.1 ps, no slew pin over), recorded in `runs/signoff.csv`; `make check-utilization` (53.73%) and `make scan-shift-bank` pass on it. The top's global route stage took 58 minutes (release 1.0: 2 hours 2 minutes) and ended at setup +7.0 ps and hold +8.2 ps on the flow's estimate, and its detailed route at 3 markers. The same build was then taken on by hand with run bank-13's views (commit 60c67ec). The top's route repair met DRT-1231 the same way and now retries too (`TOP_REPAIR_ACCESS_RETRIES`, commit 60c67ec); it ended at 9 markers, and the bump sites follow the smaller die (548.10 x 274.05 um, commit fccac22). Sign-off's slack, electrical and routing checks on the route repair's database give setup -56.2 ps at SS on 72 endpoints (the drain's read return through the new sequence comparison into its skid register), hold -11.4 ps at FF on 151 and 143 slew pins over, with routing clean; these are the misses that the three ECO rounds are for. The first round was still routing when this was written, so the top has no whole sign-off run and no sign-off result on the mended RTL. The port lists of both levels are those of release 1.0.
 - **Run top-21: the top is signed off on the RTL before the mends.** Three ECO rounds on release 1.0's route repair database, each on sign-off's extraction of the database before it (record top-21): the first (trial 5 of record top-20) routes every signal net again; the second and third keep every other wire, upsize the setup paths' buffers on the extraction, put a buffer in the middle channel beside each south bank's read return output over 304 ps, repair hold at 3 ps and route again the nets of sign-off's routing violations. The whole `signoff run` on the third round's database ends SIGNOFF PASS with 29 checks (setup +12.0 ps, hold +0.4 ps at SS, +3.0 ps at FF, no slew pin over, clock slew 54.5 ps at TT, routing, LVS and DRC clean), recorded in `runs/signoff.csv`, and the own checks, scan shift and hand-off pass on it. The flat checks across both levels still miss: the flat clock tree (insertion 604.5 ps, skew 191.7 ps) and, through it, flat timing on four port paths (setup -3.7 ps, hold -9.5 ps at FF), whose budgets count from a mean arrival that takes in the banks' later registers. `make signoff` now runs the three rounds after the route repair, but has not yet been run from a clean checkout with them (about 2 hours 20 minutes more by this run's stage times).
 - Release 1.0 repeats run top-18 exactly: the bank's sign-off figures, the top's figures after its global route stage, its detailed route's violations by iteration and its whole sign-off run's figures are the same, and the top's final DEF is byte for byte the same, so the flow repeats at its pinned thread counts (record top-19). Run top-18 had stopped in the top's global route stage on GRT-0116 and was finished by hand.
 - Flat clock tree (record top-19). The bank trunk's eight pins lie within 10 ps on the first global route, but from 241 to 329 ps on the detailed routes, where the north row's buffer drives both side lines over 330 um of wire; with the top's own registers spread from 413 to 559 ps, the flat tree misses its 100 ps of skew (194 ps) and its 595 ps of insertion (607 ps).
 - ECO stage on the release's top (record top-20): five trials of a first round on the route repair's database; the best, which routes every signal net again, is run top-21's first round.
 - Top power grid and bank input slew (record top-18): M8 and M9 straps 1.8 um every 12.5 um and bumps every 37.5 um for each rail give 1.44% and 1.48% of static drop, and the bank's views give every input the cells' 320 ps slew limit, which sign-off's slew check now counts.
 
-WAYS stays at 4. It gives 22,755 cells, 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
+WAYS stays at 4. It gives 22,629 cells a bank (run bank-12, the mended RTL), 6% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
 Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14) on the mended RTL, and the bank's check passed in the whole runs of bank-11 and bank-12. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
@@ -78,7 +78,7 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make sq_bank-eco` | a repair round on the routed bank (variant `eco`), for a base that misses setup or hold; not part of `make signoff` |
 | `make tobol_sq-eco` | the first ECO round on the route repair's database with sign-off's extraction of it (`TOP_ECO_PARASITICS`) and the bank's final views (variant `eco`): threshold voltage swaps for setup judged on that extraction, slew and hold repair, every signal net routed again, then the finish stage and GDS (trial 5 of record top-20) |
 | `make tobol_sq-eco2`, `make tobol_sq-eco3` | the second and third rounds, each on the round before with sign-off's extraction and routing violations of it (variants `eco2` and `eco3`, the top's final database): setup buffers upsized on that extraction, a buffer beside each bank output over 304 ps, hold repair at 3 ps, the nets of sign-off's routing violations routed again, every other wire kept (record top-21) |
-| `make tobol_sq-route-repair` | the signal nets that the top's detailed route left markers on, routed again with every other net and cell in place, then the finish stage and the GDS (variant `repair`, the ECO rounds' source); on run top-17, 10 markers to none |
+| `make tobol_sq-route-repair` | the signal nets that the top's detailed route left markers on, routed again with every other net and cell in place, with up to 3 retries on DRT-1231, then the finish stage and the GDS (variant `repair`, the ECO rounds' source); on run top-17, 10 markers to none |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
 | `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing and sign-off's extraction of it beside the top's flow up to its tree on the bank's views after the tree, then the top's routing on the routed bank's views beside the bank's slew step and whole sign-off run, then the top's route repair, finish stage and GDS, its three ECO rounds each on sign-off's extraction of the round before (sign-off's slack, electrical and routing checks alone), and the top's whole sign-off run on the third round's database with the bank's final views (each whole run with `--record`), the hand-off views and every own check; fails on any miss |
