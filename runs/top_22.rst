@@ -144,6 +144,8 @@ One pass of threshold voltage swaps (101 cells) met setup with its 10 ps margin 
 
    [INFO FLW-0936] 32 markers: 24 signal nets routed again for 16 iterations
 
+The first pass of that repair ended at 648 violations (the route repair before it went from 72 to 9), at 03:40 UTC, and the round was still running when this record was written.
+
 Not checked
 -----------
 
