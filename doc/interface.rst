@@ -326,7 +326,7 @@ Requests that meet
    * - commit and flush in one cycle
      - the commit wins: a committed store is never killed
    * - commit and insert, same entry
-     - a commit that names the handle that an insert in flight will receive may count for that store, or be skipped as a protocol error
+     - a commit that names the handle that an insert in flight will receive may count for that store, or be skipped as a protocol error. When it counts for that store, the store's own commit is skipped as a protocol error
    * - insert and data write, one bank
      - the insert takes the write port; the data write waits and ``sti_ready`` falls for a cycle
    * - drain and load, one bank
