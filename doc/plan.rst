@@ -287,7 +287,7 @@ Each bank has one read port and one write port. For the read port the older of t
 Drain
 ~~~~~
 
-The drain queue takes each committed handle in commit order. Its head is issued into the next return slot when one is free, and slots are presented on the drain port strictly in order. A bank read returns in Q6 and is registered at the top, and in Q7 a result for the oldest slot goes straight into the drain output register. A slot whose read comes back as replay is issued again, ahead of new ones. A stale slot is dropped and counted as a protocol error. Each slot keeps the commit sequence number of its handle (the drain queue's head counts the commits, as the steer does), and a read that returns a live committed entry with another sequence number is stale too. This happens when a commit named a free entry that a later store took and committed before the read, and without the check that store would drain in the bad commit's place and again in its own. The overflow buffer answers a drain read from its flops two cycles after issue. A slot is free again when its store moves into the output register, about 7 cycles after its issue, so 8 slots still sustain one drain a cycle (the workload gives 5.0 transfers a cycle).
+The drain queue takes each committed handle in commit order. Its head is issued into the next return slot when one is free, and slots are presented on the drain port strictly in order. A bank read returns in Q6 and is registered at the top, and in Q7 a result for the oldest slot goes straight into the drain output register. A slot whose read comes back as replay is issued again, ahead of new ones. A stale slot is dropped and counted as a protocol error. Each slot keeps the commit sequence number of its handle (the drain queue's head counts the commits, as the steer does), and a read that returns a live committed entry with another sequence number is stale too. This happens when a commit named a free entry that a later store took and committed before the read, and without the check that store would drain in the bad commit's place and again in its own. A commit takes only a live, uncommitted entry, so a second commit of a store leaves the entry's sequence number as it was, and the second slot reads stale. The overflow buffer answers a drain read from its flops two cycles after issue. A slot is free again when its store moves into the output register, about 7 cycles after its issue, so 8 slots still sustain one drain a cycle (the workload gives 5.0 transfers a cycle).
 
 A skid register stands behind the drain output register. A slot's store leaves whenever the skid register is empty: into the output register when that is empty or transfers in the same cycle, else it stays in the skid register, which moves into the output register at the next transfer. The skid register takes every store that leaves its slot and marks it valid only when the output register is busy, so its data enable does not depend on ``drain_ready``. The output register's next contents and their valid are formed without the ready, which then selects between the cases with and without a transfer as the last gate before the output register's enable and the two valids. The slot decision therefore reads the skid register's state and never ``drain_ready``, and the port keeps its handshake, one transfer a cycle and its latency. This was changed after the RTL freeze, on the report of run top-8: ``drain_ready`` arrives from the south edge after its 500 ps budget, taken at the reference register (556 ps at the slow corner), and decided in the same cycle the slots' clock gate enables and registers 240 um away in the north strip, whose gates are clocked at 361 ps. Setup missed by 130.9 ps at the slow corner on 988 endpoints, and by 210 ps on the global routes before the early gated branches were delayed. With the skid register, ``drain_ready`` ends at the output register (135 flops with a data enable), the two valids and the free request. Two earlier forms missed after placement. In run top-9 the skid register's enable still waited for ``drain_ready``, and the placer spread its 122 flops between the slots and the port (-92 ps). In the next form synthesis moved the ready into the slot logic, so it crossed the strip twice through four cells (-269 ps). The ready now selects last on kept nets (``next_valid``, ``head_load``). The bench runs and the mutants were run again on the changed RTL.
 

@@ -143,8 +143,9 @@ module sq_bank_entries
       assign data_take[s][w] = dw_valid && (dw_set == 4'(s)) && (dw_way == 3'(w)) && live &&
                                (entry_generation[s][w] == dw_generation) && !entry_data_valid[s][w];
 
+      // a second commit of a committed store must not overwrite its sequence
       assign commit_take[s][w] = cm_valid && (cm_set == 4'(s)) && (cm_way == 3'(w)) && live &&
-                                 (entry_generation[s][w] == cm_generation);
+                                 (entry_generation[s][w] == cm_generation) && !entry_committed[s][w];
 
       assign free_take[s][w] = fr_valid && (fr_set == 4'(s)) && (fr_way == 3'(w)) && entry_valid[s][w];
 
