@@ -561,6 +561,8 @@ module tobol_sq_tb #(
 
   // Bad commit of a drained way or overflow entry that is taken again while the drain is held
 
+  // Commit of the handle that an insert in flight will receive, then the store's own commit
+
   // Start-up
 
   // Test program; class methods keep each helper out of line
@@ -3482,6 +3484,102 @@ module tobol_sq_tb #(
       check_counters("bad commit overflow");
     endtask
 
+    // A commit names the handle that an insert to a drained way, or with overflow set to a drained overflow entry
+    // of a full set, will receive, 0 to 4 cycles after the insert. The drain is held, and the store's own commit
+    // comes 24 cycles after its data, so that a drain read of the store can fall between the two commits. Either
+    // commit may count; the store leaves once and the other commit is one protocol error. Nothing else commits
+    // between the two, so the drain order does not depend on which of them counted.
+    task automatic early_commit_round(int round, int bank, int set, bit overflow, int parked, int distance);
+      logic [48:0] used[$];
+      logic [48:0] held_addr[$];
+      logic [11:0] held_handle[$];
+      logic [63:0] held_data[$];
+      logic [48:0] expected_addr[$];
+      logic [7:0] expected_mask[$];
+      logic [63:0] expected_data[$];
+      string expected_name[$];
+      logic [11:0] drained;
+      logic [11:0] coming;
+      insert_result_t r;
+      int protocol_errors;
+      int drain_count;
+      int insert_id;
+      int early_id;
+      int data_id;
+      int commit_id;
+      int t;
+      string where;
+      string entry;
+      entry = overflow ? $sformatf("overflow entry after %0d parked", parked) : "way";
+      where = $sformatf("round %0d, bank %0d set %0d, %s, early commit at insert + %0d", round, bank, set, entry,
+                        distance);
+      readies_high();
+      if (overflow) drain_overflow_entry(bank, set, parked, used, drained);
+      else drain_last_way(bank, set, used, held_addr, held_handle, held_data, drained);
+      coming = drained ^ 12'h1;
+      expect_read(STATUS, 32'h0, {where, ": STATUS before the early commit"});
+
+      // Counters read afresh each round, so that a double drain fails its own round and not the ones after it
+      counters_now(protocol_errors, drain_count);
+
+      // Drain held; the insert, then the commit of the handle it will receive
+      drain_policy = 1;
+      expected_addr.push_back(addr_apart(bank, set, used));
+      expected_mask.push_back(random_mask());
+      expected_data.push_back(random64());
+      expected_name.push_back($sformatf("I(%h)", coming));
+      t = cycle + 6;
+      insert_id = insert_op(expected_addr[0], expected_mask[0], new_age(), t);
+      early_id = commit_op(coming, t + distance);
+      wait_insert(insert_id, r);
+      if (r.status != ACCEPTED || r.handle != coming)
+        fail($sformatf("%s: insert answered %s handle %h, expected ACCEPTED handle %h; the case is not set up",
+                       where, model.insert_name(r.status), r.handle, coming));
+
+      // Data, and the store's own commit
+      data_id = data_op(coming, expected_data[0], t + 8);
+      commit_id = commit_op(coming, t + 32);
+      wait_transfer(early_id);
+      wait_transfer(data_id);
+      wait_transfer(commit_id);
+      if (transfer_cycle[insert_id] != t || transfer_cycle[early_id] != t + distance ||
+          transfer_cycle[data_id] != t + 8 || transfer_cycle[commit_id] != t + 32)
+        fail($sformatf("%s: insert, early commit, data and own commit in %0d, %0d, %0d and %0d, intended %0d, %0d, %0d and %0d",
+                       where, transfer_cycle[insert_id], transfer_cycle[early_id], transfer_cycle[data_id],
+                       transfer_cycle[commit_id], t, t + distance, t + 8, t + 32));
+
+      // Drain released at insert + 55
+      while (cycle < t + 54) tick();
+      if (drains.size() != 0) fail($sformatf("%s: %0d drains while drain_ready was low", where, drains.size()));
+      drain_policy = 0;
+      wait_quiet();
+      tick(FREE_CYCLES);
+      check_drains(where, expected_addr, expected_mask, expected_data, expected_name);
+
+      // One drain and one protocol error, whichever commit counted
+      drain_count++;
+      protocol_errors++;
+      wait_hclk(12);
+      expect_read(DRAINS, 32'(drain_count), {where, ": DRAINS (the store once)"});
+      expect_read(PROTOCOL_ERRORS, 32'(protocol_errors),
+                  {where, ": PROTOCOL_ERRORS (one of the two commits)"});
+      expect_read(STATUS, 32'h2, {where, ": STATUS after the early commit"});
+      expect_write(ERROR_CLEAR, 32'h1, "ERROR_CLEAR");
+      cleanup();
+    endtask
+
+    // The first round is bank 1 set 7 with the early commit one cycle after the insert. The overflow rounds park
+    // 0 to 7 stores of the set before the entry, and round 15 parks seven, so its entry is the last of the buffer.
+    task automatic test_early_commits();
+      int distances[5] = '{1, 2, 3, 4, 0};
+      for (int round = 0; round < 10; round++)
+        early_commit_round(round, (1 + 3 * round) % 8, (7 + 5 * round) % 16, 0, 0, distances[round % 5]);
+      for (int round = 0; round < 10; round++)
+        early_commit_round(10 + round, (2 + 3 * round) % 8, (9 + 7 * round) % 16, 1, (3 * round) % 8,
+                           distances[round % 5]);
+      check_counters("early commits");
+    endtask
+
     task automatic test_registers_basic();
       int result;
       expect_read(CTRL, 32'h0, "CTRL after reset");
@@ -4197,6 +4295,7 @@ module tobol_sq_tb #(
           test_bad_commit_reuse();
           test_bad_commit_overflow();
         end
+        "early_commits":       test_early_commits();
         default:               fail($sformatf("unknown test %s", test_name));
       endcase
       tick(20);
