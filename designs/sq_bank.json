@@ -59,8 +59,7 @@
       "+test=reset_min +start=both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_min +start=core +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_min +start=hclk +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=bad_commits +seed=11",
-      "+test=early_commits +seed=12"
+      "+test=bad_commits +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

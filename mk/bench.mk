@@ -4,8 +4,9 @@ BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 1.111
 # Ways a set. The banks take BANK_WAYS from the package, not the top's WAYS, so another value builds from a copy
-# of the package set to it. Only the bad_commits and early_commits runs suit another value
-# (BENCH_RUNS="test=bad_commits,seed=11 test=early_commits,seed=12"), and such a build needs a BENCH_BUILD of its own.
+# of the package set to it. Only the bad_commits run suits another value (BENCH_RUNS=test=bad_commits,seed=11), and
+# such a build needs a BENCH_BUILD of its own. Sign-off takes at most 12 bench runs, so that run also holds the
+# early commit rounds.
 BENCH_WAYS ?= 4
 BENCH_PKG := $(if $(filter 4,$(BENCH_WAYS)),rtl/sq_pkg.sv,$(BENCH_BUILD)/sq_pkg.sv)
 BENCH_DESIGN ?= $(BENCH_PKG) $(filter-out rtl/sq_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -25,8 +26,7 @@ BENCH_RUNS ?= test=workload \
               test=reset_min,start=both,seed=8,verilator+rand+reset+2,verilator+seed+8 \
               test=reset_min,start=core,seed=9,verilator+rand+reset+2,verilator+seed+9 \
               test=reset_min,start=hclk,seed=10,verilator+rand+reset+2,verilator+seed+10 \
-              test=bad_commits,seed=11 \
-              test=early_commits,seed=12
+              test=bad_commits,seed=11
 
 .PHONY: bench xprop
 

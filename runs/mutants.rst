@@ -157,4 +157,4 @@ Known weaknesses of the testbench
 
 - The directed ``order`` and ``flush`` tests drew their addresses at random within one set, and about one pair in 256 shared a partial tag, where a younger alias makes ``RETRY`` or ``NODATA`` the specified answer instead of the exact one that the test expected. A sweep of seeds 41 to 60 failed 15 of 40 runs so. These tests now take addresses that alias nothing in their set (``addr_apart``), and the sweep passes 40 of 40. The default runs were not affected.
 - The reference model does not model the filter, so where a store with the load's address lies under a younger alias it accepts that store's ``FORWARD`` as well as ``RETRY``. The random tests would therefore not catch a design that forwards past a younger alias. The bank's own search selects the youngest matching partial tag, which prevents it there; the overflow buffer's match was not examined for this case.
-- When a commit names the handle that an insert in flight will receive, the reference model always counts that commit as the protocol error and the store's own commit as the one that counts, where the interface allows either. The ``early_commits`` run therefore commits nothing else between the two commits, so that the drain order is the same either way. A test with another commit between them would meet a false order error from the model, and the bench cannot tell which of the two commits counted. The model also counts the protocol error at the commit, where the design counts it when the drain skips the slot, so the counters are compared only after the drain.
+- When a commit names the handle that an insert in flight will receive, the reference model always counts that commit as the protocol error and the store's own commit as the one that counts, where the interface allows either. The early commit rounds of the ``bad_commits`` run therefore commits nothing else between the two commits, so that the drain order is the same either way. A test with another commit between them would meet a false order error from the model, and the bench cannot tell which of the two commits counted. The model also counts the protocol error at the commit, where the design counts it when the drain skips the slot, so the counters are compared only after the drain.

@@ -4294,6 +4294,7 @@ module tobol_sq_tb #(
           test_stale_commit_flush();
           test_bad_commit_reuse();
           test_bad_commit_overflow();
+          test_early_commits();
         end
         "early_commits":       test_early_commits();
         default:               fail($sformatf("unknown test %s", test_name));
