@@ -115,6 +115,8 @@ With the case in, the top's check caught 29 of 30 and 20 of 20 on the final RTL 
 
 The bad-commit mends (a stale commit in a flush's cycle, and a drain read checked against its slot's commit sequence) came with the bench run ``bad_commits``, which fails on the RTL before them with 72 errors. On the mended RTL the top's check caught 29 of 30 and 20 of 20 (348 s with six jobs), ``bad_commits`` catching the control mutant that ties the commit's generation bit to 0 in bank 7's commit match. The drain mutant moved to ``sq_drain.sv:378``, and its reason below still holds. In the whole sign-off runs of bank-12 and bank-13 on the same RTL the bank's check passed with the five survivors of the table below, two of them at new lines (``sq_bank_entries.sv:342`` and ``:141``).
 
+The bank's commit now takes only an uncommitted entry, so that a store whose early commit counted for its insert in flight drains once. Its test is the early commit rounds of ``bad_commits`` (a commit of the handle that the insert will receive, 0 to 4 cycles after it, then the store's own commit with the drain held), which fail on the RTL before the mend with 42 errors, all in the bank-way rounds with the commit 1 to 4 cycles after the insert. On the mended RTL the top's check caught 29 of 30 and 20 of 20 (640 s with three jobs, the rounds then a run of their own), and the bank's 28 of 30 and 17 of 20 (135 s with six jobs) with the five survivors of the table below, the ``empty`` one now at ``sq_bank_entries.sv:343``.
+
 Survivors
 ---------
 
@@ -136,7 +138,7 @@ The top's survivor changes only the timing of some drains, which the interface s
      - write clock gate of the macro at depth 1, column 0, enable stuck at 1
      - The macro's own write enable pin still carries the write enable, so the extra clock edges write nothing. Only power changes.
    * - ``sq_bank``
-     - ``sq_bank_entries.sv:342``
+     - ``sq_bank_entries.sv:343``
      - entry 4 left out of ``empty``
      - The top does not use a bank's ``empty``. Inside the bank it can only close the root clock gate while nothing is in flight (no request, pipeline stage, walk, filter removal or result), when no register would change anyway.
    * - ``sq_bank``
