@@ -6,11 +6,15 @@
 # beside it. The top's GDS and sign-off read the views of the bank's final database.
 
 BANK_JOBS ?= 6
+# The bank's routing is the longest stage before the top's global route, which waits for it, and it overlaps the
+# top's placement and tree for about 20 minutes only (run top-23: 64 minutes of detailed route on 6 threads)
+BANK_ROUTE_JOBS ?= 10
 TOP_JOBS ?= 8
 # The top's global route runs beside the bank's slew step and whole run (about 50 minutes against its 75), and its
 # detailed route alone after them
 TOP_ROUTE_JOBS ?= 14
 SIGNOFF_JOBS ?= 8
+comma := ,
 SIGNOFF_LOG := $(BUILD_DIR)/signoff_logs
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 # Runs on intermediate databases stay out of build/signoff: the top's level check took another bank run found
@@ -51,7 +55,7 @@ signoff_run = signoff run signoff/$(1).toml --record -j $(2) --out $(SIGNOFF_OUT
 # limit, and the whole sign-off run judges the slew step's database (the variant in signoff/sq_bank.toml). The
 # repair round of mk/eco.mk (sq_bank-eco) is for a base that misses setup or hold, and runs only by hand.
 signoff-bank-base:
-	$(MAKE) sq_bank-final NUM_CORES=$(BANK_JOBS)
+	$(MAKE) sq_bank-final NUM_CORES=$(BANK_ROUTE_JOBS)
 	signoff run signoff/sq_bank.toml -D variant=base --only electrical,slack -j $(BANK_JOBS) \
 		--out $(SIGNOFF_STEPS)/sq_bank_base > $(SIGNOFF_LOG)/sq_bank_base.log 2>&1; \
 		for corner in SS TT FF; do \
@@ -91,26 +95,29 @@ signoff-top-route:
 		do-5_route.sdc
 
 # The route repair on the routed base with its finish stage and the GDS with the bank's final GDS, then the three
-# ECO rounds of mk/tobol_sq.mk, each on sign-off's extraction of the database before it (its slack, electrical and
-# routing checks alone, for their parasitics and routing violations), and the whole sign-off run on the third
-# round's database (the variant in signoff/tobol_sq.toml) with the bank's final views. The committed bump sites
-# must be those of this floorplan.
-top_step = signoff run signoff/tobol_sq.toml -D variant=$(1) --only slack,electrical,routing -j $(SIGNOFF_JOBS) \
+# ECO rounds of mk/tobol_sq.mk, each on sign-off's extraction of the database before it (its slack and electrical
+# checks alone, for the parasitics, and its routing check where the next round routes its violations again), and
+# the whole sign-off run on the third round's database (the variant in signoff/tobol_sq.toml) with the bank's final
+# views. The routing check takes about 23 of a step's 26 minutes at the top (run top-22), and the first round
+# routes every signal net again, so its step on the route repair leaves it out. The committed bump sites must be
+# those of this floorplan.
+top_step = signoff run signoff/tobol_sq.toml -D variant=$(1) --only $(2) -j $(SIGNOFF_JOBS) \
 	--out $(SIGNOFF_STEPS)/tobol_sq_$(1) > $(SIGNOFF_LOG)/tobol_sq_$(1).log 2>&1; \
 	for corner in SS TT FF; do \
 	  test -s $(SIGNOFF_STEPS)/tobol_sq_$(1)/parasitics/$$corner.spef || touch $(SIGNOFF_LOG)/tobol_sq_$(1).failed; \
 	done; \
-	test -f $(SIGNOFF_STEPS)/tobol_sq_$(1)/routing/violations.txt || touch $(SIGNOFF_LOG)/tobol_sq_$(1).failed
+	$(if $(findstring routing,$(2)),test -f $(SIGNOFF_STEPS)/tobol_sq_$(1)/routing/violations.txt || \
+	  touch $(SIGNOFF_LOG)/tobol_sq_$(1).failed,true)
 
 signoff-top:
 	$(MAKE) tobol_sq-route-repair NUM_CORES=$(TOP_ROUTE_JOBS)
 	$(MAKE) bump-sites BUMP_OUTPUT=$(SIGNOFF_LOG)/tobol_sq_bumps.toml
 	cmp $(SIGNOFF_LOG)/tobol_sq_bumps.toml signoff/tobol_sq_bumps.toml || touch $(SIGNOFF_LOG)/bump-sites.failed
-	$(call top_step,repair)
+	$(call top_step,repair,slack$(comma)electrical)
 	$(MAKE) tobol_sq-eco NUM_CORES=$(TOP_ROUTE_JOBS)
-	$(call top_step,eco)
+	$(call top_step,eco,slack$(comma)electrical$(comma)routing)
 	$(MAKE) tobol_sq-eco2 NUM_CORES=$(TOP_ROUTE_JOBS)
-	$(call top_step,eco2)
+	$(call top_step,eco2,slack$(comma)electrical$(comma)routing)
 	$(MAKE) tobol_sq-eco3 NUM_CORES=$(TOP_ROUTE_JOBS)
 	$(call signoff_run,tobol_sq,$(SIGNOFF_JOBS))
 
