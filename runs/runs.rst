@@ -397,3 +397,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 3 markers after the detailed route, 9 after the route repair; sign-off's routing check passes; 143 slew pins over at SS
      - die 548.10 x 274.05 um
      - `top-22 <top_22.rst>`_
+   * - bank-14
+     - ``sq_bank``
+     - ``make signoff`` from a clean checkout of commit 0a333fc, where a commit takes only an uncommitted entry; the routed base passed sign-off's slack and electrical checks, so the slew step left it as it was; whole sign-off run SIGNOFF PASS, 27 checks (lock not applicable in the clone)
+     - +41.6 at SS (sign-off)
+     - 0
+     - +1.4 at FF (sign-off)
+     - 0
+     - 0 router markers; routing, DRC and LVS pass in sign-off
+     - 90.72 um square, 53.59%
+     - `top-23 <top_23.rst>`_

@@ -6,18 +6,18 @@ sq_bank,bench_load_end_ns,3376.59
 sq_bank,bench_load_latency_cycles,7
 sq_bank,bench_load_start_ns,262.988
 sq_bank,bench_sustained_ops_per_cycle,5
-sq_bank,cell_area_um2,3644.78
-sq_bank,core_area_um2,7987
-sq_bank,die_area_um2,8181.2
+sq_bank,cell_area_um2,3659.14
+sq_bank,core_area_um2,8035.33
+sq_bank,die_area_um2,8230.12
 sq_bank,excepted_endpoints,0
 sq_bank,exceptions,2
-sq_bank,hold_slack_ns,0.005074
+sq_bank,hold_slack_ns,0.00142
 sq_bank,period_ns,1.111
-sq_bank,power_mw,20.5001
-sq_bank,setup_slack_ns,0.024927
-sq_bank,synth_cells,22629
+sq_bank,power_mw,20.283
+sq_bank,setup_slack_ns,0.041611
+sq_bank,synth_cells,22764
 sq_bank,timed_endpoints,16742
-sq_bank,wire_length_um,278776
+sq_bank,wire_length_um,282140
 tobol_sq,bench_cycles,5516
 tobol_sq,bench_idle_end_ns,6133.24
 tobol_sq,bench_idle_start_ns,3686.84

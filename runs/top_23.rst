@@ -1,0 +1,82 @@
+Run top-23: a commit takes only an uncommitted entry
+====================================================
+
+Run top-23, with run bank-14 as its bank part, is ``make signoff`` in a clean clone of commit 0a333fc with an empty build folder, started at 04:59 UTC on 15 cores. It is the first layout of the RTL in which a bank's commit takes only an uncommitted entry (commit 0a333fc), on top of the bad-commit mends of run top-22, so that a store whose early commit counted for its insert in flight drains once. The ports of both levels are those of release 1.0.
+
+Checks of the mend
+------------------
+
+The early commit rounds of the bench run ``bad_commits`` (seed 11) commit the handle that an insert in flight will receive, 0 to 4 cycles after the insert, then send the store's data and its own commit while ``drain_ready`` is low. Ten rounds use a bank way and ten an overflow entry of a full set. On the RTL before the mend the bank-way rounds with the commit 1 to 4 cycles after the insert fail, with 42 errors in all, for example::
+
+   BENCH ERROR cycle 229: round 0, bank 1 set 7, way, early commit at insert + 1: 2 drains: I(177) I(177), expected 1: I(177); drain 2 is addr 0a89a8571b88e mask f0 data b9f2cfdf00000000
+   BENCH ERROR cycle 300: round 0, bank 1 set 7, way, early commit at insert + 1: DRAINS (the store once) reads 00000003, expected 00000002
+   BENCH ERROR cycle 329: round 0, bank 1 set 7, way, early commit at insert + 1: PROTOCOL_ERRORS (one of the two commits) reads 00000000, expected 00000001
+
+The rounds with the commit in the insert's own cycle and all overflow rounds passed there too. On the mended RTL the default bench passes, and the rounds also pass with 6 ways a set. Sign-off's lock, design and bench checks pass at commit 79efb68 (the rounds first stood as a 13th run, which the design check refused: at most 12). The top's mutant check caught 29 of 30 and 20 of 20 and the bank's 28 of 30 and 17 of 20, each with its known survivors (``runs/mutants.rst``), and both Murphi models pass (``make model``: 13,013,760 and 8,589,957 states in 190 s and 114 s). ``make ci`` passed from a clean clone at commit ecd7312 (13 passed).
+
+Stage times
+-----------
+
+.. code-block:: text
+
+   04:59  start: memory release and flow platform, the bank's synthesis, floorplan, placement and tree (12 minutes)
+   05:11  the bank's global route (8 minutes), beside the top's synthesis, placement and tree (05:13 to 05:50)
+   05:19  the bank's detailed route on 6 threads: 10,949, 3,568, 2,911, 185, 7, 3, 3, 2, 2, 2 ... 0 violations (64 minutes)
+   06:26  sign-off's extraction, slack and electrical checks on the bank's routed base (2 minutes), the bank's views
+   06:31  the top's global route stage (8 threads), beside the bank's slew step and whole sign-off run
+
+The top waited 40 minutes at its tree for the bank's routed base. The bank's detailed route now runs on 10 threads in ``make signoff`` (``BANK_ROUTE_JOBS``), since it overlaps the top's own flow for about 20 minutes only.
+
+Bank: run bank-14
+-----------------
+
+The bank's synthesis gives 22,764 cells (run bank-12, before this mend: 22,629), so its outline is a 90.72 um square again, as in release 1.0, and the top's die 549.18 x 274.59 um. The committed bump sites were those of the 90.45 um bank, so ``make bump-sites`` wrote them again (commit fd6c281); the file equals release 1.0's.
+
+Sign-off's check of the routed base passed its slack and electrical checks (83 s), so the slew step found nothing to split and its database is a copy of the base:
+
+.. code-block:: text
+
+   [INFO FLW-0991] before: slow setup 24.4 ps (TNS 0.0), hold 24.9 ps (TNS 0.0); fast setup 226.6 ps (TNS 0.0), hold 7.4 ps (TNS 0.0); 0 slew and 0 capacitance violations
+   [INFO FLW-0990] no violation, the eco variant is a copy of .../sq_bank/base/6_final.odb
+
+The step's figures come from the flow's SDC with three corners in one session. Sign-off reads hold at FF 6.0 ps tighter (+1.4 ps) and setup at SS 17.2 ps looser (+41.6 ps).
+
+The whole ``signoff run signoff/sq_bank.toml --record -j 6`` ended in 16 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 929 s
+   PASS  mutants      2 of 2 items passed, 969 s
+   figures: synth_cells=22764 die_area_um2=8230.1 core_area_um2=8035.3 cell_area_um2=3659.1 wire_length_um=2.8214e+05
+            power_mw=20.283 period_ns=1.111 setup_slack_ns=0.041611 hold_slack_ns=0.00142 timed_endpoints=16742
+   SIGNOFF PASS sq_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in the clone, which lies outside the project's own folder; in the project it passes (commit 79efb68). The die area is 8,230.1 um2 against the goal's 8,231. ``make check-utilization`` gives 53.59% and ``make scan-shift-bank`` shifts both chains (65 and 64 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - bank-11 (release 1.0)
+     - bank-13
+     - bank-14
+   * - setup at SS
+     - +35.4 ps
+     - +24.9 ps
+     - +41.6 ps
+   * - hold at FF
+     - +1.9 ps
+     - +5.1 ps
+     - +1.4 ps
+   * - slew pins over
+     - 0
+     - 0
+     - 0
+   * - outline
+     - 90.72 um square
+     - 90.45 um square
+     - 90.72 um square
+   * - result
+     - PASS, 28
+     - PASS, 28
+     - PASS, 27 (lock not applicable)
