@@ -328,29 +328,29 @@ Floorplan
 Bank
 ~~~~
 
-Synthesis at WAYS = 4 gives 22,629 cells a bank (3,885 flops, run bank-12) and 494 um2 of macro Liberty area. After the swap to scan flops the cells take 3,342 um2 by their outlines. The six macros take 613 um2 by their outlines (6.08 by 16.8 um each). Each macro input may need up to five hold buffers (the macros want 50 ps of hold at every corner), so we keep 227 um2 for 624 inputs, 4,183 um2 in all at the floorplan.
+Synthesis at WAYS = 4 gives 22,764 cells a bank (3,885 flops, run bank-14) and 494 um2 of macro Liberty area. After the swap to scan flops the cells take 3,385 um2 by their outlines. The six macros take 613 um2 by their outlines (6.08 by 16.8 um each). Each macro input may need up to five hold buffers (the macros want 50 ps of hold at every corner), so we keep 227 um2 for 624 inputs, 4,225 um2 in all at the floorplan.
 
 The clock tree, the repair buffers and both ECO stages add to that. Run bank-5 ended at 4,314 um2 of cells, taps and macros, 2.54% over the floorplan's figure, and at 55.34% in a core sized for the floorplan's figure alone (88.29 um). The core is therefore sized for the final area, with the growth of run bank-5 rounded up to 1.026:
 
 .. code-block:: text
 
-   side = sqrt(4183 x 1.026 / 0.54) = 89.15 um, rounded up to whole rows: 89.37 um (331 rows)
+   side = sqrt(4225 x 1.026 / 0.54) = 89.60 um, rounded up to whole rows: 89.64 um (332 rows)
 
-and the die adds a 0.54 um margin on each side for the outer rails, 90.45 um square (8,181 um2). The macros stand three along the west edge (mirrored, pins facing east) for depth 0 and three along the east edge (pins facing west) for depth 1, stacked from the south edge and flush with the core edge, so that the depth mux and the full-address compare sit between them. All 564 pins are on the north edge. The bank routes on M2 to M6, with M5 and M6 straps and its supply pins on M6.
+and the die adds a 0.54 um margin on each side for the outer rails, 90.72 um square (8,230 um2). The macros stand three along the west edge (mirrored, pins facing east) for depth 0 and three along the east edge (pins facing west) for depth 1, stacked from the south edge and flush with the core edge, so that the depth mux and the full-address compare sit between them. All 564 pins are on the north edge. The bank routes on M2 to M6, with M5 and M6 straps and its supply pins on M6.
 
-The plan estimated 24,000 cells a bank. WAYS = 4 gives 22,629, 6% under. WAYS = 5 would come to about 26,000 cells but needs a third macro row (nine macros a bank, 72 in all), which the macro count of the specification (six a bank, 48 in all) rules out, so WAYS stays at 4.
+The plan estimated 24,000 cells a bank. WAYS = 4 gives 22,764, 5% under. WAYS = 5 would come to about 26,000 cells but needs a third macro row (nine macros a bank, 72 in all), which the macro count of the specification (six a bank, 48 in all) rules out, so WAYS stays at 4.
 
 Top
 ~~~
 
-The die is sized from its strips and not from the banks alone. Four banks and three channels of at most 12 um fill the width between the west and east strips, and two banks, one channel, a north strip and a south strip fill the height. The banks come from the specification's 54% utilization (90.45 um square above) and the channels from its 12 um limit, snapped to the site and M5 grid (11.664 um) and to whole rows (11.88 um). The strips are sized by what must cross them:
+The die is sized from its strips and not from the banks alone. Four banks and three channels of at most 12 um fill the width between the west and east strips, and two banks, one channel, a north strip and a south strip fill the height. The banks come from the specification's 54% utilization (90.72 um square above) and the channels from its 12 um limit, snapped to the site and M5 grid (11.664 um) and to whole rows (11.88 um). The strips are sized by what must cross them:
 
 .. code-block:: text
 
-   height = south 4.86 + 2 x 90.45 + channel 11.88 + north 76.41 = 274.05 um
-   width  = 2 x height                                          = 548.10 um
-   west and east strips = (548.10 - 4 x 90.45 - 3 x 11.664) / 2 = 75.65 um (75.60 um on the site grid)
-   die area = 548.10 x 274.05                                   = 150,207 um2
+   height = south 4.86 + 2 x 90.72 + channel 11.88 + north 76.41 = 274.59 um
+   width  = 2 x height                                          = 549.18 um
+   west and east strips = (549.18 - 4 x 90.72 - 3 x 11.664) / 2 = 75.65 um (75.60 um on the site grid)
+   die area = 549.18 x 274.59                                   = 150,799 um2
 
 Runs top-1 to top-6 used the banks of the floorplan's own estimate (89.37 um) and a die of 543.78 x 271.89 um.
 
