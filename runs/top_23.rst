@@ -80,3 +80,20 @@ The lock check is not applicable in the clone, which lies outside the project's 
      - PASS, 28
      - PASS, 28
      - PASS, 27 (lock not applicable)
+
+Top: global route stage
+-----------------------
+
+The top's global route stage took 67 minutes on 8 threads (06:31 to 07:39) and ended far from setup closure, where run top-22's ended at +7.0 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 2578 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 2242 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3418 hold buffers.
+   [INFO FLW-0975] after global routing and repair: setup -163.6 ps (TNS -13424.7), hold 7.6 ps, 45 slew and 0 capacitance violations
+
+Setup repair stopped at -127.2 ps on 226 endpoints, and the hold repair after it took 36 ps more. Every one of the worst endpoints is a bit of the drain's read return register (``u_drain.bank_return_data[16]`` and its neighbours). The path starts at ``u_bank4/rr_valid``, which leaves the south-west bank 477 ps after its clock pin, and runs through two wire buffers, the AND that qualifies the bank's return, and eight more buffers of the select tree (fanouts up to 5) into the return data multiplexer (``AO32``, ``OR4``, ``OA21``). On the placement estimate of the same database (a probe with OpenSTA) it misses by 50.9 ps, so the global routes add about 110 ps to it. On that estimate the bank's clock pin sees the clock at 329 ps and the return register at 409 ps, 58 ps ahead of the mean arrival at the top's registers after the tree (467 ps), so the register's clock takes back part of the cycle from this path. This is the path class of record top-21's worst (``u_bank0/rr_valid`` into ``u_drain.bank_return_addr[47]``, +12.0 ps at sign-off after three ECO rounds), and of run top-22's worst after its route repair, there behind a return register clocked 118.6 ps late.
+
+The cause of the difference to run top-22 was not found. The top's RTL is the same, and the bank's views differ in the bank's own layout (run bank-14 against bank-12) and in its outline (90.72 against 90.45 um). The hold repair stalled for about 20 minutes at a scan link into the merge's tail register (``g_merge[0].u_merge.g_tail[2].stored[10]`` SI, from -79.9 ps).

@@ -1,25 +1,25 @@
 Tobol-SQ
 ========
 
-Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query. In release 1.0 the bank is signed off and the top is not; since run top-21 the top's whole sign-off run passes too, while the flat checks across both levels still miss. Those layouts are of the RTL before the bad-commit mends of commit 12ee8bf. On the mended RTL the bank is signed off again (run bank-13) and the top is not yet (run top-22, see Status below).
+Tobol-SQ is the late-binding, address-banked store queue of one core of a server processor, in SystemVerilog and taken through an OpenROAD flow on ASAP7 at a 900 MHz core clock. A store takes an entry when its address resolves. An address hash steers it to one of eight bank partitions (`sq_bank`, 16 sets of 4 ways, six `fakeregfile_32x46` each), and the top (`tobol_sq`) adds an eight-entry overflow buffer, hash steering with bank-conflict arbitration, the age merge of bank and overflow hits, the in-order drain to the L1 data cache and AHB-Lite registers. Loads get the bytes of the youngest older store that overlaps them, 7 cycles after their query. In release 1.0 the bank is signed off and the top is not; since run top-21 the top's whole sign-off run passes too, while the flat checks across both levels still miss. Those layouts are of the RTL before the bad-commit mends (commits 12ee8bf and 0a333fc). On the mended RTL the bank is signed off again (run bank-14, commit 0a333fc) and the top is not yet (runs top-22 and top-23, see Status below).
 
 ![top after its third ECO round, run top-21: banks red, standard cells blue](runs/tobol_sq_routed.png)
 
 Targets and results
 -------------------
 
-Each figure names the run and the commit whose files made it. The layout figures are of the RTL before commit 12ee8bf, which mends two faults of bad commits (a stale commit in a flush's cycle, and a bad commit whose entry a later store takes and commits), except where a row names run bank-13, the mended bank (record top-22); the bench's figures are the same on the mended RTL. Run top-21 is three ECO rounds on release 1.0's top, made with the files of commit 7a7e56e and judged by a whole sign-off run (record top-21); runs bank-11 and top-19 are release 1.0, `make signoff` from a clean checkout of commit 4478936 run to its end, and their figures equal those of runs bank-10 and top-18 (commit 4463d72, the top continued from its global route at commit ebad230). Run top-8 ran from the files of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
+Each figure names the run and the commit whose files made it. The layout figures are of the RTL before commits 12ee8bf and 0a333fc, which mend three faults of bad commits (a stale commit in a flush's cycle, a bad commit whose entry a later store takes and commits, and a second commit of a committed store), except where a row names run bank-14, the mended bank at commit 0a333fc (record top-23), or run top-22 or top-23; the bench's figures are the same on the mended RTL. Run top-21 is three ECO rounds on release 1.0's top, made with the files of commit 7a7e56e and judged by a whole sign-off run (record top-21); runs bank-11 and top-19 are release 1.0, `make signoff` from a clean checkout of commit 4478936 run to its end, and their figures equal those of runs bank-10 and top-18 (commit 4463d72, the top continued from its global route at commit ebad230). Run top-8 ran from the files of commit 37ffe3a up to its global route. Paths through the register files rest on their typical-only view, so those timing figures are estimates.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps (run bank-13, mended RTL: +24.9 ps); top +12.0 ps (run top-19: -25.1 ps; run top-22, mended RTL, before its ECO rounds: -56.2 ps at commit 60c67ec); flat across both levels -3.7 ps at SS on 1 endpoint (`make flat-timing`, the input `commit_valid`, whose budget counts from a mean arrival that flat takes in the banks' later registers), +177.4 ps at FF | bank-11; top-21 (flat timing with bank-11) |
-| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF (run bank-13: +5.1 ps); top +0.4 ps at SS, +3.5 ps at TT, +3.0 ps at FF (run top-19: -15.8 ps at FF); flat +0.4 ps at SS, -9.5 ps at FF at the outputs `sth_handle[10]`, `sth_handle[0]` and `scan_out[18]` (the same mean arrival) | bank-11; top-21 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps (run bank-14, mended RTL: +41.6 ps); top +12.0 ps (run top-19: -25.1 ps; run top-22, mended RTL, before its ECO rounds: -56.2 ps at commit 60c67ec); flat across both levels -3.7 ps at SS on 1 endpoint (`make flat-timing`, the input `commit_valid`, whose budget counts from a mean arrival that flat takes in the banks' later registers), +177.4 ps at FF | bank-11; top-21 (flat timing with bank-11) |
+| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF (run bank-14: +1.4 ps); top +0.4 ps at SS, +3.5 ps at TT, +3.0 ps at FF (run top-19: -15.8 ps at FF); flat +0.4 ps at SS, -9.5 ps at FF at the outputs `sth_handle[10]`, `sth_handle[0]` and `scan_out[18]` (the same mean arrival) | bank-11; top-21 |
 | AHB-Lite clock 250 MHz, asynchronous | crossings: all 10 items pass, the paths from `scan_in` into the banks' scan inputs listed with their reason | top-21 |
 | modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +612.0 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-11; top-21 with bank-11 |
 | load result within 8 cycles | 7 cycles | bench workload in sign-off, top-21 |
 | sustained 2 searches, 1 insert, 1 data write, 1 drain a cycle (5.0) | 5.000 transfers a cycle | bench workload in sign-off, top-21 |
-| partition utilization 54% | 53.92% (run bank-13: 53.73%, its outline 90.45 um square from the mended RTL's synthesis) | bank-11, bank-13, `make check-utilization` |
-| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800); mended RTL: bank 90.45 um square, 8,181.2 um2 (run bank-13), top 548.10 x 274.05 um, 150,206.8 um2 (run top-22's floorplan) | bank-11, top-19; bank-13, top-22 |
+| partition utilization 54% | 53.92% (run bank-14, mended RTL: 53.59%) | bank-11, bank-14, `make check-utilization` |
+| die area (goals) | bank 90.72 um square, 8,230 um2 (at most 8,231); top 549.18 x 274.59 um, 150,799 um2 (at most 150,800); the mended RTL's are the same (bank 8,230.1 um2 in run bank-14, top in run top-23's floorplan) | bank-11, top-19; bank-14, top-23 |
 | channels at most 12 um | 11.88 um at most | top-21, `make check-channels` |
 | SLVT at most 28% of cells | bank 0.18%, top 0.83% | bank-11, top-21, `make check-slvt` |
 | clock insertion at most 595 ps, skew at most 100 ps | flat across both levels at SS: insertion 604.5 ps (fails; run top-17: 569.3 ps), registers from 412.8 ps (`g_merge[0].u_merge.error_handle[5]`) to 604.5 ps (`u_bank2/fl_q_age[3]`), 191.7 ps of skew (fails) | top-21 with bank-11, `make clock-tree-check` |
@@ -27,7 +27,7 @@ Each figure names the run and the commit whose files made it. The layout figures
 | idle power at most 15% of full load | 6.12% of full load (passes; standard cells, final netlists with the flow's extraction) | top-21 with bank-11, `make check-idle-power` |
 | static IR drop: 1.0% in a bank, 2.0% at the top, 3% per rail | bank 0.30% on VDD and 0.33% on VSS; top 1.44% on VDD and 1.48% on VSS (passes); 1.74% and 1.81% in sum (`make check-ir-split` passes) | bank-11, top-21 |
 | no `fakeregfile_64x64` at any level | none in any netlist; the release is the installed platform without the macro's three views | `make check-withdrawn`, `make check-release` |
-| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis (run bank-13, mended RTL: 22,629), six macros; top 36,035 cells after synthesis (the plan, section Size, counts 35,642 in run top-8) | bank-11, top-19; bank-13 |
+| 24,000 cells a partition, 14,000 at the top, six macros a bank | bank 22,749 cells after synthesis (run bank-14, mended RTL: 22,764), six macros; top 36,035 cells after synthesis (the plan, section Size, counts 35,642 in run top-8) | bank-11, top-19; bank-14 |
 
 Status
 ------
@@ -41,9 +41,9 @@ Status
 - ECO stage on the release's top (record top-20): five trials of a first round on the route repair's database; the best, which routes every signal net again, is run top-21's first round.
 - Top power grid and bank input slew (record top-18): M8 and M9 straps 1.8 um every 12.5 um and bumps every 37.5 um for each rail give 1.44% and 1.48% of static drop, and the bank's views give every input the cells' 320 ps slew limit, which sign-off's slew check now counts.
 
-WAYS stays at 4. It gives 22,629 cells a bank (run bank-12, the mended RTL), 6% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
+WAYS stays at 4. It gives 22,764 cells a bank (run bank-14, the mended RTL), 5% under the estimate. WAYS = 5 would come nearer in cells but needs nine macros a bank, against the specification's six.
 
-Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). The top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14) on the mended RTL, and the bank's check passed in the whole runs of bank-11 and bank-12. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
+Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). On the mended RTL of commit 0a333fc the top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14) and the bank's 28 of 30 and 17 of 20, and the bank's check passed in the whole run of bank-14. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
 `make signoff` ran from a clean checkout to its end for the first time in release 1.0 (runs bank-11 and top-19, commit 4478936, 15 cores), in 4 hours 52 minutes. It built the memory release and the bank to its tree in 4 minutes, then the top's synthesis, placement and tree (14 minutes) beside the bank's routing; the bank's part, with its slew step and whole sign-off run, was done after 43 minutes. The top's global route stage took 2 hours 2 minutes on 8 threads (most of it a hold repair stalled at `u_bank3/rd_sel[0]`), its detailed route 38 minutes on 14 threads (27.6 GB at its peak), the route repair, finish stage and GDS 29 minutes, its whole sign-off run 42 minutes on 8 jobs, and the hand-off views and the own checks beside one another 26 minutes. It ends `make signoff: FAIL in clock-tree-check flat-timing tobol_sq`, the top's open items. `signoff run --release` on each level then ran by hand (see [doc/release.rst](doc/release.rst)).
 
