@@ -95,7 +95,16 @@ TOP_ECO_SETUP_MARGIN_PS ?= 10
 TOP_ECO_SETUP_SEQUENCE ?= vt_swap
 # Passes of swaps, each judged on sign-off's extraction read again (eco.tcl, top_swap_passes)
 TOP_ECO_SETUP_PASSES ?= 4
+# The moves of those passes: threshold voltage swaps, then larger cells of the same flavour in place
+TOP_ECO_SWAP_SEQUENCE ?= vt_swap,sizeup
 TOP_ECO_HOLD_MARGIN_PS ?= 1
+# Useful skew in the drain (eco.tcl, top_delay_clock_pins): the read return registers, the skid register and the
+# slots' clock gates capture paths from the banks' rr_valid and the slot selection that miss setup through cells
+# that are already SLVT (run top-23: -67.7 ps at sign-off after its route repair), while every path that they
+# launch has over 450 ps to spare. Empty for none.
+TOP_ECO_SKEW_REGISTERS ?= ^u_drain\.(bank_return_(data|addr|mask)\[|skid_store\[|g_slot\[[0-9]+\]\.u_gate\.u_gate)
+TOP_ECO_SKEW_STAGES ?= 5
+TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_L
 # repair_design in the round works to 5% under the kit's 320 ps (the flow places with 20%: 275 buffers in the
 # trial of record top-19, most of them on nets under the limit)
 TOP_ECO_SLEW_MARGIN ?= 5
@@ -140,6 +149,8 @@ tobol_sq-eco: $(TOP_ECO_SOURCE)/6_final.odb $(FLOW_PLATFORM_STAMP)
 		ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
 		SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_PS='$(TOP_ECO_CLOCK_SLEW_PS)' \
 		ECO_SETUP_SEQUENCE='$(TOP_ECO_SETUP_SEQUENCE)' ECO_SETUP_PASSES='$(TOP_ECO_SETUP_PASSES)' \
+		ECO_SWAP_SEQUENCE='$(TOP_ECO_SWAP_SEQUENCE)' ECO_SKEW_REGISTERS='$(TOP_ECO_SKEW_REGISTERS)' \
+		ECO_SKEW_STAGES=$(TOP_ECO_SKEW_STAGES) ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) \
 		ECO_CLOCK_SLEW_CORNER=$(TOP_ECO_CLOCK_SLEW_CORNER) ECO_ACCESS_RETRIES=$(TOP_ECO_ACCESS_RETRIES) \
 		ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) ECO_MARKER_ITERATIONS=$(TOP_REPAIR_ITERATIONS) \
 		ECO_BUFFER_REACH_UM=$(TOP_ECO_BUFFER_REACH_UM) ECO_SLEW_LIMIT_PS='$(TOP_ECO_SLEW_LIMIT_PS)' \

@@ -97,3 +97,39 @@ The top's global route stage took 67 minutes on 8 threads (06:31 to 07:39) and e
 Setup repair stopped at -127.2 ps on 226 endpoints, and the hold repair after it took 36 ps more. Every one of the worst endpoints is a bit of the drain's read return register (``u_drain.bank_return_data[16]`` and its neighbours). The path starts at ``u_bank4/rr_valid``, which leaves the south-west bank 477 ps after its clock pin, and runs through two wire buffers, the AND that qualifies the bank's return, and eight more buffers of the select tree (fanouts up to 5) into the return data multiplexer (``AO32``, ``OR4``, ``OA21``). On the placement estimate of the same database (a probe with OpenSTA) it misses by 50.9 ps, so the global routes add about 110 ps to it. On that estimate the bank's clock pin sees the clock at 329 ps and the return register at 409 ps, 58 ps ahead of the mean arrival at the top's registers after the tree (467 ps), so the register's clock takes back part of the cycle from this path. This is the path class of record top-21's worst (``u_bank0/rr_valid`` into ``u_drain.bank_return_addr[47]``, +12.0 ps at sign-off after three ECO rounds), and of run top-22's worst after its route repair, there behind a return register clocked 118.6 ps late.
 
 The cause of the difference to run top-22 was not found. The top's RTL is the same, and the bank's views differ in the bank's own layout (run bank-14 against bank-12) and in its outline (90.72 against 90.45 um). The hold repair stalled for about 20 minutes at a scan link into the merge's tail register (``g_merge[0].u_merge.g_tail[2].stored[10]`` SI, from -79.9 ps).
+
+Top: detailed route and route repair
+------------------------------------
+
+The top's detailed route ran alone on 14 threads from 07:36 to 09:36 (2 hours, peak 30.7 GB): 32,638, 10,640, 8,881, 956, 213, 32, 25, 25 and 2 violations by iteration. The route repair (09:38 to 10:36) routed again the two signal nets of the two markers (``_02121_`` and ``_18763_``) without a retry; each of its first two router passes took 26 to 28 minutes over the whole die, although two nets had changed (72 violations, then 3, 2, 2 and 0). Its finish stage and GDS ended at 10:48.
+
+Top: sign-off's checks on the route repair
+------------------------------------------
+
+Sign-off's slack and electrical checks on the route repair's database (``signoff run signoff/tobol_sq.toml -D variant=repair --only slack,electrical,routing -j 8``, with the routing check that ``make signoff`` then still ran; the session ended in its routing check, so it has no routing figure):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 320 s
+           fail slew/func/SS: 116 pins over; worst u_steer.ins_record_valid$_SDFF_PN0_/SE 0.4931 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed, 321 s
+           fail setup/func/SS: -0.068115 ns (at least 0), u_overflow.drain_return_slot[0]$_DFFE_PP_/QN to u_drain.g_slot[0].u_gate.u_gate/ENA; 153 of 17774 endpoints miss, by 3.028 ns in all
+           fail hold/func/FF: -0.026012 ns (at least 0), u_core_reset_sync.sync_stage2/QN to u_bank3/rst_n; 112 of 17794 endpoints miss, by 0.3164 ns in all
+
+So sign-off reads setup 95 ps better than the flow's global route estimate (-163.6 ps). The setup misses at SS, grouped by endpoint and startpoint (worst, count):
+
+.. code-block:: text
+
+   -68.1    7  u_drain.g_slot[*].u_gate.u_gate/ENA        <- u_overflow.drain_return_slot[*]
+   -67.7   28  u_drain.bank_return_data[*]/D              <- u_bank4/rr_valid
+   -56.5   66  u_drain.g_slot[*].stored[*]/D              <- u_drain.present_slot[*]
+   -51.2    4  u_drain.drain_data[*]/D                    <- u_drain.present_slot[*]
+   -43.1   30  u_drain.skid_store[*]/D                    <- u_overflow.drain_return_slot[*]
+   -42.6    7  u_drain.skid_store[*]/D                    <- u_drain.present_slot[*]
+   -40.6    1  u_drain.g_slot[*].u_gate.u_gate/ENA        <- u_drain.present_slot[*]
+   -34.8    3  u_drain.bank_return_addr[*]/D              <- u_bank4/rr_valid
+   -27.2    2  u_drain.bank_return_mask[*]/D              <- u_bank4/rr_valid
+   -23.3    3  u_drain.bank_return_data[*]/D              <- u_bank5/rr_drain
+   -15.6    2  g_merge[*].u_merge.overflow_younger/D      <- u_bank3/rk_valid
+
+Every miss lies in the drain. The worst path into a slot's clock gate runs through LVT gates of size 1 (a ``NOR2x1`` with 8 loads at 254 ps of slew, then an ``AO221x1`` on 25 fF at 323 ps). The bank return path from ``u_bank4/rr_valid`` runs through eight SLVT buffers of size 12 to 24, so threshold voltage swaps cannot help it. The hold misses at FF are the reset and request inputs of ``u_bank3`` (-26.0 ps at ``rst_n``, -19.2 ps at ``ins_valid``) and scan links of 4 to 9 ps; the slew misses are the scan enable pins of the overflow buffer's registers (up to 493 ps). The first ECO round therefore upsizes cells in place as well as swapping their flavour (``TOP_ECO_SWAP_SEQUENCE``, default ``vt_swap,sizeup``).

@@ -259,6 +259,69 @@ proc top_split_clock_nets {threshold_ps corner} {
   return $lines
 }
 
+# Useful skew for registers and clock gates that capture late paths but launch paths with slack to spare
+# On each clock net, the CLK pins of the cells whose names match the pattern move to a chain of stages buffers
+# that the net drives, placed at those sinks' centre. Sinks already behind such a chain are left alone, so a later
+# round adds nothing. Returns one line a chain.
+proc top_delay_clock_pins {pattern stages buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 899 "no master $buffer_cell for the clock delay"
+  }
+  set groups {}
+  foreach inst [$block getInsts] {
+    # The database escapes the brackets of bus bits
+    if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {[string match eco_skew_net_* [$net getName]]} continue
+    dict lappend groups [$net getName] $clock_pin
+  }
+
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^eco_skew_([0-9]+)_} [$inst getName]  -> used]} {
+      set index [expr {max($index, $used)}]
+    }
+  }
+  set lines {}
+  dict for {name sinks} $groups {
+    incr index
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [top_iterm_xy $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {int($sum_x / [llength $sinks])}]
+    set y [expr {int($sum_y / [llength $sinks])}]
+
+    set net [$block findNet $name]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $master eco_skew_${index}_$stage]
+      set output [odb::dbNet_create $block eco_skew_net_${index}_$stage]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lappend lines [format "%s: %d sinks behind %d x %s at %.1f %.1f um" $name [llength $sinks] $stages $buffer_cell \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    utl::info FLW 972 [lindex $lines end]
+  }
+  return $lines
+}
+
 # Drivers of the nets still over the slew threshold once the far buffers are undone, and of the nets whose repair
 # buffers were undone (undone_nets, by name)
 # Those nets cross the bank array, where repair's buffers find no row; a buffer that drives one gets the larger
@@ -357,14 +420,19 @@ proc top_apply_sizes {file} {
   return $applied
 }
 
-# Setup by threshold voltage swaps alone, judged on sign-off's extraction
-# A swap keeps every wire, so the extraction stays exact for the swapped cells' nets; repair itself judges them on
-# the placement estimate, which read trial 4 of record top-20 24 ps too good. Each pass swaps, reads the
+# Setup by threshold voltage swaps and upsizing in place (ECO_SWAP_SEQUENCE), judged on sign-off's extraction
+# A swap or a larger cell keeps every wire, so the extraction stays exact for the cells' nets; repair itself judges
+# them on the placement estimate, which read trial 4 of record top-20 24 ps too good. Each pass repairs, reads the
 # extraction again and stops once setup meets the margin at every corner. The passes run ahead of any other
-# change, while every net still matches the extraction.
+# change, while every net still matches the extraction. Upsizing serves paths whose cells are already of the
+# fastest flavour (run top-23: the banks' read return through SLVT buffers, and the drain's slots behind x1 gates).
 proc top_swap_passes {setup_margin hold_margin passes} {
+  set sequence vt_swap
+  if {[env_var_exists_and_non_empty ECO_SWAP_SEQUENCE]} {
+    set sequence $::env(ECO_SWAP_SEQUENCE)
+  }
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    log_cmd repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin \
+    log_cmd repair_timing -setup -sequence $sequence -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin \
       -hold_margin $hold_margin -repair_tns 100 -verbose
     dict for {corner file} $::env(ECO_SPEF) {
       if {$corner in $::env(CORNERS)} {
@@ -399,6 +467,10 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
   set clock_splits {}
   if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS]} {
     set clock_splits [top_split_clock_nets $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_SLEW_CORNER)]
+  }
+  set skews {}
+  if {[env_var_exists_and_non_empty ECO_SKEW_REGISTERS]} {
+    set skews [top_delay_clock_pins $::env(ECO_SKEW_REGISTERS) $::env(ECO_SKEW_STAGES) $::env(ECO_SKEW_BUFFER)]
   }
   set block_splits {}
   if {[env_var_exists_and_non_empty ECO_SIZES]} {
@@ -453,6 +525,7 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
   dict set changes undone $undone
   dict set changes upsized $upsized
   dict set changes clock_splits $clock_splits
+  dict set changes skews $skews
   dict set changes block_splits $block_splits
   return $changes
 }
@@ -539,6 +612,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [eco_violated $figures]} {inc
   lappend notes [top_undone_summary [dict get $changes undone] $::env(ECO_BUFFER_REACH_UM)]
   foreach line [dict get $changes clock_splits] {
     lappend notes "  clock net $line"
+  }
+  foreach line [dict get $changes skews] {
+    lappend notes "  clock delay on $line"
   }
   foreach record [dict get $changes upsized] {
     lappend notes [format "  slew: %s from %s to %s, driving %s" {*}$record]
