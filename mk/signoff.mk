@@ -96,11 +96,11 @@ signoff-top-route:
 
 # The route repair on the routed base with its finish stage and the GDS with the bank's final GDS, then the three
 # ECO rounds of mk/tobol_sq.mk, each on sign-off's extraction of the database before it (its slack and electrical
-# checks alone, for the parasitics, and its routing check where the next round routes its violations again), and
-# the whole sign-off run on the third round's database (the variant in signoff/tobol_sq.toml) with the bank's final
-# views. The routing check takes about 23 of a step's 26 minutes at the top (run top-22), and the first round
-# routes every signal net again, so its step on the route repair leaves it out. The committed bump sites must be
-# those of this floorplan.
+# checks alone, for the parasitics, and its routing check ahead of the third round, which routes its violations
+# again), and the whole sign-off run on the third round's database (the variant in signoff/tobol_sq.toml) with the
+# bank's final views. The routing check takes about 23 of a step's 26 minutes at the top (run top-22). The first
+# round routes every signal net again, and the second keeps the first's wires, so one routing check on the second
+# round's database covers both. The committed bump sites must be those of this floorplan.
 top_step = signoff run signoff/tobol_sq.toml -D variant=$(1) --only $(2) -j $(SIGNOFF_JOBS) \
 	--out $(SIGNOFF_STEPS)/tobol_sq_$(1) > $(SIGNOFF_LOG)/tobol_sq_$(1).log 2>&1; \
 	for corner in SS TT FF; do \
@@ -115,7 +115,7 @@ signoff-top:
 	cmp $(SIGNOFF_LOG)/tobol_sq_bumps.toml signoff/tobol_sq_bumps.toml || touch $(SIGNOFF_LOG)/bump-sites.failed
 	$(call top_step,repair,slack$(comma)electrical)
 	$(MAKE) tobol_sq-eco NUM_CORES=$(TOP_ROUTE_JOBS)
-	$(call top_step,eco,slack$(comma)electrical$(comma)routing)
+	$(call top_step,eco,slack$(comma)electrical)
 	$(MAKE) tobol_sq-eco2 NUM_CORES=$(TOP_ROUTE_JOBS)
 	$(call top_step,eco2,slack$(comma)electrical$(comma)routing)
 	$(MAKE) tobol_sq-eco3 NUM_CORES=$(TOP_ROUTE_JOBS)

@@ -164,20 +164,22 @@ tobol_sq-eco: $(TOP_ECO_SOURCE)/6_final.odb $(FLOW_PLATFORM_STAMP)
 # them (trial 5 of record top-20: hold repaired to +1 ps ended at -7.5 ps at FF), so these rounds are small and keep
 # every other wire: hold at 3 ps (at 2 ps a trial ended at -0.6 ps at FF), the setup paths' buffers upsized on the
 # extraction, a buffer beside each bank output over 304 ps (5% under the kit's 320 ps), and the nets of sign-off's
-# routing violations routed again. The third round takes what the second leaves (record top-21: two scan links
-# 0.5 ps short of hold at FF behind hold buffers that routed faster than their estimate, and one slew pin).
+# routing violations routed again where the step before ran sign-off's routing check (third argument 1). The third
+# round takes what the second leaves (record top-21: two scan links 0.5 ps short of hold at FF behind hold buffers
+# that routed faster than their estimate, and one slew pin), and the violations of the routing check on the second
+# round's database, which also holds every wire of the first round that the second kept.
 top_later_round = $(MAKE) tobol_sq-eco TOP_ECO_VARIANT=$(1) TOP_ECO_SOURCE_VARIANT=$(2) \
 	TOP_ECO_PARASITICS=$(SIGNOFF_STEPS)/tobol_sq_$(2)/parasitics \
-	TOP_ECO_VIOLATIONS=$(SIGNOFF_STEPS)/tobol_sq_$(2)/routing/violations.txt TOP_ECO_REROUTE_ALL=0 \
+	$(if $(3),TOP_ECO_VIOLATIONS=$(SIGNOFF_STEPS)/tobol_sq_$(2)/routing/violations.txt) TOP_ECO_REROUTE_ALL=0 \
 	TOP_ECO_HOLD_MARGIN_PS=3 TOP_ECO_BLOCK_SLEW_PS=304 TOP_ECO_SIZES=1
 
 .PHONY: tobol_sq-eco2 tobol_sq-eco3
 
 tobol_sq-eco2:
-	$(call top_later_round,eco2,eco)
+	$(call top_later_round,eco2,eco,)
 
 tobol_sq-eco3:
-	$(call top_later_round,eco3,eco2)
+	$(call top_later_round,eco3,eco2,1)
 
 # Route repair on the routed base, written as the flow variant repair: the signal nets of the router's markers are
 # routed again with every other net and cell in place (flow/tobol_sq/route_repair.tcl), then the finish stage and
