@@ -407,3 +407,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 0 router markers; routing, DRC and LVS pass in sign-off
      - 90.72 um square, 53.59%
      - `top-23 <top_23.rst>`_
+   * - top-23
+     - ``tobol_sq``
+     - the same ``make signoff``: global route stage 67 minutes, detailed route 2 hours to 2 markers, route repair to none, sign-off's slack and electrical checks on it; then by hand at commit 06c513b the first ECO round with a clock delay on the drain's return, skid and slot gate registers, stopped in its complete reroute (5,699 router violations after its seventh pass, 2 hours 48 minutes); no whole sign-off run
+     - -68.1 at SS on 153 endpoints (sign-off, route repair's database; flow's estimate after the global route stage -163.6; +5.3 on sign-off's extraction after the round's swap passes)
+     - -3,028.0 (sign-off, SS)
+     - -26.0 at FF on 112 endpoints (sign-off, route repair's database; flow's estimate +7.6, 3,418 hold buffers; 1,928 more in the round)
+     - 0 (both global routes)
+     - 2 markers after the detailed route, none after the route repair; 116 slew pins over at SS
+     - die 549.18 x 274.59 um; 4,600 cells added in the round
+     - `top-23 <top_23.rst>`_

@@ -24,6 +24,12 @@ Stage times
    05:19  the bank's detailed route on 6 threads: 10,949, 3,568, 2,911, 185, 7, 3, 3, 2, 2, 2 ... 0 violations (64 minutes)
    06:26  sign-off's extraction, slack and electrical checks on the bank's routed base (2 minutes), the bank's views
    06:31  the top's global route stage (8 threads), beside the bank's slew step and whole sign-off run
+   07:36  the top's detailed route on 14 threads (2 hours)
+   09:38  route repair (58 minutes), finish stage and GDS (12 minutes)
+   10:48  sign-off's extraction, slack and electrical checks on the route repair (6 minutes); the run was stopped
+          in its routing check
+   15:26  by hand in the same build folder at commit 06c513b: ECO round 1 on 14 threads, repairs until 16:12, then the complete
+          reroute, stopped at 19:00
 
 The top waited 40 minutes at its tree for the bank's routed base. The bank's detailed route now runs on 10 threads in ``make signoff`` (``BANK_ROUTE_JOBS``), since it overlaps the top's own flow for about 20 minutes only.
 
@@ -106,7 +112,7 @@ The top's detailed route ran alone on 14 threads from 07:36 to 09:36 (2 hours, p
 Top: sign-off's checks on the route repair
 ------------------------------------------
 
-Sign-off's slack and electrical checks on the route repair's database (``signoff run signoff/tobol_sq.toml -D variant=repair --only slack,electrical,routing -j 8``, with the routing check that ``make signoff`` then still ran; the session ended in its routing check, so it has no routing figure):
+Sign-off's slack and electrical checks on the route repair's database (``signoff run signoff/tobol_sq.toml -D variant=repair --only slack,electrical,routing -j 8``, with the routing check that ``make signoff`` then still ran; the run was stopped in its routing check, so it has no routing figure):
 
 .. code-block:: text
 
@@ -132,4 +138,66 @@ So sign-off reads setup 95 ps better than the flow's global route estimate (-163
    -23.3    3  u_drain.bank_return_data[*]/D              <- u_bank5/rr_drain
    -15.6    2  g_merge[*].u_merge.overflow_younger/D      <- u_bank3/rk_valid
 
-Every miss lies in the drain. The worst path into a slot's clock gate runs through LVT gates of size 1 (a ``NOR2x1`` with 8 loads at 254 ps of slew, then an ``AO221x1`` on 25 fF at 323 ps). The bank return path from ``u_bank4/rr_valid`` runs through eight SLVT buffers of size 12 to 24, so threshold voltage swaps cannot help it. The hold misses at FF are the reset and request inputs of ``u_bank3`` (-26.0 ps at ``rst_n``, -19.2 ps at ``ins_valid``) and scan links of 4 to 9 ps; the slew misses are the scan enable pins of the overflow buffer's registers (up to 493 ps). The first ECO round therefore upsizes cells in place as well as swapping their flavour (``TOP_ECO_SWAP_SEQUENCE``, default ``vt_swap,sizeup``).
+Every miss lies in the drain. The worst path into a slot's clock gate runs through LVT gates of size 1 (a ``NOR2x1`` with 8 loads at 254 ps of slew, then an ``AO221x1`` on 25 fF at 323 ps). The bank return path from ``u_bank4/rr_valid`` runs through eight SLVT buffers of size 12 to 24, so threshold voltage swaps cannot help it. The hold misses at FF are the reset and request inputs of ``u_bank3`` (-26.0 ps at ``rst_n``, -19.2 ps at ``ins_valid``) and scan links of 4 to 9 ps; the slew misses are the scan enable pins of the overflow buffer's registers (up to 493 ps). A probe with OpenSTA on the same database and extraction shows why swaps alone cannot close the return path. Its buffers zigzag across the south-west quarter (from the bank at y = 5 um up to the qualifying ``AND2x6`` at y = 201 um, back down to y = 96 um and up again to the drain at y = 205 um), so the path spends 762 ps between the bank's pin and the return register. The registers that these paths end on launch paths with slack to spare:
+
+.. code-block:: text
+
+   registers                      worst path in    worst path out
+   u_drain.bank_return_data[*]    -67.7 ps         +581.3 ps
+   u_drain.bank_return_addr[*]    -34.8 ps         +601.0 ps
+   u_drain.bank_return_mask[*]    -27.2 ps         +618.9 ps
+   u_drain.skid_store[*]          -43.1 ps         +638.6 ps
+   u_drain.g_slot[*].stored[*]    -56.5 ps         +460.2 ps
+   u_drain.drain_data[*]          -51.2 ps         output ports
+
+ECO round 1
+-----------
+
+Two changes to the round follow from this (commit 06c513b). The swap passes now upsize cells in place as well as swapping their flavour (``TOP_ECO_SWAP_SEQUENCE``, default ``vt_swap,sizeup``), which keeps every wire, so the passes are still judged on sign-off's extraction. And the round delays the clock of the return registers, the skid register and the slots' clock gates by a chain of five ``BUFx2`` on each of their leaf nets (``TOP_ECO_SKEW_REGISTERS``, ``top_delay_clock_pins`` in ``flow/tobol_sq/eco.tcl``): 60 leaf nets, 300 buffers. The drain's output registers (``drain_data``) are port registers, so they keep their clock. With three buffers a chain the passes stopped at -18.6 ps; with five:
+
+.. code-block:: text
+
+   [INFO FLW-0991] before: slow setup -68.1 ps (TNS -3028.0), hold -2.4 ps (TNS -4.4); fast setup 188.8 ps (TNS 0.0), hold -26.0 ps (TNS -548.3); typical setup 137.4 ps (TNS 0.0), hold -6.1 ps (TNS -8.6); 116 slew and 0 capacitance violations
+   [INFO FLW-0938] swap pass 1: setup -26.6 ps on sign-off's extraction
+   [INFO FLW-0938] swap pass 2: setup -20.0 ps on sign-off's extraction
+   [INFO FLW-0938] swap pass 3: setup -18.6 ps on sign-off's extraction
+   [INFO FLW-0938] swap pass 4: setup 5.3 ps on sign-off's extraction
+
+The cost is hold. The delayed clock gates move the clock of 976 slot registers too, and hold repair then found 1,813 endpoints (mostly scan links into the delayed registers) and inserted 1,928 hold buffers. With 60 slew buffers, 20 of them undone after legalization, the round added 4,600 cells, and its complete reroute of 61,225 signal nets converged far more slowly than the base's detailed route:
+
+.. code-block:: text
+
+   iteration        0       1       2      3      4      5      6
+   base (07:36)  32,638  10,640   8,881    956    213     32     25   ... 2 after 8 iterations, 2 hours
+   round 1       42,003  18,487  17,227  7,928  6,616  6,057  5,699
+
+Its later passes kept only about four of the 14 threads busy (iteration 5: 80 minutes of processor time in 20 minutes), so a few regions held the router. They were not located, since the router writes its markers only at its end. The cells that the round added lie mostly in the drain, where the delayed slot gates move 976 registers and hold repair put its buffers. The round was stopped at 19:00, 2 hours 48 minutes into the reroute, with 5,699 violations after its seventh pass, since it could not reach a routed database and a whole sign-off run in the time left.
+
+The clock delay on the slot gates was the costly part: it moves 976 registers, against 257 for the read return and skid registers alone, and their scan links and the paths into them from registers that keep their clock are what hold repair buffered. A probe with OpenSTA on the route repair's database and sign-off's SS extraction delays only the read return and skid registers (57 leaf nets) and runs one pass of swaps and upsizing:
+
+.. code-block:: text
+
+   endpoint                              clock delay only    after one pass
+   u_drain.g_slot[0].u_gate.u_gate/ENA   -67.6 ps            -31.7 ps
+   u_drain.drain_data[19]/D              -50.6 ps            -26.6 ps
+   u_drain.g_slot[2].stored[9]/D         -45.1 ps             -2.2 ps
+   g_merge[0].u_merge.overflow_younger   -15.6 ps             -1.1 ps
+   u_drain.bank_return_data[*]           met                  met
+
+So the slots' enable path needs either more passes of upsizing or a smaller delay of the gates alone. ECO round 1 has no database and no sign-off figures, so rounds 2 and 3 and the whole sign-off run were not run.
+
+Not checked
+-----------
+
+- The top's ECO rounds, its whole sign-off run, the hand-off views and the own checks on the mended RTL were not run, so the top on the mended RTL has no sign-off result beyond the step on its route repair above, and no figure of the README's targets table comes from it.
+- Sign-off's routing check on the route repair's database did not finish (the run was stopped in it).
+- The clock delay's effect on the flat clock tree (``make clock-tree-check``) was not measured. The delayed registers stay inside the spread of the top's own registers at SS (374 ps before, about 450 ps after, against 413 to 560 ps in record top-19), but the gate delay was not read from an extraction.
+- The cause of the difference to run top-22's global route stage (+7.0 ps against -163.6 ps) was not found.
+
+Next
+----
+
+- The first round again, with the clock delay on the read return and skid registers only (257 registers), so that hold repair stays near its usual size, and the slots' enable path closed by upsizing or by a delay of one or two buffers on the eight slot gates, judged with hold at FF before the round routes.
+- The return select tree's placement: its buffers run twice across the south-west quarter, and a tree built again along the path from each bank to the drain would shorten the 762 ps from the bank's pin to the return register.
+- ``make signoff`` now takes about 10 to 11 hours by these stage times (the bank and the top's global route 2.5 hours, the top's detailed route 2 hours, route repair 1 hour, three rounds with their steps and the whole run 4 to 5 hours), so it has to run in parts from saved stages, or the route repair's two full-die router passes (58 minutes for two nets) and the first round's complete reroute have to become incremental.
+

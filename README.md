@@ -12,8 +12,8 @@ Each figure names the run and the commit whose files made it. The layout figures
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps (run bank-14, mended RTL: +41.6 ps); top +12.0 ps (run top-19: -25.1 ps; run top-22, mended RTL, before its ECO rounds: -56.2 ps at commit 60c67ec); flat across both levels -3.7 ps at SS on 1 endpoint (`make flat-timing`, the input `commit_valid`, whose budget counts from a mean arrival that flat takes in the banks' later registers), +177.4 ps at FF | bank-11; top-21 (flat timing with bank-11) |
-| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF (run bank-14: +1.4 ps); top +0.4 ps at SS, +3.5 ps at TT, +3.0 ps at FF (run top-19: -15.8 ps at FF); flat +0.4 ps at SS, -9.5 ps at FF at the outputs `sth_handle[10]`, `sth_handle[0]` and `scan_out[18]` (the same mean arrival) | bank-11; top-21 |
+| core clock 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | bank +35.4 ps (run bank-14, mended RTL: +41.6 ps); top +12.0 ps (run top-19: -25.1 ps; run top-23, mended RTL, after its route repair and before its ECO rounds: -68.1 ps at commit 0a333fc); flat across both levels -3.7 ps at SS on 1 endpoint (`make flat-timing`, the input `commit_valid`, whose budget counts from a mean arrival that flat takes in the banks' later registers), +177.4 ps at FF | bank-11; top-21 (flat timing with bank-11) |
+| hold, 8 ps uncertainty, at every corner | bank +1.9 ps at FF (run bank-14: +1.4 ps); top +0.4 ps at SS, +3.5 ps at TT, +3.0 ps at FF (run top-19: -15.8 ps at FF; run top-23, mended RTL, after its route repair: -26.0 ps at FF); flat +0.4 ps at SS, -9.5 ps at FF at the outputs `sth_handle[10]`, `sth_handle[0]` and `scan_out[18]` (the same mean arrival) | bank-11; top-21 |
 | AHB-Lite clock 250 MHz, asynchronous | crossings: all 10 items pass, the paths from `scan_in` into the banks' scan inputs listed with their reason | top-21 |
 | modes functional and scan shift at 100 MHz | shift setup +4.41 ns in the bank and +612.0 ps flat at SS; all 20 chains shift in simulation of the final netlists (`make scan-shift-top`, 38,344 flops) | bank-11; top-21 with bank-11 |
 | load result within 8 cycles | 7 cycles | bench workload in sign-off, top-21 |
@@ -34,7 +34,7 @@ Status
 
 **Release 1.0** is the build of commit 4478936 by one `make signoff` from a clean checkout, run to its end in 4 hours 52 minutes (runs bank-11 and top-19; [doc/release.rst](doc/release.rst)). In it the bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (28 checks) and `signoff run --release` passes too (29). The top is **not signed off**: its whole run ends SIGNOFF OPEN with 26 passed, open on slack, clocks and electrical, and its `--release` run fails on those three. Static drop, routing, LVS, DRC, crossings, macros and the lock pass. Every miss stands in `signoff/pending` with its figure, cause and attempts, and both whole runs are recorded in `runs/signoff.csv`.
 
-- **The mended RTL: bank signed off, top not yet (record top-22).** `make signoff` from a clean checkout of commit f47a2f5 (runs bank-12 and top-22, started at 17:03) laid out the RTL with the bad-commit mends and the flow platform that applies the wire capacitance scale. The bank's routed base has setup +25.0 ps and hold +5.1 ps at sign-off, but its slew step met DRT-1231 on an SE pin that it had not touched, routed every net again and left 7 other pins over the slew limit: its whole run ends SIGNOFF FAIL with 27 passed, failed on electrical alone (worst 328.7 ps against 320 ps). The slew step now retries up to three times with the wires of the named net destroyed before it routes every net (`BANK_ECO_ACCESS_RETRIES`, commit ac3fc7e). Run bank-13 is bank-12's routed base with that slew step: one retry on the scan enable net passed the error, and its whole `signoff run` ends SIGNOFF PASS with 28 checks (setup +24.9 ps, hold +5.1 ps, no slew pin over), recorded in `runs/signoff.csv`; `make check-utilization` (53.73%) and `make scan-shift-bank` pass on it. The top's global route stage took 58 minutes (release 1.0: 2 hours 2 minutes) and ended at setup +7.0 ps and hold +8.2 ps on the flow's estimate, and its detailed route at 3 markers. The same build was then taken on by hand with run bank-13's views (commit 60c67ec). The top's route repair met DRT-1231 the same way and now retries too (`TOP_REPAIR_ACCESS_RETRIES`, commit 60c67ec); it ended at 9 markers, and the bump sites follow the smaller die (548.10 x 274.05 um, commit fccac22). Sign-off's slack, electrical and routing checks on the route repair's database give setup -56.2 ps at SS on 72 endpoints (the drain's read return through the new sequence comparison into its skid register), hold -11.4 ps at FF on 151 and 143 slew pins over, with routing clean; these are the misses that the three ECO rounds are for. The first round was still routing when this was written, so the top has no whole sign-off run and no sign-off result on the mended RTL. The port lists of both levels are those of release 1.0.
+- **The mended RTL: bank signed off, top not yet (records top-22 and top-23).** `make signoff` from a clean checkout of commit 0a333fc (runs bank-14 and top-23, started at 04:59) laid out the RTL with all three bad-commit mends. The bank's routed base passed sign-off's slack and electrical checks, so the slew step kept it, and its whole `signoff run` ends SIGNOFF PASS with 27 checks (setup +41.6 ps, hold +1.4 ps at FF; the lock check is not applicable in the clone and passes in the project), recorded in `runs/signoff.csv`; `make check-utilization` (53.59%) and `make scan-shift-bank` pass on it. The bank synthesizes to 22,764 cells, so its outline and the top's die are those of release 1.0 again, and so are the bump sites (commit fd6c281). The top's global route stage ended at setup -163.6 ps on the flow's estimate, in the drain's read return from the banks' `rr_valid` through the return select tree (run top-22, on the RTL with the first two mends: +7.0 ps, then -56.2 ps at sign-off after its route repair). Its detailed route took 2 hours to 2 markers and the route repair cleared them. Sign-off's slack and electrical checks on the route repair's database read setup -68.1 ps at SS on 153 endpoints, all in the drain, hold -26.0 ps at FF on 112 and 116 slew pins over. The first ECO round (commit 06c513b) delays the clock of the drain's read return registers, skid register and slot clock gates by five buffers and upsizes cells in place, which met setup on sign-off's extraction (+5.3 ps) before its other repairs; its hold repair then added 1,928 buffers, and its complete reroute of every signal net was stopped at 5,699 router violations after seven passes (record top-23, which lists what was not run and what comes next). The top therefore has no whole sign-off run on the mended RTL. Run top-22 (record top-22) added the DRT-1231 retries of the route repair (commit 60c67ec). The port lists of both levels are those of release 1.0.
 - **Run top-21: the top is signed off on the RTL before the mends.** Three ECO rounds on release 1.0's route repair database, each on sign-off's extraction of the database before it (record top-21): the first (trial 5 of record top-20) routes every signal net again; the second and third keep every other wire, upsize the setup paths' buffers on the extraction, put a buffer in the middle channel beside each south bank's read return output over 304 ps, repair hold at 3 ps and route again the nets of sign-off's routing violations. The whole `signoff run` on the third round's database ends SIGNOFF PASS with 29 checks (setup +12.0 ps, hold +0.4 ps at SS, +3.0 ps at FF, no slew pin over, clock slew 54.5 ps at TT, routing, LVS and DRC clean), recorded in `runs/signoff.csv`, and the own checks, scan shift and hand-off pass on it. The flat checks across both levels still miss: the flat clock tree (insertion 604.5 ps, skew 191.7 ps) and, through it, flat timing on four port paths (setup -3.7 ps, hold -9.5 ps at FF), whose budgets count from a mean arrival that takes in the banks' later registers. `make signoff` now runs the three rounds after the route repair, but has not yet been run from a clean checkout with them (about 2 hours 20 minutes more by this run's stage times).
 - Release 1.0 repeats run top-18 exactly: the bank's sign-off figures, the top's figures after its global route stage, its detailed route's violations by iteration and its whole sign-off run's figures are the same, and the top's final DEF is byte for byte the same, so the flow repeats at its pinned thread counts (record top-19). Run top-18 had stopped in the top's global route stage on GRT-0116 and was finished by hand.
 - Flat clock tree (record top-19). The bank trunk's eight pins lie within 10 ps on the first global route, but from 241 to 329 ps on the detailed routes, where the north row's buffer drives both side lines over 330 um of wire; with the top's own registers spread from 413 to 559 ps, the flat tree misses its 100 ps of skew (194 ps) and its 595 ps of insertion (607 ps).
@@ -45,7 +45,7 @@ WAYS stays at 4. It gives 22,764 cells a bank (run bank-14, the mended RTL), 5% 
 
 Coverage is 100% of lines and branches at both levels (one unreachable branch excluded, see [runs/coverage.rst](runs/coverage.rst)). On the mended RTL of commit 0a333fc the top's mutant check catches 29 of 30 and 20 of 20 (bars 26 and 14) and the bank's 28 of 30 and 17 of 20, and the bank's check passed in the whole run of bank-14. Survivors and the testbench's known weaknesses are listed in [runs/mutants.rst](runs/mutants.rst).
 
-`make signoff` ran from a clean checkout to its end for the first time in release 1.0 (runs bank-11 and top-19, commit 4478936, 15 cores), in 4 hours 52 minutes. It built the memory release and the bank to its tree in 4 minutes, then the top's synthesis, placement and tree (14 minutes) beside the bank's routing; the bank's part, with its slew step and whole sign-off run, was done after 43 minutes. The top's global route stage took 2 hours 2 minutes on 8 threads (most of it a hold repair stalled at `u_bank3/rd_sel[0]`), its detailed route 38 minutes on 14 threads (27.6 GB at its peak), the route repair, finish stage and GDS 29 minutes, its whole sign-off run 42 minutes on 8 jobs, and the hand-off views and the own checks beside one another 26 minutes. It ends `make signoff: FAIL in clock-tree-check flat-timing tobol_sq`, the top's open items. `signoff run --release` on each level then ran by hand (see [doc/release.rst](doc/release.rst)).
+`make signoff` ran from a clean checkout to its end for the first time in release 1.0 (runs bank-11 and top-19, commit 4478936, 15 cores), in 4 hours 52 minutes. It built the memory release and the bank to its tree in 4 minutes, then the top's synthesis, placement and tree (14 minutes) beside the bank's routing; the bank's part, with its slew step and whole sign-off run, was done after 43 minutes. By run top-23's stage times, the top's routing, route repair and three ECO rounds on the mended RTL make it about 10 to 11 hours, so it has to run in parts from saved stages, and on the mended RTL it has not yet run to its end. The top's global route stage took 2 hours 2 minutes on 8 threads (most of it a hold repair stalled at `u_bank3/rd_sel[0]`), its detailed route 38 minutes on 14 threads (27.6 GB at its peak), the route repair, finish stage and GDS 29 minutes, its whole sign-off run 42 minutes on 8 jobs, and the hand-off views and the own checks beside one another 26 minutes. It ends `make signoff: FAIL in clock-tree-check flat-timing tobol_sq`, the top's open items. `signoff run --release` on each level then ran by hand (see [doc/release.rst](doc/release.rst)).
 
 Documents
 ---------
@@ -81,7 +81,7 @@ Tools needed on the path: `signoff` (the project's sign-off command; only its SI
 | `make tobol_sq-route-repair` | the signal nets that the top's detailed route left markers on, routed again with every other net and cell in place, with up to 3 retries on DRT-1231, then the finish stage and the GDS (variant `repair`, the ECO rounds' source); on run top-17, 10 markers to none |
 | `make sq_bank-abstract` | the bank's LEF and a Liberty view per corner, each in its own session |
 | `make tobol_sq-place`, `tobol_sq-final` | the top, with the bank's views, in `build/tobol_sq` |
-| `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing and sign-off's extraction of it beside the top's flow up to its tree on the bank's views after the tree, then the top's routing on the routed bank's views beside the bank's slew step and whole sign-off run, then the top's route repair, finish stage and GDS, its three ECO rounds each on sign-off's extraction of the round before (sign-off's slack, electrical and routing checks alone), and the top's whole sign-off run on the third round's database with the bank's final views (each whole run with `--record`), the hand-off views and every own check; fails on any miss |
+| `make signoff` | from a clean checkout: the bank to its tree, then the bank's routing and sign-off's extraction of it beside the top's flow up to its tree on the bank's views after the tree, then the top's routing on the routed bank's views beside the bank's slew step and whole sign-off run, then the top's route repair, finish stage and GDS, its three ECO rounds each on sign-off's extraction of the round before (sign-off's slack and electrical checks alone, with its routing check ahead of the third round, which routes its violations again), and the top's whole sign-off run on the third round's database with the bank's final views (each whole run with `--record`), the hand-off views and every own check; fails on any miss |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff`, the pin table of doc/integration.rst, and a read-back of every view (`make check-handoff`) |
 | `make own-checks` | utilization, channels, SLVT share, IR split between the levels, clock slew limits and idle power |
 | `make flat-timing`, `make clock-tree-check` | sta on both levels' final netlists and SPEFs (banks by `-path`), in both modes at SS and FF; core clock insertion and skew across the hierarchy |
