@@ -184,7 +184,16 @@ The clock delay on the slot gates was the costly part: it moves 976 registers, a
    g_merge[0].u_merge.overflow_younger   -15.6 ps             -1.1 ps
    u_drain.bank_return_data[*]           met                  met
 
-So the slots' enable path needs either more passes of upsizing or a smaller delay of the gates alone. ECO round 1 has no database and no sign-off figures, so rounds 2 and 3 and the whole sign-off run were not run.
+A second probe times both corners (SS and FF Liberty, sign-off's SS and FF extraction, the bank's slow and fast views) and counts the endpoints below 0 as each delay is added, without repair. It counts the same 153 and 112 as sign-off on the route repair:
+
+.. code-block:: text
+
+   clock delay                                       setup at SS    hold at FF    worst setup at SS
+   none                                              153            112           -68.1 ps (slot gate enable)
+   read return and skid registers, 5 x BUFx2         80             311           -67.6 ps (slot gate enable)
+   and the slot gates, 2 x BUFx2                     11             914           -50.6 ps (drain_data[19])
+
+Two buffers on the slot gates take their enable path from -67.6 to -28.6 ps and nearly triple the hold misses. So the slots' enable path needs either more passes of upsizing or at most a small delay of the gates. ECO round 1 has no database and no sign-off figures, so rounds 2 and 3 and the whole sign-off run were not run.
 
 Not checked
 -----------
