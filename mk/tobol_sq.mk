@@ -98,11 +98,12 @@ TOP_ECO_SETUP_PASSES ?= 4
 # The moves of those passes: threshold voltage swaps, then larger cells of the same flavour in place
 TOP_ECO_SWAP_SEQUENCE ?= vt_swap,sizeup
 TOP_ECO_HOLD_MARGIN_PS ?= 1
-# Useful skew in the drain (eco.tcl, top_delay_clock_pins): the read return registers, the skid register and the
-# slots' clock gates capture paths from the banks' rr_valid and the slot selection that miss setup through cells
-# that are already SLVT (run top-23: -67.7 ps at sign-off after its route repair), while every path that they
-# launch has over 450 ps to spare. Empty for none.
-TOP_ECO_SKEW_REGISTERS ?= ^u_drain\.(bank_return_(data|addr|mask)\[|skid_store\[|g_slot\[[0-9]+\]\.u_gate\.u_gate)
+# Useful skew in the drain (eco.tcl, top_delay_clock_pins): the read return registers and the skid register capture
+# paths from the banks' rr_valid and the slot selection that miss setup through cells that are already SLVT (run
+# top-23: -67.7 ps at sign-off after its route repair), while every path that they launch has over 450 ps to spare.
+# The slots' clock gates are left out: their gated clocks reach 976 registers, and delaying them tripled the hold
+# misses at FF (914 against 311, record top-23), whose repair then stalled the round's reroute. Empty for none.
+TOP_ECO_SKEW_REGISTERS ?= ^u_drain\.(bank_return_(data|addr|mask)\[|skid_store\[)
 TOP_ECO_SKEW_STAGES ?= 5
 TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_L
 # repair_design in the round works to 5% under the kit's 320 ps (the flow places with 20%: 275 buffers in the
