@@ -93,8 +93,10 @@ TOP_ECO_SPEF ?= slow $(TOP_ECO_PARASITICS)/SS.spef fast $(TOP_ECO_PARASITICS)/FF
 TOP_ECO_CORNERS ?= slow fast typical
 TOP_ECO_SETUP_MARGIN_PS ?= 10
 TOP_ECO_SETUP_SEQUENCE ?= vt_swap
-# Passes of swaps, each judged on sign-off's extraction read again (eco.tcl, top_swap_passes)
-TOP_ECO_SETUP_PASSES ?= 4
+# Passes of swaps, each judged on sign-off's extraction read again (eco.tcl, top_swap_passes). A pass stops once
+# the placement estimate meets the margin, which reads the drain's long select nets about 40 ps too good, so each
+# pass gains only part of the way (run top-23's route repair: -68.1, -31.7, -22.4, -9.1 ps in a probe).
+TOP_ECO_SETUP_PASSES ?= 8
 # The moves of those passes: threshold voltage swaps, then larger cells of the same flavour in place
 TOP_ECO_SWAP_SEQUENCE ?= vt_swap,sizeup
 TOP_ECO_HOLD_MARGIN_PS ?= 1
