@@ -417,3 +417,13 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 2 markers after the detailed route, none after the route repair; 116 slew pins over at SS
      - die 549.18 x 274.59 um; 4,600 cells added in the round
      - `top-23 <top_23.rst>`_
+   * - top-24
+     - ``tobol_sq``
+     - first ECO round again on run top-23's route repair (commit 975d554): clock delay on the drain's read return and skid registers only, six swap passes, 631 hold buffers, every signal net routed again (2 hours 10 minutes); sign-off's slack and electrical checks on it; second round under way; no whole sign-off run
+     - -107.8 at SS on 13 endpoints (sign-off, round 1; one load address net behind a repair buffer); the drain's worst -5.8
+     - -236.1 (sign-off, SS)
+     - -59.7 at FF on 82 endpoints, -74.4 at SS on 38 (sign-off, round 1; scan links into the delayed registers)
+     - 0
+     - 14 Recheck markers on one scan enable net after the reroute and 16 repair iterations; 65 slew pins over at SS
+     - die 549.18 x 274.59 um; 1,401 cells added in the round
+     - `top-24 <top_24.rst>`_
