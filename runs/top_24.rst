@@ -76,7 +76,7 @@ The drain's setup misses are gone but for one slot register (-5.8 ps), against 1
 Two faults of the round itself make the worst figures:
 
 - The query address bit 17 of load port 0 reaches the banks through ``place17120``, a repair buffer ``wire33931`` (``BUFx16f``) that the round's slew repair inserted, and ``place17119``, both ``BUFx3``. Once routed, ``place17119`` sees 1.01 ns of slew at its input and the bank pins 1.33 ns, so a repair that was judged on the placement estimate went badly wrong on this net. It accounts for the -107.8 ps.
-- The scan links into the delayed registers miss hold by up to 74 ps at SS, where the round had repaired them to +1 ps: the delay chains' own nets were estimated from the placement when hold repair ran, and routed they delay the registers' clock more. The misses are at the read return registers' scan inputs.
+- The scan links into the delayed registers miss hold by up to 74 ps at SS, where the round had repaired them to +1 ps. The delay chains' buffers were all placed at their sinks' centre when hold repair ran, so their nets were estimated with almost no wire, and legalization then spread them; that the routed chains delay the registers' clock more is the likely cause, but the chains' delay was not read. The misses are at the read return registers' scan inputs.
 
 Round 2
 -------
@@ -94,5 +94,5 @@ Next
 ----
 
 - The load address net: the round's slew repair put ``wire33931`` between two ``BUFx3`` on ``ld_addr[17]``, and it routed with over 1 ns of slew. Either slew repair in the first round is judged after its buffers are legalized and their nets estimated again, or the repair buffers of nets that leave a bank's pins are undone like the far ones.
-- Hold of the delayed registers' scan links: the delay chains' nets need an estimate close to their routes before hold repair runs, or hold repair works to a margin of the chains' routed delay (about 15 ps at FF on these figures).
+- Hold of the delayed registers' scan links: read the delay chains' routed delay against their estimate at hold repair (the misses reach 59.7 ps at FF where the round repaired to +1 ps, which was not broken down), then estimate the chains' nets from their legalized places before hold repair runs.
 - The unfinished scan enable net ``net19956``: route it again on its own with the wires of its neighbours destroyed, as the DRT-1231 retries do.
