@@ -76,7 +76,18 @@ The drain's setup misses are gone but for one slot register (-5.8 ps), against 1
 Two faults of the round itself make the worst figures:
 
 - The query address bit 17 of load port 0 reaches the banks through ``place17120``, a repair buffer ``wire33931`` (``BUFx16f``) that the round's slew repair inserted, and ``place17119``, both ``BUFx3``. Once routed, ``place17119`` sees 1.01 ns of slew at its input and the bank pins 1.33 ns, so a repair that was judged on the placement estimate went badly wrong on this net. It accounts for the -107.8 ps.
-- The scan links into the delayed registers miss hold by up to 74 ps at SS, where the round had repaired them to +1 ps. The delay chains' buffers were all placed at their sinks' centre when hold repair ran, so their nets were estimated with almost no wire, and legalization then spread them; that the routed chains delay the registers' clock more is the likely cause, but the chains' delay was not read. The misses are at the read return registers' scan inputs.
+- The scan links into the delayed registers miss hold by up to 74 ps at SS, where the round had repaired them to +1 ps. The misses are at the read return registers' scan inputs. A probe with OpenSTA on round 1's database and sign-off's FF extraction shows the cause at the worst one: the chain's last ``BUFx2`` drives the leaf net's four return registers, spread around the chain at their centre, over 31.3 fF of wire, so their clock pins see 152 ps of slew and 44 ps of wire delay. Seven hold buffers (75 ps) were not enough for it:
+
+  .. code-block:: text
+
+          4    9.8   13.0   26.6  297.9 ^ clkbuf_leaf_219_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+          1    0.6    5.0   13.2  311.1 ^ eco_skew_6_1/Y (BUFx2_ASAP7_75t_L)
+          ...
+          4   31.3   96.1   28.2  371.1 ^ eco_skew_6_5/Y (BUFx2_ASAP7_75t_L)
+                    152.4   43.8  414.9 ^ u_drain.bank_return_data[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                        -59.7   slack (VIOLATED)
+
+  The same slew would also fail sign-off's clock slew limit (60 ps at TT), which the step did not run.
 
 Round 2
 -------
@@ -94,5 +105,5 @@ Next
 ----
 
 - The load address net: the round's slew repair put ``wire33931`` between two ``BUFx3`` on ``ld_addr[17]``, and it routed with over 1 ns of slew. Either slew repair in the first round is judged after its buffers are legalized and their nets estimated again, or the repair buffers of nets that leave a bank's pins are undone like the far ones.
-- Hold of the delayed registers' scan links: read the delay chains' routed delay against their estimate at hold repair (the misses reach 59.7 ps at FF where the round repaired to +1 ps, which was not broken down), then estimate the chains' nets from their legalized places before hold repair runs.
+- The delay chains: a last stage strong enough for the leaf net's spread (a ``BUFx2`` cannot drive 31 fF of clock wire within the clock slew limit), or one chain for each group of nearby sinks, and hold repair run once the chains' nets are estimated from their legalized places.
 - The unfinished scan enable net ``net19956``: route it again on its own with the wires of its neighbours destroyed, as the DRT-1231 retries do.
