@@ -400,7 +400,11 @@ proc top_apply_sizes {file} {
       utl::error FLW 952 "unparsed line in $file: $line"
     }
     lassign $line name old new
+    # The list holds timing names, and the database escapes the brackets of bus bits
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     set master [[ord::get_db] findMaster $new]
     if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
       utl::error FLW 952 "$file: $name is not a $old, or $new is no cell"

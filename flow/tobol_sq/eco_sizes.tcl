@@ -44,12 +44,16 @@ proc sizes_shortfall {margin} {
   return $total
 }
 
-# Buffers on the paths to the endpoints within the margin, in path order
+# Buffers on the data paths to the endpoints within the margin, in path order
+# The clock tree's buffers are left out: a size there moves the latency of every register below it, which the
+# shortfall sum does not see for paths that still meet the margin (run top-24: the root buffer went from BUFx24 to
+# BUFx12).
 proc sizes_candidates {margin} {
   set names {}
   foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
     foreach pin [[$end path] pins] {
       if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+      if {[llength [get_property $pin clocks]]} continue
       set cell [get_cells -of_objects $pin]
       if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL)$} [get_property $cell ref_name]]} continue
       set name [get_full_name $cell]
@@ -78,6 +82,8 @@ for {set pass 1} {$pass <= 3 && $shortfall < 0} {incr pass} {
     set cell [get_cells $name]
     set original [get_property $cell ref_name]
     regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|SL)$} $original -> size flavour
+    # A size above the ladder (BUFx24) has no larger one
+    if {[lsearch -exact $ladder $size] < 0} continue
     set best $original
     set best_shortfall $shortfall
     set best_hold $hold
