@@ -94,10 +94,19 @@ Round 2
 
 The second round (``make tobol_sq-eco2``) started at 00:23 on round 1's database and sign-off's extraction of it. Its size step upsizes the buffers on the setup paths one at a time, each kept only if the sum of setup and hold shortfalls on the extraction falls: ``place17119`` to ``BUFx6f`` and ``place17120`` to ``BUFx12f`` took that sum from -388.1 to -293.0 ps. It also resized buffers of the clock tree (``clkbuf_0_core_clk`` from ``BUFx24`` to ``BUFx12``, the ``delaybuf_*_core_clk`` chain to ``BUFx12f``), since a slower root or trunk moves every register's capture together and some of the misses are hold misses; that changes the flat clock tree, which was not measured.
 
+That first attempt then stopped where the round applies the sizes:
+
+.. code-block:: text
+
+   [INFO FLW-0949] 22 buffers upsized: setup -22.79 ps (was -107.83), hold -74.40 ps (was -74.40), -32.79 ps short of the margin in all; 1374 s
+   [ERROR FLW-0952] .../eco2/eco_sizes.txt: clkbuf_3_1_0_u_steer.g_load_bus[0].u_gate.gated_clk is not a BUFx24_ASAP7_75t_L, or BUFx12f_ASAP7_75t_L is no cell
+
+The size list holds timing names, in which bus brackets are plain, while the database escapes them, so the round now looks a name up in both forms. The size step also no longer takes buffers of the clock tree (pins with a clock on them), nor cells above its ladder, which it had "upsized" to smaller cells (commit bb8599b). The second round started again at 01:07 with these files, followed by its step, the third round and the whole run, which had not ended when this record was written.
+
 Not checked
 -----------
 
-- Rounds 2 and 3, their sign-off steps, the whole sign-off run, the hand-off views and the own checks on the mended RTL did not finish in this run, so the top on the mended RTL still has no sign-off result, and no figure of the README's targets table comes from its rounds.
+- Rounds 2 and 3, their sign-off steps, the whole sign-off run, the hand-off views and the own checks on the mended RTL had not finished when this record was written, so the top on the mended RTL still has no sign-off result, and no figure of the README's targets table comes from its rounds.
 - Sign-off's routing check did not run on round 1's database; the unfinished scan enable net was read only from the router's markers.
 - The clock delay chains and the second round's clock buffer sizes were not read by ``make clock-tree-check``.
 
