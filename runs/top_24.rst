@@ -101,7 +101,20 @@ That first attempt then stopped where the round applies the sizes:
    [INFO FLW-0949] 22 buffers upsized: setup -22.79 ps (was -107.83), hold -74.40 ps (was -74.40), -32.79 ps short of the margin in all; 1374 s
    [ERROR FLW-0952] .../eco2/eco_sizes.txt: clkbuf_3_1_0_u_steer.g_load_bus[0].u_gate.gated_clk is not a BUFx24_ASAP7_75t_L, or BUFx12f_ASAP7_75t_L is no cell
 
-The size list holds timing names, in which bus brackets are plain, while the database escapes them, so the round now looks a name up in both forms. The size step also no longer takes buffers of the clock tree (pins with a clock on them), nor cells above its ladder, which it had "upsized" to smaller cells (commit bb8599b). The second round started again at 01:07 with these files, followed by its step, the third round and the whole run, which had not ended when this record was written.
+The size list holds timing names, in which bus brackets are plain, while the database escapes them, so the round now looks a name up in both forms. The size step also no longer takes buffers of the clock tree (pins with a clock on them), nor cells above its ladder, which it had "upsized" to smaller cells (commit bb8599b). The second round started again at 01:07 with these files, followed by its step, the third round and the whole run. Without the clock tree's buffers the size step reached less, and the round's first swap pass did the rest:
+
+.. code-block:: text
+
+   [INFO FLW-0949] 13 buffers upsized: setup -53.39 ps (was -107.83), hold -74.40 ps (was -74.40), -94.17 ps short of the margin in all; 620 s
+   [INFO FLW-0953] 13 buffers upsized from .../eco2/eco_sizes.txt; setup -53.4 ps at the slow corner on sign-off's extraction
+   [INFO FLW-0938] swap pass 1: setup 11.0 ps on sign-off's extraction
+   [INFO RSZ-0038] Inserted 7 buffers in 37 nets.
+   [INFO RSZ-0046] Found 226 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   [INFO FLW-0984] 286 cells added, 0 removed, 26 resized, 5 swapped in flavour, 0 moved; wires of 292 nets destroyed
+   [WARNING FLW-0915] DRT-1231 on _02858_, retry 1 of 4: the wires of the 1 nets named so far destroyed, routing again
+
+It also put a buffer in the middle channel beside 15 bank outputs over 304 ps. Its route, with every other wire kept, had met DRT-1231 and was retrying when this record was written (01:45), so round 2 has no routed result or sign-off figure here. Hold repair reported 226 endpoints below its 3 ps margin on the estimate but needed only 16 buffers; whether the scan links into the delayed registers are among the repaired ones was not read.
 
 Not checked
 -----------

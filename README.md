@@ -34,7 +34,7 @@ Status
 
 **Release 1.0** is the build of commit 4478936 by one `make signoff` from a clean checkout, run to its end in 4 hours 52 minutes (runs bank-11 and top-19; [doc/release.rst](doc/release.rst)). In it the bank is **signed off**: its whole `signoff run` ends SIGNOFF PASS (28 checks) and `signoff run --release` passes too (29). The top is **not signed off**: its whole run ends SIGNOFF OPEN with 26 passed, open on slack, clocks and electrical, and its `--release` run fails on those three. Static drop, routing, LVS, DRC, crossings, macros and the lock pass. Every miss stands in `signoff/pending` with its figure, cause and attempts, and both whole runs are recorded in `runs/signoff.csv`.
 
-- **The mended RTL: bank signed off, top not yet (records top-22 to top-24).** `make signoff` from a clean checkout of commit 0a333fc (runs bank-14 and top-23, started at 04:59) laid out the RTL with all three bad-commit mends. The bank's routed base passed sign-off's slack and electrical checks, so the slew step kept it, and its whole `signoff run` ends SIGNOFF PASS with 27 checks (setup +41.6 ps, hold +1.4 ps at FF; the lock check is not applicable in the clone and passes in the project), recorded in `runs/signoff.csv`; `make check-utilization` (53.59%) and `make scan-shift-bank` pass on it. The bank synthesizes to 22,764 cells, so its outline and the top's die are those of release 1.0 again, and so are the bump sites (commit fd6c281). The top's global route stage ended at setup -163.6 ps on the flow's estimate, in the drain's read return from the banks' `rr_valid` through the return select tree (run top-22, on the RTL with the first two mends: +7.0 ps, then -56.2 ps at sign-off after its route repair). Its detailed route took 2 hours to 2 markers and the route repair cleared them. Sign-off's slack and electrical checks on the route repair's database read setup -68.1 ps at SS on 153 endpoints, all in the drain, hold -26.0 ps at FF on 112 and 116 slew pins over. A first ECO round that also delayed the slot clock gates needed 1,928 hold buffers and its reroute stalled (record top-23). Run top-24 (record top-24, commit 975d554) ran the round again with the clock delay on the read return and skid registers only and up to eight swap passes: 631 hold buffers, and every signal net routed again in 2 hours 10 minutes, with one scan enable net left unfinished (14 Recheck markers). Sign-off's slack and electrical checks on it read setup -107.8 ps at SS on 13 endpoints (one load address net whose repair buffer routed with 1.3 ns of slew; the drain's worst is -5.8 ps), hold -59.7 ps at FF on 82 endpoints (scan links into the delayed registers) and 65 slew pins over. The second round was still running when these records were written, so the top has no whole sign-off run on the mended RTL. Run top-22 (record top-22) added the DRT-1231 retries of the route repair (commit 60c67ec). The port lists of both levels are those of release 1.0.
+- **The mended RTL: bank signed off, top not yet (records top-22 to top-24).** `make signoff` from a clean checkout of commit 0a333fc (runs bank-14 and top-23, started at 04:59) laid out the RTL with all three bad-commit mends. The bank's routed base passed sign-off's slack and electrical checks, so the slew step kept it, and its whole `signoff run` ends SIGNOFF PASS with 27 checks (setup +41.6 ps, hold +1.4 ps at FF; the lock check is not applicable in the clone and passes in the project), recorded in `runs/signoff.csv`; `make check-utilization` (53.59%) and `make scan-shift-bank` pass on it. The bank synthesizes to 22,764 cells, so its outline and the top's die are those of release 1.0 again, and so are the bump sites (commit fd6c281). The top's global route stage ended at setup -163.6 ps on the flow's estimate, in the drain's read return from the banks' `rr_valid` through the return select tree (run top-22, on the RTL with the first two mends: +7.0 ps, then -56.2 ps at sign-off after its route repair). Its detailed route took 2 hours to 2 markers and the route repair cleared them. Sign-off's slack and electrical checks on the route repair's database read setup -68.1 ps at SS on 153 endpoints, all in the drain, hold -26.0 ps at FF on 112 and 116 slew pins over. A first ECO round that also delayed the slot clock gates needed 1,928 hold buffers and its reroute stalled (record top-23). Run top-24 (record top-24, commit 975d554) ran the round again with the clock delay on the read return and skid registers only and up to eight swap passes: 631 hold buffers, and every signal net routed again in 2 hours 10 minutes, with one scan enable net left unfinished (14 Recheck markers). Sign-off's slack and electrical checks on it read setup -107.8 ps at SS on 13 endpoints (one load address net whose repair buffer routed with 1.3 ns of slew; the drain's worst is -5.8 ps), hold -59.7 ps at FF on 82 endpoints (scan links into the delayed registers) and 65 slew pins over. The second round met setup on sign-off's extraction before routing (+11.0 ps) and was routing when these records were written, so the top has no whole sign-off run on the mended RTL. Run top-22 (record top-22) added the DRT-1231 retries of the route repair (commit 60c67ec). The port lists of both levels are those of release 1.0.
 - **Run top-21: the top is signed off on the RTL before the mends.** Three ECO rounds on release 1.0's route repair database, each on sign-off's extraction of the database before it (record top-21): the first (trial 5 of record top-20) routes every signal net again; the second and third keep every other wire, upsize the setup paths' buffers on the extraction, put a buffer in the middle channel beside each south bank's read return output over 304 ps, repair hold at 3 ps and route again the nets of sign-off's routing violations. The whole `signoff run` on the third round's database ends SIGNOFF PASS with 29 checks (setup +12.0 ps, hold +0.4 ps at SS, +3.0 ps at FF, no slew pin over, clock slew 54.5 ps at TT, routing, LVS and DRC clean), recorded in `runs/signoff.csv`, and the own checks, scan shift and hand-off pass on it. The flat checks across both levels still miss: the flat clock tree (insertion 604.5 ps, skew 191.7 ps) and, through it, flat timing on four port paths (setup -3.7 ps, hold -9.5 ps at FF), whose budgets count from a mean arrival that takes in the banks' later registers. `make signoff` now runs the three rounds after the route repair, but has not yet been run from a clean checkout with them (about 2 hours 20 minutes more by this run's stage times).
 - Release 1.0 repeats run top-18 exactly: the bank's sign-off figures, the top's figures after its global route stage, its detailed route's violations by iteration and its whole sign-off run's figures are the same, and the top's final DEF is byte for byte the same, so the flow repeats at its pinned thread counts (record top-19). Run top-18 had stopped in the top's global route stage on GRT-0116 and was finished by hand.
 - Flat clock tree (record top-19). The bank trunk's eight pins lie within 10 ps on the first global route, but from 241 to 329 ps on the detailed routes, where the north row's buffer drives both side lines over 330 um of wire; with the top's own registers spread from 413 to 559 ps, the flat tree misses its 100 ps of skew (194 ps) and its 595 ps of insertion (607 ps).
