@@ -100,12 +100,10 @@ TOP_ECO_SETUP_PASSES ?= 8
 # The moves of those passes: threshold voltage swaps, then larger cells of the same flavour in place
 TOP_ECO_SWAP_SEQUENCE ?= vt_swap,sizeup
 TOP_ECO_HOLD_MARGIN_PS ?= 1
-# Useful skew in the drain (eco.tcl, top_delay_clock_pins): the read return registers and the skid register capture
-# paths from the banks' rr_valid and the slot selection that miss setup through cells that are already SLVT (run
-# top-23: -67.7 ps at sign-off after its route repair), while every path that they launch has over 450 ps to spare.
-# The slots' clock gates are left out: their gated clocks reach 976 registers, and delaying them tripled the hold
-# misses at FF (914 against 311, record top-23), whose repair then stalled the round's reroute. Empty for none.
-TOP_ECO_SKEW_REGISTERS ?= ^u_drain\.(bank_return_(data|addr|mask)\[|skid_store\[)
+# A clock delay chain ahead of registers named by this pattern (eco.tcl, top_delay_clock_pins); empty for none.
+# The drain's useful skew is built with the clock tree (CLOCK_SKEW_REGISTERS in the top's config.mk), so that
+# placement, hold repair and the one detailed route take it in.
+TOP_ECO_SKEW_REGISTERS ?=
 TOP_ECO_SKEW_STAGES ?= 5
 TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_L
 # repair_design in the round works to 5% under the kit's 320 ps (the flow places with 20%: 275 buffers in the

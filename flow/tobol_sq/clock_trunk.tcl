@@ -180,6 +180,7 @@ proc trunk_arrivals {} {
   set scale [expr {1e12}]
   set registers {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    if {[skew_register [get_full_name [$pin instance]]]} continue
     lappend registers [expr {[dict get $corners slow] * $scale}]
   }
   set banks {}
@@ -649,4 +650,104 @@ proc balance_early_groups {{kinds {gate gate}} {offset 20} {step 27.0} {master B
     estimate_parasitics $::clock_parasitics
   }
   utl::info FLW 966 "$added delay buffers ahead of [dict size $groups] clock gates and leaf buffers"
+}
+
+# Useful skew
+# The drain's read return and skid registers capture paths from the banks' rr_valid through the return select
+# tree, which missed setup by 68 ps after the route repair of run top-23, while every path that they launch has
+# over 450 ps to spare. On each tree net that clocks them they get a delay chain of their own: BUFx2 stages ahead of
+# a BUFx4 that drives them, which upsize_clock_buffers raises where their slew needs it (a last BUFx2 gave 152 ps
+# of clock slew in run top-24). Stages are added until each group comes CLOCK_SKEW_PS later than before, and the
+# mean arrivals that balance the trees leave these registers out.
+proc skew_register {name} {
+  if {![info exists ::env(CLOCK_SKEW_REGISTERS)] || $::env(CLOCK_SKEW_REGISTERS) eq ""} {
+    return 0
+  }
+  return [regexp $::env(CLOCK_SKEW_REGISTERS) [string map {\\ {}} $name]]
+}
+
+proc mean_pin_arrival {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    if {[dict exists $arrival core_clk slow]} {
+      lappend values [expr {[dict get $arrival core_clk slow] * 1e12}]
+    }
+  }
+  if {![llength $values]} {
+    utl::error FLW 881 "no core_clk arrival at [lindex $pins 0]"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc delay_skew_registers {target {stage_master BUFx2_ASAP7_75t_L} {leaf_master BUFx4_ASAP7_75t_L} {limit 8}} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![skew_register [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+  }
+  if {![dict size $groups]} {
+    utl::error FLW 882 "no register clock pin matches CLOCK_SKEW_REGISTERS"
+  }
+
+  set_propagated_clock [all_clocks]
+  estimate_parasitics $::clock_parasitics
+  sta::worst_slack_cmd max
+  set chains {}
+  set index 0
+  dict for {name sinks} $groups {
+    incr index
+    set pins [lmap iterm $sinks {string cat [string map {\\ {}} [[$iterm getInst] getName]]/CLK}]
+    set before [mean_pin_arrival $pins]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $sinks] / 1000.0}]
+    set y [expr {$sum_y / [llength $sinks] / 1000.0}]
+    set output [trunk_net clock_skew_${index}_leaf]
+    set leaf [trunk_buffer clock_skew_${index}_leaf $leaf_master $x $y [$block findNet $name] $output]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    dict set chains $index [list $leaf $pins $before $x $y 1 [llength $sinks] $name]
+  }
+
+  # Every chain gains a stage a pass until it is late enough
+  foreach pass [lrange {1 2 3 4 5 6 7 8 9 10 11 12} 0 $limit-2] {
+    estimate_parasitics $::clock_parasitics
+    sta::worst_slack_cmd max
+    set added 0
+    dict for {index chain} $chains {
+      lassign $chain leaf pins before x y stages
+      set mean [mean_pin_arrival $pins]
+      if {$mean - $before >= $target} continue
+      set head [$leaf findITerm A]
+      for {set stage 1} {$stage < $stages} {incr stage} {
+        set head [[[[$head getNet] getFirstOutput] getInst] findITerm A]
+      }
+      set input [$head getNet]
+      set output [trunk_net clock_skew_${index}_$stages]
+      $head disconnect
+      $head connect $output
+      trunk_buffer clock_skew_${index}_$stages $stage_master $x $y $input $output
+      dict set chains $index [lreplace [dict get $chains $index] 5 5 [expr {$stages + 1}]]
+      incr added
+    }
+    if {!$added} break
+  }
+  estimate_parasitics $::clock_parasitics
+  sta::worst_slack_cmd max
+  dict for {index chain} $chains {
+    lassign $chain leaf pins before x y stages count name
+    utl::info FLW 883 [format "%s: %d registers behind %d stages at %.1f %.1f um, %.0f ps later (%.0f to %.0f ps)" \
+      $name $count $stages $x $y [expr {[mean_pin_arrival $pins] - $before}] $before [mean_pin_arrival $pins]]
+  }
 }

@@ -110,6 +110,10 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -clustering_unbalance_ratio 0.9
 # Worst slew at a clock buffer's loads after the tree, slow corner, placement estimate (ps); see clock_trunk.tcl
 export CLOCK_SLEW_TARGET_PS = 45
+# Useful skew in the drain (clock_trunk.tcl, delay_skew_registers): its read return and skid registers come this
+# much later at the slow corner on the placement estimate
+export CLOCK_SKEW_REGISTERS = ^u_drain\.(bank_return_(data|addr|mask)\[|skid_store\[)
+export CLOCK_SKEW_PS = 90
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 # A margin of 35 ps ran the tree stage's hold repair out of buffers (10,463, run top-9); the input ports' hold
