@@ -309,7 +309,7 @@ Inside a bank the tree builder makes two trees below the root gate, one for the 
 
 The trunk is balanced on estimates, and its detailed routes are not. On run top-18's first global route the eight bank pins lay between 251 and 261 ps at the slow corner, and in sign-off's extraction of the routed top between 241 ps (``u_bank4``) and 329 ps (``u_bank2``), read in sta from the bank pins' launch paths. The north row's row buffer (``bank_clk_upper_1``, a ``BUFx16f``) drives both side lines over 330 um of routed wire, against about 204 um between its loads in a straight line, and its east side buffer sees 236 ps of slew and 79 ps of wire delay; that side buffer's own net runs 181 um for two leaves 102 um apart. The banks' registers then lie from 479 ps (``u_bank4``) to 607 ps (``u_bank2``), against a mean of 484 ps for the top's registers, which spread from 413 to 559 ps themselves. The flat tree's 100 ps therefore misses on two counts: 88 ps between the bank pins, and 146 ps among the top's own registers. The next trunk to try drives each side line from a buffer of its own, repeated where rows allow, and is balanced again on the detailed routes. It has not been built or measured (see the pending row ``clock_tree``).
 
-Some of the drain's registers are clocked late on purpose. The bank read return comes from a bank's ``rr_valid`` through the return select tree, and the slot selection fans out to every slot and to the skid register, so both reach their registers late at the slow corner (record top-23: up to 68 ps short after the route repair), while every path that these registers launch has over 450 ps to spare. The top's first ECO round therefore puts a chain of five ``BUFx2`` on each leaf net ahead of the clock pins of the read return registers (``bank_return_data``, ``bank_return_addr``, ``bank_return_mask``) and the skid register, 257 registers on 57 leaf nets. The slots' clock gates get no delay, because they would move the clock of 976 registers, for which hold repair needed about 1,900 buffers. Their enable path is closed by upsizing instead (record top-24). A chain's last ``BUFx2`` is too weak where the leaf's registers are spread: in run top-24 one drove 31 fF of wire with 152 ps of slew at the registers, which left their scan links short of hold.
+Some of the drain's registers are clocked late on purpose. The bank read return comes from a bank's ``rr_valid`` through the return select tree, and the slot selection fans out to every slot and to the skid register, so both reach their registers late at the slow corner (up to 68 ps short after run top-23's route repair), while every path that these registers launch has over 450 ps to spare. The top's clock tree stage therefore delays their clocks right after the bank trunk is built. Each tree net that clocks read return registers (``bank_return_data``, ``bank_return_addr``, ``bank_return_mask``) or the skid register hands them to a chain placed at their centre, a ``BUFx4`` that drives the registers behind ``BUFx2`` stages, and every chain gains a stage a pass until its registers come 90 ps later at the slow corner on the placement's estimate (``CLOCK_SKEW_REGISTERS`` and ``CLOCK_SKEW_PS`` in the top's settings). In run top-25 that took five stages on each of 66 leaf nets, about 100 ps. The last stage is a ``BUFx4`` because a ``BUFx2`` driving a spread leaf gave 152 ps of slew at the registers in run top-24, and the tree's slew pass can size it up further. Placement, hold repair and the detailed route then all see the delay. The read return's sequence, status, slot and valid registers get none, since they launch the stale check into the slots' clock gate enables and the bypass. The slots' clock gates get none either, because they would move the clock of 976 registers, for which hold repair needed about 1,900 buffers, so their enable path is closed by upsizing in the ECO rounds.
 
 Every flop except the reset synchronizers' is a scan flop (``SDFH``, whose output is inverted, so every link of a chain inverts). Chains are stitched by location after global placement and never mix clocks: two chains in each bank (1,942 flops each), and at the top three on ``core_clk`` and one on ``hclk``, on ``scan_in[19:16]`` and ``scan_out[19:16]``, while ``scan_in[15:0]`` and ``scan_out[15:0]`` go to the banks. A synchronizer's first stage always feeds its second stage on the chain, so that no chain ends on it. No lockup latch is needed, because every chain stays on one clock and its shift paths are repaired for hold. In both modes ``scan_en`` is held constant, so the flow times it free with a small budget only to build its buffer tree.
 

@@ -427,3 +427,23 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - 14 Recheck markers on one scan enable net after the reroute and 16 repair iterations; 65 slew pins over at SS
      - die 549.18 x 274.59 um; 1,401 cells added in the round
      - `top-24 <top_24.rst>`_
+   * - bank-15
+     - ``sq_bank``
+     - ``make signoff`` from a clean checkout of commit df1415c; as run bank-14, the slew step left the routed base as it was; whole sign-off run SIGNOFF PASS, 27 checks (lock not applicable in the clone), recorded in the clone only
+     - +41.6 at SS (sign-off)
+     - 0
+     - +1.4 at FF (sign-off)
+     - 0
+     - 0 router markers; routing, DRC and LVS pass in sign-off
+     - 90.72 um square
+     - `top-25 <top_25.rst>`_
+   * - top-25
+     - ``tobol_sq``
+     - the same ``make signoff``, with the drain's clock delay built in the tree stage (66 chains of five stages, about 100 ps); global route stage in 74 minutes; the session ended during the detailed route, and the build folder did not survive
+     - -54.1 at SS on 78 endpoints (flow's estimate after the global route stage, ``u_drain.bank_return_sequence[3]``)
+     - -1,634.1 (flow's estimate)
+     - +7.2 (flow's estimate; 8,181 hold buffers in the tree stage, 4,044 in the global route stage)
+     - not read
+     - not routed
+     - die 549.18 x 274.59 um; 36,790 cells after synthesis
+     - `top-25 <top_25.rst>`_
