@@ -439,7 +439,7 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - `top-25 <top_25.rst>`_
    * - top-25
      - ``tobol_sq``
-     - the same ``make signoff``, with the drain's clock delay built in the tree stage (66 chains of five stages, about 100 ps); global route stage in 74 minutes; the session ended during the detailed route, and the build folder did not survive
+     - the same ``make signoff``, with the drain's clock delay built in the tree stage (66 chains of five stages, about 100 ps) and its global route stage; the session ended during the detailed route, and the build folder did not survive
      - -54.1 at SS on 78 endpoints (flow's estimate after the global route stage, ``u_drain.bank_return_sequence[3]``)
      - -1,634.1 (flow's estimate)
      - +7.2 (flow's estimate; 8,181 hold buffers in the tree stage, 4,044 in the global route stage)

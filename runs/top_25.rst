@@ -36,7 +36,7 @@ Synthesis gave 36,790 cells. Right after the bank trunk, the tree stage put a de
 Global route stage
 ------------------
 
-The global route stage took 74 minutes on 8 threads. Its setup repair went from -168.7 ps to -53.9 ps at ``u_drain.bank_return_sequence[3]``, with 78 endpoints short. The sequence register takes the same late read return as the delayed data registers, but it launches the stale check into the slots' clock gate enables and the bypass, so it gets no delay. Hold repair found 2,331 endpoints and inserted 4,044 buffers in 3,294 s, most of that time stalled at the scan input of ``u_overflow.g_entry[3].stored_addr[11]`` (-67.9 ps). At the end of the stage the flow read setup -54.1 ps (TNS -1,634.1 ps), hold +7.2 ps and 10 slew violations on its estimate, against -163.6 ps of setup and 3,418 hold buffers in run top-23 without the delay.
+The global route stage ran on 8 threads. Its setup repair went from -168.7 ps to -53.9 ps at ``u_drain.bank_return_sequence[3]``, with 78 endpoints short. The sequence register takes the same late read return as the delayed data registers, but it launches the stale check into the slots' clock gate enables and the bypass, so it gets no delay. Hold repair found 2,331 endpoints and inserted 4,044 buffers, for most of its time stalled at the scan input of ``u_overflow.g_entry[3].stored_addr[11]`` (-67.9 ps). At the end of the stage the flow read setup -54.1 ps (TNS -1,634.1 ps), hold +7.2 ps and 10 slew violations on its estimate, against -163.6 ps of setup and 3,418 hold buffers in run top-23 without the delay.
 
 Not checked
 -----------
