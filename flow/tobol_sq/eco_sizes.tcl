@@ -49,9 +49,15 @@ proc sizes_shortfall {margin} {
 # shortfall sum does not see for paths that still meet the margin (run top-24: the root buffer went from BUFx24 to
 # BUFx12).
 proc sizes_candidates {margin} {
-  set names {}
+  # Every path is read out before any of its pins is queried. Reading a path after the pin queries of the one
+  # before crashed OpenSTA in run top-26, where the worst paths start at a bank's clock-to-output arc.
+  set paths {}
   foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
-    foreach pin [[$end path] pins] {
+    lappend paths [[$end path] pins]
+  }
+  set names {}
+  foreach pins $paths {
+    foreach pin $pins {
       if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
       if {[llength [get_property $pin clocks]]} continue
       set cell [get_cells -of_objects $pin]
