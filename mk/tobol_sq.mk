@@ -110,6 +110,10 @@ TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_L
 # trial of record top-19, most of them on nets under the limit)
 TOP_ECO_SLEW_MARGIN ?= 5
 TOP_ECO_CLOCK_SLEW_PS ?=
+# A clock gate whose gated net has a pin over this slew at any corner (5% under the kit's 320 ps) gets the larger
+# cell in place (eco.tcl, top_upsize_clock_gates); empty for none
+TOP_ECO_GATE_SLEW_PS ?= 304
+TOP_ECO_GATE_CELL ?= ICGx4_ASAP7_75t_L
 TOP_ECO_CLOCK_SLEW_CORNER ?= typical
 # DRT-1231 retries on the nets named before every wire is routed again
 TOP_ECO_ACCESS_RETRIES ?= 4
@@ -149,6 +153,7 @@ tobol_sq-eco: $(TOP_ECO_SOURCE)/6_final.odb $(FLOW_PLATFORM_STAMP)
 		ECO_SIZES='$(if $(filter 1,$(TOP_ECO_SIZES)),$(TOP_ECO_SIZES_FILE))' \
 		ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
 		SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_PS='$(TOP_ECO_CLOCK_SLEW_PS)' \
+		ECO_GATE_SLEW_PS='$(TOP_ECO_GATE_SLEW_PS)' ECO_GATE_CELL=$(TOP_ECO_GATE_CELL) \
 		ECO_SETUP_SEQUENCE='$(TOP_ECO_SETUP_SEQUENCE)' ECO_SETUP_PASSES='$(TOP_ECO_SETUP_PASSES)' \
 		ECO_SWAP_SEQUENCE='$(TOP_ECO_SWAP_SEQUENCE)' ECO_SKEW_REGISTERS='$(TOP_ECO_SKEW_REGISTERS)' \
 		ECO_SKEW_STAGES=$(TOP_ECO_SKEW_STAGES) ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) \

@@ -357,6 +357,35 @@ proc top_upsize_slew_drivers {threshold_ps {undone_nets {}}} {
   return $resized
 }
 
+# Clock gates whose gated net has a pin over the slew threshold get a larger cell in place
+# Where the tree stage's late-group pass hangs leaf buffers of a gate's own tree on the gate's output, the wrapper's
+# ICGx1 drives them all. In run top-26 the overflow buffer's entry 3 gate drove six leaf buffers over 70 um (30 fF),
+# with 374 ps of slew at SS at their inputs and its registers clocked at 632 ps; an ICGx4 gave 101 ps and 491 ps.
+# The round's repair runs after the swap, so it sees the new clock. Returns one record a resized gate.
+proc top_upsize_clock_gates {threshold_ps gate_cell} {
+  set limit [expr {$threshold_ps * 1e-12}]
+  set target [[ord::get_db] findMaster $gate_cell]
+  if {$target eq "NULL"} {
+    utl::error FLW 880 "no clock gate cell $gate_cell"
+  }
+  set resized {}
+  foreach cell [get_cells -filter "ref_name =~ ICGx*"] {
+    set master [get_property $cell ref_name]
+    if {$master eq $gate_cell} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [sta::time_ui_sta [get_property $pin slew_max]])}]
+    }
+    if {$worst <= $limit} continue
+    [sta::sta_to_db_inst $cell] swapMaster $target
+    lappend resized [list [get_full_name $cell] $master $gate_cell [expr {$worst * 1e12}]]
+  }
+  return $resized
+}
+
 # Nets from a bank's output over the slew threshold: a buffer beside the bank's pin
 # The south row's read return (rr_data, rr_addr, rr_mask) leaves a bank at its north edge and runs across the north
 # bank above it into the north strip, 137 to 214 um of wire that the bank's port buffer drives to up to 364 ps at
@@ -468,6 +497,11 @@ proc top_eco_round {setup_margin hold_margin reach_um drc_report} {
   set cells [dict get $snapshot cells]
 
   log_cmd global_route -start_incremental
+  if {[env_var_exists_and_non_empty ECO_GATE_SLEW_PS]} {
+    foreach record [top_upsize_clock_gates $::env(ECO_GATE_SLEW_PS) $::env(ECO_GATE_CELL)] {
+      utl::info FLW 879 [format "clock gate %s from %s to %s, %.1f ps at its loads" {*}$record]
+    }
+  }
   set clock_splits {}
   if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_PS]} {
     set clock_splits [top_split_clock_nets $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_SLEW_CORNER)]
