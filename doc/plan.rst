@@ -305,7 +305,7 @@ Clocks, resets and scan
 
 ``core_clk`` reaches the banks through a top trunk and each bank's own tree. The bank's root gate stops the whole bank when it is idle. The top's pipeline registers are gated by stage, and every macro port's clock is gated by its enable inside the ``sq_regfile`` wrapper.
 
-Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the two with delay buffers. An ``ICGx1`` took 153 ps to drive a macro's clock pin (25 fF), which put three delay buffers ahead of every register and the registers at about 330 ps (run bank-3), so the flow upsizes the macros' port gates to ``ICGx4`` before the tree is built (59 ps). The registers are then clocked about 215 ps after the bank's clock pin and the macros at about 250 ps at the slow corner, with placement parasitics (run bank-5). The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. The banks hang on a trunk of their own, built after the tree builder has clocked the top's registers: a port buffer and the root in the north strip above the channel between the middle columns, one row buffer a row (the south row's at the middle crossing, reached down that channel) and one side buffer for each pair of banks (the south row's on the outer crossings). Delay buffers ahead of the root or of the main tree then bring the mean arrival at the banks' registers, through their views, within 12 ps of the top's. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above. The placement's estimate of a wire ignores the detours round the banks, so the tree is checked once more on a first global route, ahead of the flow's own. In run top-7 the overflow search's gated registers read 514 ps on the placement's estimate, 586 ps on the global routes and 584 ps in sign-off's extraction, against 445 ps for the free tree. A clock gate whose registers lie more than 25 ps after the top's mean moves to an earlier net of the free tree, and a late leaf below a gate to an earlier net of its gate's own tree. A move reaches at most 60 um, and a net takes moved groups up to seven loads. The pass's estimate of 0.25 ps/um holds for a single short wire, but leaves hung 110 um away, twelve to a net, took 190 ps instead of 28 (run top-11). After the moves on the global routes the clock buffers are sized again but not split, since a split copy hangs on the same input net and delays every load there (hold -289 ps before repair in run top-13, -77 ps without the splits). The top's registers on ``core_clk`` lie four to one west of the middle of the tree builder's region (2,013 of 2,494 west of x = 345.7 um in run top-15), because the east strip holds only the core side of the registers. The builder holds each branch of its H-tree to 60% of its parent's sinks by default, so the eastern branches took sinks up to 200 um west of them, the long branch nets got repeaters, and 68 leaf groups came 27 to 68 ps late. We allow a branch 90% of its parent's sinks, which covers the worst split (423 of 481 in the west half of the east half). The tree then had 12 late groups, all moved, and a mean arrival of 460 ps instead of 484 ps.
+Inside a bank the tree builder makes two trees below the root gate, one for the twelve macro port gates and one for the 3,884 registers, and balances the two with delay buffers. An ``ICGx1`` took 153 ps to drive a macro's clock pin (25 fF), which put three delay buffers ahead of every register and the registers at about 330 ps (run bank-3), so the flow upsizes the macros' port gates to ``ICGx4`` before the tree is built (59 ps). The registers are then clocked about 215 ps after the bank's clock pin and the macros at about 250 ps at the slow corner, with placement parasitics (run bank-5). The bank's Liberty views carry that latency, so the top's tree clocks the banks early by as much and its own registers with them. The banks hang on a trunk of their own, built after the tree builder has clocked the top's registers: a port buffer and the root in the north strip above the channel between the middle columns, one row buffer a row (the south row's at the middle crossing, reached down that channel) and one side buffer for each pair of banks (the south row's on the outer crossings). Delay buffers ahead of the root or of the main tree then bring the mean arrival at the banks' registers, through their views, within 12 ps of the top's. Clock wires are estimated with M5's resistance, since the tree is routed on M4 and above. The placement's estimate of a wire ignores the detours round the banks, so the tree is checked once more on a first global route, ahead of the flow's own. In run top-7 the overflow search's gated registers read 514 ps on the placement's estimate, 586 ps on the global routes and 584 ps in sign-off's extraction, against 445 ps for the free tree. A clock gate whose registers lie more than 25 ps after the top's mean moves to an earlier net of the free tree, and a late leaf below a gate to an earlier net of its gate's own tree. A move reaches at most 60 um, and a net takes moved groups up to seven loads. The earliest net of a gate's own tree is the gate's output, and the wrapper's ``ICGx1`` is too weak for leaf buffers moved there: in run top-26 the overflow buffer's entry 3 gate drove six of them over 70 um with 374 ps of slew at the slow corner, and its registers were clocked at 632 ps. The top's ECO rounds therefore give a gate whose output has a pin over 304 ps an ``ICGx4`` in place, ahead of their repair. The pass's estimate of 0.25 ps/um holds for a single short wire, but leaves hung 110 um away, twelve to a net, took 190 ps instead of 28 (run top-11). After the moves on the global routes the clock buffers are sized again but not split, since a split copy hangs on the same input net and delays every load there (hold -289 ps before repair in run top-13, -77 ps without the splits). The top's registers on ``core_clk`` lie four to one west of the middle of the tree builder's region (2,013 of 2,494 west of x = 345.7 um in run top-15), because the east strip holds only the core side of the registers. The builder holds each branch of its H-tree to 60% of its parent's sinks by default, so the eastern branches took sinks up to 200 um west of them, the long branch nets got repeaters, and 68 leaf groups came 27 to 68 ps late. We allow a branch 90% of its parent's sinks, which covers the worst split (423 of 481 in the west half of the east half). The tree then had 12 late groups, all moved, and a mean arrival of 460 ps instead of 484 ps.
 
 The trunk is balanced on estimates, and its detailed routes are not. On run top-18's first global route the eight bank pins lay between 251 and 261 ps at the slow corner, and in sign-off's extraction of the routed top between 241 ps (``u_bank4``) and 329 ps (``u_bank2``), read in sta from the bank pins' launch paths. The north row's row buffer (``bank_clk_upper_1``, a ``BUFx16f``) drives both side lines over 330 um of routed wire, against about 204 um between its loads in a straight line, and its east side buffer sees 236 ps of slew and 79 ps of wire delay; that side buffer's own net runs 181 um for two leaves 102 um apart. The banks' registers then lie from 479 ps (``u_bank4``) to 607 ps (``u_bank2``), against a mean of 484 ps for the top's registers, which spread from 413 to 559 ps themselves. The flat tree's 100 ps therefore misses on two counts: 88 ps between the bank pins, and 146 ps among the top's own registers. The next trunk to try drives each side line from a buffer of its own, repeated where rows allow, and is balanced again on the detailed routes. It has not been built or measured (see the pending row ``clock_tree``).
 
