@@ -447,3 +447,23 @@ Each row is one flow run that decided something. WNS, TNS and hold are at the sl
      - not routed
      - die 549.18 x 274.59 um; 36,790 cells after synthesis
      - `top-25 <top_25.rst>`_
+   * - bank-16
+     - ``sq_bank``
+     - ``make signoff`` from a clean checkout of commit df1415c again; as run bank-14, whole sign-off run SIGNOFF PASS, 27 checks, 39 minutes after the start; ``make scan-shift-bank`` and ``make check-withdrawn`` pass
+     - +41.6 at SS (sign-off)
+     - 0
+     - +1.4 at FF (sign-off)
+     - 0
+     - 0 router markers; routing, DRC and LVS pass in sign-off
+     - 90.72 um square
+     - `top-26 <top_26.rst>`_
+   * - top-26
+     - ``tobol_sq``
+     - the same ``make signoff``: global route stage 52 minutes, detailed route 68 minutes to no marker, route repair passed it on, sign-off's slack and electrical checks on it; first ECO round (54 minutes) and its step; second round's size session crashed OpenSTA (mended, commit c2c91ac); the entry 3 clock gate's slew mended in the rounds (commit 89bb42e) and the first round run again; its complete reroute at 38 markers and its marker repair running when recorded; no whole sign-off run
+     - -46.4 at SS on 23 endpoints (sign-off, route repair's database; flow's estimate after the global route stage -54.1); first round: +10.1 on sign-off's extraction after its swap pass, -81.7 after its route without the gate upsize
+     - -363.2 (sign-off, route repair)
+     - -18.2 at FF on 186 endpoints (sign-off, route repair; 8,181 hold buffers in the tree stage, 4,044 in the global route stage); first round without the gate upsize: -7.4 at FF on 17
+     - 0 (global route stage)
+     - 0 markers after the detailed route; 109 slew pins over at SS (sign-off, route repair); 79 after the first round without the gate upsize, 7 of them the entry 3 gate's leaf buffers
+     - die 549.18 x 274.59 um; 36,790 cells after synthesis
+     - `top-26 <top_26.rst>`_
