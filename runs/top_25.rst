@@ -1,7 +1,7 @@
 Run top-25: the drain's clock delay built in the tree stage
 ===========================================================
 
-Runs bank-15 and top-25 are ``make signoff`` from a clean checkout of commit df1415c, which moves the drain's useful skew from the first ECO round into the top's clock tree stage (the plan, section Clocks). The run started at 07:08 and its session ended during the top's detailed route, at about 09:30. The build folder did not survive, so the figures below are those read from the logs while it ran, and nothing after the global route stage was read.
+Runs bank-15 and top-25 are ``make signoff`` from a clean checkout of commit df1415c, which moves the drain's useful skew from the first ECO round into the top's clock tree stage (the plan, section Clocks). The run started at 07:08 and was stopped during the top's detailed route, at about 09:30, and its build folder did not survive, so the figures below are those read from the logs while it ran, and nothing after the global route stage was read.
 
 Bank
 ----
